@@ -61,29 +61,33 @@ The port is synchronous to ``cfg_clk``. Its inputs have 20 ns of input delay and
 1. The controller drives ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and raises ``reg_req``. It holds
    them until ``reg_ack`` is high.
 2. The head performs the access in ``clk_core`` and raises ``reg_ack``. For a read, ``reg_rdata`` holds the data while
-   ``reg_ack`` is high. For a write, ``reg_rdata`` is zero.
+   ``reg_ack`` is high. For a write, ``reg_rdata`` is zero, and it is zero whenever ``reg_ack`` is low.
 3. The controller lowers ``reg_req``. The head then lowers ``reg_ack``, and a new request may begin once ``reg_ack`` is
    low.
 
 While ``clk_core`` runs and the core is out of reset, the acknowledge rises at most 8 ``cfg_clk`` cycles after ``reg_req``
 is first sampled high, and falls at most 8 cycles after ``reg_req`` is first sampled low.
 
-============================================  ===================================================================
-case                                          outcome
-============================================  ===================================================================
-request while the core or a partition is in   no acknowledge until the head and all four partitions are out of
-reset                                         reset; the request is then served
-core reset during an access                   ``reg_ack`` stays or goes low, synchronous to ``cfg_clk``; the request is
-                                              served again after the reset (writes and counter clears are idempotent)
-core reset after the acknowledge is on its    the acknowledge may arrive; its read data are those of the access
-way                                           
-``rst_cfg_n`` during an access                the access is aborted with no acknowledge; a write may or may not
-                                              have taken effect
-register write while traffic runs             takes effect when the acknowledge is raised; see the register table
-counter write in the cycle of a counted       the counter is cleared and that event is lost
-event
-two requests on one address                   not possible, the port carries one access at a time
-============================================  ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - request while the core or a partition is in reset
+     - no acknowledge until the head and all four partitions are out of reset; the request is then served
+   * - core reset during an access
+     - ``reg_ack`` stays or goes low, synchronous to ``cfg_clk``; the request is served again after the reset (writes and counter clears are idempotent)
+   * - core reset after the acknowledge is on its way
+     - the acknowledge may rise for one cycle; its read data are those of the access
+   * - ``rst_cfg_n`` during an access
+     - the access is aborted with no acknowledge; a write may or may not have taken effect
+   * - register write while traffic runs
+     - takes effect when the acknowledge is raised; see the register table
+   * - counter write in the cycle of a counted event
+     - the counter is cleared and that event is lost
+   * - two requests on one address
+     - not possible, the port carries one access at a time
 
 Registers
 =========

@@ -83,13 +83,17 @@ exactly, as a row pass over ``n`` and a column pass over ``m``, with 16-bit I an
 streams ``s = 2v + c`` of that partition.
 
 In frame ``f`` of a slot the head issues stream ``s = f`` to all four partitions, one sample each, at a fixed delay of at
-most 16 cycles from the start of the frame, so every partition gets exactly one sample every 8 cycles. The sample carries ``smp_first`` when the slot is slot 0 of a window. A sample is issued
+most 16 cycles from the start of the frame, so every partition gets exactly one sample every 8 cycles. The RTL takes the
+DFT's copy of the snapshot in cycle 3 of the slot and loads the samples of frame ``f`` into the down stations 11 cycles
+after the frame starts. The sample carries ``smp_first`` when the slot is slot 0 of a window. A sample is issued
 to a partition only while its ready bit is high.
 
 Partition
 =========
 
 A partition starts its window count at the first sample with ``smp_first`` after its reset, and ignores samples before it.
+Its window count advances after the stream 7 sample of slot 127. A sample with ``smp_first`` in any other slot restarts
+the sample index and the chirp phase and starts a new window, and the bins of the interrupted window are not specified.
 The processing below runs per stream. All streams of a partition share one dechirp multiplier, one FFT pipeline and one
 peak search unit in time.
 
@@ -121,10 +125,11 @@ samples) is bin ``bitrev7(i)`` of that window, scaled by 1/128. The outputs that
 reset belong to no window and are dropped.
 
 The delay lines hold 8 x 127 words of 32 bits (16-bit I and Q) in the two 256x64 SRAMs. Streams ``2i`` and ``2i+1`` share
-a SRAM word at the same delay position: stream ``2i`` in bits 31:0 and stream ``2i+1`` in bits 63:32. SRAM 0 holds stage 1
+a SRAM word at the same delay position: stream ``2i`` in bits 31:0 and stream ``2i+1`` in bits 63:32, each with I in its
+low half. SRAM 0 holds stage 1
 (256 words). SRAM 1 holds stages 2 to 7 at the base addresses 0, 128, 192, 224, 240 and 248, with 128, 64, 32, 16, 8 and
 4 words. Each stage reads a word once and writes it once per two samples (16 cycles). SRAM 0 is thus busy 2 cycles in 16
-and SRAM 1 is busy 12 cycles in 16. The access schedule is a fixed table in the section Delay-line schedule, and an
+and SRAM 1 is busy 12 cycles in 16. The access schedule is a fixed table in the spectrum path timing document, section Delay-line schedule, and an
 assertion in the RTL checks that no SRAM is asked for two accesses in one cycle.
 
 Block exponent and quantizer
@@ -143,7 +148,9 @@ Two 256x64 SRAMs hold the bins of the last two windows. Window ``w`` is written 
 ``32*s + j``, with stream ``s`` and word ``j`` (0 to 31), holds bins ``j``, ``j+32``,
 ``j+64`` and ``j+96`` in bits ``[16i+15:16i]`` for ``i`` from 0 to 3, each with I in the low byte and Q in the high byte.
 Four consecutive FFT outputs of a stream fill one word, since outputs ``4j' + r`` carry bins ``bitrev5(j') + 32*bitrev2(r)``.
-The exponent of each stream and buffer is kept in flops beside the buffer.
+The exponent of each stream and buffer is kept in flops beside the buffer and replaced when bin 0 of its window is
+written. A word is filled by reading it and writing it back with one more bin, so it is complete only after its fourth
+bin.
 
 Read port
 ---------
@@ -151,8 +158,8 @@ Read port
 A read request names a stream, a buffer and a word. It is answered with the word and the exponent of that stream and buffer
 in the up bundle. A request loaded into the west input register at clock edge ``n`` is answered from the west output
 register after edge ``n+3``, so that the requester sees the data 6 cycles after it issued the request (section Bin
-reads). A read never meets a write on the same SRAM when the lanes
-keep to their schedule. Should it happen, the write is performed and the read data are not specified.
+reads). A read never meets a fill access of the same SRAM when the lanes
+keep to their schedule. Should it happen, the fill access is performed and the read data are not specified.
 
 Peak search
 -----------
@@ -195,7 +202,9 @@ Partition registers
 -------------------
 
 Configuration writes in the down bundle set ``PRE_LEN`` (address 0, 5 bits) and ``PEAK_MIN`` (address 1, 16 bits).
-Writes to other addresses are ignored. A new value applies from the next tracker update or bin after it arrives.
+Writes to other addresses are ignored. A new value applies from the next tracker update or bin after it arrives, and a
+tracker update never sees half of a write. Both return to their reset values (8 and 1024) on a core reset, when the head's
+copies do too. A record carries the tracker's bin at the time its flag rose.
 
 Ready bit
 ---------
@@ -212,16 +221,16 @@ The head owns the request frame of 4 cycles. Lane ``l`` (0 to ``LANES-1``) may i
 frame, and the weight fetcher only in phase 3, so no partition ever sees two requests in one cycle. The latency from the
 request register to the requester's input register is exactly 6 cycles for every partition:
 
-=====  ==================================================  ================
-cycle  from and to                                         distance
-=====  ==================================================  ================
-1      head request station to partition west input reg    up to 4.4 mm
-2      input register to bin SRAM address and enables      up to 1 mm
-3      SRAM clock to output, to the read-data register     short
-4      read-data register to the partition west output    up to 1 mm
-5      partition output register to the head up station    up to 4 mm
-6      up station and crossbar to the requester input      inside the head
-=====  ==================================================  ================
+=====  ========================================================  ================
+cycle  from and to                                               distance
+=====  ========================================================  ================
+1      head request station to partition west input register     up to 4.4 mm
+2      input register to bin SRAM address and enables            up to 1 mm
+3      SRAM clock to output, to the read-data register           short
+4      read-data register to the partition output register       up to 1 mm
+5      partition output register to the head up station          up to 4 mm
+6      up station and crossbar to the requester input            inside the head
+=====  ========================================================  ================
 
 Pass-through bundles are buffered wires, so the count is the same for every position. The crossbar takes the word that
 arrives 6 cycles after a request from the partition that was asked. For each partition the head measures the cycles from
@@ -335,17 +344,17 @@ the port's output register. A word that finds the FIFO full is dropped and count
 because the bins they read are overwritten two windows later. Lanes write in a fixed order when two symbols are ready in
 one cycle (lower lane first). Since the SRAM has one port, the symbol port gives at most one word every two cycles.
 
-=========  ======  ===========================================================
-bits       field   meaning
-=========  ======  ===========================================================
-6:0        symbol  winning bin minus the reference bin, modulo 128
-7          last    the packet's last symbol
-13:8       context context number
-15:14      copies  number of copies minus 1
-23:16      index   symbol number within the packet, from 0
-30:24      window  data window ``w + 1 + index``, modulo 128
-31         channel the packet's channel
-=========  ======  ===========================================================
+=========  =======  ===========================================================
+bits       field    meaning
+=========  =======  ===========================================================
+6:0        symbol   winning bin minus the reference bin, modulo 128
+7          last     the packet's last symbol
+13:8       context  context number
+15:14      copies   number of copies minus 1
+23:16      index    symbol number within the packet, from 0
+30:24      window   data window ``w + 1 + index``, modulo 128
+31         channel  the packet's channel
+=========  =======  ===========================================================
 
 Arrival model
 =============
@@ -369,8 +378,10 @@ synchronizes ``rst_cfg_n`` for the register port. In ``test_mode`` the synchroni
 ``rst_core_n`` alone clears the head's and the partitions' datapath, contexts, trackers, counters and registers, and
 ``elem_ready`` and ``sym_valid`` are low while it is asserted. The register port answers no request until the head and all
 four partitions are out of reset. A request held across the reset is served after it. The acknowledge is driven by
-``cfg_clk`` flops, which see the core reset only through a synchronizer into ``cfg_clk`` and clear ``reg_ack``
-synchronously, so ``reg_ack`` never falls at an arbitrary point of a ``cfg_clk`` cycle. The read data register of the core
+``cfg_clk`` flops, which see the core reset only through a reset synchronizer and a two-flop synchronizer into
+``cfg_clk`` and clear ``reg_ack`` synchronously, within three ``cfg_clk`` cycles of ``rst_core_n`` falling. So ``reg_ack``
+never falls at an arbitrary point of a ``cfg_clk`` cycle. An acknowledge that was already in its synchronizer can still
+rise for one cycle before the clear. The read data register of the core
 side keeps its value through a core reset, so an acknowledge that was already on its way carries the data of the access
 that it acknowledges.
 

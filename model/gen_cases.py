@@ -1,0 +1,481 @@
+#!/usr/bin/env python3
+"""Write the test cases under tests/cases from seeded packet scenarios."""
+
+import argparse
+import math
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import wheatear  # noqa: E402
+from wheatear import hexfile  # noqa: E402
+from wheatear.top import COUNTER_ADDR, REG_CAL, REG_PEAK_MIN, REG_PKT_LEN, REG_PRE_LEN  # noqa: E402
+
+N = 128
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+@dataclass
+class Source:
+    channel: int
+    u: float
+    v: float
+    amplitude: float
+    freq: float
+    offset: int
+    start: int
+    data: list
+    pre_len: int
+    phase: float = 0.0
+    report: bool = False
+
+    @property
+    def flag_window(self):
+        return self.start + self.pre_len - 1
+
+    @property
+    def cluster(self):
+        u = int(math.floor(self.u)) % 4
+        v = int(math.floor(self.v)) % 4
+        return {(u, v), ((u + 1) % 4, v), (u, (v + 1) % 4), ((u + 1) % 4, (v + 1) % 4)}
+
+    def baseband(self):
+        """Chirp symbols of the packet, one per 128 samples from its start."""
+        symbols = [0] * self.pre_len + list(self.data)
+        n = np.arange(N)
+        pieces = []
+        for i, s in enumerate(symbols):
+            phase = (math.pi * n * n / N + 2 * math.pi * s * n / N
+                     + 2 * math.pi * self.freq * (N * i + n) / N + self.phase)
+            pieces.append(self.amplitude * np.exp(1j * phase))
+        return np.concatenate(pieces)
+
+    def steering(self):
+        m, n = np.divmod(np.arange(16), 4)
+        return np.exp(2j * math.pi * (self.u * m + self.v * n) / 4)
+
+
+@dataclass
+class Scenario:
+    name: str
+    seed: int
+    windows: int
+    pre_len: int
+    pkt_len: int
+    peak_min: int
+    sources: list = field(default_factory=list)
+    noise: float = 1.5
+    lost: dict = field(default_factory=dict)
+    note: str = ""
+    first_frame: int = 0
+    require: object = None
+
+
+def cal_errors(rng):
+    gain = rng.uniform(0.8, 1.2, size=(2, 16))
+    angle = rng.uniform(-math.pi, math.pi, size=(2, 16))
+    return gain * np.exp(1j * angle)
+
+
+def cal_word(error):
+    inverse = 1 / error
+    wi = int(round(16384 * inverse.real)) & 0xFFFF
+    wq = int(round(16384 * inverse.imag)) & 0xFFFF
+    return wq << 16 | wi
+
+
+def element_samples(scenario, rng, errors):
+    """Element samples (samples, 2, 16) at the 12-bit input, index = global sample."""
+    total = scenario.windows * N
+    x = np.zeros((total, 2, 16), dtype=complex)
+    first = total
+    for src in scenario.sources:
+        base = src.baseband()
+        begin = N * src.start + src.offset
+        first = min(first, begin)
+        end = min(begin + len(base), total)
+        x[begin:end, src.channel, :] += np.outer(base[: end - begin], src.steering())
+    x *= errors[None]
+    quiet = max(first - 16, 0)
+    scenario.first_frame = 8 * (quiet - 1)
+    noise = rng.normal(0, scenario.noise, size=x.shape) + 1j * rng.normal(0, scenario.noise, size=x.shape)
+    x[quiet:] += noise[quiet:]
+    xi = np.clip(np.rint(x.real), -2048, 2047).astype(np.int64)
+    xq = np.clip(np.rint(x.imag), -2048, 2047).astype(np.int64)
+    clipped = int((np.abs(x.real) > 2047).sum() + (np.abs(x.imag) > 2047).sum())
+    return xi, xq, clipped
+
+
+def pack_beat(xi, xq, sample, beat):
+    channel = beat // 4
+    data = 0
+    for k in range(4):
+        e = 4 * (beat % 4) + k
+        data |= ((int(xq[sample, channel, e]) & 0xFFF) << 12 | (int(xi[sample, channel, e]) & 0xFFF)) << (24 * k)
+    return data
+
+
+def stimulus(scenario, xi, xq):
+    """Frames of snapshots 0 onward; snapshot j carries global sample j + 1."""
+    last = scenario.windows * N - 1
+    lines = []
+    for j in range(last):
+        for beat in range(8):
+            valid, first = 1, int(beat == 0)
+            valid, first = scenario.lost.get((j, beat), (valid, first))
+            lines.append(valid << 97 | first << 96 | pack_beat(xi, xq, j + 1, beat))
+    return lines
+
+
+def registers(scenario, errors):
+    regs = []
+    for c in range(2):
+        for e in range(16):
+            regs.append((REG_CAL + 16 * c + e, cal_word(errors[c, e])))
+    regs.append((REG_PRE_LEN, scenario.pre_len))
+    regs.append((REG_PEAK_MIN, scenario.peak_min))
+    regs.append((REG_PKT_LEN, scenario.pkt_len))
+    return regs
+
+
+def match_packets(scenario, result):
+    """Pair every source with the model packet that carries it."""
+    pairs = []
+    for src in scenario.sources:
+        best = None
+        for packet in result.packets:
+            late = packet.window - src.flag_window
+            if packet.channel != src.channel or not (late == 0 or (src.report and late == 1)):
+                continue
+            beams = {copy.beam for copy in packet.copies}
+            overlap = len(beams & src.cluster)
+            bin_error = min((packet.ref - src.freq + src.offset) % N, (src.freq - src.offset - packet.ref) % N)
+            if overlap >= 2 and bin_error <= 1 and (best is None or overlap > best[0]):
+                best = (overlap, packet)
+        pairs.append((src, best[1] if best else None))
+    return pairs
+
+
+def truth_words(src, packet):
+    words = []
+    for index, word in enumerate(packet.words):
+        words.append((word & ~0x7F) | src.data[index])
+    return words
+
+
+def build(scenario):
+    rng = np.random.default_rng(scenario.seed + 1000)
+    errors = cal_errors(rng)
+    xi, xq, clipped = element_samples(scenario, rng, errors)
+    stim = stimulus(scenario, xi, xq)
+    regs = registers(scenario, errors)
+    result = wheatear.run(hexfile.stim_frames(stim), regs, scenario.windows)
+    return stim, regs, result, clipped
+
+
+def sort_words(words):
+    return sorted(words, key=lambda w: ((w >> 24) & 0x7F, w))
+
+
+def case_files(scenario, stim, regs, result):
+    expect = sort_words([word for _, word in result.words])
+    truth = []
+    report = []
+    for src, packet in match_packets(scenario, result):
+        if packet is None:
+            raise RuntimeError("%s: a source formed no packet" % scenario.name)
+        if src.report:
+            report += truth_words(src, packet)
+        else:
+            truth += truth_words(src, packet)
+    counters = [COUNTER_ADDR[name] << 32 | result.counters[name] for name in COUNTER_ADDR]
+    counters += [(0x18 + q) << 32 | result.counters["BINLAT%d" % q] for q in range(4)]
+    files = {
+        "stim": stim,
+        "regs": [addr << 32 | data for addr, data in regs],
+        "expect": expect,
+        "truth": sort_words(truth),
+        "counters": counters,
+    }
+    if report:
+        files["truth_report"] = sort_words(report)
+    return files
+
+
+def write_case(scenario, files):
+    folder = os.path.join(CASES, scenario.name)
+    os.makedirs(folder, exist_ok=True)
+    for name, values in files.items():
+        hexfile.write(os.path.join(folder, name + ".hex"), values, hexfile.WIDTHS[name])
+
+
+# scenarios
+
+def spaced_bins(rng, count, spacing, taken=()):
+    chosen = list(taken)
+    result = []
+    while len(result) < count:
+        b = int(rng.integers(0, N))
+        if all(min((b - c) % N, (c - b) % N) >= spacing for c in chosen):
+            chosen.append(b)
+            result.append(b)
+    return result
+
+
+def place(channel, cluster, bin_centre, half, offset, amplitude, start, data, pre_len, rng):
+    u, v = cluster
+    freq = bin_centre + offset + (0.5 if half else 0.0)
+    return Source(channel, u + 0.5, v + 0.5, amplitude, freq, offset, start, data, pre_len,
+                  phase=float(rng.uniform(0, 2 * math.pi)))
+
+
+def single():
+    rng = np.random.default_rng(1)
+    sc = Scenario("single", 1, windows=12, pre_len=3, pkt_len=4, peak_min=384,
+                  note="one packet at the centre of cluster (1, 1) in channel 0, whole-bin tone, no offset")
+    data = [int(s) for s in rng.integers(0, N, 4)]
+    sc.sources.append(place(0, (1, 1), 37, False, 0, 100.0, 2, data, 3, rng))
+    return sc
+
+
+def workload(amplitude=110.0, spread_db=3.0, pre_len=3, pkt_len=6, peak_min=345, seed=2, half_share=0.4):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("workload", seed, windows=0, pre_len=pre_len, pkt_len=pkt_len, peak_min=peak_min,
+                  note="30 concurrent four-copy packets in one burst, then a second burst of 6 packets")
+    clusters = [(u, v) for u in range(4) for v in range(4)]
+    start = 2
+    for channel in range(2):
+        skip = int(rng.integers(0, 16))
+        used = [c for i, c in enumerate(clusters) if i != skip]
+        bins = spaced_bins(rng, len(used), 4)
+        for cluster, b in zip(used, bins):
+            offset = int(rng.integers(-8, 9))
+            amp = amplitude * 10 ** (-rng.uniform(0, spread_db) / 20)
+            data = [int(s) for s in rng.integers(0, N, pkt_len)]
+            sc.sources.append(place(channel, cluster, b, rng.uniform() < half_share, offset, amp, start,
+                                    data, pre_len, rng))
+    second = start + pre_len + pkt_len + 1
+    picks = rng.permutation(32)[:6]
+    bins = spaced_bins(rng, 6, 4)
+    for pick, b in zip(picks, bins):
+        channel, index = divmod(int(pick), 16)
+        offset = int(rng.integers(-8, 9))
+        amp = amplitude * 10 ** (-rng.uniform(0, spread_db) / 20)
+        data = [int(s) for s in rng.integers(0, N, pkt_len)]
+        sc.sources.append(place(channel, clusters[index], b, rng.uniform() < half_share, offset, amp, second,
+                                data, pre_len, rng))
+    sc.windows = second + pre_len + pkt_len + 1
+    return sc
+
+
+def adjacency(seed=10):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("adjacency", seed, windows=10, pre_len=3, pkt_len=4, peak_min=384,
+                  note="clusters that wrap across beams 3 and 0 of a row and of a column with half-bin tones "
+                       "at bins 127 and 0, two packets at one bin in clusters (0, 0) and (2, 2), and four "
+                       "half-bin packets in stream of beam (1, 2) of channel 1")
+
+    def data():
+        return [int(s) for s in rng.integers(0, N, 4)]
+
+    sc.sources.append(place(0, (1, 3), 127, True, 0, 100.0, 2, data(), 3, rng))
+    pair = [place(0, cluster, 40, False, 0, 100.0, 2, data(), 3, rng) for cluster in [(0, 0), (2, 2)]]
+    # A quarter turn between the two tones keeps their summed sidelobes in
+    # the eight beams between the clusters 4.8 dB below the main copies.
+    pair[1].phase = pair[0].phase + math.pi / 2
+    sc.sources += pair
+    sc.sources.append(place(1, (3, 1), 127, True, 0, 100.0, 2, data(), 3, rng))
+    for cluster, b in zip([(0, 1), (0, 2), (1, 1), (1, 2)], [20, 48, 76, 100]):
+        sc.sources.append(place(1, cluster, b, True, int(rng.integers(-4, 5)), 100.0, 2, data(), 3, rng))
+    sc.require = wrap_bins_seen
+    return sc
+
+
+def wrap_bins_seen(result):
+    """Both channels must record copies at bin 127 and at bin 0."""
+    seen = {(entry[3] % 2, entry[4]) for entry in result.log if entry[1] in ("open", "copy")}
+    return all((c, b) in seen for c in range(2) for b in (0, 127))
+
+
+def offsets(seed=4):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("offsets", seed, windows=18, pre_len=3, pkt_len=4, peak_min=384,
+                  note="packets at time offsets 0, +8 and -8 samples (checked), then 32 samples and, alone "
+                       "in later windows, 64 samples (reported in truth_report.hex)")
+
+    def data():
+        return [int(s) for s in rng.integers(0, N, 4)]
+
+    sc.sources.append(place(0, (0, 0), 30, False, 0, 100.0, 2, data(), 3, rng))
+    sc.sources.append(place(0, (2, 2), 70, False, 8, 100.0, 2, data(), 3, rng))
+    sc.sources.append(place(1, (0, 0), 110, False, -8, 100.0, 2, data(), 3, rng))
+    late = place(1, (2, 2), 50, False, 32, 100.0, 2, data(), 3, rng)
+    late.report = True
+    sc.sources.append(late)
+    # The half-window preamble ends must pass PEAK_MIN for the flag to rise
+    # after three chirps, so this packet is sent 3.5 dB stronger.
+    half = place(0, (1, 2), 90, False, 64, 150.0, 10, data(), 3, rng)
+    half.report = True
+    sc.sources.append(half)
+    return sc
+
+
+def busy_beam(seed=5):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("busy_beam", seed, windows=17, pre_len=3, pkt_len=8, peak_min=384,
+                  note="a packet in cluster (1, 2) whose preamble starts in beams (1, 2) and (2, 2) while "
+                       "the packet of cluster (1, 1) sends data there")
+    first_bin, second_bin = 30, 90
+    # The data of the first packet keeps two bins clear of the second preamble
+    # so that the second tracker neither starts early nor merges with it.
+    clear = [s for s in range(N) if min((first_bin + s - second_bin) % N, (second_bin - first_bin - s) % N) > 2]
+    first_data = [int(s) for s in rng.choice(clear, 8)]
+    second_data = [int(s) for s in rng.integers(0, N, 8)]
+    sc.sources.append(place(0, (1, 1), first_bin, False, 0, 100.0, 2, first_data, 3, rng))
+    sc.sources.append(place(0, (1, 2), second_bin, True, 3, 100.0, 5, second_data, 3, rng))
+    return sc
+
+
+def lost_beats(seed=6):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("lost_beats", seed, windows=12, pre_len=3, pkt_len=6, peak_min=384,
+                  note="two packets in sustained traffic with a lost beat, a lost elem_first beat and "
+                       "elem_first at beat 3, each in a different slot of the data windows")
+
+    def data():
+        return [int(s) for s in rng.integers(0, N, 6)]
+
+    sc.sources.append(place(0, (0, 0), 25, False, 0, 100.0, 2, data(), 3, rng))
+    sc.sources.append(place(1, (2, 1), 80, False, 2, 100.0, 2, data(), 3, rng))
+    sc.lost = {(5 * N + 40, 5): (0, 0), (6 * N + 77, 0): (1, 0), (8 * N + 10, 3): (1, 1)}
+    return sc
+
+
+SCENARIOS = {"single": single, "workload": workload, "adjacency": adjacency, "offsets": offsets,
+             "busy_beam": busy_beam, "lost_beats": lost_beats}
+
+
+def peak_levels(scenario, result):
+    """Weakest main copy and strongest other source at a source bin, as m << e, over full preamble windows."""
+    weakest = None
+    strongest = 0
+    for src in scenario.sources:
+        if src.report:
+            continue
+        centre = (src.freq - src.offset) % N
+        near = {int(math.floor(centre)) % N, int(math.ceil(centre)) % N}
+        for w in range(src.start + 1, src.flag_window + 1):
+            for u in range(4):
+                for v in range(4):
+                    g = 8 * u + 2 * v + src.channel
+                    e = int(result.exps[w, g])
+                    level = max(int(max(abs(result.qbins[w, g, b, 0]), abs(result.qbins[w, g, b, 1]))
+                                    + (min(abs(result.qbins[w, g, b, 0]), abs(result.qbins[w, g, b, 1])) >> 1)) << e
+                                for b in near)
+                    if (u, v) in src.cluster:
+                        weakest = level if weakest is None else min(weakest, level)
+                    else:
+                        strongest = max(strongest, level)
+    return weakest, strongest
+
+
+def describe(scenario, result):
+    pairs = match_packets(scenario, result)
+    good = 0
+    lines = []
+    margin = None
+    for src, packet in pairs:
+        if packet is None:
+            lines.append("  source ch%d (%.1f,%.1f) w%d: no packet" % (src.channel, src.u, src.v, src.flag_window))
+            continue
+        ok = packet.symbols == src.data
+        if ok and packet.metrics and not src.report:
+            low = min(10 * math.log10(best / max(second, 1)) for best, second in packet.metrics)
+            margin = low if margin is None else min(margin, low)
+        beams = sorted(copy.beam for copy in packet.copies)
+        good += ok and len(packet.copies) == 4
+        if not ok or len(packet.copies) != 4:
+            lines.append("  source ch%d (%.1f,%.1f) f=%.1f d=%d: ctx %d copies %s sent %s got %s" % (
+                src.channel, src.u, src.v, src.freq, src.offset, packet.context, beams, src.data, packet.symbols))
+    weakest, strongest = peak_levels(scenario, result)
+    lines.append("  PEAK_MIN %d, weakest main copy %s, strongest copy elsewhere %d, "
+                 "smallest symbol metric margin %.1f dB" % (scenario.peak_min, weakest, strongest, margin or 0))
+    return good, lines
+
+
+README_HEAD = """Test cases
+==========
+
+These cases were generated by model/gen_cases.py, which runs the reference model in model/wheatear on seeded
+packet scenarios. Every file is read with ``$readmemh``, and its first line holds the number of lines that follow.
+Every packet starts in window 2 or later, and the register writes of regs.hex must be complete before the frame
+given for each case, where the first non-zero element sample arrives. A run must cover the windows up to the last
+expected window plus 3, with ``sym_ready`` held high, so that ``SYM_DROP`` stays zero.
+
+"""
+
+
+def readme_line(scenario, files):
+    expect = files["expect"]
+    last = max(((w >> 24) & 0x7F for w in expect), default=0)
+    return ("* ``%s``: %s. PRE_LEN %d, PEAK_MIN %d, PKT_LEN %d, %d stimulus frames, %d expected words, "
+            "run to window %d, writes done before frame %d. Generated by gen_cases.py.\n" % (
+                scenario.name, scenario.note, scenario.pre_len, scenario.peak_min, scenario.pkt_len,
+                len(files["stim"]), len(expect), last + 3, scenario.first_frame))
+
+
+def bad_truth(files):
+    """The workload truth with one symbol changed, which the self-check must reject."""
+    truth = list(files["truth"])
+    truth[40] = (truth[40] & ~0x7F) | ((truth[40] + 1) & 0x7F)
+    folder = os.path.join(CASES, "bad_truth")
+    os.makedirs(folder, exist_ok=True)
+    hexfile.write(os.path.join(folder, "truth.hex"), truth, hexfile.WIDTHS["truth"])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--dry", action="store_true")
+    args = parser.parse_args()
+    names = args.cases or list(SCENARIOS)
+    lines = {}
+    for name in names:
+        scenario = SCENARIOS[name]()
+        stim, regs, result, clipped = build(scenario)
+        good, problems = describe(scenario, result)
+        print("%s: %d windows, %d frames, %d words, %d of %d sources correct, clipped %d, counters %s" % (
+            name, scenario.windows, len(stim), len(result.words), good, len(scenario.sources),
+            clipped, result.counters))
+        for line in problems:
+            print(line)
+        wrong = [src for src, packet in match_packets(scenario, result)
+                 if not src.report and (packet is None or packet.symbols != src.data or len(packet.copies) != 4)]
+        if wrong:
+            raise RuntimeError("%s: %d checked packets are not decoded with four copies" % (name, len(wrong)))
+        if scenario.require and not scenario.require(result):
+            raise RuntimeError("%s: the scenario does not show what it is meant to show" % name)
+        if args.dry:
+            continue
+        files = case_files(scenario, stim, regs, result)
+        write_case(scenario, files)
+        lines[name] = readme_line(scenario, files)
+        if name == "workload":
+            bad_truth(files)
+    if not args.dry and set(lines) == set(SCENARIOS):
+        with open(os.path.join(CASES, "README.rst"), "w") as f:
+            f.write(README_HEAD)
+            for name in SCENARIOS:
+                f.write(lines[name])
+            f.write("* ``bad_truth``: the workload truth with one symbol changed, a wrong input that the model "
+                    "self-check must reject. It holds truth.hex alone and is no bench case. Generated by "
+                    "gen_cases.py.\n")
+
+
+if __name__ == "__main__":
+    main()

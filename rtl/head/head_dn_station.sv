@@ -43,6 +43,7 @@ module head_dn_station
 
   clock_gate u_sample_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (beam_done),
     .test_enable (test_mode),
     .gated_clk   (sample_clk)

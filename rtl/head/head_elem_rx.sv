@@ -35,6 +35,7 @@ module head_elem_rx (
 
   clock_gate u_beat_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (elem_ready),
     .test_enable (test_mode),
     .gated_clk   (beat_clk)
@@ -97,6 +98,7 @@ module head_elem_rx (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (cal_valid && cal_position == 5'(p)),
       .test_enable (test_mode),
       .gated_clk   (element_clk)
@@ -139,6 +141,7 @@ module head_elem_rx (
 
   clock_gate u_held_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (held_load),
     .test_enable (test_mode),
     .gated_clk   (held_clk)
@@ -159,6 +162,7 @@ module head_elem_rx (
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (take && held_valid),
     .test_enable (test_mode),
     .gated_clk   (snapshot_clk)

@@ -145,6 +145,7 @@ module head_regfile (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_strobe && is_cal && access_addr[4:0] == 5'(i)),
       .test_enable (test_mode),
       .gated_clk   (cal_clk)

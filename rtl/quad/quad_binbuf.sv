@@ -182,6 +182,7 @@ module quad_binbuf (
   // Read-data registers beside the SRAMs
   clock_gate u_read0_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_done[0]),
     .test_enable (test_mode),
     .gated_clk   (read_clk[0])
@@ -189,6 +190,7 @@ module quad_binbuf (
 
   clock_gate u_read1_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_done[1]),
     .test_enable (test_mode),
     .gated_clk   (read_clk[1])

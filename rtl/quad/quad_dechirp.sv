@@ -65,6 +65,7 @@ module quad_dechirp (
 
   clock_gate u_input_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (accept),
     .test_enable (test_mode),
     .gated_clk   (input_clk)

@@ -267,6 +267,7 @@ module quad_fft (
 
     clock_gate u_out_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (compute_now[s]),
       .test_enable (test_mode),
       .gated_clk   (out_clk)
@@ -274,6 +275,7 @@ module quad_fft (
 
     clock_gate u_odd_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (compute_now[s] && even),
       .test_enable (test_mode),
       .gated_clk   (odd_clk)
@@ -281,6 +283,7 @@ module quad_fft (
 
     clock_gate u_even_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (result_now && !result_token.stream[0]),
       .test_enable (test_mode),
       .gated_clk   (even_clk)
@@ -469,6 +472,7 @@ module quad_fft (
 
     clock_gate u_sum_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (sum_now && history[0].stream == 3'(x)),
       .test_enable (test_mode),
       .gated_clk   (sum_clk)

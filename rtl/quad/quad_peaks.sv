@@ -193,6 +193,7 @@ module quad_peaks
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (candidate_valid && candidate_select[s]),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)

@@ -209,6 +209,7 @@ module quad_trackers
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (continue_valid && continue_select[s]),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)

@@ -65,7 +65,7 @@ First review
      - A full symbol FIFO had no safe outcome, since lanes cannot wait for bins that are overwritten.
      - medium
      - Lanes never stall; a word that finds the FIFO full is dropped and counted in ``SYM_DROP``.
-     - ``test=fifo_full case=workload``
+     - ``test=fifo_full case=fifo``
    * - R9
      - Records came faster than the single-port table could take them, and two copies arriving together could form one
        packet twice.

@@ -236,11 +236,26 @@ def place(channel, cluster, bin_centre, half, offset, amplitude, start, data, pr
 
 def single():
     rng = np.random.default_rng(1)
-    sc = Scenario("single", 1, windows=12, pre_len=3, pkt_len=4, peak_min=384,
+    sc = Scenario("single", 1, windows=9, pre_len=3, pkt_len=4, peak_min=384,
                   note="one packet at the centre of cluster (1, 1) in channel 0, whole-bin tone, no offset")
     data = [int(s) for s in rng.integers(0, N, 4)]
     sc.sources.append(place(0, (1, 1), 37, False, 0, 100.0, 2, data, 3, rng))
     return sc
+
+
+def burst(sc, rng, start, amplitude, spread_db, half_share):
+    """One four-copy packet in every cluster of both channels but one, all starting together."""
+    clusters = [(u, v) for u in range(4) for v in range(4)]
+    for channel in range(2):
+        skip = int(rng.integers(0, 16))
+        used = [c for i, c in enumerate(clusters) if i != skip]
+        bins = spaced_bins(rng, len(used), 4)
+        for cluster, b in zip(used, bins):
+            offset = int(rng.integers(-8, 9))
+            amp = amplitude * 10 ** (-rng.uniform(0, spread_db) / 20)
+            data = [int(s) for s in rng.integers(0, N, sc.pkt_len)]
+            sc.sources.append(place(channel, cluster, b, rng.uniform() < half_share, offset, amp, start,
+                                    data, sc.pre_len, rng))
 
 
 def workload(amplitude=110.0, spread_db=3.0, pre_len=3, pkt_len=6, peak_min=345, seed=2, half_share=0.4):
@@ -249,16 +264,9 @@ def workload(amplitude=110.0, spread_db=3.0, pre_len=3, pkt_len=6, peak_min=345,
                   note="30 concurrent four-copy packets in one burst, then a second burst of 6 packets")
     clusters = [(u, v) for u in range(4) for v in range(4)]
     start = 2
-    for channel in range(2):
-        skip = int(rng.integers(0, 16))
-        used = [c for i, c in enumerate(clusters) if i != skip]
-        bins = spaced_bins(rng, len(used), 4)
-        for cluster, b in zip(used, bins):
-            offset = int(rng.integers(-8, 9))
-            amp = amplitude * 10 ** (-rng.uniform(0, spread_db) / 20)
-            data = [int(s) for s in rng.integers(0, N, pkt_len)]
-            sc.sources.append(place(channel, cluster, b, rng.uniform() < half_share, offset, amp, start,
-                                    data, pre_len, rng))
+    burst(sc, rng, start, amplitude, spread_db, half_share)
+    # One quiet window between the bursts keeps the last data symbols of the
+    # first from starting trackers at the bins of the second burst's preambles.
     second = start + pre_len + pkt_len + 1
     picks = rng.permutation(32)[:6]
     bins = spaced_bins(rng, 6, 4)
@@ -269,13 +277,25 @@ def workload(amplitude=110.0, spread_db=3.0, pre_len=3, pkt_len=6, peak_min=345,
         data = [int(s) for s in rng.integers(0, N, pkt_len)]
         sc.sources.append(place(channel, clusters[index], b, rng.uniform() < half_share, offset, amp, second,
                                 data, pre_len, rng))
-    sc.windows = second + pre_len + pkt_len + 1
+    sc.windows = second + pre_len + pkt_len
+    return sc
+
+
+def fifo(amplitude=110.0, spread_db=3.0, pre_len=3, pkt_len=11, peak_min=345, seed=3, half_share=0.4):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("fifo", seed, windows=0, pre_len=pre_len, pkt_len=pkt_len, peak_min=peak_min,
+                  note="30 concurrent four-copy packets in one burst like the first of the workload, with "
+                       "PKT_LEN 11 so that a stall of ``sym_ready`` for 100,000 cycles from the first word "
+                       "overflows the 256-word FIFO by 74 words")
+    start = 2
+    burst(sc, rng, start, amplitude, spread_db, half_share)
+    sc.windows = start + pre_len + pkt_len
     return sc
 
 
 def adjacency(seed=10):
     rng = np.random.default_rng(seed)
-    sc = Scenario("adjacency", seed, windows=10, pre_len=3, pkt_len=4, peak_min=384,
+    sc = Scenario("adjacency", seed, windows=9, pre_len=3, pkt_len=4, peak_min=384,
                   note="clusters that wrap across beams 3 and 0 of a row and of a column with half-bin tones "
                        "at bins 127 and 0, two packets at one bin in clusters (0, 0) and (2, 2), and four "
                        "half-bin packets in stream of beam (1, 2) of channel 1")
@@ -304,22 +324,24 @@ def wrap_bins_seen(result):
 
 def offsets(seed=4):
     rng = np.random.default_rng(seed)
-    sc = Scenario("offsets", seed, windows=18, pre_len=3, pkt_len=4, peak_min=384,
-                  note="packets at time offsets 0, +8 and -8 samples (checked), then 32 samples and, alone "
-                       "in later windows, 64 samples (reported in truth_report.hex)")
+    sc = Scenario("offsets", seed, windows=10, pre_len=3, pkt_len=4, peak_min=384,
+                  note="packets at time offsets 0, +8 and -8 samples (checked), in the same windows as packets "
+                       "at 64 samples in channel 0 and 32 samples in channel 1 (reported in truth_report.hex), "
+                       "each in the cluster opposite a checked one")
 
     def data():
         return [int(s) for s in rng.integers(0, N, 4)]
 
     sc.sources.append(place(0, (0, 0), 30, False, 0, 100.0, 2, data(), 3, rng))
-    sc.sources.append(place(0, (2, 2), 70, False, 8, 100.0, 2, data(), 3, rng))
+    sc.sources.append(place(1, (2, 0), 70, False, 8, 100.0, 2, data(), 3, rng))
     sc.sources.append(place(1, (0, 0), 110, False, -8, 100.0, 2, data(), 3, rng))
     late = place(1, (2, 2), 50, False, 32, 100.0, 2, data(), 3, rng)
     late.report = True
     sc.sources.append(late)
-    # The half-window preamble ends must pass PEAK_MIN for the flag to rise
-    # after three chirps, so this packet is sent 3.5 dB stronger.
-    half = place(0, (1, 2), 90, False, 64, 150.0, 10, data(), 3, rng)
+    # The first preamble window holds only half a chirp of this packet, and it
+    # must still pass PEAK_MIN for the flag to rise after three windows. That
+    # takes an amplitude of 108 here, so the packet is sent at 125 (1.9 dB up).
+    half = place(0, (2, 2), 90, False, 64, 125.0, 2, data(), 3, rng)
     half.report = True
     sc.sources.append(half)
     return sc
@@ -327,15 +349,15 @@ def offsets(seed=4):
 
 def busy_beam(seed=5):
     rng = np.random.default_rng(seed)
-    sc = Scenario("busy_beam", seed, windows=17, pre_len=3, pkt_len=8, peak_min=384,
+    sc = Scenario("busy_beam", seed, windows=12, pre_len=3, pkt_len=4, peak_min=384,
                   note="a packet in cluster (1, 2) whose preamble starts in beams (1, 2) and (2, 2) while "
                        "the packet of cluster (1, 1) sends data there")
     first_bin, second_bin = 30, 90
     # The data of the first packet keeps two bins clear of the second preamble
     # so that the second tracker neither starts early nor merges with it.
     clear = [s for s in range(N) if min((first_bin + s - second_bin) % N, (second_bin - first_bin - s) % N) > 2]
-    first_data = [int(s) for s in rng.choice(clear, 8)]
-    second_data = [int(s) for s in rng.integers(0, N, 8)]
+    first_data = [int(s) for s in rng.choice(clear, 4)]
+    second_data = [int(s) for s in rng.integers(0, N, 4)]
     sc.sources.append(place(0, (1, 1), first_bin, False, 0, 100.0, 2, first_data, 3, rng))
     sc.sources.append(place(0, (1, 2), second_bin, True, 3, 100.0, 5, second_data, 3, rng))
     return sc
@@ -343,12 +365,12 @@ def busy_beam(seed=5):
 
 def lost_beats(seed=6):
     rng = np.random.default_rng(seed)
-    sc = Scenario("lost_beats", seed, windows=12, pre_len=3, pkt_len=6, peak_min=384,
+    sc = Scenario("lost_beats", seed, windows=9, pre_len=3, pkt_len=4, peak_min=384,
                   note="two packets in sustained traffic with a lost beat, a lost elem_first beat and "
                        "elem_first at beat 3, each in a different slot of the data windows")
 
     def data():
-        return [int(s) for s in rng.integers(0, N, 6)]
+        return [int(s) for s in rng.integers(0, N, 4)]
 
     sc.sources.append(place(0, (0, 0), 25, False, 0, 100.0, 2, data(), 3, rng))
     sc.sources.append(place(1, (2, 1), 80, False, 2, 100.0, 2, data(), 3, rng))
@@ -356,7 +378,7 @@ def lost_beats(seed=6):
     return sc
 
 
-SCENARIOS = {"single": single, "workload": workload, "adjacency": adjacency, "offsets": offsets,
+SCENARIOS = {"single": single, "workload": workload, "fifo": fifo, "adjacency": adjacency, "offsets": offsets,
              "busy_beam": busy_beam, "lost_beats": lost_beats}
 
 
@@ -438,6 +460,23 @@ def bad_truth(files):
     hexfile.write(os.path.join(folder, "truth.hex"), truth, hexfile.WIDTHS["truth"])
 
 
+def bench_bad_expect(files):
+    """The single case with one expected symbol changed, which the testbench must reject."""
+    expect = list(files["expect"])
+    expect[0] ^= 0x7F
+    folder = os.path.join(CASES, "bench_bad_expect")
+    os.makedirs(folder, exist_ok=True)
+    hexfile.write(os.path.join(folder, "expect.hex"), expect, hexfile.WIDTHS["expect"])
+    for name in ("stim", "regs", "truth", "counters"):
+        link = os.path.join(folder, name + ".hex")
+        target = os.path.join("..", "single", name + ".hex")
+        if os.path.islink(link) and os.readlink(link) == target:
+            continue
+        if os.path.lexists(link):
+            os.remove(link)
+        os.symlink(target, link)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*")
@@ -467,11 +506,16 @@ def main():
         lines[name] = readme_line(scenario, files)
         if name == "workload":
             bad_truth(files)
+        if name == "single":
+            bench_bad_expect(files)
     if not args.dry and set(lines) == set(SCENARIOS):
         with open(os.path.join(CASES, "README.rst"), "w") as f:
             f.write(README_HEAD)
             for name in SCENARIOS:
                 f.write(lines[name])
+            f.write("* ``bench_bad_expect``: the single case with one expected symbol changed, a wrong input "
+                    "that the testbench must reject. Its other files link to those of single. Generated by "
+                    "gen_cases.py.\n")
             f.write("* ``bad_truth``: the workload truth with one symbol changed, a wrong input that the model "
                     "self-check must reject. It holds truth.hex alone and is no bench case. Generated by "
                     "gen_cases.py.\n")

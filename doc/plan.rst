@@ -201,7 +201,8 @@ register after edge ``n+3``, and the record's pending flag clears. With nothing 
 Partition registers
 -------------------
 
-Configuration writes in the down bundle set ``PRE_LEN`` (address 0, 5 bits) and ``PEAK_MIN`` (address 1, 16 bits).
+Configuration writes in the down bundle set ``PRE_LEN`` (address 2, 5 bits) and ``PEAK_MIN`` (address 3, 16 bits),
+the low four bits of their head addresses.
 Writes to other addresses are ignored. A new value applies from the next tracker update or bin after it arrives, and a
 tracker update never sees half of a write. Both return to their reset values (8 and 1024) on a core reset, when the head's
 copies do too. A record carries the tracker's bin at the time its flag rose.

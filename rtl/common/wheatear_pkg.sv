@@ -39,8 +39,8 @@ package wheatear_pkg;
   localparam int WINDOW_CYCLES   = FFT_N * SLOT_CYCLES;
 
   // Partition register addresses (configuration writes)
-  localparam logic [3:0] QREG_PRE_LEN  = 4'd0;
-  localparam logic [3:0] QREG_PEAK_MIN = 4'd1;
+  localparam logic [3:0] QREG_PRE_LEN  = 4'd2;
+  localparam logic [3:0] QREG_PEAK_MIN = 4'd3;
   localparam logic [4:0]  PRE_LEN_RESET  = 5'd8;
   localparam logic [15:0] PEAK_MIN_RESET = 16'd1024;
 

@@ -124,6 +124,7 @@ module head_regfile (
   end
 
   // Configuration writes to the partitions
+  // A partition register's address is the low four bits of its head address (2 and 3)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid <= 1'b0;
@@ -131,7 +132,7 @@ module head_regfile (
       cfg_data <= 16'd0;
     end else begin
       cfg_valid <= write_strobe && (access_addr == 8'h02 || access_addr == 8'h03);
-      cfg_addr <= access_addr == 8'h02 ? QREG_PRE_LEN : QREG_PEAK_MIN;
+      cfg_addr <= access_addr[3:0];
       cfg_data <= access_addr == 8'h02 ? {11'd0, access_data[4:0]} : access_data[15:0];
     end
   end

@@ -1,0 +1,96 @@
+# wheatear_mbg constraints for the modes func and shift, and for the flow
+
+# The flow leaves scan_en free, so shift paths get hold repair too. test_mode is held at 0 in the flow,
+# because its paths exist only in test, where the shift mode times them at 40 ns.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+if {[info exists ::sdc_mode]} { set mode $::sdc_mode }
+set core_period [expr {$mode eq "shift" ? 40.0 : 7.41}]
+set cfg_period [expr {$mode eq "shift" ? 40.0 : 50.0}]
+
+# Clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+if {$mode eq "func"} {
+  # Functional mode: no shift, reset synchronizers and clock gates in use
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: no shift, reset synchronizers and clock gates in use
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "flow"} {
+  # Flow: reset synchronizers and clock gates in use, shift enable free
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode: scan flops take the chain input
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: reset synchronizers bypassed and clock gates open
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers, loads and derates
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# Element port, from the adjacent channelizer; elem_ready takes the port's budget too
+set_input_delay {*}$core_outside -max 2.9 [get_ports {elem_valid elem_first elem_data*}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {elem_valid elem_first elem_data*}]
+set_output_delay {*}$core_outside -max 2.9 [get_ports elem_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports elem_ready]
+
+# Symbol port; sym_ready takes the port's budget too
+set_output_delay {*}$core_outside -max 3.7 [get_ports {sym_valid sym_data*}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {sym_valid sym_data*}]
+set_input_delay {*}$core_outside -max 3.7 [get_ports sym_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports sym_ready]
+
+# Register port, all in cfg_clk flops at the north edge
+set_input_delay {*}$cfg_outside -max 20.0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$cfg_outside -max 20.0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$cfg_outside -min 0.0 [get_ports {reg_ack reg_rdata*}]
+
+# Register port crossings. The request and acknowledge levels pass two-flop synchronizers, and the
+# address, write data and read data are held for the whole handshake and sampled under it, so every
+# path between the clocks is bounded to one core cycle instead of timed.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk_core]
+# Same crossings as above, from the core side back to cfg_clk
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks cfg_clk]
+# Crossings have no hold requirement between the asynchronous clocks
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk_core]
+# Crossings have no hold requirement between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks cfg_clk]
+
+# Scan chains, budgeted like the partitions' own bundles
+set_input_delay {*}$core_outside -max [expr {$core_period - 0.72}] [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max [expr {$core_period - 0.72}] [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+
+# Scan enable reaches every flop, so it gets half the cycle inside
+set_input_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+
+# test_mode is set before a test and held, so its reset and clock-gate paths get the whole cycle
+set_input_delay {*}$core_outside -max 0.0 [get_ports test_mode]
+set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
+
+# Resets
+set_input_delay {*}$core_outside -max 0.0 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$cfg_outside -max 0.0 [get_ports rst_cfg_n]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports rst_cfg_n]
+# The resets are asynchronous and are released through reset synchronizers in both clocks, so they are bounded to one core cycle instead of timed
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# The resets are asynchronous, so they have no hold requirement
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

@@ -1,0 +1,110 @@
+{
+  "top": "beam_quad",
+  "files": [
+    "rtl/common/wheatear_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/complex_mult.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/quad/beam_quad.sv",
+    "rtl/quad/quad_binbuf.sv",
+    "rtl/quad/quad_chirp.sv",
+    "rtl/quad/quad_dechirp.sv",
+    "rtl/quad/quad_edge.sv",
+    "rtl/quad/quad_fft.sv",
+    "rtl/quad/quad_peaks.sv",
+    "rtl/quad/quad_regs.sv",
+    "rtl/quad/quad_sine_rom.sv",
+    "rtl/quad/quad_trackers.sv",
+    "rtl/quad/quad_twiddle_rom.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.41,
+      "target_ns": 7.41
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "wheatear_tb",
+    "files": [
+      "rtl/common/wheatear_pkg.sv",
+      "rtl/common/clock_gate.sv",
+      "rtl/common/complex_mult.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sram_256x32.sv",
+      "rtl/common/sram_256x64.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/head/head_assoc.sv",
+      "rtl/head/head_calib.sv",
+      "rtl/head/head_combiner.sv",
+      "rtl/head/head_contexts.sv",
+      "rtl/head/head_dft.sv",
+      "rtl/head/head_dn_station.sv",
+      "rtl/head/head_elem_rx.sv",
+      "rtl/head/head_grants.sv",
+      "rtl/head/head_lane.sv",
+      "rtl/head/head_regfile.sv",
+      "rtl/head/head_regport.sv",
+      "rtl/head/head_symfifo.sv",
+      "rtl/head/head_timebase.sv",
+      "rtl/head/head_up_station.sv",
+      "rtl/head/head_weight_fetch.sv",
+      "rtl/head/head_xbar.sv",
+      "rtl/head/wheatear_mbg.sv",
+      "tb/element_source.sv",
+      "tb/register_master.sv",
+      "tb/symbol_sink.sv",
+      "tb/wheatear_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_quad0",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=traffic +case=single",
+      "+test=traffic +case=adjacency",
+      "+test=traffic +case=offsets",
+      "+test=traffic +case=busy_beam",
+      "+test=traffic +case=lost_beats",
+      "+test=fifo_full +case=fifo",
+      "+test=core_reset +case=single",
+      "+test=cfg_reset +case=single",
+      "+test=resets",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/wheatear/top.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/beam_quad/setup.tcl",
+    "sdc": [
+      "constraints/beam_quad.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packets_combined",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

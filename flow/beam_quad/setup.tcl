@@ -1,0 +1,57 @@
+# beam_quad settings, by stage
+
+set design beam_quad
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macros [list $sram_master]
+set sdc_file constraints/beam_quad.sdc
+
+# Floorplan
+set utilization 0.52
+set core_margin {4.80 3.78}
+set min_band 100.0
+set min_column 150.0
+set band_weights {N 200 M 300 S 200}
+
+# SRAM strips from north to south, each with the edge its pins face
+set sram_strips {
+  *u_delay0.* south
+  *u_delay1.* north
+  *u_buf0.*   south
+  *u_buf1.*   north
+}
+set sram_halo {4.80 3.78}
+
+# Bundle pins on the side edges, south to north; a slot is its down bundle, then its up bundle
+set dn_width 69
+set up_width 81
+set edge_pin_layer Metal3
+set edge_pin_pitch 0.84
+set slot_gap 4.20
+
+# Clock, reset and test pins in the west logic column of the south edge
+set south_pins_from 100.0
+set south_pin_layer Metal2
+set south_pin_pitch 1.92
+set south_pins {clk_core rst_core_n scan_en test_mode}
+
+# Scan
+set scan_chains 4
+
+# Power
+set rail_width 0.44
+set strap_width 2.20
+set strap_pitch 75.60
+set strap_offset 13.60
+set sram_strap_width 2.20
+set sram_strap_pitch 20.00
+set sram_strap_offset 5.00
+
+# Placement
+# Share of the violating endpoints that timing repair works on
+set repair_tns_percent 100
+set place_density 0.60
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# Settings that the floorplan check reads back from the stage reports
+set report_settings {utilization sram_halo edge_pin_layer south_pin_layer top_signal_layer signal_layers scan_chains}

@@ -1,0 +1,143 @@
+# Procedures shared by the OpenROAD stages of both levels
+
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/checks.tcl
+
+# Runs repeat only at a fixed thread count
+set_thread_count $::env(THREADS)
+
+# Physical views of the cells and of macros, by kit name or by file
+proc read_kit_lefs {macros} {
+  global kit_tech_lef kit_cell_lef
+  read_lef $kit_tech_lef
+  read_lef $kit_cell_lef
+  foreach name $macros {
+    read_lef [expr {[file exists $name] ? $name : [kit_macro_view $name lef]}]
+  }
+}
+
+# Timing views of one corner
+proc read_kit_libs {macros {role slow}} {
+  read_liberty [kit_cell_lib $role]
+  foreach name $macros {
+    read_liberty [expr {[file exists $name] ? $name : [kit_macro_view $name lib $role]}]
+  }
+}
+
+# The platform's pitches miss the cell grid on Metal1 to Metal5
+proc make_level_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc set_level_rc {} {
+  global kit_platform
+  source $kit_platform/setRC.tcl
+}
+
+# The SDC is read with its messages captured, and a name that matches nothing stops the stage
+proc read_level_sdc {file} {
+  utl::teeStringBegin
+  set failed [catch { uplevel #0 [list source $file] } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "$file: $message"
+  }
+  set unmatched [regexp -all -line -inline {^.*(?:not found|matches nothing|no .* matched).*$} $log]
+  if {[llength $unmatched]} {
+    error "$file names objects that do not exist:\n[join $unmatched \n]"
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+}
+
+# Instances of a master whose name matches a pattern, by query, so a renamed hierarchy costs nothing
+proc find_macros {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc find_macro {master pattern} {
+  set found [find_macros $master $pattern]
+  if {[llength $found] != 1} {
+    error "expected one $master matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# Snap a length in microns down to a pitch
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+}
+
+proc stdcell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return [expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+}
+
+proc macro_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return [expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+}
+
+proc core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[microns [$core dx]] * [microns [$core dy]]}]
+}
+
+# Pins in a row along one edge, the first name nearest the start position
+proc place_pins_along {names edge layer start pitch} {
+  set die [[ord::get_db_block] getDieArea]
+  set length 1.0
+  set width 0.2
+  set position $start
+  foreach name $names {
+    switch $edge {
+      west  { set location [list [expr {[microns [$die xMin]] + $length / 2}] $position]; set size [list $length $width] }
+      east  { set location [list [expr {[microns [$die xMax]] - $length / 2}] $position]; set size [list $length $width] }
+      south { set location [list $position [expr {[microns [$die yMin]] + $length / 2}]]; set size [list $width $length] }
+      north { set location [list $position [expr {[microns [$die yMax]] - $length / 2}]]; set size [list $width $length] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+proc bus_names {port first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} { lappend names "$port\[$bit\]" }
+  return $names
+}
+
+proc write_stage {level_dir stage} {
+  write_def $level_dir/$stage.def
+  write_verilog $level_dir/$stage.v
+  write_db $level_dir/$stage.odb
+}

@@ -1,0 +1,51 @@
+# Placement shared by both levels: global placement, repair, legal positions and the stage checks
+
+proc place_level {level_dir libs} {
+  global sdc_file signal_layers place_density report_settings sram_halo repair_tns_percent
+
+  read_kit_libs $libs
+  read_db $level_dir/floorplan.odb
+  read_level_sdc $sdc_file
+  set_level_rc
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+  set_global_routing_layer_adjustment $signal_layers 0.05
+
+  # Timing-driven placement stays off, as scan flops on IHP need it off
+  global_placement -density $place_density -routability_driven
+
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+
+  # Setup repair on placement wires, ahead of the clock tree
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/place_before_repair.txt
+  repair_timing -setup -setup_margin 0.05 -repair_tns $repair_tns_percent
+
+  # repair_timing strings long chains of rebuffer cells on some paths and then fails on them, so
+  # they are taken out and the paths repaired again by sizing alone
+  set chains [get_cells -quiet rebuffer*]
+  if {[llength $chains] > 0} {
+    remove_buffers {*}$chains
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns $repair_tns_percent -skip_buffering
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+
+  # Repair buffers join the supplies here
+  global_connect
+
+  # A stage that reaches here with an untimed endpoint, a bad macro or a loose supply fails
+  check_constraints
+  check_macros
+  check_supplies
+
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $level_dir/reports/place_paths.txt
+  report_design_area
+  write_timing_report $level_dir/reports/place_timing.txt
+  write_floorplan_report $level_dir/reports/place.txt place $report_settings $sram_halo
+  write_stage $level_dir place
+}

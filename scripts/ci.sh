@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Checks run on every landing; prints one line per check and 'N passed, M failed'
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# One check: its name, then the command; the log stays under build/ci
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS  %-24s %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-24s %5d s\n' "$name" $((SECONDS - start))
+    tail -n 30 "$out/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A check that must fail on a bad input
+must_fail() {
+  local name=$1
+  shift
+  if "$@" > "$out/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    printf 'FAIL  %-24s passed a bad input\n' "$name"
+  else
+    passed=$((passed + 1))
+    printf 'PASS  %-24s rejected its bad input\n' "$name"
+  fi
+}
+
+# signoff's verdict: FAIL or ERROR exits non-zero, and a PARTIAL run with a failed check is no pass either
+signoff_check() {
+  local config=$1 folder=$2
+  shift 2
+  signoff run "$config" --out "$folder" "$@" || return 1
+  python3 scripts/signoff_verdict.py "$folder/report.json"
+}
+
+# The flow runs in the background while the bench and mutants take the foreground
+(make quad-place top-synth > "$out/flow-run.log" 2>&1; echo $? > "$out/flow.status") &
+flow_job=$!
+
+check model python3 -m model.selfcheck
+must_fail model-bad python3 -m model.selfcheck workload --truth tests/cases/bad_truth/truth.hex
+check signoff-top signoff_check signoff/wheatear_mbg.toml "$out/signoff_top" --only lock,design,bench
+check signoff-quad signoff_check signoff/beam_quad.toml "$out/signoff_quad" --only lock,design
+check bench-bad make -f tb/bench.mk bench-bad
+
+wait $flow_job
+check flow sh -c "tail -n 20 $out/flow-run.log; exit \$(cat $out/flow.status)"
+check early-quad signoff_check signoff/beam_quad.toml "$out/early_quad" --early build/beam_quad/place.odb
+check early-top signoff_check signoff/wheatear_mbg.toml "$out/early_top" --early build/wheatear_mbg/synth.v
+check floorplan python3 scripts/check_floorplan.py build/beam_quad/reports/place.txt
+must_fail floorplan-bad python3 scripts/check_floorplan.py tests/cases/floorplan_unparsed_line.txt
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

@@ -27,8 +27,9 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode: no shift, reset synchronizer and clock gates in use
   set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "flow"} {
-  # Flow: reset synchronizers and clock gates in use, shift enable free
+} elseif {$mode eq "flow" || $mode eq "view"} {
+  # Flow and timing views: reset synchronizer and clock gates in use, shift enable free. Without this
+  # the views carry an arc from rst_core_n through the bypass to every register of the partition.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
   # Shift mode: scan flops take the chain input

@@ -124,9 +124,15 @@ module quad_binbuf (
   assign fill_read = step[1];
   assign fill_write = step[3];
 
+  // The pair goes in through a constant select per lane. Yosys turns a variable select on the
+  // left into a part-select with a negative index, which Verilator reads as index 0.
   always_comb begin
     fill_word = read_word[fft_window];
-    fill_word[16 * lane +: 16] = {quantized_q, quantized_i};
+    for (int l = 0; l < 4; l++) begin
+      if (lane == 2'(l)) begin
+        fill_word[16 * l +: 16] = {quantized_q, quantized_i};
+      end
+    end
   end
 
   // Exponents of each stream and buffer

@@ -45,13 +45,15 @@ signoff_check() {
   python3 scripts/signoff_verdict.py "$folder/report.json"
 }
 
-# The flow runs in the background while the bench and mutants take the foreground
+# The flow runs in the background while the bench and mutants take the foreground; its openroad
+# runs use 8 threads and the mutants take the remaining cores
 (make quad-place top-synth > "$out/flow-run.log" 2>&1; echo $? > "$out/flow.status") &
 flow_job=$!
 
 check model python3 -m model.selfcheck
 must_fail model-bad python3 -m model.selfcheck workload --truth tests/cases/bad_truth/truth.hex
-check signoff-top signoff_check signoff/wheatear_mbg.toml "$out/signoff_top" --only lock,design,bench
+must_fail verdict-bad python3 scripts/signoff_verdict.py tests/cases/signoff_failed_report.json
+check signoff-top signoff_check signoff/wheatear_mbg.toml "$out/signoff_top" --only lock,design,bench,mutants -j 6
 check signoff-quad signoff_check signoff/beam_quad.toml "$out/signoff_quad" --only lock,design
 check bench-bad make -f tb/bench.mk bench-bad
 

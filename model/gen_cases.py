@@ -137,8 +137,12 @@ def registers(scenario, errors):
     for c in range(2):
         for e in range(16):
             regs.append((REG_CAL + 16 * c + e, cal_word(errors[c, e])))
-    regs.append((REG_PRE_LEN, scenario.pre_len))
-    regs.append((REG_PEAK_MIN, scenario.peak_min))
+    # The workload and fifo cases write the two partition registers in the other order, so a
+    # partition that took one write for both registers ends with a wrong value in some case
+    partition = [(REG_PRE_LEN, scenario.pre_len), (REG_PEAK_MIN, scenario.peak_min)]
+    if scenario.name in ("workload", "fifo"):
+        partition.reverse()
+    regs.extend(partition)
     regs.append((REG_PKT_LEN, scenario.pkt_len))
     return regs
 

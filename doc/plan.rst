@@ -302,7 +302,8 @@ takes each collecting context in index order and, for each copy in order, reads 
 ``d`` is +1 when the magnitude (``max + min/2``) of its bin ``r + 1`` is at least that of its bin ``r - 1``, and -1
 otherwise. Each copy's weight is its bin ``r``, its neighbour weight its bin ``r + d``, and its exponent that of its stream
 and buffer. The context then becomes active. At most 30 contexts with four copies take 360 reads, which end by cycle 5856
-of the window.
+of the window, and at ``LANES = 3`` the 128 records of a window take 384 reads, which end by cycle 5952. A requester that
+gets no answer takes zero bins, so ``d`` is +1 when both side bins are missing.
 
 Taking every weight from one common bin of one window keeps the copies' phases aligned even when their own peaks lie one
 bin apart. The neighbour weight matters for a tone half-way between two bins. Such a packet shows two equal bins in every
@@ -323,11 +324,17 @@ with ``w_c`` the weight, ``n_c`` the neighbour weight, ``v_c[b]`` the copy's bin
 ``ev_c`` their exponents. The products are exact, so ``A[b]`` needs 41 bits per part. The metric is
 ``max(|Re|, |Im|) + (min(|Re|, |Im|) >> 1)`` of ``A[b]``, and the first bin in that order with the largest metric wins.
 The symbol is ``(winner - r) mod 128``. A lane takes one bin of one copy per cycle, 128 per copy, with the two products of
-the pair formed in parallel.
+the pair formed in parallel. Each bin is shifted by the exponent of the word it came from.
+
+The neighbour of bin ``b`` lies in the next word (``d = +1``) or the previous one (``d = -1``), so the lane keeps the last
+word and word 0 of every copy and combines a word when its neighbour word has arrived. The word at the wrap (word 31 for
+``d = +1``, word 0 for ``d = -1``) is combined while the next context reads its word 0, so no extra read is needed and a
+pass still takes one frame per word and copy. A pass takes the contexts that are active at cycle 256 of the window.
 
 The symbol with index ``i`` is the last when ``i + 1`` is at least ``PKT_LEN`` (a ``PKT_LEN`` of 0 means 256). Its word is
 marked last, and the context is freed at the end of the head window of that pass, so a record handled later in the same
-window never finds it free.
+window never finds it free. Until then the context is neither free nor collecting. Contexts keep their preamble window
+modulo 128, the width of the symbol word's window field.
 
 Bin-read answers
 ----------------
@@ -409,3 +416,34 @@ counter         counts
 ``SYM_DROP``    symbol words dropped at a full FIFO
 ``SYM_COUNT``   symbol words written into the FIFO
 ==============  ================================================================
+
+Floorplan and clocking
+======================
+
+The block lines the die's south edge. The head is at the west end, and ``u_quad0`` to ``u_quad3`` stand in a row to its
+east with plain 20 um channels between them. Inside a partition the four SRAMs are horizontal strips centred in x, from
+north to south: FFT delay line 0, band N (dechirp, FFT datapath, peak search), delay line 1, band M (feedthroughs,
+exponent and quantizer), bin buffer 0, band S (bin writes, read port, read-data registers) and bin buffer 1. The own
+bundle's pins sit on the west edge beside band S and the pass-through slots above them, each east slot level with the
+west slot of the same number, so that every connection between neighbours is a straight run across a channel. The
+floorplan document gives the sizes, pin plan, port budgets and power grid as the flow builds them.
+
+The head came out at 54,958 logic cells after synthesis (run ``t3`` of the run table), against the 16,000 of the first
+estimate, and at 55% utilization it is 2.07 mm wide, so the die is about 7.1 x 1.27 mm instead of 5.8 x 1.25 mm. Most of
+the difference is storage that this specification requires: 5,800 flops of packet contexts (the pair weights alone take
+4,320), two lanes with two exact products each, and three snapshot buffers in the element receiver, which are needed
+because a completed snapshot waits for the slot boundary while the DFT still reads the previous one.
+
+``clk_core`` enters at the southwest corner. A 20 um spine along the south edge carries the trunk, the raw reset and the
+test signals east to each partition's south-edge pins in its west logic column, where the partition's own tree starts.
+The top's tree balances the head's registers and SRAMs against each partition's pin plus the insertion delay that the
+partition's timing view gives. Insertion is at most 5.1 ns to every register and SRAM and skew at most 0.6 ns across the
+head and all partitions; we aim at about 3.5 ns of insertion, because on-chip variation on the clock paths of the long
+head-to-partition transfers grows with it. Every SRAM output goes straight into a register beside its pins, and no SRAM's
+clock may arrive later than its capture registers. Port budgets count from the mean clock arrival at the port registers,
+which are kept within 0.3 ns of each other.
+
+``cfg_clk`` clocks only the register port's flops at the head's north edge. In the shift mode both clocks run at 25 MHz
+with ``scan_en`` and ``test_mode`` high, every register is a scan register, chains are split by clock domain, and every
+chain that leaves a partition ends in a lockup latch. The scan chains are stitched after placement, so the RTL holds the
+scan ports with their outputs tied low.

@@ -14,6 +14,7 @@ q2     beam_quad     global placement  -2.13     -74.9      n/r     n/r       n/
 q3     beam_quad     global placement  -1.99     -78.4      n/r     n/r       n/r    1.53 mm2     ``q-placement-timing.rst``
 q4     beam_quad     global placement  -0.41     -10.9      n/r     n/r       n/r    1.53 mm2     ``q-placement-timing.rst``
 q5     beam_quad     global placement  -0.43     -22.7      n/r     n/r       n/r    1.53 mm2     ``t-top-placement.rst``
+q6     beam_quad     global placement  +0.05     0          n/r     n/r       n/r    1.53 mm2     ``q-placement-timing.rst``
 t1     wheatear_mbg  global placement  -13.26    -41,160    n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
 t2     wheatear_mbg  global placement  -3.70     -12.4      n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
 t3     wheatear_mbg  global placement  +0.01     0          n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``

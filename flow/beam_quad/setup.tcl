@@ -47,6 +47,9 @@ set sram_strap_pitch 20.00
 set sram_strap_offset 5.00
 
 # Placement
+# Own-slot ports, whose registers sit at the west edge
+set port_register_ports [concat [bus_names dn_in 0 68] [bus_names up_out 0 80]]
+
 # Share of the violating endpoints that timing repair works on
 set repair_tns_percent 100
 set place_density 0.60

@@ -13,6 +13,13 @@ proc place_level {level_dir libs} {
   # Timing-driven placement stays off, as scan flops on IHP need it off
   global_placement -density $place_density -routability_driven
 
+  # Port registers go next to their pins before legalization, since their budget is 0.5 ns
+  # from the register to the pin
+  global port_register_ports
+  if {[info exists port_register_ports]} {
+    place_port_registers $port_register_ports
+  }
+
   estimate_parasitics -placement
   repair_design
   detailed_placement
@@ -48,4 +55,26 @@ proc place_level {level_dir libs} {
   write_timing_report $level_dir/reports/place_timing.txt
   write_floorplan_report $level_dir/reports/place.txt place $report_settings $sram_halo
   write_stage $level_dir place
+}
+
+# Each register that drives an output port, or is the only load of an input port, is moved to its
+# pin; the legalizer then packs them into the rows beside the edge
+proc place_port_registers {ports} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  puts "place_port_registers: $moved registers moved to their pins"
 }

@@ -71,13 +71,13 @@ module complex_mult #(
   // Sums, rounding, shift and saturation
   localparam logic signed [35:0] HALF = 36'sd1 <<< (SHIFT - 1);
 
-  logic signed [35:0] common;
   logic signed [35:0] sum_i;
   logic signed [35:0] sum_q;
 
-  assign common = (36'(common_high) <<< 8) + 36'(common_low) + HALF;
-  assign sum_i = common - (36'(quadrature_high) <<< 8) - 36'(quadrature_low);
-  assign sum_q = common + (36'(inphase_high) <<< 8) + 36'(inphase_low);
+  // Each sum is written out in full rather than through a shared common term, so synthesis
+  // builds one carry-save tree and a single carry chain per output
+  assign sum_i = (36'(common_high) <<< 8) + 36'(common_low) + HALF - (36'(quadrature_high) <<< 8) - 36'(quadrature_low);
+  assign sum_q = (36'(common_high) <<< 8) + 36'(common_low) + HALF + (36'(inphase_high) <<< 8) + 36'(inphase_low);
 
   function automatic logic signed [15:0] saturate(input logic signed [35:0] value);
     logic signed [35:0] shifted;

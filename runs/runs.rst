@@ -18,6 +18,7 @@ q6     beam_quad     global placement  +0.05     0          n/r     n/r       n/
 t1     wheatear_mbg  global placement  -13.26    -41,160    n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
 t2     wheatear_mbg  global placement  -3.70     -12.4      n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
 t3     wheatear_mbg  global placement  +0.01     0          n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
+t4     wheatear_mbg  global placement  -0.16     -0.37      n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.

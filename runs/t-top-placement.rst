@@ -36,9 +36,14 @@ run    change                                  WNS (ns)  TNS (ns)   logic cells 
 t1     first placement, ``repair_design``      -13.26    -41,160    55,399       57.3%
 t2     new combiner, timing repair             -3.70     -12.4      54,923       57.3%
 t3     partition view with ``test_mode`` at 0  +0.01     0          54,958       57.3%
+t4     same netlist, view of the ``q6`` block  -0.16     -0.37      54,958       57.3%
 =====  ======================================  ========  =========  ===========  ================
 
 All figures are estimates on placement wires with ideal clocks and a placed (not routed) partition view. The run that
 placed the partition for ``t3`` (``q5``) reached -0.43 ns there, against -0.41 ns in ``q4``; the difference is the held
 ``test_mode``, which changes what the repair works on. The spine carries no buffers yet, and the abstract LEF's macro is
 drawn as a plain box in the layout picture.
+
+Run ``t4`` placed the same head netlist against the view of the partition from ``q6``. The placement came out
+differently, and the worst path is now a lane's 8x8 product stage (``operand_vq`` to ``product_wvq``, -0.16 ns, 2% of
+the period), which the clock-tree run is expected to absorb.

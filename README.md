@@ -8,30 +8,32 @@ the hardened partition `beam_quad` (four 256x64 SRAMs each) in a row to its east
 
 ![wheatear_mbg after global placement](runs/wheatear_mbg_place.png)
 
-The assembly after global placement (run `t3` in [runs](runs/runs.rst)): the head with its symbol FIFO and association
+The assembly after global placement (run `t4` in [runs](runs/runs.rst)): the head with its symbol FIFO and association
 table at the west end, and the four partitions, drawn from their abstract, to the east. The partition's own placement is
 in [runs/beam_quad_place.png](runs/beam_quad_place.png).
 
 ## Targets and results
 
 The design is **not signed off**. Only the flow up to global placement exists; clock tree, routing, GDS and the full
-sign-off run come next. Every figure below names the run that gave it.
+sign-off run come next. Every figure below names the run that gave it. The bench figures and runs `q6` and `t4` come
+from the RTL and flow of commit `dee1faf`, which later commits leave unchanged; the CI run of that tree passed 11 of 11
+checks in 25 minutes.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, partition | 7.41 ns at slow, 1.08 V, 125 C | WNS +0.05 ns, TNS 0 (estimate: placement wires, ideal clock) | `q6` |
-| clock, top | 7.41 ns | WNS +0.01 ns, TNS 0 (estimate, on the view of the partition from `q5`) | `t3` |
+| clock, top | 7.41 ns | WNS -0.16 ns, TNS -0.37 ns (estimate, on the view of the partition from `q6`) | `t4` |
 | beam samples into the slowest partition | at most 8 cycles | 8.000 | bench `test=workload` on RTL, commit of this README |
 | lane multiply-accumulates | at most 1.0 cycle each | 1.0000 | bench `test=workload` on RTL |
 | bin-read latency, every partition | at most 6 cycles, equal | 6, 6, 6, 6 | bench `test=workload` on RTL |
 | concurrent four-copy packets combined | at least 30 | 30 | bench `test=workload` on RTL |
 | bench runs | all pass | 11 of 11 (signoff `bench`: 15 of 15 items) | `make -f tb/bench.mk bench`, `signoff run --only bench` |
 | partition cells | 34,000 x 1.5 | 21,679 logic cells (estimate 17,000) | `q6` synthesis |
-| head cells | 32,000 x 1.5 | 54,958 logic cells: **over** (estimate 16,000) | `t3` synthesis |
+| head cells | 32,000 x 1.5 | 54,958 logic cells: **over** (estimate 16,000) | `t4` synthesis |
 | partition utilization | 52% at start | 51.9% start, 53.0% placed | `q6` |
-| head utilization, die | about 55%, 5.8 x 1.25 mm | 57.3%, 7.12 x 1.27 mm (head 2.07 mm wide) | `t3` |
+| head utilization, die | about 55%, 5.8 x 1.25 mm | 57.3%, 7.12 x 1.27 mm (head 2.07 mm wide) | `t4` |
 
-The bench figures come from the RTL. Mutants run in CI and catch 19 of 30 (bar 26) and 12 of 20 in control logic (bar
+The bench figures come from the RTL. Mutants run in CI and catch 20 of 30 (bar 26) and 12 of 20 in control logic (bar
 14), which `signoff/pending` lists; gate-level runs and coverage have not run yet. The head is far over its
 size estimate because of the packet contexts (about 5,800 flops, of which 4,320 hold the pair weights), two combining
 lanes with two exact products each, and three snapshot buffers in the element receiver. The specification explains why

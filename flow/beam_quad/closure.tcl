@@ -8,14 +8,19 @@ set cts_buffer_distance 100
 set clock_aligned_ports [dict create clk_core $port_register_ports]
 set setup_margin 0.05
 
-# SRAMs are clocked from their own taps, this far ahead of the registers' mean arrival
+# SRAMs are clocked from their own taps, this far ahead of the registers' mean arrival. At 0.3 the taps
+# came out 0.5 to 0.6 ns ahead (run q8), since the tree's levels are 0.12 ns apart and a near buffer wins,
+# and that alone took the skew across the levels past its limit.
 set sram_masters [list $sram_master]
-set sram_clock_lead 0.3
+set sram_clock_lead 0.2
 set hold_margin 0.08
 
 # Routing: global-route shares of each layer kept free, and antenna repair margin in percent
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 20
+
+# Rounds of antenna repair on the routed wires, each followed by a detailed route
+set antenna_rounds 2
 
 # Repair on the routed database, against extracted parasitics
 set eco_setup_margin 0.0

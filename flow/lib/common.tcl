@@ -53,9 +53,22 @@ proc make_level_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# Wire estimates from the platform's layer figures. The platform also sets each cut to a tenth of the
+# kit's resistance (2 ohm for 20), and that value stays in every database written after it, so the
+# routing session's extraction read far smaller via resistance than sign-off, which extracts with the
+# cut resistances of the kit's technology LEF. Both estimates and extraction use the kit's values here.
+set kit_cut_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 proc set_level_rc {} {
-  global kit_platform
+  global kit_platform kit_cut_ohms kit_dont_use
   source $kit_platform/setRC.tcl
+  foreach {via ohms} $kit_cut_ohms {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
+
+  # Repair uses neither the cells that synthesis leaves out nor the weakest buffer, of which plain
+  # fanout repair built ten-stage chains on the partition's reset
+  set_dont_use [concat $kit_dont_use sg13g2_buf_1]
 }
 
 # The SDC is read with its messages captured, and a name that matches nothing stops the stage

@@ -57,6 +57,23 @@ proc detailed_route_level {level_dir libs} {
   global signal_layers
   read_level_state $level_dir grt $libs
   detailed_route -output_drc $level_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Antenna repair at global routing works on estimated wires, and some nets come out of detailed
+  # routing over the ratio. Those get diodes on their routed wires, with the fill cells taken out
+  # for room and put back, and a second detailed route connects them.
+  global antenna_rounds
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas -report_file $level_dir/reports/route_antenna_$round.txt]
+    puts "antenna round $round: $violations nets over the ratio"
+    if {$violations == 0} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 0
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $level_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  }
   check_antennas -report_file $level_dir/reports/route_antenna.txt
   write_stage $level_dir route
 

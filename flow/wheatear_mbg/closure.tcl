@@ -21,10 +21,15 @@ set clock_spine_y [expr {[lindex $core_margin 1] + 2 * 3.78}]
 set clock_spine_view $quad_lib
 
 # Routing: global-route shares of each layer kept free, antenna repair margin in percent, and the
-# partitions whose pins get antenna diodes. The bundles cross each 20 um channel as straight Metal3 runs at
-# every second track, so Metal3 keeps only 10% free or the channels overflow.
-set route_adjustments {Metal2 0.5 Metal3 0.1 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# partitions whose pins get antenna diodes. With diodes only on long nets and the symbol pins beside the
+# FIFO, the channels route with half of Metal3 free, as the partition does. Keeping only 10% free there
+# (run t8) crowded Metal2 and Metal3 in the head, and detailed routing still had 12,995 violations after
+# three iterations, 80 minutes in, while Metal5 carried 3% of its capacity.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin 20
+
+# Rounds of antenna repair on the routed wires, each followed by a detailed route
+set antenna_rounds 2
 set protected_blocks [list $quad_master]
 
 # Repair on the routed database, against extracted parasitics

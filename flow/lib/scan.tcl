@@ -55,26 +55,12 @@ proc cell_at_port {master name port} {
   return $inst
 }
 
-# A new cell on the register nearest to a port's pin. A lockup latch placed there joins that
-# register's leaf of the clock tree, where a latch alone at the pin got a long leaf wire and a slow edge.
-proc cell_near_port {master name port registers} {
-  set block [ord::get_db_block]
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set px [$box xMin]
-  set py [$box yMin]
-  set best ""
-  set best_distance 0
-  foreach register $registers {
-    lassign [$register getLocation] x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $register
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { error "no register to place $name beside" }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  lassign [$best getLocation] x y
+# A new cell on a register's place. A lockup latch there joins the leaf of the clock tree that clocks
+# the chain's last register. Alone at its pin (run q8) it got a long leaf wire and a 480 ps clock edge,
+# and beside the register nearest the pin it could land behind another clock gate.
+proc cell_beside {master name register} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  lassign [$register getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
@@ -145,8 +131,8 @@ proc stitch_scan_chains {chains lockup report} {
       set out [free_output_port $port]
       if {$lockup} {
         set tail [lindex $run end]
-        set latch [cell_near_port sg13g2_dllrq_1 scan_lockup_$chain $port $registers]
-        set high [cell_near_port sg13g2_tiehi scan_lockup_tie_$chain $port $registers]
+        set latch [cell_beside sg13g2_dllrq_1 scan_lockup_$chain $tail]
+        set high [cell_beside sg13g2_tiehi scan_lockup_tie_$chain $tail]
         [$latch findITerm D] connect $previous
         [$latch findITerm GATE_N] connect [[$tail findITerm CLK] getNet]
         [$latch findITerm RESET_B] connect [output_net $high L_HI]

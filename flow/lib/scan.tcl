@@ -55,9 +55,26 @@ proc cell_at_port {master name port} {
   return $inst
 }
 
+# The register nearest to a port's pin, other than a synchronizer's first stage
+proc nearest_register {registers port} {
+  set box [[lindex [[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set best ""
+  set best_distance 0
+  foreach register $registers {
+    if {[string match *meta_reg* [$register getName]]} continue
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no register for $port" }
+  return $best
+}
+
 # A new cell on a register's place. A lockup latch there joins the leaf of the clock tree that clocks
-# the chain's last register. Alone at its pin (run q8) it got a long leaf wire and a 480 ps clock edge,
-# and beside the register nearest the pin it could land behind another clock gate.
+# the chain's last register. Alone at its pin (run q8) it got a long leaf wire and a 480 ps clock edge.
 proc cell_beside {master name register} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   lassign [$register getLocation] x y
@@ -109,6 +126,18 @@ proc stitch_scan_chains {chains lockup report} {
   dict for {clock numbers} $chains {
     if {![dict exists $domains $clock]} { error "no scan registers on clock $clock" }
     set registers [serpentine [dict get $domains $clock] $row_height]
+
+    # A chain that ends in a lockup latch ends on the register nearest its scan_out pin, with the latch
+    # beside it: the latch then shares that register's clock leaf, and its output has a short way to
+    # the pin, which it must reach half a cycle after the falling edge
+    set tails {}
+    if {$lockup} {
+      foreach chain $numbers {
+        set tail [nearest_register $registers "scan_out\[$chain\]"]
+        set registers [lsearch -all -inline -not -exact $registers $tail]
+        dict set tails $chain $tail
+      }
+    }
     set total [llength $registers]
     set count [llength $numbers]
     set first 0
@@ -117,9 +146,13 @@ proc stitch_scan_chains {chains lockup report} {
       set run [lrange $registers $first $last]
 
       # A chain never ends on a synchronizer's first stage
-      set end [expr {[llength $run] - 1}]
-      while {$end > 0 && [string match *meta_reg* [[lindex $run $end] getName]]} { incr end -1 }
-      set run [concat [lrange $run 0 $end-1] [lrange $run $end+1 end] [list [lindex $run $end]]]
+      if {$lockup} {
+        lappend run [dict get $tails $chain]
+      } else {
+        set end [expr {[llength $run] - 1}]
+        while {$end > 0 && [string match *meta_reg* [[lindex $run $end] getName]]} { incr end -1 }
+        set run [concat [lrange $run 0 $end-1] [lrange $run $end+1 end] [list [lindex $run $end]]]
+      }
 
       set previous [port_net "scan_in\[$chain\]"]
       foreach inst $run {

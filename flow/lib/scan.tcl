@@ -57,7 +57,7 @@ proc cell_at_port {master name port} {
 
 # The register nearest to a port's pin, other than a synchronizer's first stage
 proc nearest_register {registers port} {
-  set box [[lindex [[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
   set best ""
   set best_distance 0
   foreach register $registers {

@@ -20,7 +20,7 @@ proc set_route_adjustments {} {
 }
 
 proc global_route_level {level_dir libs} {
-  global setup_margin hold_margin antenna_margin protected_blocks
+  global setup_margin hold_margin grt_hold_margin antenna_margin protected_blocks
   read_level_state $level_dir cts $libs
   if {[info exists protected_blocks]} {
     foreach master $protected_blocks { protect_block_pins $master }
@@ -32,7 +32,10 @@ proc global_route_level {level_dir libs} {
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/grt_before_repair.txt
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  # Each hold buffer here reroutes its nets globally, which takes seconds on a large grid, so a level can
+  # repair hold to a smaller margin than after the tree
+  if {![info exists grt_hold_margin]} { set grt_hold_margin $hold_margin }
+  repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 30
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt

@@ -13,6 +13,10 @@ set sram_masters [list $sram_master]
 set sram_clock_lead 0.3
 set hold_margin 0.08
 
+# Hold repair at global route: with a margin of 0.08 ns, 297 endpoints of run t9 each took an
+# incremental global route of the whole die per buffer, and the repair had not ended 23 minutes in
+set grt_hold_margin 0.03
+
 # Clock spine: repeaters along the south spine and a tap at each partition's clock pin, balanced
 # against the head's tree with the partition's own latency from its slow view
 set clock_spine_master $quad_master

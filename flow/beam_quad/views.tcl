@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 set_level_rc
 # Views of an unrouted stage, for early top runs only, rest on placement wires
 if {$::env(VIEW_STAGE) eq "final"} {
-  read_spef $level_dir/final.spef
+  read_corner_spefs $level_dir/final
 } else {
   estimate_parasitics -placement
 }

@@ -26,7 +26,11 @@ proc macro_lib {name role} {
   return [kit_macro_view $name lib $role]
 }
 
+# Corners of the session, by name, with the kit corner of each
+set level_corners {default slow}
+
 proc read_kit_libs {macros {role slow}} {
+  set ::level_corners [list default $role]
   read_liberty [kit_cell_lib $role]
   foreach name $macros {
     read_liberty [macro_lib $name $role]
@@ -35,6 +39,7 @@ proc read_kit_libs {macros {role slow}} {
 
 # Slow and fast corners in one session, for hold repair after the clock tree
 proc read_corner_libs {macros} {
+  set ::level_corners {slow slow fast fast}
   define_corners slow fast
   foreach role {slow fast} {
     read_liberty -corner $role [kit_cell_lib $role]
@@ -53,15 +58,30 @@ proc make_level_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
-# Wire estimates from the platform's layer figures. The platform also sets each cut to a tenth of the
-# kit's resistance (2 ohm for 20), and that value stays in every database written after it, so the
-# routing session's extraction read far smaller via resistance than sign-off, which extracts with the
-# cut resistances of the kit's technology LEF. Both estimates and extraction use the kit's values here.
+# Wire estimates from the platform's layer figures, with the capacitance of each corner scaled as sign-off
+# scales its extraction. The platform's script also sets each cut to a tenth of the kit's resistance
+# (2 ohm for 20), and that value stays in every database written after it; the estimates use the
+# cut resistances of the kit's technology LEF.
 set kit_cut_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 proc set_level_rc {} {
-  global kit_platform kit_cut_ohms kit_dont_use
+  global kit_platform kit_cut_ohms kit_dont_use kit_cap_scale level_corners
   source $kit_platform/setRC.tcl
+  set channel [open $kit_platform/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  dict for {corner role} $level_corners {
+    set scale [dict get $kit_cap_scale $role]
+    foreach line $lines {
+      set words [regexp -inline -all {\S+} $line]
+      if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} continue
+      set at [lsearch -exact $words -capacitance]
+      if {$at < 0} continue
+      lset words [expr {$at + 1}] [expr {[lindex $words $at+1] * $scale}]
+      if {$corner ne "default"} { lappend words -corner $corner }
+      {*}$words
+    }
+  }
   foreach {via ohms} $kit_cut_ohms {
     set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
   }
@@ -69,6 +89,33 @@ proc set_level_rc {} {
   # Repair uses neither the cells that synthesis leaves out nor the weakest buffer, of which plain
   # fanout repair built ten-stage chains on the partition's reset
   set_dont_use [concat $kit_dont_use sg13g2_buf_1]
+}
+
+# The routing session extracts once with the kit's nominal rules, and each corner's SPEF is that file
+# with its capacitance unit scaled, as sign-off scales its own
+proc write_corner_spefs {base} {
+  global kit_cap_scale
+  set channel [open $base.spef]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} { error "$base.spef: no *C_UNIT 1 PF line to scale" }
+  dict for {role scale} $kit_cap_scale {
+    set channel [open ${base}_$role.spef w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $channel
+  }
+}
+
+# Each corner of the session reads its own SPEF
+proc read_corner_spefs {base} {
+  global level_corners
+  dict for {corner role} $level_corners {
+    if {$corner eq "default"} {
+      read_spef ${base}_$role.spef
+    } else {
+      read_spef -corner $corner ${base}_$role.spef
+    }
+  }
 }
 
 # The SDC is read with its messages captured, and a name that matches nothing stops the stage

@@ -31,7 +31,7 @@ proc destroy_changed_wires {before} {
 proc eco_level {level_dir libs} {
   global eco_setup_margin eco_hold_margin eco_repair
   read_level_state $level_dir route $libs
-  read_spef $level_dir/route.spef
+  read_corner_spefs $level_dir/route
   write_timing_report $level_dir/reports/eco_before.txt
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/eco_before_paths.txt
   report_checks -path_delay min -group_path_count 10 -format end > $level_dir/reports/eco_before_hold_paths.txt

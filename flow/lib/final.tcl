@@ -10,8 +10,12 @@ proc final_level {level_dir libs} {
   write_def $level_dir/final.def
   write_verilog $level_dir/final.v
   file copy -force $level_dir/route.spef $level_dir/final.spef
+  global kit_cap_scale
+  foreach role [dict keys $kit_cap_scale] {
+    file copy -force $level_dir/route_$role.spef $level_dir/final_$role.spef
+  }
 
-  read_spef $level_dir/final.spef
+  read_corner_spefs $level_dir/final
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $level_dir/reports/final_paths.txt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $level_dir/reports/final_hold_paths.txt
   report_clock_skew > $level_dir/reports/final_skew.txt

@@ -1,7 +1,7 @@
 # Placement shared by both levels: global placement, repair, legal positions and the stage checks
 
 proc place_level {level_dir libs} {
-  global sdc_file signal_layers place_density report_settings sram_halo repair_tns_percent place_setup_margin
+  global sdc_file signal_layers place_density report_settings sram_halo repair_tns_percent
 
   read_kit_libs $libs
   read_db $level_dir/floorplan.odb
@@ -40,12 +40,10 @@ proc place_level {level_dir libs} {
   }
   detailed_placement
 
-  # Setup repair on placement wires, ahead of the clock tree, with a margin for the longer wires of
-  # global routing
-  if {![info exists place_setup_margin]} { set place_setup_margin 0.05 }
+  # Setup repair on placement wires, ahead of the clock tree
   estimate_parasitics -placement
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/place_before_repair.txt
-  repair_timing -setup -setup_margin $place_setup_margin -repair_tns $repair_tns_percent
+  repair_timing -setup -setup_margin 0.05 -repair_tns $repair_tns_percent
 
   # repair_timing strings long chains of rebuffer cells on some paths and then fails on them, so
   # they are taken out and the paths repaired again by sizing alone
@@ -54,7 +52,7 @@ proc place_level {level_dir libs} {
     remove_buffers {*}$chains
   }
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin $place_setup_margin -repair_tns $repair_tns_percent -skip_buffering
+  repair_timing -setup -setup_margin 0.05 -repair_tns $repair_tns_percent -skip_buffering
   detailed_placement
   optimize_mirroring
   check_placement -verbose

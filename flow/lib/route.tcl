@@ -84,4 +84,5 @@ proc detailed_route_level {level_dir libs} {
   global kit_platform
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   write_spef $level_dir/route.spef
+  write_corner_spefs $level_dir/route
 }

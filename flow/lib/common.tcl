@@ -58,6 +58,11 @@ proc make_level_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# Sign-off times the slow corner at maximum RC and the fast corner at minimum RC: it scales the capacitance
+# of the kit's nominal extraction by these factors (its SPEF of each corner gives *C_UNIT 1.12 PF and 0.88 PF).
+# The flow's estimates and its SPEF of each corner use the same factors.
+set kit_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # Wire estimates from the platform's layer figures, with the capacitance of each corner scaled as sign-off
 # scales its extraction. The platform's script also sets each cut to a tenth of the kit's resistance
 # (2 ohm for 20), and that value stays in every database written after it; the estimates use the

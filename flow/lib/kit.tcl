@@ -25,11 +25,6 @@ proc kit_macro_view {name kind {role slow}} {
   error "no $kind view of $name ($role)"
 }
 
-# Sign-off times the slow corner at maximum RC and the fast corner at minimum RC: it scales the capacitance
-# of the kit's nominal extraction by these factors (its SPEF of each corner gives *C_UNIT 1.12 PF and 0.88 PF).
-# The flow's estimates and its SPEF of each corner use the same factors.
-set kit_cap_scale {slow 1.12 typ 1.0 fast 0.88}
-
 set kit_tie_high {sg13g2_tiehi L_HI}
 set kit_tie_low {sg13g2_tielo L_LO}
 set kit_buffer {sg13g2_buf_1 A X}

@@ -14,6 +14,9 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 CORNERS = ("slow", "fast")
+# Sign-off times the slow corner at maximum RC and the fast one at minimum RC, by scaling the capacitance
+# unit of the kit's nominal extraction; each corner here reads its own scaled copy the same way
+CAP_SCALE = {"slow": 1.12, "fast": 0.88}
 MODES = ("func", "shift")
 INSERTION_LIMIT = 5.1
 SKEW_LIMIT = 0.6
@@ -97,8 +100,7 @@ def prepare(args, folder):
                                     spef=f"{inputs}/flat_estimate.spef")
         return prepared
 
-    # The kit's extraction rules are nominal only, so every corner reads the one SPEF of each level; the
-    # sign-off command scales its capacitance by 1.12 at slow and 0.88 at fast, which this run does not
+    # Each level's nominal SPEF, joined, and every file scaled to each corner as sign-off scales its own
     paths = {"top": f"{args.top_dir}/final.v", "quad": f"{args.quad_dir}/final.v",
              "top_spef": f"{args.top_dir}/final.spef", "quad_spef": f"{args.quad_dir}/final.spef"}
     copies = snapshot(paths, inputs)
@@ -106,9 +108,25 @@ def prepare(args, folder):
     if not args.per_level:
         join_spef(copies["top_spef"], copies["quad_spef"], partitions, joined, f"{logs}/join.log")
     for corner in args.corners:
-        prepared[corner] = {"top": copies["top"], "quad": copies["quad"], "top_spef": copies["top_spef"],
-                            "quad_spef": copies["quad_spef"], "spef": joined}
+        files = {"top": copies["top"], "quad": copies["quad"]}
+        for key, path in (("top_spef", copies["top_spef"]), ("quad_spef", copies["quad_spef"]),
+                          ("spef", None if args.per_level else joined)):
+            files[key] = scaled_spef(path, corner) if path else joined
+        prepared[corner] = files
     return prepared
+
+
+def scaled_spef(path, corner):
+    """A copy of a nominal SPEF whose capacitance unit is scaled to the corner"""
+    with open(path) as source:
+        text = source.read()
+    pattern = re.compile(r"^\*C_UNIT 1 PF$", re.MULTILINE)
+    if len(pattern.findall(text)) != 1:
+        fail(f"inputs: {path} has no single '*C_UNIT 1 PF' line to scale")
+    out = f"{os.path.splitext(path)[0]}_{corner}.spef"
+    with open(out, "w") as target:
+        target.write(pattern.sub(f"*C_UNIT {CAP_SCALE[corner]} PF", text))
+    return out
 
 
 def session(args, folder, corner, mode, files):

@@ -450,7 +450,8 @@ insertion in a trial run).
 
 Every SRAM output goes straight into a register beside its pins, and no SRAM's clock may arrive later than its capture
 registers. The SRAMs are therefore taken off the clock net too, and each gets a tap buffer beside its clock pin, fed
-from the tree buffer whose arrival is about 0.3 ns ahead of the registers' mean. An SRAM clocked early also meets its
+from a tree buffer chosen so that the tap's output arrives about 0.3 ns (top) or 0.2 ns (partition) ahead of the
+registers' mean. An SRAM clocked early also meets its
 long input hold time (0.98 ns at slow) with fewer hold buffers. Port budgets count from the mean clock arrival at the
 port registers, which are kept within 0.3 ns of each other (the clock stage moves early port registers later by a
 delay buffer on their own branch).
@@ -461,8 +462,9 @@ chain that leaves a partition ends in a lockup latch. The scan chains are stitch
 scan ports with their outputs tied low.
 
 Each partition has four chains of about 937 registers, stitched in a serpentine order over 60 um rows of its placement
-and cut into four equal runs. Each ends in an ``sg13g2_dllrq_1`` latch beside its ``scan_out`` pin, open while the
-clock is low, so the next partition's first register captures half a cycle after the last one launched. Top chains 0
+and cut into four equal runs. Each chain ends on the register nearest its ``scan_out`` pin, with an ``sg13g2_dllrq_1``
+latch beside that register, open while the clock is low, so the next partition's first register captures half a cycle
+after the last one launched. The latch shares its register's clock leaf and has a short way to the pin. Top chains 0
 to 3 enter ``u_quad0`` and leave ``u_quad3``, so each holds four partition chains (about 3,750 registers). The head's
 registers fill chains 4 to 6 (``clk_core``, about 4,990 each) and chain 7 (the 83 ``cfg_clk`` registers). No chain
 ends on the first stage of a synchronizer. The flow writes each level's chains to ``reports/scan_chains.txt``.

@@ -1,5 +1,7 @@
 include = "signoff/wheatear_mbg.limits.toml"
 design = "design.json"
+# The assembly holds four partitions and about 84,000 head cells, so every tool gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/wheatear_mbg/synth.v"

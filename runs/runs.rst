@@ -27,6 +27,10 @@ t5     wheatear_mbg  clock tree        n/r       n/r        n/r     n/r       n/
 t6     wheatear_mbg  clock tree        n/r       n/r        n/r     n/r       n/r    9.02 mm2     ``t-top-clock-route.rst``
 t7     wheatear_mbg  global route      -0.53     -1.73      +0.06   559       n/r    9.02 mm2     ``t-top-clock-route.rst``
 t8     wheatear_mbg  global route      -0.30     -0.62      +0.076  0         n/r    9.02 mm2     ``t-top-clock-route.rst``
+q9a    beam_quad     global route      -0.78     -25.9      -0.070  0         n/r    1.53 mm2     ``q-corner-rc.rst``
+q9c    beam_quad     global route      -1.43     -209       -0.352  0         n/r    1.53 mm2     ``q-corner-rc.rst``
+q9d    beam_quad     sign-off          -1.63     -131.5     -0.021  0         0      1.53 mm2     ``q-corner-rc.rst``, ``q9-signoff.txt``
+t9     wheatear_mbg  sign-off          -0.54     -7.34      +0.010  0         0      9.01 mm2     ``t-top-routed.rst``, ``t9-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -34,3 +38,11 @@ The ``q7`` slack of +0.29 ns came from an extraction in a session that read the 
 smaller wire loads than sign-off's extraction of the same layout. The flow now keeps the SPEF of the routing session,
 which agrees with sign-off (``q8``: -1.28 ns at nominal RC, -1.90 ns at sign-off's maximum RC). Runs ``t5`` to ``t7``
 were made in a scratch folder on views of the partition's clock-tree stage, and ``t7``'s slack is from its clock stage.
+
+From ``q9`` on, runs were made with the flow of this landing's commits. ``q9a`` to ``q9d`` were built in a scratch
+folder on the partition alone; ``q9b`` stopped after its clock tree and is described in its record. ``t9`` was built
+on the routed views of ``q8`` (the partition's build held with ``make -o``), by the flow as it stood at commit
+``440659b``, before each corner's capacitance was scaled, so its own reports read nominal wires. Its sign-off and
+DRC columns come from sign-off (setup and TNS at slow, maximum RC), and "0" under DRC for ``t9`` is the router's count:
+the kit deck had not finished on its GDS.
+

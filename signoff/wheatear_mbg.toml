@@ -30,6 +30,45 @@ lef = "build/beam_quad/views/beam_quad.lef"
 gds = "build/beam_quad/final.gds"
 lib = { slow = "build/beam_quad/views/beam_quad_slow.lib", typical = "build/beam_quad/views/beam_quad_typ.lib", fast = "build/beam_quad/views/beam_quad_fast.lib" }
 
+# Clock-domain crossings of the register port (interface document, register port) and of the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_level_reg", "ack_level_reg"]
+reason = "the request and acknowledge levels of the register port's four-phase handshake, each through a two-flop synchronizer in the other clock's domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_addr[*]_reg", "hold_wdata[*]_reg", "hold_write_reg"]
+to = ["u_regfile.access_addr[*]_reg", "u_regfile.access_data[*]_reg", "u_regfile.access_write_reg"]
+reason = "cfg_clk holds the address, data and write flag from before it raises req_level until the acknowledge returns, and clk_core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "clk_core sets the read data before it raises ack_level and holds it through the handshake, and cfg_clk loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.meta_reg", "u_core_reset.synced_reg", "u_core_reset_cfg.meta_reg", "u_core_reset_cfg.synced_reg"]
+modes = ["func"]
+reason = "rst_core_n is asserted asynchronously and released through a two-flop reset synchronizer in each clock domain of the head"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.meta_reg", "u_cfg_reset.synced_reg"]
+modes = ["func"]
+reason = "rst_cfg_n is asserted asynchronously and released through the cfg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_quad*.rst_core_n"]
+modes = ["func"]
+reason = "each partition releases rst_core_n through its own two-flop reset synchronizer u_reset_sync, which the partition's own run lists and checks"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -55,6 +55,8 @@ set port_register_ports [concat [bus_names dn_in 0 68] [bus_names up_out 0 80]]
 # Share of the violating endpoints that timing repair works on
 set repair_tns_percent 100
 set place_density 0.60
+# Nets across an SRAM strip get a buffer at each corner of its nearer end
+set detour_buffer_cell sg13g2_buf_4
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 

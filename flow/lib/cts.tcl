@@ -26,6 +26,8 @@ proc clock_level {level_dir libs} {
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+  # The tree builder gives some roots more loads than the kit's fanout limit allows
+  split_clock_fanout 8 sg13g2_buf_16
   detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -314,4 +316,54 @@ proc attach_sram_clocks {clock detached lead report} {
     puts $out [format "%s from %s (arrival %.3f ns, mean %.3f ns)" [$sram getName] [$inst getName] $arrival $mean]
   }
   close $out
+}
+
+# A clock buffer with more loads than the limit drives, in their place, one buffer for each group of
+# loads at most the limit in size, taken in order of x and put at the group's centre. Each load of the
+# net gets the same added stage, so the split keeps the net's loads balanced among themselves.
+proc split_clock_fanout {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "" || $net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          set box [[$iterm getInst] getBBox]
+          set x [$box xMin]
+          set y [$box yMin]
+        }
+        lappend loads [list $x $y [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      set sx 0
+      set sy 0
+      foreach load $group {
+        set sx [expr {$sx + [lindex $load 0]}]
+        set sy [expr {$sy + [lindex $load 1]}]
+      }
+      set n [llength $group]
+      insert_buffer -net [$net getName] -load_pins [lmap load $group { lindex $load 2 }] \
+        -buffer_cell $buffer_cell -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]] \
+        -buffer_name clksplit_${split}_$g -net_name clksplit_${split}_$g
+    }
+    puts "split_clock_fanout: [$inst getName] drove $count loads, now $groups buffers"
+    incr split
+  }
+  puts "split_clock_fanout: $split clock nets split"
 }

@@ -31,13 +31,27 @@ proc place_level {level_dir libs} {
   set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
   insert_buffer -net [$test_net getName] -buffer_cell sg13g2_buf_2 -buffer_name test_mode_buffer
 
+  # An SRAM's outputs are weak (64 fF at slow), so one whose loads lie far off gets a buffer at the pin
+  global sram_master
+  buffer_macro_outputs $sram_master 100.0 sg13g2_buf_4
+
+  # Nets routed round an SRAM strip get buffers at its ends, so that repair sees their real length
+  global detour_buffer_cell
+  if {[info exists detour_buffer_cell]} {
+    insert_detour_buffers $detour_buffer_cell
+  }
+
+  # The flow holds test_mode at 0, and repair leaves a net under case analysis alone, so its tree to
+  # the clock gates and reset bypasses is repaired here with the hold lifted
   estimate_parasitics -placement
+  unset_case_analysis [get_ports test_mode]
   global max_wire_length
   if {[info exists max_wire_length]} {
     repair_design -max_wire_length $max_wire_length
   } else {
     repair_design
   }
+  set_case_analysis 0 [get_ports test_mode]
   detailed_placement
 
   # Setup repair on placement wires, ahead of the clock tree
@@ -117,4 +131,113 @@ proc buffer_feedthroughs {} {
     incr count
   }
   puts "buffer_feedthroughs: $count pass-through nets buffered at both pins"
+}
+
+
+# Each output pin of a macro of the given master whose net reaches further than the given length gets a
+# buffer at the pin, which then drives the net
+proc buffer_macro_outputs {master reach buffer_cell} {
+  set block [ord::get_db_block]
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+      lassign [$iterm getAvgXY] ok px py
+      set far 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        lassign [$load getAvgXY] ok x y
+        if {!$ok} continue
+        if {abs($x - $px) + abs($y - $py) > $reach_dbu} { set far 1; break }
+      }
+      if {!$far} continue
+      insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] \
+        -buffer_name macro_out_$count -net_name macro_out_$count
+      incr count
+    }
+  }
+  puts "buffer_macro_outputs: $count outputs of $master buffered at the pin"
+}
+
+# A net whose pins lie on both sides of an SRAM strip, all within its span in x, is routed round one end
+# of the strip, since the partition's layers stop at Metal5 and Metal5 runs along the strips. The placer
+# and the wire estimates see the straight line across. Each such net gets a buffer at each corner of
+# the nearer strip end, on its loads across the strip, so that estimates and repair see the wire as it
+# will be routed.
+proc insert_detour_buffers {buffer_cell {gap 6.0}} {
+  set block [ord::get_db_block]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set gap_dbu [ord::microns_to_dbu $gap]
+  set count 0
+  set detour 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set points {}
+    set skip 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set skip 1; break }
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {[$iterm isOutputSignal]} { set driver [list $iterm $x $y]; continue }
+      lappend points [list $iterm $x $y]
+    }
+    if {$skip || $driver eq "" || [llength $points] == 0} continue
+    lassign $driver diterm dx dy
+    set xmin $dx; set xmax $dx
+    foreach p $points { lassign $p - x y; set xmin [expr {min($xmin, $x)}]; set xmax [expr {max($xmax, $x)}] }
+    foreach s $strips {
+      lassign $s x0 y0 x1 y1
+      if {$xmin <= $x0 || $xmax >= $x1} continue
+      if {$dy >= $y1} {
+        set across [lmap p $points { expr {[lindex $p 2] <= $y0 ? $p : [continue]} }]
+        set near_y [expr {$y1 + $gap_dbu}]
+        set far_y [expr {$y0 - $gap_dbu}]
+      } elseif {$dy <= $y0} {
+        set across [lmap p $points { expr {[lindex $p 2] >= $y1 ? $p : [continue]} }]
+        set near_y [expr {$y0 - $gap_dbu}]
+        set far_y [expr {$y1 + $gap_dbu}]
+      } else {
+        continue
+      }
+      if {[llength $across] == 0} continue
+      # The nearer end, counted from the driver and the mean of the loads across
+      set mean 0
+      foreach p $across { set mean [expr {$mean + [lindex $p 1]}] }
+      set mean [expr {$mean / [llength $across]}]
+      set west [expr {$dx - $x0 + $mean - $x0}]
+      set east [expr {$x1 - $dx + $x1 - $mean}]
+      set end_x [expr {$west <= $east ? $x0 - $gap_dbu : $x1 + $gap_dbu}]
+      set detour [expr {$detour + min($west, $east) - abs($dx - $mean)}]
+      set pins [lmap p $across { sta::find_pin "[[[lindex $p 0] getInst] getName]/[[[lindex $p 0] getMTerm] getName]" }]
+      set name [$net getName]
+      set tag "detour${count}"
+      set far [insert_buffer -net $name -load_pins $pins -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $end_x] [ord::dbu_to_microns $far_y]] \
+        -buffer_name ${tag}_far -net_name ${tag}_far]
+      # insert_buffer appends a number to the names that it is given
+      insert_buffer -net $name -load_pins [list [sta::find_pin "[get_full_name $far]/A"]] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $end_x] [ord::dbu_to_microns $near_y]] \
+        -buffer_name ${tag}_near -net_name ${tag}_near
+      incr count
+      break
+    }
+  }
+  puts [format "insert_detour_buffers: %d nets cross a strip, %.0f um of detour, buffered at the strip ends" \
+    $count [ord::dbu_to_microns $detour]]
 }

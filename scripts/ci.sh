@@ -64,5 +64,12 @@ check early-top signoff_check signoff/wheatear_mbg.toml "$out/early_top" --early
 check floorplan python3 scripts/check_floorplan.py build/beam_quad/reports/place.txt
 must_fail floorplan-bad python3 scripts/check_floorplan.py tests/cases/floorplan_unparsed_line.txt
 
+# Flat SPEF join: a coupling capacitor listed under either of its nets is grounded on this net's node,
+# and a line it cannot parse, or a coupling capacitor on neither node of the net, stops it
+check flat-spef sh -c "python3 scripts/flat_spef.py --top tests/cases/flat_spef_coupling.spef --out $out/coupling.spef \
+  && sed -n '/D_NET net_a/,/END/p' $out/coupling.spef | grep -qx '3 u_b:A 0.001'"
+must_fail flat-spef-bad python3 scripts/flat_spef.py --top tests/cases/flat_spef_unparsed.spef --out "$out/unparsed.spef"
+must_fail flat-spef-foreign python3 scripts/flat_spef.py --top tests/cases/flat_spef_foreign_coupling.spef --out "$out/foreign.spef"
+
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

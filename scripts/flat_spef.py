@@ -94,6 +94,11 @@ class Spef:
         return tuple(self.header.get(key, "") for key in ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*DIVIDER", "*DELIMITER"))
 
 
+def belongs(node, net_name, pins):
+    """Whether a node is one of the net's pins or one of its own sub-nodes"""
+    return node in pins or node.rpartition(":")[0] == net_name
+
+
 def is_subnode(node):
     head, _, tail = node.rpartition(":")
     return bool(head) and tail.isdigit()
@@ -186,8 +191,15 @@ def write_group(out, keys, nets, instances):
     for instance, name in keys:
         net = nets[(instance, name)]
         junctions = {node for kind, node, _ in net["conn"] if kind == "*P"} if instance else set()
-        # Coupling capacitors are grounded at full value, as OpenSTA does by default
-        for node, _, value in net["cap"]:
+        # Coupling capacitors are grounded at full value, as OpenSTA does by default, on the node of
+        # the two that belongs to this net; the extraction lists a pair under either of its nets
+        own = {node for _, node, _ in net["conn"]}
+        for first, second, value in net["cap"]:
+            node = first
+            if second is not None and not belongs(first, name, own):
+                if not belongs(second, name, own):
+                    raise SpefError(f"net {name}: coupling capacitor between {first} and {second}, neither on the net")
+                node = second
             caps.append((node_name(instance, junctions, node), value))
             total += value
         for first, second, value in net["res"]:
@@ -243,7 +255,10 @@ def main():
         for name, direction in top.ports:
             out.write(f"{name} {direction}\n")
         for keys, nets in groups:
-            joined += write_group(out, keys, nets, instances)
+            try:
+                joined += write_group(out, keys, nets, instances)
+            except SpefError as error:
+                sys.exit(f"flat_spef: {error}")
     print(f"flat_spef: {sum(len(keys) for keys, _ in groups)} nets in {len(groups)} flat nets, {joined} joined across levels")
 
 

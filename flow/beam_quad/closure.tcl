@@ -6,6 +6,8 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set clock_aligned_ports [dict create clk_core $port_register_ports]
+# Own-input registers short of this hold slack at global route get a small buffer ahead of their data pin
+set port_hold_margin 0.06
 set setup_margin 0.05
 
 # SRAMs are clocked from their own taps, this far ahead of the registers' mean arrival. At 0.3 the taps
@@ -13,6 +15,8 @@ set setup_margin 0.05
 # and that alone took the skew across the levels past its limit.
 set sram_masters [list $sram_master]
 set sram_clock_lead 0.2
+# SRAM inputs whose slew at slow passes this get a buffer at the pin, so that they meet 0.476 ns at typical
+set macro_input_slew 0.42
 set hold_margin 0.08
 
 # Routing: global-route shares of each layer kept free, and antenna repair margin in percent
@@ -20,7 +24,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 20
 
 # Rounds of antenna repair on the routed wires, each followed by a detailed route
-set antenna_rounds 2
+set antenna_rounds 3
 
 # Repair on the routed database, against extracted parasitics
 set eco_setup_margin 0.0

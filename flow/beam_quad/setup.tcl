@@ -55,8 +55,15 @@ set port_register_ports [concat [bus_names dn_in 0 68] [bus_names up_out 0 80]]
 # Share of the violating endpoints that timing repair works on
 set repair_tns_percent 100
 set place_density 0.60
+# Margin in percent on the capacitance limits in every repair_design; the slew limits keep none, as a
+# margin of 25% there added 2,600 buffers and crowded global routing (runs q12 and q14)
+set cap_margin 10
 # Nets across an SRAM strip get a buffer at each corner of its nearer end
 set detour_buffer_cell sg13g2_buf_4
+# A second global placement with those buffers fixed, to pull such logic to one side
+set detour_placement 0
+# Rebuffer chains stay: taking them out cost 0.45 to 0.75 ns of slack at placement (runs q10 and q11)
+set remove_rebuffer_chains 0
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 

@@ -231,3 +231,75 @@ proc write_stage {level_dir stage} {
   write_verilog $level_dir/$stage.v
   write_db $level_dir/$stage.odb
 }
+
+# repair_design with the level's margins on the slew and capacitance limits, where it sets them. The
+# flow times the slow and fast corners only, and an SRAM's input slew limit is tighter at typical
+# (0.476 ns) than the slow corner's slews suggest.
+proc repair_level_design {args} {
+  global slew_margin cap_margin
+  set margins {}
+  if {[info exists slew_margin]} { lappend margins -slew_margin $slew_margin }
+  if {[info exists cap_margin]} { lappend margins -cap_margin $cap_margin }
+  repair_design {*}$margins {*}$args
+}
+
+# repair_timing sometimes strings a dozen rebuffer cells in series, each driving only the next one a few
+# microns away, on a path that it then cannot mend. A rebuffer cell whose one load sits within the
+# given reach adds only delay, and goes; sizing then works on the path.
+proc remove_idle_rebuffers {reach} {
+  set block [ord::get_db_block]
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq "" || $output eq "NULL" || [llength [$output getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    lassign [$inst getLocation] x y
+    lassign [[[lindex $loads 0] getInst] getLocation] lx ly
+    if {abs($lx - $x) + abs($ly - $y) <= $reach_dbu} { lappend idle [$inst getName] }
+  }
+  if {[llength $idle]} {
+    remove_buffers {*}$idle
+  }
+  puts "remove_idle_rebuffers: [llength $idle] rebuffer cells with one load within $reach um removed"
+  return [llength $idle]
+}
+
+# The flow times the slow and fast corners, but an SRAM's input slew limit binds at typical (0.476 ns,
+# against 0.595 ns at slow), and slews there run at 0.8 to 0.9 times the slow ones. Each input pin of the
+# master whose slow slew passes the given limit gets a buffer of its own at the pin.
+proc repair_macro_input_slews {master limit buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[sta::pin_logic_value $pin] in {0 1}} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $limit} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name macro_in_$count -net_name macro_in_$count
+      incr count
+    }
+  }
+  puts "repair_macro_input_slews: $count inputs of $master over $limit ns at slow got a buffer"
+}

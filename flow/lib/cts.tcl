@@ -62,16 +62,26 @@ proc clock_level {level_dir libs} {
   report_clock_skew > $level_dir/reports/cts_skew.txt
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/cts_before_repair.txt
 
-  repair_design
+  repair_level_design
+  global macro_input_slew
+  if {[info exists macro_input_slew]} {
+    foreach master $sram_masters { repair_macro_input_slews $master $macro_input_slew sg13g2_buf_8 }
+    estimate_parasitics -placement
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   detailed_placement
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
   detailed_placement
 
-  # Hold buffers lengthen some setup paths, which get a second round
+  # Hold buffers lengthen some setup paths, which get a second round; series rebuffer cells left by the
+  # rounds go first, and the paths they held are sized
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {[remove_idle_rebuffers 30.0]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+  }
   detailed_placement
   optimize_mirroring
   check_placement -verbose

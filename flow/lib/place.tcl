@@ -13,6 +13,19 @@ proc place_level {level_dir libs} {
   # Timing-driven placement stays off, as scan flops on IHP need it off
   global_placement -density $place_density -routability_driven
 
+  # The placer sees a net across an SRAM strip as the straight line over it. A second round, with the
+  # detours held at the strip ends by fixed buffers, pulls such logic to the ends or to one side; the
+  # buffers then go, and the nets that still cross get new ones below.
+  global detour_buffer_cell detour_placement
+  if {[info exists detour_buffer_cell] && [info exists detour_placement] && $detour_placement} {
+    set detours [insert_detour_buffers $detour_buffer_cell]
+    foreach inst $detours { $inst setPlacementStatus FIRM }
+    global_placement -density $place_density -routability_driven -skip_initial_place
+    if {[llength $detours]} {
+      remove_buffers {*}[lmap inst $detours { $inst getName }]
+    }
+  }
+
   # Port registers go next to their pins before legalization, since their budget is 0.5 ns
   # from the register to the pin
   global port_register_ports
@@ -36,7 +49,6 @@ proc place_level {level_dir libs} {
   buffer_macro_outputs $sram_master 100.0 sg13g2_buf_4
 
   # Nets routed round an SRAM strip get buffers at its ends, so that repair sees their real length
-  global detour_buffer_cell
   if {[info exists detour_buffer_cell]} {
     insert_detour_buffers $detour_buffer_cell
   }
@@ -47,9 +59,9 @@ proc place_level {level_dir libs} {
   unset_case_analysis [get_ports test_mode]
   global max_wire_length
   if {[info exists max_wire_length]} {
-    repair_design -max_wire_length $max_wire_length
+    repair_level_design -max_wire_length $max_wire_length
   } else {
-    repair_design
+    repair_level_design
   }
   set_case_analysis 0 [get_ports test_mode]
   detailed_placement
@@ -60,10 +72,13 @@ proc place_level {level_dir libs} {
   repair_timing -setup -setup_margin 0.05 -repair_tns $repair_tns_percent
 
   # repair_timing strings long chains of rebuffer cells on some paths and then fails on them, so
-  # they are taken out and the paths repaired again by sizing alone
+  # they are taken out and the paths repaired again by sizing alone, where the level asks for it
+  global remove_rebuffer_chains
   set chains [get_cells -quiet rebuffer*]
-  if {[llength $chains] > 0} {
+  if {(![info exists remove_rebuffer_chains] || $remove_rebuffer_chains) && [llength $chains] > 0} {
     remove_buffers {*}$chains
+  } else {
+    remove_idle_rebuffers 30.0
   }
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.05 -repair_tns $repair_tns_percent -skip_buffering
@@ -166,9 +181,10 @@ proc buffer_macro_outputs {master reach buffer_cell} {
 
 # A net whose pins lie on both sides of an SRAM strip, all within its span in x, is routed round one end
 # of the strip, since the partition's layers stop at Metal5 and Metal5 runs along the strips. The placer
-# and the wire estimates see the straight line across. Each such net gets a buffer at each corner of
-# the nearer strip end, on its loads across the strip, so that estimates and repair see the wire as it
-# will be routed.
+# and the wire estimates see the straight line across. Each such net gets, for its loads across the
+# strip, a buffer beside its driver and one beside the nearer strip end, level with the loads: the Manhattan
+# length from the one to the other, and from there to the loads, is then the length of the route round
+# the end, so estimates and repair see the wire as it will be routed, and no weak gate drives it.
 proc insert_detour_buffers {buffer_cell {gap 6.0}} {
   set block [ord::get_db_block]
   set strips {}
@@ -181,6 +197,7 @@ proc insert_detour_buffers {buffer_cell {gap 6.0}} {
   set gap_dbu [ord::microns_to_dbu $gap]
   set count 0
   set detour 0
+  set inserted {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
     set driver ""
@@ -206,11 +223,9 @@ proc insert_detour_buffers {buffer_cell {gap 6.0}} {
       if {$xmin <= $x0 || $xmax >= $x1} continue
       if {$dy >= $y1} {
         set across [lmap p $points { expr {[lindex $p 2] <= $y0 ? $p : [continue]} }]
-        set near_y [expr {$y1 + $gap_dbu}]
         set far_y [expr {$y0 - $gap_dbu}]
       } elseif {$dy <= $y0} {
         set across [lmap p $points { expr {[lindex $p 2] >= $y1 ? $p : [continue]} }]
-        set near_y [expr {$y0 - $gap_dbu}]
         set far_y [expr {$y1 + $gap_dbu}]
       } else {
         continue
@@ -218,8 +233,16 @@ proc insert_detour_buffers {buffer_cell {gap 6.0}} {
       if {[llength $across] == 0} continue
       # The nearer end, counted from the driver and the mean of the loads across
       set mean 0
-      foreach p $across { set mean [expr {$mean + [lindex $p 1]}] }
+      set mean_y 0
+      foreach p $across {
+        set mean [expr {$mean + [lindex $p 1]}]
+        set mean_y [expr {$mean_y + [lindex $p 2]}]
+      }
       set mean [expr {$mean / [llength $across]}]
+      set mean_y [expr {$mean_y / [llength $across]}]
+      # The far buffer stands beside the strip's end at the loads' mean height, which spreads the buffers
+      # of many nets along the end rather than heaping them at its corner
+      set far_y [expr {$dy >= $y1 ? min($far_y, $mean_y) : max($far_y, $mean_y)}]
       set west [expr {$dx - $x0 + $mean - $x0}]
       set east [expr {$x1 - $dx + $x1 - $mean}]
       set end_x [expr {$west <= $east ? $x0 - $gap_dbu : $x1 + $gap_dbu}]
@@ -231,13 +254,15 @@ proc insert_detour_buffers {buffer_cell {gap 6.0}} {
         -location [list [ord::dbu_to_microns $end_x] [ord::dbu_to_microns $far_y]] \
         -buffer_name ${tag}_far -net_name ${tag}_far]
       # insert_buffer appends a number to the names that it is given
-      insert_buffer -net $name -load_pins [list [sta::find_pin "[get_full_name $far]/A"]] -buffer_cell $buffer_cell \
-        -location [list [ord::dbu_to_microns $end_x] [ord::dbu_to_microns $near_y]] \
-        -buffer_name ${tag}_near -net_name ${tag}_near
+      set near [insert_buffer -net $name -load_pins [list [sta::find_pin "[get_full_name $far]/A"]] \
+        -buffer_cell $buffer_cell -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+        -buffer_name ${tag}_near -net_name ${tag}_near]
+      lappend inserted [$block findInst [get_full_name $far]] [$block findInst [get_full_name $near]]
       incr count
       break
     }
   }
   puts [format "insert_detour_buffers: %d nets cross a strip, %.0f um of detour, buffered at the strip ends" \
     $count [ord::dbu_to_microns $detour]]
+  return $inserted
 }

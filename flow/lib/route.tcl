@@ -30,12 +30,22 @@ proc global_route_level {level_dir libs} {
 
   estimate_parasitics -global_routing
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/grt_before_repair.txt
-  repair_design
+  repair_level_design
+  global sram_masters macro_input_slew
+  if {[info exists macro_input_slew]} {
+    foreach master $sram_masters { repair_macro_input_slews $master $macro_input_slew sg13g2_buf_8 }
+    estimate_parasitics -global_routing
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   # Each hold buffer here reroutes its nets globally, which takes seconds on a large grid, so a level can
   # repair hold to a smaller margin than after the tree
   if {![info exists grt_hold_margin]} { set grt_hold_margin $hold_margin }
   repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 30
+  # The resizer leaves some own-input registers short of hold, since their setup window is narrow
+  global port_hold_margin port_register_ports
+  if {[info exists port_hold_margin]} {
+    repair_input_hold [get_ports $port_register_ports] $port_hold_margin 0.15 sg13g2_buf_2 3
+  }
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt
@@ -85,4 +95,32 @@ proc detailed_route_level {level_dir libs} {
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   write_spef $level_dir/route.spef
   write_corner_spefs $level_dir/route
+}
+
+# Each register that takes an input port, and misses hold by the margin while keeping the given setup
+# slack, gets a small buffer ahead of its data pin, one round at a time on the global-route estimates
+proc repair_input_hold {ports margin setup_reserve buffer_cell rounds} {
+  set inputs [lmap port $ports { expr {[get_property $port direction] eq "input" ? $port : [continue]} }]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set fixed 0
+    foreach port $inputs {
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "" || $setup eq "" || $hold >= $margin || $setup < $setup_reserve} continue
+        set net [get_full_name [get_nets -of_objects $pin]]
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        insert_buffer -net $net -load_pins [list $pin] -buffer_cell $buffer_cell \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name input_hold_${round}_$fixed -net_name input_hold_${round}_$fixed
+        incr fixed
+      }
+    }
+    puts "repair_input_hold: round $round, $fixed input registers got a buffer"
+    incr total $fixed
+    if {$fixed == 0} break
+  }
+  return $total
 }

@@ -8,6 +8,12 @@ synth = "build/wheatear_mbg/synth.v"
 odb = "build/wheatear_mbg/final.odb"
 gds = "build/wheatear_mbg/final.gds"
 
+# The kit's extra DRC rules are left out, as sign-off's own release run leaves them out above 10,000 cells:
+# on the top's 9 mm2 GDS of run t9 their four decks had run 100 minutes without an end when they were stopped.
+# The main rules run in full.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wheatear_mbg.sdc"]

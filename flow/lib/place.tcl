@@ -195,6 +195,7 @@ proc insert_detour_buffers {buffer_cell {gap 6.0}} {
     }
   }
   set gap_dbu [ord::microns_to_dbu $gap]
+  set column_dbu [ord::microns_to_dbu 7.2]
   set count 0
   set detour 0
   set inserted {}
@@ -245,7 +246,10 @@ proc insert_detour_buffers {buffer_cell {gap 6.0}} {
       set far_y [expr {$dy >= $y1 ? min($far_y, $mean_y) : max($far_y, $mean_y)}]
       set west [expr {$dx - $x0 + $mean - $x0}]
       set east [expr {$x1 - $dx + $x1 - $mean}]
-      set end_x [expr {$west <= $east ? $x0 - $gap_dbu : $x1 + $gap_dbu}]
+      # and in eight columns a global-route cell apart, so that the vertical runs past the end share the
+      # tracks of the column beside it (one column gave 68 overflows next to the strips, run q17a)
+      set column [expr {($count % 8) * $column_dbu}]
+      set end_x [expr {$west <= $east ? $x0 - $gap_dbu - $column : $x1 + $gap_dbu + $column}]
       set detour [expr {$detour + min($west, $east) - abs($dx - $mean)}]
       set pins [lmap p $across { sta::find_pin "[[[lindex $p 0] getInst] getName]/[[[lindex $p 0] getMTerm] getName]" }]
       set name [$net getName]

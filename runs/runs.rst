@@ -31,6 +31,15 @@ q9a    beam_quad     global route      -0.78     -25.9      -0.070  0         n/
 q9c    beam_quad     global route      -1.43     -209       -0.352  0         n/r    1.53 mm2     ``q-corner-rc.rst``
 q9d    beam_quad     sign-off          -1.63     -131.5     -0.021  0         0      1.53 mm2     ``q-corner-rc.rst``, ``q9-signoff.txt``
 t9     wheatear_mbg  sign-off          -0.54     -7.34      +0.010  0         0      9.01 mm2     ``t-top-routed.rst``, ``t9-signoff.txt``
+q10    beam_quad     placement         -0.77     -29.9      n/r     n/r       n/r    1.53 mm2     ``q-strip-detours.rst``
+q11    beam_quad     placement         -1.23     -57.0      n/r     n/r       n/r    1.53 mm2     ``q-strip-detours.rst``
+q12    beam_quad     clock tree        -0.44     -13.1      n/r     >0        n/r    1.53 mm2     ``q-strip-detours.rst``
+q13    beam_quad     placement         -0.29     -1.32      n/r     n/r       n/r    1.53 mm2     ``q-strip-detours.rst``
+q14    beam_quad     clock tree        -0.18     -1.55      n/r     >0        n/r    1.53 mm2     ``q-strip-detours.rst``
+q15    beam_quad     clock tree        0.00      0          +0.018  n/r       n/r    1.53 mm2     ``q-strip-detours.rst``
+q16    beam_quad     global route      -0.26     -10.5      -0.217  0         n/r    1.53 mm2     ``q-strip-detours.rst``
+q17    beam_quad     sign-off          -0.41     -15.4      -0.196  0         0      1.53 mm2     ``q-strip-detours.rst``, ``q17-signoff.txt``
+t10    wheatear_mbg  sign-off          -0.31     -0.90      +0.012  0         0      9.01 mm2     ``t-top-routed.rst``, ``t10-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -46,3 +55,10 @@ on the routed views of ``q8`` (the partition's build held with ``make -o``), by 
 DRC columns come from sign-off (setup and TNS at slow, maximum RC), and "0" under DRC for ``t9`` is the router's count:
 the kit deck had not finished on its GDS.
 
+Runs ``q10`` to ``q16`` were made in scratch builds of the partition at 4 threads and stopped once they had decided
+their question; their figures are the flow's own at the stage named, on estimated wires. ``q17`` is the flow of commit
+``5d90501`` in the build folder at 8 threads, its first attempt (``q17a``) having stopped at global route with 68
+overflows, which that commit's spreading of the detour buffers removed. ``t10`` is the flow of commit ``8e97514``, built
+on the routed views of ``q9d`` (the partition held with ``make -o``). Of the later commits, only the removal of idle
+rebuffer cells after repair reaches the top; the rest are settings of the partition. Its sign-off ran with the
+sign-off run of ``q9d`` as the partition's, and the DRC column is sign-off's (main rules; extra rules left out).

@@ -89,3 +89,28 @@ Power of the assembly at the workload was 252.5 mW, each partition counted with 
 All slack of the flow's own reports here is on nominal wire capacitance, as the flow stood when ``t9`` started;
 sign-off scales it by 1.12 at the slow corner (record ``q-corner-rc``).
 
+Run t10
+=======
+
+``t10`` is the flow of commit ``8e97514`` on the routed views of ``q9d``, built in a scratch folder from the
+floorplan. What changed against ``t9``: the wire estimates scale each corner's capacitance as sign-off does;
+``test_mode``'s tree is repaired at placement with its case analysis lifted; each SRAM output whose loads lie over
+100 um off gets a buffer at the pin (40); and three clock roots that drove 16 loads (``cfg_clk``, the element
+receiver's beat clock and a lane's answer clock) now drive two buffers of eight. Detailed routing went from 26,728
+violations to none in eight iterations (4,520, 3,724, 154, 11, 1, 1, 0 after the first), then two rounds of antenna repair (12 nets, then none); the route stage ran from 13:45 to 15:32.
+
+Sign-off (``t10-signoff.txt``), every check in one run, with ``q9d``'s run standing as the partition's:
+
+- electrical, crossings, DRC (the kit's main rules; the extra rules left out, as sign-off's release run leaves them
+  out above 10,000 cells) and LVS pass; their pending rows are removed;
+- setup -0.309 ns at slow on 7 endpoints, all from ``sym_ready`` into ``u_combiner.u_symfifo`` (``full_reg``):
+  the input budget counts from the mean clock arrival, which the gated context registers set, and the ungated
+  FIFO registers are clocked 0.44 ns ahead of it. Hold +0.012 ns;
+- size (54,967 synthesized cells against 48,000), levels (the partition has no passing run) and record stay open;
+- power 253.6 mW at the workload, each partition counted with ``q9d``'s 42.3 mW.
+
+Flat timing of ``t10`` with ``q9d`` (``own-checks.txt``), with the join of the SPEFs mended: 113 checks pass and 3
+fail. Every crossing between the head and each partition position meets setup and hold at both corners and in both
+modes (the up crossing at ``u_quad0``, -0.071 ns with ``t9``, is now +0.718 ns at slow); setup inside ``u_quad0``
+fails by -1.632 ns on ``q9d``'s strip detour, and skew is 1.413 ns at slow (0.531 ns at fast), from ``u_quad3``'s
+delay-line SRAM to the latest head context registers. Insertion is 4.812 ns at slow against 5.1.

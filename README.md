@@ -8,40 +8,39 @@ the hardened partition `beam_quad` (four 256x64 SRAMs each) in a row to its east
 
 ![wheatear_mbg routed](runs/wheatear_mbg_final.png)
 
-The assembly `wheatear_mbg` after detailed routing (run `t9` in [runs](runs/runs.rst)): the head with its two SRAMs
+The assembly `wheatear_mbg` after detailed routing (run `t10` in [runs](runs/runs.rst)): the head with its two SRAMs
 (fill cells cover its logic) and the four partitions `beam_quad` east of it. The partition alone after routing (run
-`q8`) is in [runs/beam_quad_final.png](runs/beam_quad_final.png).
+`q17`) is in [runs/beam_quad_final.png](runs/beam_quad_final.png).
 
 ## Targets and results
 
-The design is **not signed off**. Both levels now go from RTL to GDS, and `signoff` has run on the routed databases
-and GDS of both: a whole run on the partition (`q9d`) and, at the top (`t9`), every check in one run and DRC in a
-run of its own, which had not finished when this landing was made. RTL freeze is declared at commit `a380d97`.
+The design is **not signed off**. Both levels go from RTL to GDS, and `signoff` has run whole on the routed databases
+and GDS of both: the partition `q17` and the top `t10`. RTL freeze is declared at commit `a380d97`.
 
-Which flow made which figure: `q9d` comes from the flow of commit `48c5913` (later commits change only the flat
-timing script, sign-off configuration and documents). `t9` comes from the flow at commit `440659b`, before each corner's wire capacitance was scaled, and holds
-the routed views of `q8` (flow of commit `2f0a024`); a clean `make` now rebuilds the top on the partition of this
-flow, which has not been run yet.
+Which flow made which figure: `q17` comes from the flow of commit `5d90501` in the build folder (this landing's flow).
+`t10` comes from the flow of commit `8e97514`, built on the routed views of the earlier partition run `q9d` (flow of
+commit `48c5913`), and its sign-off counted `q9d`'s sign-off run as the partition's; of the later commits only the
+removal of idle rebuffer cells reaches the top. A clean `make` rebuilds the top on `q17`, which has not been run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, partition | 7.41 ns at slow, 1.08 V, 125 C | setup -1.63 ns (178 of 7,851 endpoints), hold -0.021 ns, recovery met: **missed** | `q9d`, sign-off |
-| clock, top | 7.41 ns | setup -0.539 ns (30 of 30,720 endpoints), hold +0.010 ns: **missed** | `t9`, sign-off |
+| clock, partition | 7.41 ns at slow, 1.08 V, 125 C | setup -0.406 ns (111 of 7,851 endpoints), recovery -0.344 ns, own-slot outputs -0.307 ns, hold -0.196 ns at fast: **missed** | `q17`, sign-off |
+| clock, top | 7.41 ns | setup -0.309 ns (7 of 30,720 endpoints, all from `sym_ready`), hold +0.012 ns: **missed** | `t10`, sign-off |
 | beam samples into the slowest partition | at most 8 cycles | 8.000 | bench `test=workload` on RTL, and on the final netlists of `t9` and `q8` |
 | lane multiply-accumulates | at most 1.0 cycle each | 1.0000 | as above |
 | bin-read latency, every partition | at most 6 cycles, equal | 6, 6, 6, 6 | as above |
 | concurrent four-copy packets combined | at least 30 | 30 | as above |
-| clock insertion, every register and SRAM | at most 5.1 ns | 4.77 ns at slow, 2.09 ns at fast | flat timing of `t9` with `q8`, routed SPEFs |
-| skew across head and partitions | at most 0.6 ns | 1.69 ns at slow, 0.64 ns at fast, from a partition's early-clocked SRAM to the latest head registers: **missed** | as above |
-| static IR drop | 1.5% (18 mV) | pass at both levels | `q9d`, `t9`, sign-off |
-| partition cells | 34,000 x 1.5 | 22,135 logic cells | `q9d` synthesis |
-| head cells | 32,000 x 1.5 | 54,958 logic cells: **over** (estimate 16,000) | `t9` synthesis |
+| clock insertion, every register and SRAM | at most 5.1 ns | 4.81 ns at slow, 2.14 ns at fast | flat timing of `t10` with `q9d`, routed SPEFs |
+| skew across head and partitions | at most 0.6 ns | 1.41 ns at slow, 0.53 ns at fast, from a partition's early-clocked SRAM to the latest head context registers: **missed** | as above |
+| static IR drop | 1.5% (18 mV) | pass at both levels | `q17`, `t10`, sign-off |
+| partition cells | 34,000 x 1.5 | 22,135 logic cells | `q9d` and `q17` synthesis (the same netlist) |
+| head cells | 32,000 x 1.5 | 54,958 logic cells: **over** (estimate 16,000) | `t10` synthesis |
 | partition utilization | 52% at start | 51.9% at start | `q9d`, level stats on `q8` |
-| DRC, LVS, routing | no marker, no open or short | partition clean (`q9d`); top routing clean, LVS 11 of 12 items (the partition counts as clean only after its own passing run), DRC not finished | `q9d`, `t9` |
-| power at the workload | (reported) | partition 42.3 mW, assembly 252.5 mW | `q9d`, `t9`, sign-off |
-| bench runs | all pass | 12 of 12 on RTL; gatesim 24 of 24 at the partition, passing at the top | sign-off `bench`, `gatesim` |
+| DRC, LVS, routing | no marker, no open or short | pass at both levels (top: the kit's main rules; its extra rules left out, as the release run leaves them out above 10,000 cells) | `q17`, `t10`, sign-off |
+| power at the workload | (reported) | partition 42.3 mW (`q9d`), assembly 253.6 mW | `q9d`, `t10`, sign-off |
+| bench runs | all pass | 12 of 12 on RTL; gatesim 24 of 24 at both levels | sign-off `bench`, `gatesim`, `q17`, `t10` |
 | coverage | 90% of lines and branches | 100% lines, 99.9% branches (two listed exclusions) | sign-off `coverage`, top |
-| mutants | 26 of 30, 14 of 20 in control | passing at both levels | sign-off `mutants`, `q9d`, `t9` |
+| mutants | 26 of 30, 14 of 20 in control | passing at both levels | sign-off `mutants`, `q9d`, `t10` |
 
 The head is far over its size estimate because of the packet contexts (about 5,800 flops, of which 4,320 hold the
 pair weights), two combining lanes with two exact products each, and three snapshot buffers in the element receiver.
@@ -59,21 +58,20 @@ failing test. None has been made since.
 
 Open, each in `signoff/pending` with its figure:
 
-- Partition setup (`q9d`, -1.63 ns): the worst paths leave the FFT's operand selection through a weak gate whose one
-  load the placer put on the other side of a delay-line SRAM strip, so the route goes round the strip's end (record
-  `q-corner-rc`). Hold misses by 0.021 ns on 13 `dn_in` inputs, own-slot outputs by 0.27 ns, and one net is over the
-  antenna ratio.
-- Top setup (`t9`, -0.539 ns on `u_fetch`): the flow that built `t9` repaired against nominal wire capacitance; the
-  flow of this landing repairs against sign-off's 1.12 at slow, but has not yet built the top.
-- Top slew: `test_mode`'s tree is unbuffered (10.3 ns at clock-gate SCE pins), because repair leaves nets under case
-  analysis alone; SRAM outputs over 64 fF.
-- Top crossings: entries for the register port and resets are now listed; the check's rerun had not finished.
-- Top DRC: not finished. Top LVS and levels wait for a passing partition run.
-- Skew across the levels (1.69 ns at slow) and hold at the partitions' up ports in flat timing (-0.071 ns at
-  `u_quad0`).
+- Partition timing (`q17`): setup -0.406 ns, recovery -0.344 ns, own-slot outputs -0.307 ns, hold -0.196 ns at
+  fast. The FFT operand path that `q9d` lost round a delay-line SRAM strip (-1.63 ns) now meets: nets that cross a
+  strip get buffers beside their driver and beside the strip's end (record `q-strip-detours`). The hold miss sits
+  behind a clock gate fed over a long leaf wire; the clock tree builder places its buffers as if the strips were
+  not there. 16 pins over the slew limit and 6 over 300 fF remain, and 2 clock pins at 158.9 ps at typical.
+- Top setup (`t10`, -0.309 ns on 7 endpoints): `sym_ready` into the symbol FIFO's fill count, whose ungated
+  registers are clocked 0.44 ns ahead of the mean arrival that the port budget counts from.
+- Top levels: the partition has no passing whole run; `t10` holds `q9d`.
+- Skew across the levels (1.41 ns at slow in the flat timing of `t10` with `q9d`).
 - The head is over its size ceiling (54,958 logic cells against 48,000).
+- No `runs/signoff.csv` row at either level, since no whole run passes.
 
-The project's own checks (records in `runs/own-checks.txt`, on the final netlists of `t9` and `q8`):
+The project's own checks (records in `runs/own-checks.txt`; scan, reset and latency on the final netlists of `t9` and
+`q8`, which have not been run again on `t10` and `q17`):
 
 | check | result |
 |---|---|
@@ -82,7 +80,7 @@ The project's own checks (records in `runs/own-checks.txt`, on the final netlist
 | four-state reset | 3 of 3 control outputs known after reset |
 | bin-read latency on the netlist | 6, 6, 6, 6 cycles and every throughput figure met (9 of 9) |
 | utilization and channels | partition 51.91% at start (limit 52%), four channels of 19.68 um (limit 20) |
-| flat timing | 95 passed, 21 failed: every down crossing met at both corners (setup at least +1.02 ns at `u_quad3`, hold at least +0.21 ns); up hold at `u_quad0` -0.071 ns; setup -1.44 ns inside `u_quad0`; skew 1.69 ns; and 1,023,678 SPEF warnings (pins of other nets listed among a net's capacitances in the extraction), not yet analysed, which the script counts as failures |
+| flat timing (`t10` with `q9d`) | 113 passed, 3 failed: every crossing between the head and each partition position met at both corners and in both modes, no SPEF message; setup -1.632 ns inside `u_quad0` (`q9d`'s strip detour); skew 1.413 ns at slow in both modes |
 
 ## Building
 

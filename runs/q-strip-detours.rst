@@ -91,7 +91,8 @@ Sign-off (``q17-signoff.txt``), against ``q9d``:
   (seen first at global route, where hold read -0.467 ns);
 - 16 pins over the slew limit (against 118) and 6 over 300 fF (against 7);
 - clock-pin slew 158.9 ps at typical on 2 pins (against 178.7);
-- antenna, DRC, LVS, IR, power and gatesim pass.
+- antenna, DRC, LVS, IR, gatesim and mutants pass; power 42.6 mW at the workload. The run's verdict is FAIL only
+  because the pending row for antennas named a miss that is gone; the row is removed.
 
 Moving each clock gate's tree root and the clock pin's loads beside their driver was tried on ``q17``'s placement
 (``q18``, to global route at 4 threads): one buffer moved, setup at global route read -0.555 ns against -0.110 ns

@@ -37,10 +37,10 @@ removal of idle rebuffer cells reaches the top. A clean `make` rebuilds the top 
 | head cells | 32,000 x 1.5 | 54,958 logic cells: **over** (estimate 16,000) | `t10` synthesis |
 | partition utilization | 52% at start | 51.9% at start | `q9d`, level stats on `q8` |
 | DRC, LVS, routing | no marker, no open or short | pass at both levels (top: the kit's main rules; its extra rules left out, as the release run leaves them out above 10,000 cells) | `q17`, `t10`, sign-off |
-| power at the workload | (reported) | partition 42.3 mW (`q9d`), assembly 253.6 mW | `q9d`, `t10`, sign-off |
+| power at the workload | (reported) | partition 42.6 mW (`q17`), assembly 253.6 mW (with `q9d`'s 42.3 mW a partition) | `q17`, `t10`, sign-off |
 | bench runs | all pass | 12 of 12 on RTL; gatesim 24 of 24 at both levels | sign-off `bench`, `gatesim`, `q17`, `t10` |
 | coverage | 90% of lines and branches | 100% lines, 99.9% branches (two listed exclusions) | sign-off `coverage`, top |
-| mutants | 26 of 30, 14 of 20 in control | passing at both levels | sign-off `mutants`, `q9d`, `t10` |
+| mutants | 26 of 30, 14 of 20 in control | passing at both levels | sign-off `mutants`, `q17`, `t10` |
 
 The head is far over its size estimate because of the packet contexts (about 5,800 flops, of which 4,320 hold the
 pair weights), two combining lanes with two exact products each, and three snapshot buffers in the element receiver.

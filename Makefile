@@ -164,7 +164,7 @@ $(TOP)/place.odb: $(TOP)/place.key | $(TOP)/floorplan.odb
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(TOP_SRAM).lef $(QUAD)/views/beam_quad.lef",image)
 
 $(eval $(call routed_stage,$(TOP),cts,place,wheatear_mbg,flow/lib/cts.tcl))
-$(eval $(call routed_stage,$(TOP),grt,cts,wheatear_mbg,flow/lib/route.tcl flow/lib/blocks.tcl))
+$(eval $(call routed_stage,$(TOP),grt,cts,wheatear_mbg,flow/lib/route.tcl flow/lib/blocks.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(TOP),route,grt,wheatear_mbg,flow/lib/route.tcl))
 $(eval $(call routed_stage,$(TOP),eco,route,wheatear_mbg,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl))
 $(eval $(call routed_stage,$(TOP),final,eco,wheatear_mbg,flow/lib/route.tcl flow/lib/final.tcl))

@@ -11,11 +11,18 @@ below are the rules the flow follows, with the figures of the first runs as exam
 Partition
 =========
 
-The partition is square. Its core area is the area of its cells after scan replacement plus that of its four SRAMs, at a
-starting utilization of 52%. The four SRAMs (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um each, 372,720 um2
-together) are horizontal strips centred in x, which leaves a logic column of roughly 220 um at each side edge. For
-example, the 409,400 um2 of cells of run ``q6`` give (409,400 + 372,720) / 0.52 = 1,504,100 um2, a core of
-1226.40 x 1228.50 um once the sides are rounded up to the site and row grid.
+The partition stands taller than wide, at a core height of 1.25 times its width, so that the row of four and the head
+come to a rectangle of about 4.5:1 (section Top level). Its core area is the area of its cells after scan replacement
+plus that of its four SRAMs, at a starting utilization of 52%, and its die area stays within the goal of 1,530,000 um2
+that this gives. The four SRAMs (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um each, 372,720 um2 together) are
+horizontal strips centred in x. The flow takes the width from the area and the aspect, with at least the SRAM width and
+a logic column of 150 um at each side; rounds the height up to whole rows of 3.78 um; and then takes the width from the
+area again, rounded up to the site of 0.48 um.
+
+The 409,372 um2 of cells after scan replacement (run ``q19``) give (409,372 + 372,720) / 0.52 = 1,504,000 um2, a core of
+1096.32 x 1372.14 um and a die of 1105.92 x 1379.70 um (1,525,838 um2, height over width 1.248). The logic columns beside
+the strips are 155.92 um wide at each side, against 220.96 um on the square outline of runs up to ``q17``
+(1226.40 x 1228.50 um core), and the bands between the strips grow by the same area.
 
 All signal pins of the SRAM lie on one long edge (Metal2, at the bottom in orientation R0). Each strip is turned so that
 its pins face the band whose logic drives it.
@@ -33,8 +40,8 @@ band S                               bin write, read port, read-data registers
 ======================  ===========  =====================================================
 
 The height left over by the four strips is shared out between bands N, M and S in the ratio 2:3:2. Bands N and S are
-rounded down to whole rows and band M takes the rest, so the core of 1228.50 um gives bands of 211.68, 330.02 and
-211.68 um. Rows stop 4.80 um to either side of an SRAM and 3.78 um (one row) above and below it,
+rounded to whole rows and band M takes the rest, so the core of 1372.14 um gives bands of about 256, 385 and 256 um
+(the floorplan report of each run gives the exact figures). Rows stop 4.80 um to either side of an SRAM and 3.78 um (one row) above and below it,
 which keeps the SRAM pins reachable.
 
 Bundle pins
@@ -43,7 +50,8 @@ Bundle pins
 Every partition carries four down and four up bundles on its west edge. A slot is its down bundle (69 bits) followed by its
 up bundle (81 bits), bit 0 southmost, on Metal3 at 0.84 um (every second track), so a slot is 126 um high. Slot 0, the
 partition's own, is centred on band S, where its input and output registers sit. Slots 1 to 3 follow northwards with a
-gap of 4.2 um, so the west pins span 516.6 um.
+gap of 4.2 um, so the west pins span 516.6 um. On the taller outline they cover band S, strip ``u_binbuf/u_buf0`` and
+the lower part of band M, and leave the 1379.70 um west edge free above them.
 
 The east edge carries slots 0 to 2 of ``dn_out`` and ``up_in``. East slot ``j`` sits exactly level with west slot ``j``,
 bit for bit, so that a top-level connection between neighbours is a straight run across the channel. The shift by one
@@ -82,7 +90,9 @@ Top level
 =========
 
 The head's width comes from its own cells and its two SRAMs at 55% utilization over the full core height, with at least
-700 um so that the symbol and register ports fit along its north edge. The row of partitions stands on a spine of
+700 um so that the symbol and register ports fit along its north edge. The requirements ask for a rectangle of about
+4.5:1; the floorplan check holds the die to 4.3 to 4.7:1, and the head's utilization is the setting that moves it
+within that range once the partition's outline is fixed. The row of partitions stands on a spine of
 22.68 um (20 um rounded up to whole rows), and the core is exactly as high as spine plus partition. Channels are
 19.68 um (20 um rounded down to the site grid), between the head and ``u_quad0``, between the partitions and east of
 ``u_quad3``, where the ties of its unused inputs go.
@@ -96,8 +106,10 @@ symbol FIFO                  on the head's north edge, 100 um from the west, pin
 table                        against the head's east edge, 40 um above the partitions' bundle pins
 ===========================  ==========================================================================
 
-A run of the head RTL as it stood gave 1,436,000 um2 for its cells and SRAMs (55,400 logic cells after synthesis), a
-head of 2074 um and a die of 7126 x 1266 um. That is more than twice the head width that the plan assumed.
+A run of the head RTL at freeze gives about 1,436,000 um2 for its cells and SRAMs (about 55,000 logic cells after
+synthesis). With the partition of 1105.92 x 1379.70 um the core is 22.68 + 1379.70 = 1402.38 um high, the head about
+1862 um wide, and the die about 6394 x 1410 um, 4.53:1 (the top's floorplan report gives the exact figures). On the
+square partition of runs up to ``q17`` the die was 7118 x 1266 um, 5.62:1 (run ``t10``).
 
 Ports
 -----

@@ -12,6 +12,9 @@ import sys
 TARGETS = {
     "beam_quad": {
         "start_utilization": (50.0, 54.0),
+        # Taller than wide, so that the row of four and the head come to about 4.5:1, at the area goal
+        "height_over_width": (1.1, 1.4),
+        "die_area_max": 1530000.0,
         "max_utilization": 70.0,
         "top_signal_layer": "Metal5",
         "scan_chains": 4,
@@ -20,6 +23,8 @@ TARGETS = {
     },
     "wheatear_mbg": {
         "head_utilization": (50.0, 60.0),
+        # A rectangle of about 4.5:1 under the payload processor
+        "width_over_height": (4.3, 4.7),
         "top_signal_layer": "TopMetal1",
         "channel_max": 20.0,
         "spine_min": 20.0,
@@ -126,6 +131,10 @@ class Checker:
         values = [value for value in values if value is not None]
         return (min(values), max(values)) if values else (0.0, 0.0)
 
+    def die_size(self):
+        die = self.report.values["die"]
+        return die[2] - die[0], die[3] - die[1]
+
     def macro(self, pattern):
         found = [macro for name, macro in self.report.macros.items() if re.search(pattern, name)]
         self.expect(len(found) == 1, f"expected one macro matching {pattern}, found {len(found)}")
@@ -160,6 +169,12 @@ class Checker:
         self.expect(low <= start <= high, f"starting utilization {start:.2f}% outside {low} to {high}%")
         self.expect(values["utilization"] <= self.target["max_utilization"], f"utilization {values['utilization']:.2f}% over {self.target['max_utilization']}%")
         self.expect(self.report.settings.get("scan_chains") == [str(self.target["scan_chains"])], "flow's scan chain count is not 4")
+        width, height = self.die_size()
+        low, high = self.target["height_over_width"]
+        self.expect(low <= height / width <= high,
+                    f"die aspect {height / width:.3f} (height over width) outside {low} to {high}")
+        self.expect(width * height <= self.target["die_area_max"],
+                    f"die area {width * height:.0f} um2 over {self.target['die_area_max']:.0f} um2")
 
         # Strips from north to south, centred, pins facing the bands as planned
         core = values["core"]
@@ -210,6 +225,10 @@ class Checker:
         low, high = self.target["head_utilization"]
         head = values.get("head_utilization", -1.0)
         self.expect(low <= head <= high, f"head utilization {head:.2f}% outside {low} to {high}%")
+        width, height = self.die_size()
+        low, high = self.target["width_over_height"]
+        self.expect(low <= width / height <= high,
+                    f"die aspect {width / height:.3f} (width over height) outside {low} to {high}")
         core = values["core"]
 
         quads = [self.macro(rf"u_quad{index}$") for index in range(4)]

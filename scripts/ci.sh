@@ -63,6 +63,8 @@ check early-quad signoff_check signoff/beam_quad.toml "$out/early_quad" --early 
 check early-top signoff_check signoff/wheatear_mbg.toml "$out/early_top" --early build/wheatear_mbg/synth.v
 check floorplan python3 scripts/check_floorplan.py build/beam_quad/reports/place.txt
 must_fail floorplan-bad python3 scripts/check_floorplan.py tests/cases/floorplan_unparsed_line.txt
+check floorplan-wide sh -c "python3 scripts/check_floorplan.py tests/cases/floorplan_top_wide.txt > $out/top_wide.txt; \
+  test \$? -eq 1 && grep -q 'FAIL wheatear_mbg: die aspect 5.621' $out/top_wide.txt"
 
 # Flat SPEF join: a coupling capacitor listed under either of its nets is grounded on this net's node,
 # and a line it cannot parse, or a coupling capacitor on neither node of the net, stops it

@@ -24,3 +24,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: cells and SRAMs at the starting utilization of 52%.
+[[goal]]
+figure = "die_area_um2"
+max = 1530000

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Head logic estimate 16,000 cells; the ceiling is twice that.
-cells = 32000
+# Head logic estimate 55,000 cells, corrected from 16,000 after the first synthesis: the packet
+# contexts' pair weights, two combining lanes and the receiver's snapshot buffers are storage that
+# the function needs. The ceiling is twice the estimate.
+cells = 110000
 
 [limits]
 # 3% (36 mV) per rail for the assembly, shared equally with the partition.

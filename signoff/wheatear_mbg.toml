@@ -1,6 +1,7 @@
 include = "signoff/wheatear_mbg.limits.toml"
 design = "design.json"
-# The assembly holds four partitions and about 84,000 head cells, so every tool gets four times its time-out
+# The assembly holds about 143,000 cells (about 55,000 in the head, the rest in four partitions),
+# so every tool gets four times its time-out
 patience = 4
 
 [files]

@@ -5,6 +5,10 @@
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+set cts_obstruction_aware 1
+# The reset's fanout tree gets buffers of this strength: built of small ones, it was nine levels and
+# 5.9 ns deep at run q17, and recovery missed by 0.344 ns
+set reset_tree_buffer sg13g2_buf_8
 set clock_aligned_ports [dict create clk_core $port_register_ports]
 # Own-input registers short of this hold slack at global route get a small buffer ahead of their data pin
 set port_hold_margin 0.06

@@ -22,21 +22,27 @@ set tie_high [lindex [get_lib_cells sg13g2_tiehi] 0]
 repair_tie_fanout [get_name [get_property $tie_low library]]/sg13g2_tielo/L_LO
 repair_tie_fanout [get_name [get_property $tie_high library]]/sg13g2_tiehi/L_HI
 
-# Core size from cell and SRAM area at the starting utilization, square where the strips allow
+# Core size from cell and SRAM area at the starting utilization, at the planned height over width where the
+# strips allow: the width keeps a logic column of min_column beside the strips, the height the bands. The height
+# is rounded to the row grid first and the width then taken from the area, so rounding adds at most one site.
 set block [ord::get_db_block]
 set sram_width [microns [[[ord::get_db] findMaster $sram_master] getWidth]]
 set sram_height [microns [[[ord::get_db] findMaster $sram_master] getHeight]]
 set cell_area [stdcell_area]
 set core_target [expr {($cell_area + [macro_area]) / $utilization}]
-set side [expr {sqrt($core_target)}]
-set core_height [expr {max($side, 4 * $sram_height + 3 * $min_band)}]
-set core_width [expr {max($core_target / $core_height, $sram_width + 2 * $min_column)}]
+set core_width [expr {max(sqrt($core_target / $core_aspect), $sram_width + 2 * $min_column)}]
+set core_height [expr {max($core_target / $core_width, 4 * $sram_height + 3 * $min_band)}]
 set core_height [expr {ceil($core_height / 3.78) * 3.78}]
+set core_width [expr {max($core_target / $core_height, $sram_width + 2 * $min_column)}]
 set core_width [expr {ceil($core_width / 0.48) * 0.48}]
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "core %.2f x %.2f um for %.0f um2 of cells" $core_width $core_height $cell_area]
+puts [format "core %.2f x %.2f um for %.0f um2 of cells, die %.2f x %.2f um (%.0f um2)" \
+  $core_width $core_height $cell_area $die_width $die_height [expr {$die_width * $die_height}]]
+if {$die_width * $die_height > $max_die_area} {
+  error [format "die area %.0f um2 is over the goal of %.0f um2" [expr {$die_width * $die_height}] $max_die_area]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -7,6 +7,11 @@ set sdc_file constraints/beam_quad.sdc
 
 # Floorplan
 set utilization 0.52
+# Core height over width: the partition stands taller than wide, so that four in a row and the head make a
+# die of about 4.5:1 (specification, floorplan); the strips keep their logic columns of min_column
+set core_aspect 1.25
+# Die area goal of the specification at the starting utilization
+set max_die_area 1530000.0
 set core_margin {4.80 3.78}
 set min_band 100.0
 set min_column 150.0
@@ -68,4 +73,4 @@ set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 
 # Settings that the floorplan check reads back from the stage reports
-set report_settings {utilization sram_halo edge_pin_layer south_pin_layer top_signal_layer signal_layers scan_chains}
+set report_settings {utilization core_aspect sram_halo edge_pin_layer south_pin_layer top_signal_layer signal_layers scan_chains}

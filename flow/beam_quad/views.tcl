@@ -26,4 +26,10 @@ file mkdir $level_dir/views
 write_timing_model -library_name ${design}_$role -cell_name $design $level_dir/views/${design}_$role.lib
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $level_dir/views/$design.lef
+
+  # The top balances its spine taps against the registers' mean latency, which the timing view
+  # does not give: its clock tree figure is the latest register's
+  set out [open $level_dir/views/${design}_clock.txt w]
+  puts $out [format "mean_ns %.4f" [mean_clock_arrival clk_core]]
+  close $out
 }

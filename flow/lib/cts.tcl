@@ -21,11 +21,15 @@ proc clock_level {level_dir libs} {
     lappend srams {*}[detach_sram_clocks $master A_CLK]
   }
 
-  # The kit's fanout limit of 8 binds the tree's leaves too
+  # The kit's fanout limit of 8 binds the tree's leaves too. A level with SRAM strips has the builder
+  # keep its buffers off them, where the legalizer would move them far from the sinks they were placed for.
+  global cts_obstruction_aware
+  set obstruction {}
+  if {[info exists cts_obstruction_aware] && $cts_obstruction_aware} { set obstruction -obstruction_aware }
   clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+    -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets {*}$obstruction
   # The tree builder gives some roots more loads than the kit's fanout limit allows
   split_clock_fanout 8 sg13g2_buf_16
   detailed_placement
@@ -37,11 +41,11 @@ proc clock_level {level_dir libs} {
   estimate_parasitics -placement
 
   if {[info exists clock_spine_master]} {
-    global clock_spine_pitch clock_spine_y clock_spine_view
+    global clock_spine_pitch clock_spine_y clock_spine_latency
     set head_root_pin [head_clock_root clk_core]
     set taps [build_clock_spine clk_core $detached $clock_spine_y $clock_spine_pitch]
     detailed_placement
-    balance_clock_spine clk_core $taps $head_root_pin [view_clock_latency $clock_spine_view] 0.10 \
+    balance_clock_spine clk_core $taps $head_root_pin [block_clock_latency $clock_spine_latency] 0.10 \
       $level_dir/reports/cts_spine.txt
     set_dont_touch [get_nets spine_* ]
   }
@@ -61,6 +65,16 @@ proc clock_level {level_dir libs} {
   estimate_parasitics -placement
   report_clock_skew > $level_dir/reports/cts_skew.txt
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/cts_before_repair.txt
+
+  # The reset reaches every register through a fanout tree that placement repair builds of small
+  # buffers, nine levels deep at the partition (run q17: 5.9 ns from the synchronizer, recovery
+  # -0.344 ns); its buffers are sized up before repair
+  global reset_tree_buffer
+  if {[info exists reset_tree_buffer]} {
+    upsize_reset_tree $reset_tree_buffer $level_dir/reports/cts_reset_tree.txt
+    detailed_placement
+    estimate_parasitics -placement
+  }
 
   repair_level_design
   global macro_input_slew
@@ -227,12 +241,15 @@ proc insert_clock_delay {pin missing name} {
   return 0
 }
 
-# Each partition's registers (tap arrival plus the view's own latency) and the head's mean are brought
-# to the latest of them, by delay cells ahead of each tap and ahead of the head tree's root
-proc balance_clock_spine {clock taps head_root block_latency tolerance report {estimate 1}} {
+# Each partition's registers (tap arrival plus the partition's mean latency) and the head's mean are
+# brought to the latest of them, by delay cells ahead of each tap and ahead of the head tree's root.
+# Wires are estimated from placement, from the global routes, or taken as read from extraction, and
+# the tag keeps the names of each stage's delay cells apart.
+proc balance_clock_spine {clock taps head_root block_latency tolerance report {wires placement} {tag ""}} {
   set out [open $report w]
   for {set round 1} {$round <= 12} {incr round} {
-    if {$estimate} { estimate_parasitics -placement }
+    if {$wires eq "placement"} { estimate_parasitics -placement }
+    if {$wires eq "global"} { estimate_parasitics -global_routing }
     set head [mean_clock_arrival $clock slow]
     set arrivals {}
     foreach tap $taps {
@@ -243,22 +260,22 @@ proc balance_clock_spine {clock taps head_root block_latency tolerance report {e
       [join [lmap {name time} $arrivals { format "%s %.3f" $name $time }]]]
     set inserted 0
     dict for {name time} $arrivals {
-      incr inserted [expr {[insert_clock_delay $name/A [expr {$target - $time - $tolerance / 2}] ${name}_delay_$round] > 0}]
+      incr inserted [expr {[insert_clock_delay $name/A [expr {$target - $time - $tolerance / 2}] ${name}_delay_$tag$round] > 0}]
     }
-    incr inserted [expr {[insert_clock_delay $head_root [expr {$target - $head - $tolerance / 2}] head_clock_delay_$round] > 0}]
+    incr inserted [expr {[insert_clock_delay $head_root [expr {$target - $head - $tolerance / 2}] head_clock_delay_$tag$round] > 0}]
     if {!$inserted} break
-    if {$estimate} { detailed_placement }
+    if {$wires eq "placement"} { detailed_placement }
   }
   close $out
 }
 
-# A partition's own clock latency at the slow corner, as its timing view gives it
-proc view_clock_latency {view} {
-  set channel [open $view]
+# A partition's mean register latency at the slow corner, which its views stage writes
+proc block_clock_latency {file} {
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latency]} {
-    error "no max_clock_tree_path in $view"
+  if {![regexp {^mean_ns ([0-9.]+)\s*$} $text -> latency]} {
+    error "no mean_ns line in $file"
   }
   return $latency
 }
@@ -304,6 +321,7 @@ proc attach_sram_clocks {clock detached lead report} {
     lappend candidates [list $inst [slow_arrival [$inst getName]/X]]
   }
   set out [open $report w]
+  set taps {}
   foreach item $detached {
     lassign $item iterm old_net
     set sram [$iterm getInst]
@@ -324,6 +342,28 @@ proc attach_sram_clocks {clock detached lead report} {
     [$tap findITerm X] connect $net
     $iterm connect $net
     puts $out [format "%s from %s (arrival %.3f ns, mean %.3f ns)" [$sram getName] [$inst getName] $arrival $mean]
+    lappend taps [list $tap $iterm]
+  }
+
+  # No tree buffer sits at the wanted arrival near every SRAM, and the taps came out 0.4 to 0.6 ns ahead
+  # of the mean (run q19) against a lead of 0.2, so delay cells go ahead of each tap buffer, which
+  # still drives the SRAM pin itself
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set inserted 0
+    foreach item $taps {
+      lassign $item tap iterm
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set missing [expr {$mean - $lead - [slow_arrival $pin] - 0.06}]
+      incr inserted [expr {[insert_clock_delay [$tap getName]/A $missing [$tap getName]_delay_$round] > 0}]
+    }
+    if {!$inserted} break
+  }
+  estimate_parasitics -placement
+  foreach item $taps {
+    lassign $item tap iterm
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts $out [format "%s arrival after trim %.3f ns, wanted %.3f ns" [[$iterm getInst] getName] [slow_arrival $pin] [expr {$mean - $lead}]]
   }
   close $out
 }
@@ -376,4 +416,64 @@ proc split_clock_fanout {limit buffer_cell} {
     incr split
   }
   puts "split_clock_fanout: $split clock nets split"
+}
+
+# Every buffer between a register's asynchronous reset pin and the first cell that is not a buffer is
+# swapped for the given master where it is smaller, and that first cell, where it is an inverter, for
+# the inverter of the same strength. The count of each goes to the report.
+proc upsize_reset_tree {buffer_cell report} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set buffer [$db findMaster $buffer_cell]
+  set strength [regsub {^.*_} $buffer_cell {}]
+  set inverter [$db findMaster sg13g2_inv_$strength]
+  set seen [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set net [$reset getNet]
+    if {$net ne "NULL"} { lappend queue $net }
+  }
+  set buffers 0
+  set roots 0
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        if {[regsub {^.*_} $master {}] < $strength} {
+          $driver swapMaster $buffer
+          incr buffers
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input ne "NULL"} { lappend queue $input }
+      } elseif {[string match sg13g2_inv_* $master] && [regsub {^.*_} $master {}] < $strength} {
+        $driver swapMaster $inverter
+        incr roots
+      }
+    }
+  }
+  set out [open $report w]
+  puts $out "reset_tree_nets [dict size $seen]"
+  puts $out "reset_tree_buffers_resized $buffers"
+  puts $out "reset_tree_inverters_resized $roots"
+  close $out
+  puts "upsize_reset_tree: $buffers buffers and $roots inverters sized to strength $strength"
+}
+
+# The spine's tap buffers, without the delay cells ahead of them
+proc spine_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spine_tap_.*$} [$inst getName]] && ![regexp {_delay_[a-z]*[0-9]+$} [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
+  return $taps
 }

@@ -47,15 +47,11 @@ proc eco_level {level_dir libs} {
 
   # The spine was balanced on estimated wires; the routed wires move each tap, so the partitions and
   # the head are balanced again on the extracted ones
-  global clock_spine_master clock_spine_view
+  global clock_spine_master clock_spine_latency
   if {[info exists clock_spine_master]} {
     source /opt/signoff/sdc.tcl
-    set taps {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match spine_tap_* [$inst getName]]} { lappend taps $inst }
-    }
-    balance_clock_spine clk_core $taps [head_clock_root clk_core] [view_clock_latency $clock_spine_view] 0.10 \
-      $level_dir/reports/eco_spine.txt 0
+    balance_clock_spine clk_core [spine_taps] [head_clock_root clk_core] [block_clock_latency $clock_spine_latency] 0.10 \
+      $level_dir/reports/eco_spine.txt extracted eco
   }
 
   # Repair reads the extracted parasitics, and estimates the nets it changes from placement. Incremental

@@ -29,6 +29,16 @@ proc global_route_level {level_dir libs} {
   global_route -congestion_iterations 100 -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 
   estimate_parasitics -global_routing
+
+  # The spine again, on the global routes
+  global clock_spine_master clock_spine_latency
+  if {[info exists clock_spine_master]} {
+    unset_dont_touch [get_nets spine_*]
+    balance_clock_spine clk_core [spine_taps] [head_clock_root clk_core] [block_clock_latency $clock_spine_latency] 0.10 \
+      $level_dir/reports/grt_spine.txt global grt
+    set_dont_touch [get_nets spine_*]
+  }
+
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/grt_before_repair.txt
   repair_level_design
   global sram_masters macro_input_slew

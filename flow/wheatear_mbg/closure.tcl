@@ -18,11 +18,13 @@ set hold_margin 0.08
 set grt_hold_margin 0.03
 
 # Clock spine: repeaters along the south spine and a tap at each partition's clock pin, balanced
-# against the head's tree with the partition's own latency from its slow view
+# against the head's tree with the partition's mean register latency from its views stage, first on
+# placement wires and again on the global routes. Balanced on placement alone, the taps of run t10
+# came out 0.6 ns apart once routed (u_quad0 latest, u_quad3 earliest, flat timing of t10 with q9d).
 set clock_spine_master $quad_master
 set clock_spine_pitch 700.0
 set clock_spine_y [expr {[lindex $core_margin 1] + 2 * 3.78}]
-set clock_spine_view $quad_lib
+set clock_spine_latency $::env(QUAD_DIR)/views/beam_quad_clock.txt
 
 # Routing: global-route shares of each layer kept free, antenna repair margin in percent, and the
 # partitions whose pins get antenna diodes. With diodes only on long nets and the symbol pins beside the

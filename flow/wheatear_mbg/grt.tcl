@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/route.tcl
+source flow/lib/cts.tcl
 source flow/lib/blocks.tcl
 source flow/wheatear_mbg/setup.tcl
 source flow/wheatear_mbg/closure.tcl

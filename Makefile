@@ -102,7 +102,7 @@ $(1)/$(2).odb: $(1)/$(2).key | $(1)/$(3).odb
 endef
 
 $(eval $(call routed_stage,$(QUAD),cts,place,beam_quad,flow/lib/cts.tcl))
-$(eval $(call routed_stage,$(QUAD),grt,cts,beam_quad,flow/lib/route.tcl))
+$(eval $(call routed_stage,$(QUAD),grt,cts,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(QUAD),route,grt,beam_quad,flow/lib/route.tcl))
 $(eval $(call routed_stage,$(QUAD),eco,route,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl))
 $(eval $(call routed_stage,$(QUAD),final,eco,beam_quad,flow/lib/route.tcl flow/lib/final.tcl))
@@ -242,3 +242,6 @@ flat-timing:
 
 level-stats:
 	python3 scripts/level_stats.py $(LEVEL_STATS_FLAGS)
+
+# Hand-off views of both levels in one folder
+include flow/handoff.mk

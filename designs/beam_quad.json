@@ -83,7 +83,7 @@
       "+test=traffic +case=edge_bins",
       "+test=fifo_full +case=fifo",
       "+test=core_reset +case=single",
-      "+test=cfg_reset +case=single",
+      "+test=cfg_reset +case=full_scale",
       "+test=resets",
       "+test=registers"
     ]

@@ -3,6 +3,8 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL was written, each time by reviewers who had only the requirements and the plan.
+A third review took only the requirements and the revised floorplan (the partition taller than wide) before that
+outline was built.
 They worked concrete cases through it and reported the faults they could show. The table keeps each fault with its
 failing case, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by
 their plusargs (``test`` and ``case``), and layout runs by their record in ``runs/``.
@@ -155,6 +157,66 @@ Second review
      - The core reset reaches the ``cfg_clk`` side through a synchronizer and clears ``reg_ack`` synchronously; only
        ``rst_cfg_n`` clears it asynchronously. The minimum reset length covers that synchronizer.
      - ``test=core_reset`` (``reg_ack`` changes only after ``cfg_clk`` edges)
+
+Third review
+============
+
+This review read the requirements and the Floorplan document's sections on the partition and the top level as they
+stood for the taller partition, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - East slots 0 and 1 and part of slot 2 lie beside ``u_binbuf/u_buf0``, so about 359 pass-through wires come down
+       the 155.92 um east logic column (2.3 a micron, against 1.5 on the square outline).
+     - high
+     - The slot plan stays, since its registers must sit beside band S. The outline is judged at global route on the
+       partition first, and the stack moves to band M only if the columns beside ``u_buf0`` overflow.
+     - global route of run ``q19`` (GRT_Q19)
+   * - T2
+     - The plan gave no clock budget across the levels. ``u_quad3``'s clock pin lies about 5.4 mm along the spine, and
+       with a skew limit of 0.6 ns the symbol port leaves about 4.1 ns for the registers' insertion.
+     - high
+     - The partition's mean register latency is written with its views, and the top balances each spine tap to the
+       head's mean with it, on placement wires and again on the global routes (section Clock plan of the Floorplan).
+     - flat timing of the final runs (FLAT_FINAL)
+   * - T3
+     - Spine repeaters and buffers in the channels would have no supply if the grid stopped at the head.
+     - medium
+     - The top's rails run over the whole core, channels and spine included, and the TopMetal1 straps cross the
+       channels; the flow's supply check fails on any unconnected cell.
+     - sign-off grid and IR checks of the top (run ``t10``: pass)
+   * - T4
+     - The IR-drop limit must be split between the levels, or both could use it all.
+     - medium
+     - Each level is held to 1.5% (18 mV) of static drop in its sign-off limits, which together stay within the
+       requirement.
+     - sign-off IR at both levels (runs ``q17`` and ``t10``: pass)
+   * - T5
+     - The die reaches about 4.5:1 only because the head is 3.4 times its first estimate; a head of 16,000 cells would
+       give 3.7:1.
+     - medium
+     - The head's size is now part of the plan (about 55,000 cells, the packet contexts, two lanes and the snapshot
+       buffers), and the floorplan check holds the die to 4.3 to 4.7:1 with the head's utilization as the free setting.
+     - floorplan check on the top's placement (TOP_ASPECT)
+   * - T6
+     - The bundles carry 150 bits a slot, where the requirements speak of about 100 each way.
+     - low
+     - The Bus plan document gives each bundle's width and bit map from the package, with 69 bits down and 81 up.
+     - Bus plan document, and the floorplan check of pins a slot
+   * - T7
+     - The symbol pins sit over the symbol FIFO on Metal2, whose own pins face the other way.
+     - low
+     - The pins stay, since their routes rise over the SRAM on the upper layers; detailed routing shows whether they
+       reach.
+     - detailed route and DRC of the top (run ``t10``: no violation)
 
 The reviews also raised points that changed the plan without a failing case: contexts per lane are 15 rather than 16,
 because a lane pass must end 512 cycles before its buffer is overwritten, so two lanes hold 30 packets; and the peak

@@ -14,7 +14,7 @@ from wheatear import element, hexfile, partition  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["single", "workload", "fifo", "adjacency", "offsets", "busy_beam", "lost_beats"]
+CASE_NAMES = ["single", "workload", "fifo", "adjacency", "offsets", "busy_beam", "lost_beats", "full_scale"]
 FFT_TOLERANCE = 4.0
 
 

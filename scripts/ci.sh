@@ -71,6 +71,13 @@ check floorplan-wide sh -c "python3 scripts/check_floorplan.py tests/cases/floor
 check flat-spef sh -c "python3 scripts/flat_spef.py --top tests/cases/flat_spef_coupling.spef --out $out/coupling.spef \
   && sed -n '/D_NET net_a/,/END/p' $out/coupling.spef | grep -qx '3 u_b:A 0.001'"
 must_fail flat-spef-bad python3 scripts/flat_spef.py --top tests/cases/flat_spef_unparsed.spef --out "$out/unparsed.spef"
+check crossing-table python3 scripts/crossing_table.py --run "t10 with q9d" tests/cases/crossings_t10.json "$out/crossings.inc"
+must_fail crossing-table-bad python3 scripts/crossing_table.py --run "t10 with q9d" tests/cases/crossings_missing_position.json \
+  "$out/crossings_bad.inc"
+check handoff-pins python3 scripts/check_handoff.py --only abstract --lef tests/cases/handoff_pins.lef \
+  --gds tests/cases/handoff_pins.gds --report "$out/handoff_pins.txt"
+check handoff-pin-moved sh -c "python3 scripts/check_handoff.py --only abstract --lef tests/cases/handoff_pin_moved.lef \
+  --gds tests/cases/handoff_pins.gds --report $out/handoff_pin_moved.txt; test \$? -eq 1"
 must_fail flat-spef-foreign python3 scripts/flat_spef.py --top tests/cases/flat_spef_foreign_coupling.spef --out "$out/foreign.spef"
 
 echo "$passed passed, $failed failed"

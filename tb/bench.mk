@@ -32,7 +32,7 @@ BENCH_RUNS := \
   test=traffic,case=edge_bins \
   test=fifo_full,case=fifo \
   test=core_reset,case=single \
-  test=cfg_reset,case=single \
+  test=cfg_reset,case=full_scale \
   test=resets \
   test=registers
 

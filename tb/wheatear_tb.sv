@@ -697,8 +697,37 @@ module wheatear_tb;
     test_mode = 0;
   endtask
 
+  // cfg_clk edges from the end of a core reset alone, released mid-cycle, to the acknowledge of a
+  // read of ID held across it
+  task automatic acknowledge_edges(input bit bypass, output int edges);
+    logic [31:0] data;
+    int status;
+    test_mode = bypass;
+    @(posedge cfg_clk);
+    #(CFG_PERIOD_NS / 2.0);
+    rst_core_n = 0;
+    edges = 0;
+    fork
+      master.access(0, ID_ADDRESS, 0, data, status);
+      begin
+        #(RESET_MIN_NS);
+        rst_core_n = 1;
+        while (reg_ack !== 1'b1 && edges < 100) begin
+          @(posedge cfg_clk);
+          #1;
+          edges++;
+        end
+      end
+    join
+    test_mode = 0;
+    if (status != DONE || data !== ID_VALUE)
+      fail($sformatf("a read of ID held across a core reset gave %08h", data));
+  endtask
+
   // Test mode bypasses every reset synchronizer, so the time base starts the synchronizer depth
-  // earlier. Its open clock gates load registers with whatever they see, so a plain reset follows.
+  // earlier. The cfg_clk side sees the end of a core reset through its own reset synchronizer, so a
+  // held request is acknowledged that many cfg_clk cycles earlier too. Its open clock gates load
+  // registers with whatever they see, so a plain reset follows.
   task automatic check_test_mode();
     int bypassed;
     int normal;
@@ -707,6 +736,12 @@ module wheatear_tb;
     $display("time base started %0d cycles after the reset in test mode, %0d cycles without", bypassed, normal);
     if (normal - bypassed != SYNC_STAGES)
       fail($sformatf("test mode starts the time base %0d cycles earlier, not %0d", normal - bypassed, SYNC_STAGES));
+    acknowledge_edges(1, bypassed);
+    acknowledge_edges(0, normal);
+    $display("held read acknowledged %0d cfg_clk cycles after a core reset in test mode, %0d without", bypassed, normal);
+    if (normal - bypassed != SYNC_STAGES)
+      fail($sformatf("test mode acknowledges a read held across a core reset %0d cfg_clk cycles earlier, not %0d",
+                     normal - bypassed, SYNC_STAGES));
     settle_and_check();
     random_traffic(8);
   endtask

@@ -2,7 +2,11 @@
 
 source flow/lib/common.tcl
 source flow/lib/route.tcl
+source flow/lib/cts.tcl
 source flow/beam_quad/setup.tcl
 source flow/beam_quad/closure.tcl
+
+# With TopMetal1 open, repair's incremental route of a gated clock net stopped with GRT-0183 (run q19)
+set clock_ndr 0
 
 global_route_level $::env(LEVEL_DIR) $macros

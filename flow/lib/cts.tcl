@@ -129,7 +129,7 @@ proc port_registers {ports} {
   return [dict keys $registers]
 }
 
-proc align_port_registers {ports clock tolerance report} {
+proc align_port_registers {ports clock tolerance report {wires placement} {tag ""}} {
   set registers [port_registers $ports]
   set out [open $report w]
   for {set round 1} {$round <= 3} {incr round} {
@@ -151,10 +151,10 @@ proc align_port_registers {ports clock tolerance report} {
     if {![dict size $early]} break
     set index 0
     dict for {net loads} $early {
-      insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_4 -buffer_name port_clock_delay_${round}_$index
+      insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_4 -buffer_name port_clock_delay_$tag${round}_$index
       incr index
     }
-    estimate_parasitics -placement
+    estimate_parasitics -$wires
   }
   close $out
 }
@@ -225,6 +225,8 @@ proc build_clock_spine {clock_port pins spine_y pitch} {
 
 # Clock arrival at a pin at the slow corner, midway between early and late
 proc slow_arrival {pin} {
+  # Arrivals stand only after a timing update, which a new cell or wire estimate leaves pending
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   return [expr {[dict get [lindex [dict values $times] 0] slow] * 1e9}]
 }
@@ -347,14 +349,13 @@ proc attach_sram_clocks {clock detached lead report} {
 
   # No tree buffer sits at the wanted arrival near every SRAM, and the taps came out 0.4 to 0.6 ns ahead
   # of the mean (run q19) against a lead of 0.2, so delay cells go ahead of each tap buffer, which
-  # still drives the SRAM pin itself
+  # still drives the SRAM pin itself from beside it
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     set inserted 0
     foreach item $taps {
       lassign $item tap iterm
-      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set missing [expr {$mean - $lead - [slow_arrival $pin] - 0.06}]
+      set missing [expr {$mean - $lead - [slow_arrival [$tap getName]/X] - 0.06}]
       incr inserted [expr {[insert_clock_delay [$tap getName]/A $missing [$tap getName]_delay_$round] > 0}]
     }
     if {!$inserted} break
@@ -362,8 +363,8 @@ proc attach_sram_clocks {clock detached lead report} {
   estimate_parasitics -placement
   foreach item $taps {
     lassign $item tap iterm
-    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    puts $out [format "%s arrival after trim %.3f ns, wanted %.3f ns" [[$iterm getInst] getName] [slow_arrival $pin] [expr {$mean - $lead}]]
+    puts $out [format "%s tap arrival after trim %.3f ns, wanted %.3f ns" [[$iterm getInst] getName] \
+      [slow_arrival [$tap getName]/X] [expr {$mean - $lead}]]
   }
   close $out
 }

@@ -11,11 +11,29 @@ proc read_level_state {level_dir stage libs} {
   set_routing_layers -signal $signal_layers -clock $signal_layers
 }
 
-# Crowding Metal2 slows the detailed router most, so it keeps the largest share of its tracks free
+# Crowding Metal2 slows the detailed router most, so it keeps the largest share of its tracks free.
+# The logic columns beside a level's SRAM strips carry every net between two bands, so they can get
+# their own, smaller shares.
 proc set_route_adjustments {} {
-  global signal_layers route_adjustments
+  global signal_layers route_adjustments column_adjustments sram_master
   foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
+  }
+  if {![info exists column_adjustments]} return
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set west [$core xMax]
+  set east [$core xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set west [expr {min($west, [[$inst getBBox] xMin])}]
+    set east [expr {max($east, [[$inst getBBox] xMax])}]
+  }
+  foreach {x0 x1} [list [$core xMin] $west $east [$core xMax]] {
+    set region [list [microns $x0] [microns [$core yMin]] [microns $x1] [microns [$core yMax]]]
+    foreach {layer share} $column_adjustments {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $share
+    }
   }
 }
 
@@ -26,6 +44,14 @@ proc global_route_level {level_dir libs} {
     foreach master $protected_blocks { protect_block_pins $master }
   }
   set_route_adjustments
+
+  # The clock nets' non-default rules can stop the incremental routes of repair with GRT-0183
+  global clock_ndr
+  if {[info exists clock_ndr] && !$clock_ndr} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    }
+  }
   global_route -congestion_iterations 100 -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 
   estimate_parasitics -global_routing
@@ -37,6 +63,16 @@ proc global_route_level {level_dir libs} {
     balance_clock_spine clk_core [spine_taps] [head_clock_root clk_core] [block_clock_latency $clock_spine_latency] 0.10 \
       $level_dir/reports/grt_spine.txt global grt
     set_dont_touch [get_nets spine_*]
+  }
+
+  # Port registers again, on the global routes: in run t10 the symbol FIFO's registers came out 0.4 ns
+  # ahead of the mean once routed, though none was early on placement wires
+  global clock_aligned_ports
+  if {[info exists clock_aligned_ports]} {
+    dict for {clock ports} $clock_aligned_ports {
+      align_port_registers [get_ports $ports] $clock 0.10 $level_dir/reports/grt_align_$clock.txt global_routing grt
+    }
+    estimate_parasitics -global_routing
   }
 
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/grt_before_repair.txt

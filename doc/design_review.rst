@@ -177,16 +177,18 @@ stood for the taller partition, and nothing else.
      - East slots 0 and 1 and part of slot 2 lie beside ``u_binbuf/u_buf0``, so about 359 pass-through wires come down
        the 155.92 um east logic column (2.3 a micron, against 1.5 on the square outline).
      - high
-     - The slot plan stays, since its registers must sit beside band S. The outline is judged at global route on the
-       partition first, and the stack moves to band M only if the columns beside ``u_buf0`` overflow.
-     - global route of run ``q19`` (GRT_Q19)
+     - The slot plan stays, since its registers must sit beside band S. The columns did overflow (956 vertical
+       overflows after 250 rounds, over the strip between bands S and M and beside it), so the partition's routes also
+       use TopMetal1, whose upright tracks cross the strips.
+     - global route of run ``q19``: no overflow (record ``q-t-outline``)
    * - T2
      - The plan gave no clock budget across the levels. ``u_quad3``'s clock pin lies about 5.4 mm along the spine, and
        with a skew limit of 0.6 ns the symbol port leaves about 4.1 ns for the registers' insertion.
      - high
      - The partition's mean register latency is written with its views, and the top balances each spine tap to the
-       head's mean with it, on placement wires and again on the global routes (section Clock plan of the Floorplan).
-     - flat timing of the final runs (FLAT_FINAL)
+       head's mean with it, on placement wires and again on the global routes (specification, section Floorplan and
+       clocking).
+     - flat timing of ``t11`` with ``q19`` (README, own checks)
    * - T3
      - Spine repeaters and buffers in the channels would have no supply if the grid stopped at the head.
      - medium
@@ -205,7 +207,7 @@ stood for the taller partition, and nothing else.
      - medium
      - The head's size is now part of the plan (about 55,000 cells, the packet contexts, two lanes and the snapshot
        buffers), and the floorplan check holds the die to 4.3 to 4.7:1 with the head's utilization as the free setting.
-     - floorplan check on the top's placement (TOP_ASPECT)
+     - floorplan check on the top's placement of run ``t11``: 4.53:1, no fault
    * - T6
      - The bundles carry 150 bits a slot, where the requirements speak of about 100 each way.
      - low

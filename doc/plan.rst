@@ -428,8 +428,14 @@ bundle's pins sit on the west edge beside band S and the pass-through slots abov
 west slot of the same number, so that every connection between neighbours is a straight run across a channel. The
 floorplan document gives the sizes, pin plan, port budgets and power grid as the flow builds them.
 
+The partition stands taller than wide, its core 1.25 times as high as it is wide at the area of its starting
+utilization, so that the head and the row of four make a rectangle of about 4.5:1 under the payload processor. The SRAMs
+block Metal1 to Metal4 and Metal5 runs across them, so the partition's routes also use TopMetal1 between its supply
+straps to cross a strip; without it the columns beside the strips could not carry the nets between the bands.
+
 The head came out at 54,958 logic cells after synthesis (run ``t3`` of the run table), against the 16,000 of the first
-estimate, and at 55% utilization it is 2.07 mm wide, so the die is about 7.1 x 1.27 mm instead of 5.8 x 1.25 mm. Most of
+estimate; the estimate is now about 55,000. At 55% utilization over the taller core it is 1.85 mm wide, and the die is
+about 6.39 x 1.41 mm, 4.53:1 (run ``t11``). Most of
 the difference is storage that this specification requires: 5,800 flops of packet contexts (the pair weights alone take
 4,320), two lanes with two exact products each, and three snapshot buffers in the element receiver, which are needed
 because a completed snapshot waits for the slot boundary while the DFT still reads the previous one.
@@ -442,16 +448,18 @@ grows with it.
 
 The head's own tree is built by the tree builder with the partitions taken off the clock net. The partitions hang on a
 spine of ``sg13g2_buf_16`` repeaters, 700 um apart along the south spine, with a tap buffer at each partition's clock
-pin. The arrival at each tap plus the partition's own latency from its slow timing view is then balanced against the
-mean arrival at the head's registers, by delay cells ahead of the nearer taps and ahead of the root of the head's tree,
-so that every register of the assembly is clocked at about the same time. The tree builder would otherwise put the
+pin. The partition's views stage writes its registers' mean latency from the clock pin at slow. The arrival at each
+tap plus that latency is then balanced against the mean arrival at the head's registers, by delay cells ahead of the
+nearer taps and ahead of the root of the head's tree, so that every register of the assembly is clocked at about the
+same time. The balance is made on placement wires after the tree and again on the global routes, since the spine's
+routed delay differs from the placement estimate by more than the skew allows. The tree builder would otherwise put the
 partitions, the SRAMs and the clock gates on one tree and delay every register to match its far end (7.3 ns of
 insertion in a trial run).
 
 Every SRAM output goes straight into a register beside its pins, and no SRAM's clock may arrive later than its capture
 registers. The SRAMs are therefore taken off the clock net too, and each gets a tap buffer beside its clock pin, fed
 from a tree buffer chosen so that the tap's output arrives about 0.3 ns (top) or 0.2 ns (partition) ahead of the
-registers' mean. An SRAM clocked early also meets its
+registers' mean, and delay cells ahead of the tap make up what the chosen buffer leaves. An SRAM clocked early also meets its
 long input hold time (0.98 ns at slow) with fewer hold buffers. Port budgets count from the mean clock arrival at the
 port registers, which are kept within 0.3 ns of each other (the clock stage moves early port registers later by a
 delay buffer on their own branch).

@@ -11,4 +11,9 @@ source flow/beam_quad/closure.tcl
 # router's net callback at the first cell that the resizer swaps there
 set eco_repair 0
 
+# Outputs over this slew at slow get a stronger cell: in run q19 a register drove 0.41 pF across the
+# strips at 2.6 ns, and sign-off of q17 listed 16 pins over the slew limit. At 1.2 ns the worst path of
+# q19 kept two gates at 1.1 to 1.2 ns each.
+set eco_slew_limit 0.8
+
 eco_level $::env(LEVEL_DIR) $macros

@@ -36,7 +36,22 @@ proc eco_level {level_dir libs} {
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/eco_before_paths.txt
   report_checks -path_delay min -group_path_count 10 -format end > $level_dir/reports/eco_before_hold_paths.txt
 
-  # With repair off the routed database passes unchanged
+  # Drivers whose slew at slow passes the limit are sized up by odb alone, since the resizer stops on
+  # the routed database; only the sized cells move, and their nets are routed again
+  global eco_slew_limit
+  if {[info exists eco_slew_limit]} {
+    set before [instance_places]
+    remove_fillers
+    set sized [size_slow_drivers $eco_slew_limit $level_dir/reports/eco_sized.txt]
+    if {$sized > 0} {
+      reroute_changed_cells $level_dir $before
+    } else {
+      filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+      global_connect
+    }
+  }
+
+  # With repair off the database passes on as it stands
   if {!$eco_repair} {
     write_stage $level_dir eco
     return
@@ -70,4 +85,67 @@ proc eco_level {level_dir libs} {
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $level_dir/reports/eco_antenna.txt
   write_stage $level_dir eco
+}
+
+# Each cell output whose slew at slow is over the limit gets the next stronger master of its family,
+# where the kit has one; returns the number of cells swapped and lists them in the report
+proc size_slow_drivers {limit report} {
+  set db [ord::get_db]
+  set out [open $report w]
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family strength]} continue
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $limit} continue
+    set stronger ""
+    foreach candidate {2 4 8 16} {
+      if {$candidate <= $strength} continue
+      set stronger [$db findMaster ${family}_$candidate]
+      if {$stronger ne "NULL"} break
+      set stronger ""
+    }
+    if {$stronger eq ""} {
+      puts $out [format "%s %s slew %.3f ns, no stronger master" [$inst getName] [$master getName] $worst]
+      continue
+    }
+    $inst swapMaster $stronger
+    puts $out [format "%s %s to %s, slew %.3f ns" [$inst getName] [$master getName] [$stronger getName] $worst]
+    incr sized
+  }
+  close $out
+  puts "size_slow_drivers: $sized cells sized up"
+  return $sized
+}
+
+# Cells that changed are legalized with every other cell held, and their nets routed again
+proc reroute_changed_cells {level_dir before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 2 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  destroy_changed_wires $before
+  set_route_adjustments
+  global_route -congestion_iterations 100 -verbose
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  global antenna_rounds
+  repair_routed_antennas $level_dir $antenna_rounds
 }

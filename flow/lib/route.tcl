@@ -117,10 +117,21 @@ proc detailed_route_level {level_dir libs} {
   read_level_state $level_dir grt $libs
   detailed_route -output_drc $level_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-  # Antenna repair at global routing works on estimated wires, and some nets come out of detailed
-  # routing over the ratio. Those get diodes on their routed wires, with the fill cells taken out
-  # for room and put back, and a second detailed route connects them.
   global antenna_rounds
+  repair_routed_antennas $level_dir $antenna_rounds
+  write_stage $level_dir route
+
+  # Extraction drops the router's patches, so it follows the database and only its SPEF is kept
+  global kit_platform
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef $level_dir/route.spef
+  write_corner_spefs $level_dir/route
+}
+
+# Antenna repair at global routing works on estimated wires, and some nets come out of detailed
+# routing over the ratio. Those get diodes on their routed wires, with the fill cells taken out
+# for room and put back, and a second detailed route connects them.
+proc repair_routed_antennas {level_dir antenna_rounds} {
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas -report_file $level_dir/reports/route_antenna_$round.txt]
     puts "antenna round $round: $violations nets over the ratio"
@@ -134,13 +145,6 @@ proc detailed_route_level {level_dir libs} {
     detailed_route -output_drc $level_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
   }
   check_antennas -report_file $level_dir/reports/route_antenna.txt
-  write_stage $level_dir route
-
-  # Extraction drops the router's patches, so it follows the database and only its SPEF is kept
-  global kit_platform
-  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-  write_spef $level_dir/route.spef
-  write_corner_spefs $level_dir/route
 }
 
 # Each register that takes an input port, and misses hold by the margin while keeping the given setup

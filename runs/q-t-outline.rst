@@ -1,0 +1,106 @@
+==================================================================
+The taller outline: partition q19 and top t11 (global route)
+==================================================================
+
+The assembly of runs up to ``t10`` was 7.12 x 1.27 mm (5.62:1), since the square partition (1236 x 1236 um) set its
+height and the head had grown to about 55,000 cells. The requirements ask for about 4.5:1. The partition now stands
+taller than wide at the same area (core height 1.25 times its width), and the head keeps its utilization of 55%.
+
+========================  ===================  ===================
+figure                    before (``q17``,     after (``q19``,
+                          ``t10``)             ``t11``)
+========================  ===================  ===================
+partition die (um)        1236.00 x 1236.06    1105.92 x 1379.70
+partition die area (um2)  1,527,787            1,525,838
+logic column beside a     220.96               155.92
+strip (um)
+head width (um)           2065.92              1854.24
+top die (um)              7117.92 x 1266.30    6385.92 x 1409.94
+aspect                    5.62:1               4.53:1
+========================  ===================  ===================
+
+Both runs were made on the flow of commit ``a82d240`` (``q19`` in the build folder, 8 threads; ``t11`` in a scratch
+build at 4 threads to global route and 8 from there, on ``q19``'s views written from its clock-tree stage, since the
+top must not wait for the partition's route). Their floorplan checks pass with the new aspect targets.
+
+Partition: the columns beside the strips
+========================================
+
+The first global route of ``q19`` did not converge. After about 250 extra iterations it still had vertical overflow,
+and a separate route of 5 iterations on the same database, with its congestion report, showed where:
+
+::
+
+    Vertical 956, Horizontal 52 (overflow, 840 gcells)
+    ('Vertical', x 700-800, y 400-500) 168    over u_binbuf/u_buf0 (y 375.8 to 494.6)
+    ('Vertical', x 0-100,   y 400-500) 43     west column beside it
+    ('Vertical', x 600-700, y 900-1000) 70    over u_fft/u_delay1
+
+The SRAMs block Metal1 to Metal4, and Metal5 runs along them, so on Metal2 to Metal5 every net between two bands must
+pass a strip's end. On the narrower outline the two 156 um columns carried that traffic (the detour nets, the trackers'
+gated clocks, ``final_select`` and the pass-through steps), and the router left the rest over the strip, where the
+vertical capacity is zero. Review finding T1 had predicted this for the east column.
+
+=====================================================  ========================================================
+route                                                  result
+=====================================================  ========================================================
+Metal2 to Metal5 (as ``q17``)                          overflow after about 250 extra iterations; stopped
+and Metal2 and Metal4 kept 70% and 95% free in the     1,455 vertical and 224 horizontal after 5 iterations
+columns                                                (against 956 and 52), so capacity there was not the cure
+and TopMetal1, whose upright tracks between the         34 horizontal and 4 vertical after 30 iterations
+supply straps cross the strips
+the flow with TopMetal1 (``q19`` global route stage)   converged in 33 extra iterations, 0 overflow; TopMetal1
+                                                       carries 8.6% of its capacity
+=====================================================  ========================================================
+
+The partition's routes therefore use TopMetal1 as well. Placement and the clock tree still estimate wires on Metal2 to
+Metal5, and the placement report that the floorplan check reads says so; the routing stages set the wider range in
+their own settings. The column adjustments stay.
+
+The first repair at global route then stopped with ``GRT-0183`` (heap underflow) on a gated clock net of the trackers.
+Taking the clock nets' non-default rules off before the global route, as the kit's notes advise, cured it.
+
+Timing at global route, slow corner, flow reports:
+
+=====================  ==============  ==============
+figure                 ``q17``         ``q19``
+=====================  ==============  ==============
+setup WNS (ns)         -1.142          -0.993
+setup TNS (ns)         -32.99          -6.03
+hold WNS (ns)          -0.467          -0.035
+recovery (ns)          +0.76           +3.51
+overflow               0               0
+=====================  ==============  ==============
+
+Recovery rose because the reset tree's buffers are now ``sg13g2_buf_8`` (682 buffers sized up at the clock tree
+stage). The SRAM clock taps came out 0.38 to 0.63 ns ahead of the registers' mean with a lead of 0.2 asked; delay
+cells ahead of each tap now bring them to 0.04 to 0.13 ns of the wanted arrival on placement wires.
+
+The worst setup path left ``final_select[4]_reg`` (``sg13g2_sdfrbpq_1``), whose output net spans three places
+beside and between the strips: 0.41 pF, 2.6 ns of slew and 1.9 ns from clock to output. Repair at global route did
+not size the register. The routed database's ECO stage now sizes every output over 1.2 ns of slew at slow up to the
+next master of its family (``eco_sized.txt`` lists them).
+
+Top: first placement and global route on the new outline
+========================================================
+
+====================  ==============  ==============
+figure                ``t10``         ``t11``
+====================  ==============  ==============
+place WNS (ns)        -0.183          -0.108
+place TNS (ns)        -1.333          -0.640
+grt WNS (ns)          (not kept)      -0.301
+grt TNS (ns)          (not kept)      -0.438
+grt hold (ns)         (not kept)      +0.030
+overflow              0               0
+====================  ==============  ==============
+
+The spine is now balanced to the partition's mean register latency (1.781 ns at slow from its clock pin, written by
+its views stage) rather than to the latest register's, first on placement wires and then on the global routes. On
+the global routes the four taps stood at 4.30 to 4.42 ns against the head's mean of 4.47 ns, all within the
+tolerance, so no delay cell was added there. In ``t10`` the taps had been balanced on placement wires alone, and
+flat timing of the routed design found the partitions' means 0.6 ns apart; whether the global routes predict the
+routed spine better is for the flat timing of ``t11`` to show. Two port registers of the head were early on the
+global routes and got a delay buffer.
+
+Not checked here: detailed routing, extraction and sign-off of either run, which follow in the run table.

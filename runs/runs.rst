@@ -40,6 +40,8 @@ q15    beam_quad     clock tree        0.00      0          +0.018  n/r       n/
 q16    beam_quad     global route      -0.26     -10.5      -0.217  0         n/r    1.53 mm2     ``q-strip-detours.rst``
 q17    beam_quad     sign-off          -0.41     -15.4      -0.196  0         0      1.53 mm2     ``q-strip-detours.rst``, ``q17-signoff.txt``
 t10    wheatear_mbg  sign-off          -0.31     -0.90      +0.012  0         0      9.01 mm2     ``t-top-routed.rst``, ``t10-signoff.txt``
+q19    beam_quad     sign-off          -0.38     -4.06      -0.003  0         0      1.53 mm2     ``q-t-outline.rst``, ``q19-signoff.txt``
+t11    wheatear_mbg  final (flow)      +0.020    0          +0.019  0         0      9.00 mm2     ``q-t-outline.rst``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -62,3 +64,12 @@ overflows, which that commit's spreading of the detour buffers removed. ``t10`` 
 on the routed views of ``q9d`` (the partition held with ``make -o``). Of the later commits, only the removal of idle
 rebuffer cells after repair reaches the top; the rest are settings of the partition. Its sign-off ran with the
 sign-off run of ``q9d`` as the partition's, and the DRC column is sign-off's (main rules; extra rules left out).
+
+``q19`` is the first partition on the taller outline (1105.92 x 1379.70 um), built in the build folder at 8 threads:
+floorplan to clock tree by the flow of commit ``0a34651`` with the later clock-tree fixes, global route and detailed
+route by that of ``a82d240``, and the ECO and GDS by that of ``17ade94`` (the route stage held with ``make -o``, since
+``17ade94`` only moved its antenna loop into a procedure). A first ECO with a slew limit of 1.2 ns gave -0.740 ns in the
+flow's final report and the second, at 0.8 ns, -0.575 ns; the row is the second's sign-off. ``t11`` is the top on the
+same outline, made in a scratch build from ``q19``'s views of its clock-tree stage (4 threads to global route, 8 for
+the route), with ``q19``'s routed views and GDS copied in for its ECO, final stage and GDS. Its row is the flow's own
+final report on extracted wires; no sign-off of ``t11`` ran in this session. Its die is 6385.92 x 1409.94 um.

@@ -23,19 +23,13 @@ set sram_clock_lead 0.2
 set macro_input_slew 0.42
 set hold_margin 0.08
 
-# Routing may also use TopMetal1, whose upright tracks between the supply straps are the only ones over
-# an SRAM strip. Without them every net between two bands squeezes through the 156 um columns: the first
-# global route of run q19 had 956 vertical overflows there and over the strips after 250 rounds, and
-# with TopMetal1 a route of 30 rounds left 38. Placement and the clock tree estimate wires on Metal2 to
-# Metal5 as set for the floorplan.
-set signal_layers Metal2-TopMetal1
-set top_signal_layer TopMetal1
-
-# Routing: global-route shares of each layer kept free, and antenna repair margin in percent
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# On the taller outline the columns beside the strips are 156 um wide, and the first global route of run
-# q19 overflowed by 956 vertical tracks there and over the strip between bands S and M
-set column_adjustments {Metal2 0.3 Metal4 0.05}
+# Routing stays on Metal2 to Metal5, as the specification's limits ask. Every net between two bands passes a
+# strip's end, where only Metal2 and Metal4 run upright, so Metal2 keeps 70% of its tracks and Metal4 95%.
+# With Metal2 at 35% and a region adjustment over each column, the routes of this outline did not converge
+# (run q19: 956 vertical overflows after 250 rounds). A region adjustment takes its share off on top of the
+# layer's, so the column settings had cut the columns' tracks further; without them and with these shares,
+# the same clock-tree database routed with no overflow (record of the taller outline).
+set route_adjustments {Metal2 0.3 Metal3 0.5 Metal4 0.05 Metal5 0.15}
 set antenna_margin 20
 
 # Rounds of antenna repair on the routed wires, each followed by a detailed route

@@ -6,7 +6,8 @@ source flow/lib/cts.tcl
 source flow/beam_quad/setup.tcl
 source flow/beam_quad/closure.tcl
 
-# With TopMetal1 open, repair's incremental route of a gated clock net stopped with GRT-0183 (run q19)
+# Repair's incremental route of a gated clock net stopped with GRT-0183 while the clock nets kept their
+# non-default rules (run q19)
 set clock_ndr 0
 
 global_route_level $::env(LEVEL_DIR) $macros

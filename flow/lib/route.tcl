@@ -11,29 +11,11 @@ proc read_level_state {level_dir stage libs} {
   set_routing_layers -signal $signal_layers -clock $signal_layers
 }
 
-# Crowding Metal2 slows the detailed router most, so it keeps the largest share of its tracks free.
-# The logic columns beside a level's SRAM strips carry every net between two bands, so they can get
-# their own, smaller shares.
+# Each layer keeps a share of its tracks free for the detailed router
 proc set_route_adjustments {} {
-  global signal_layers route_adjustments column_adjustments sram_master
+  global route_adjustments
   foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
-  }
-  if {![info exists column_adjustments]} return
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set west [$core xMax]
-  set east [$core xMin]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set west [expr {min($west, [[$inst getBBox] xMin])}]
-    set east [expr {max($east, [[$inst getBBox] xMax])}]
-  }
-  foreach {x0 x1} [list [$core xMin] $west $east [$core xMax]] {
-    set region [list [microns $x0] [microns [$core yMin]] [microns $x1] [microns [$core yMax]]]
-    foreach {layer share} $column_adjustments {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment $share
-    }
   }
 }
 

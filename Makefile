@@ -245,3 +245,14 @@ level-stats:
 
 # Hand-off views of both levels in one folder
 include flow/handoff.mk
+
+# Pictures of the routed levels for the records: fill and power grid left out, registers coloured by unit
+.PHONY: pictures
+pictures:
+	@mkdir -p $(BUILD_DIR)/pictures
+	$(KLAYOUT) -r scripts/level_picture.py -rd level=beam_quad -rd layout=$(QUAD)/final.def -rd width=800 \
+	  -rd png=$(BUILD_DIR)/pictures/beam_quad_final.png \
+	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_GDS)/sg13g2_sram/lef/$(QUAD_SRAM).lef"
+	$(KLAYOUT) -r scripts/level_picture.py -rd level=wheatear_mbg -rd layout=$(TOP)/final.def -rd width=1600 \
+	  -rd png=$(BUILD_DIR)/pictures/wheatear_mbg_final.png \
+	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_GDS)/sg13g2_sram/lef/$(TOP_SRAM).lef $(QUAD)/views/beam_quad.lef"

@@ -295,8 +295,8 @@ exactly its two buffers.
      - 1.42 mm, 79% on Metal5 (1.11 mm in band M), steps 0.02 mm west and 0.10 mm east
 
 The logic columns are narrower on the taller outline (155.92 um against 220.96 um), and the steps of the bundles whose
-pins sit beside bin buffer 0 pass through them. The global route of ``q19`` is the first that shows whether they hold
-that load.
+pins sit beside bin buffer 0 pass through them. They hold that load on Metal2 and Metal4 once global routing keeps
+70% of Metal2's tracks and 95% of Metal4's free: run ``q20`` routed globally with no overflow on Metal2 to Metal5.
 
 At the top, signals use Metal2 to TopMetal1 and TopMetal2 carries power only. The partition's abstract blocks Metal1 to
 TopMetal1 over the partition, so no top-level wire crosses a partition, and every bit for a partition east of

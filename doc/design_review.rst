@@ -178,9 +178,10 @@ stood for the taller partition, and nothing else.
        the 155.92 um east logic column (2.3 a micron, against 1.5 on the square outline).
      - high
      - The slot plan stays, since its registers must sit beside band S. The columns did overflow (956 vertical
-       overflows after 250 rounds, over the strip between bands S and M and beside it), so the partition's routes also
-       use TopMetal1, whose upright tracks cross the strips.
-     - global route of run ``q19``: no overflow (record ``q-t-outline``)
+       overflows after 250 rounds, over the strip between bands S and M and beside it). Global routing now keeps 70%
+       of Metal2's tracks and 95% of Metal4's free, and no region adjustment cuts the columns further; the routes stay
+       on Metal2 to Metal5. (Run ``q19`` had used TopMetal1 instead, which the locked top layer does not allow.)
+     - global route of run ``q20``: no overflow on Metal2 to Metal5 (record ``q-t-outline``)
    * - T2
      - The plan gave no clock budget across the levels. ``u_quad3``'s clock pin lies about 5.4 mm along the spine, and
        with a skew limit of 0.6 ns the symbol port leaves about 4.1 ns for the registers' insertion.

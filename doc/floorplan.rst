@@ -84,10 +84,12 @@ The cells are fed by Metal1 rails, joined by vertical TopMetal1 straps (2.2 um w
 partition's supply pins. The SRAM supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on Metal4, so each SRAM
 gets horizontal Metal5 straps (2.2 um, 20 um pitch) that cross all of them and rise to TopMetal1. Metal5 straps over the
 logic bands would run parallel to the Metal1 rails and join nothing, so Metal5 carries supply only over the SRAMs and
-stays free for signals elsewhere. Signals use Metal2 to Metal5, and the routes also use TopMetal1 between its
-supply straps. The SRAMs block Metal1 to Metal4, and Metal5 runs across them, so TopMetal1 holds the only upright tracks
-over a strip. On the taller outline every net between two bands would otherwise pass through the 156 um columns, and
-the first global route of run ``q19`` could not remove 956 vertical overflows there in 250 rounds.
+stays free for signals elsewhere. Signals use Metal2 to Metal5. The SRAMs block Metal1 to Metal4, and Metal5 runs
+across them, so every net between two bands passes a strip's end, where only Metal2 and Metal4 run upright in the
+156 um columns. Global routing therefore keeps 70% of Metal2's tracks and 95% of Metal4's, against 35% and 85% on the
+square outline; with the old shares the first global route of run ``q19`` could not remove 956 vertical overflows there
+in 250 rounds, and with the new ones the same outline routed with no overflow in 10 rounds (record of the taller
+outline).
 
 Top level
 =========

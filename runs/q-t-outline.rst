@@ -104,3 +104,62 @@ routed spine better is for the flat timing of ``t11`` to show. Two port register
 global routes and got a delay buffer.
 
 Not checked here: detailed routing, extraction and sign-off of either run, which follow in the run table.
+
+Partition: back to Metal2 to Metal5 (run ``q20``)
+================================================
+
+Sign-off of ``q19`` failed ``routing``: 362 nets on TopMetal1, above the locked top layer Metal5. The partition had to
+route on Metal2 to Metal5 again. Two wider outlines (core height 1.20 and 1.15 times the width, columns of 167 and
+180 um, head utilization 58% to keep the assembly within 4.3 to 4.7:1) were built to the clock tree at 8 threads, and
+each clock-tree database was routed globally in a scratch session for 5 rounds, congestion allowed, with its report
+summed by 100 um tiles. In the flow's own global route, with the settings of ``q19`` less TopMetal1, both stopped
+without converging:
+
+======================================  ===========================================
+outline, settings                       flow's global route (100 rounds at most)
+======================================  ===========================================
+1.20, ``q19`` shares (``q20a``)         stopped after 62 rounds, 2,141 overflows
+1.15, ``q19`` shares (``q20b``)         stopped after 69 rounds, 2,864 overflows
+======================================  ===========================================
+
+A wider column made things worse, not better, so capacity there was not the whole story. The congestion report of the
+1.20 outline (5 rounds) showed every gcell of the west column at the strip's height with 14 upright tracks and 15
+used, and the rest left over the strip. The routing resource table gave the reason: with the column shares (Metal2
+0.3, Metal4 0.05) Metal2 had 172,765 tracks after derating, without them 207,639, at the same layer share of 0.3. A
+region adjustment takes its share off on top of the layer's, so the columns, which were meant to keep more tracks,
+had kept fewer. Scratch routes of the 1.20 database, 5 rounds each:
+
+==================================================  ==========  ============  ==========
+shares (Metal2, Metal4), column shares              vertical    horizontal    total
+==================================================  ==========  ============  ==========
+0.65, 0.15, with column shares (``q19``)            1,656       372           2,028
+0.65, 0.15, none                                    (n/k)       (n/k)         1,226
+0.30, 0.15, with column shares                      (n/k)       (n/k)         1,277
+0.30, 0.15, none                                    407         41            448
+0.30, 0.05, none                                    (n/k)       (n/k)         381
+==================================================  ==========  ============  ==========
+
+(n/k: only the total was read.) A third idea, all four slots stacked in band S at a pin pitch of 0.42 um so that the
+pass-through shift happens inside the band (``q20c``), moved the congestion to the pin stack (6,491 overflows after 5 rounds at
+the clock tree stage of the 1.20 outline, most of it within 300 um of the west edge in band S) and was dropped.
+
+With Metal2 keeping 70% of its tracks, Metal4 95%, and no column shares, the flow's global route converged on both
+outlines: the 1.20 database after 15 rounds (``q20d``) and the taller outline of ``q19`` (core height 1.25 times the width)
+after 10, each with no overflow. The outline therefore stays as it was (die 1105.92 x 1379.70 um, assembly 4.53:1),
+and the routes stay on Metal2 to Metal5. The first run so built is ``q20`` (commit ``76b04a9``, build folder, 8
+threads):
+
+=====================  ==============  ==============
+figure (flow, slow)    ``q19``         ``q20``
+=====================  ==============  ==============
+routing layers         Metal2 to       Metal2 to
+                       TopMetal1       Metal5
+global route rounds    33              10
+grt WNS (ns)           -0.993          -0.154
+grt TNS (ns)           -6.03           -0.739
+grt hold (ns)          -0.035          +0.040
+overflow               0               0
+=====================  ==============  ==============
+
+Metal2 now carries more of the routing than it did, which the kit's notes say slows detailed routing; the route time
+of ``q20`` is in the run table.

@@ -42,6 +42,10 @@ q17    beam_quad     sign-off          -0.41     -15.4      -0.196  0         0 
 t10    wheatear_mbg  sign-off          -0.31     -0.90      +0.012  0         0      9.01 mm2     ``t-top-routed.rst``, ``t10-signoff.txt``
 q19    beam_quad     sign-off          -0.38     -4.06      -0.003  0         0      1.53 mm2     ``q-t-outline.rst``, ``q19-signoff.txt``
 t11    wheatear_mbg  final (flow)      +0.020    0          +0.019  0         0      9.00 mm2     ``q-t-outline.rst``
+q20a   beam_quad     global route      n/r       n/r        n/r     2,141     n/r    1.53 mm2     ``q-t-outline.rst``
+q20b   beam_quad     global route      n/r       n/r        n/r     2,864     n/r    1.53 mm2     ``q-t-outline.rst``
+q20c   beam_quad     clock tree        -0.06     -0.17      -0.033  >0        n/r    1.53 mm2     ``q-t-outline.rst``
+q20d   beam_quad     global route      -1.39     -5.76      -0.047  0         n/r    1.53 mm2     ``q-t-outline.rst``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -73,3 +77,9 @@ flow's final report and the second, at 0.8 ns, -0.575 ns; the row is the second'
 same outline, made in a scratch build from ``q19``'s views of its clock-tree stage (4 threads to global route, 8 for
 the route), with ``q19``'s routed views and GDS copied in for its ECO, final stage and GDS. Its row is the flow's own
 final report on extracted wires; no sign-off of ``t11`` ran in this session. Its die is 6385.92 x 1409.94 um.
+
+Runs ``q20a`` to ``q20d`` were made in scratch builds at 8 threads by the flow of commit ``9ef6b7c`` with the
+partition's routes held to Metal2 to Metal5 and the changes that each row's record names: ``q20a`` a core 1.20 times
+as tall as wide, ``q20b`` 1.15, ``q20c`` 1.20 with the four slots stacked in band S at a pitch of 0.42 um (its overflow
+from a scratch route of 5 rounds), and ``q20d`` 1.20 with the global-route shares of commit ``76b04a9``. They were
+stopped once they had decided their question.

@@ -74,6 +74,16 @@ must_fail flat-spef-bad python3 scripts/flat_spef.py --top tests/cases/flat_spef
 check crossing-table python3 scripts/crossing_table.py --run "t10 with q9d" tests/cases/crossings_t10.json "$out/crossings.inc"
 must_fail crossing-table-bad python3 scripts/crossing_table.py --run "t10 with q9d" tests/cases/crossings_missing_position.json \
   "$out/crossings_bad.inc"
+
+# Port budgets from saved session results of the routed partition: a passing session, a line cut short,
+# and a session whose negative slack is listed as a miss
+check port-budgets python3 scripts/port_budgets.py --parse-only tests/cases/port_budgets_fast_func.txt
+check port-budgets-unparsed sh -c "python3 scripts/port_budgets.py --parse-only tests/cases/port_budgets_unparsed.txt \
+  > $out/port_budgets_unparsed.txt; test \$? -eq 1 && \
+  grep -q 'FAIL tests/cases/port_budgets_unparsed.txt:189: cannot parse' $out/port_budgets_unparsed.txt"
+check port-budgets-negative sh -c "python3 scripts/port_budgets.py --parse-only tests/cases/port_budgets_slow_func.txt \
+  > $out/port_budgets_negative.txt && \
+  grep -q 'MISS own_in setup slow func: worst slack -0.109 ns' $out/port_budgets_negative.txt"
 check handoff-pins python3 scripts/check_handoff.py --only abstract --lef tests/cases/handoff_pins.lef \
   --gds tests/cases/handoff_pins.gds --report "$out/handoff_pins.txt"
 check handoff-pin-moved sh -c "python3 scripts/check_handoff.py --only abstract --lef tests/cases/handoff_pin_moved.lef \

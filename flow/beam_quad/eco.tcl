@@ -16,4 +16,10 @@ set eco_repair 0
 # q19 kept two gates at 1.1 to 1.2 ns each.
 set eco_slew_limit 0.8
 
+# Then the drivers of the 200 worst setup paths are sized up one by one while the shortfall against 0.05 ns
+# of setup slack falls: the routed database of run q20 read -1.113 ns at slow, 0.96 ns worse than its
+# global route, on nets of the trackers that the router took round the strips
+set eco_setup_paths 200
+set eco_sizing_margin 0.05
+
 eco_level $::env(LEVEL_DIR) $macros

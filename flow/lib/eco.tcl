@@ -38,11 +38,15 @@ proc eco_level {level_dir libs} {
 
   # Drivers whose slew at slow passes the limit are sized up by odb alone, since the resizer stops on
   # the routed database; only the sized cells move, and their nets are routed again
-  global eco_slew_limit
+  global eco_slew_limit eco_setup_paths
   if {[info exists eco_slew_limit]} {
     set before [instance_places]
     remove_fillers
     set sized [size_slow_drivers $eco_slew_limit $level_dir/reports/eco_sized.txt]
+    if {[info exists eco_setup_paths]} {
+      global eco_sizing_margin
+      incr sized [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized.txt]
+    }
     if {$sized > 0} {
       reroute_changed_cells $level_dir $before
     } else {
@@ -88,10 +92,25 @@ proc eco_level {level_dir libs} {
 }
 
 # Each cell output whose slew at slow is over the limit gets the next stronger master of its family,
-# where the kit has one; returns the number of cells swapped and lists them in the report
-proc size_slow_drivers {limit report} {
-  set db [ord::get_db]
+# where the kit has one. The timer sees each swap, so the rounds repeat until no output is over the limit
+# or none can be sized further; one step alone left 16 pins over the Liberty limit at sign-off of run q19.
+# Returns the number of swaps and lists them in the report, round by round.
+proc size_slow_drivers {limit report {rounds 4}} {
   set out [open $report w]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    puts $out "round $round"
+    set sized [size_slow_round $limit $out]
+    incr total $sized
+    if {$sized == 0} break
+  }
+  close $out
+  puts "size_slow_drivers: $total swaps in [expr {min($round, $rounds)}] rounds"
+  return $total
+}
+
+proc size_slow_round {limit out} {
+  set db [ord::get_db]
   set sized 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -121,9 +140,77 @@ proc size_slow_drivers {limit report} {
     puts $out [format "%s %s to %s, slew %.3f ns" [$inst getName] [$master getName] [$stronger getName] $worst]
     incr sized
   }
-  close $out
-  puts "size_slow_drivers: $sized cells sized up"
   return $sized
+}
+
+# Setup slack short of the margin, summed over the endpoints, in ns
+proc setup_shortfall {margin} {
+  set sum 0.0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set sum [expr {$sum + min(0.0, [$path_end slack] * 1e9 - $margin)}]
+  }
+  return $sum
+}
+
+# Cells that drive the worst setup paths get the next stronger master of their family, one at a time, and
+# a swap stays only where it cuts the setup shortfall at slow and keeps hold where it was. The resizer
+# cannot do this on the routed database (RSZ-0074, or a crash in the global router's callback).
+proc size_setup_paths {margin rounds paths report} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set out [open $report w]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set tns [setup_shortfall $margin]
+    set hold [expr {min(0.0, [sta::worst_slack_cmd min])}]
+    puts $out [format "round %d: worst setup %.3f ns, shortfall %.3f ns" $round \
+      [expr {[sta::worst_slack_cmd max] * 1e9}] $tns]
+
+    # Drivers along the paths, worst path first
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 \
+                        -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
+      }
+    }
+
+    set kept 0
+    foreach inst $drivers {
+      set master [$inst getMaster]
+      if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family strength]} continue
+      set stronger ""
+      foreach candidate {2 4 8 16} {
+        if {$candidate <= $strength} continue
+        set stronger [$db findMaster ${family}_$candidate]
+        if {$stronger ne "NULL"} break
+        set stronger ""
+      }
+      if {$stronger eq ""} continue
+      $inst swapMaster $stronger
+      set new_tns [setup_shortfall $margin]
+      set new_hold [sta::worst_slack_cmd min]
+      if {$new_tns > $tns + 1e-4 && $new_hold >= $hold} {
+        puts $out [format "%s %s to %s, shortfall %.3f ns" [$inst getName] [$master getName] [$stronger getName] \
+          $new_tns]
+        set tns $new_tns
+        incr kept
+      } else {
+        $inst swapMaster $master
+      }
+    }
+    incr total $kept
+    if {$kept == 0} break
+  }
+  puts $out [format "end: worst setup %.3f ns, shortfall %.3f ns, %d cells sized" \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [setup_shortfall $margin] $total]
+  close $out
+  puts "size_setup_paths: $total cells sized up"
+  return $total
 }
 
 # Cells that changed are legalized with every other cell held, and their nets routed again

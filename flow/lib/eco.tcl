@@ -228,10 +228,13 @@ proc reroute_changed_cells {level_dir before} {
   foreach inst $held { $inst setPlacementStatus PLACED }
   destroy_changed_wires $before
 
-  # The routed nets hold their tracks, so a few gcells can stay over; the detailed router clears them
-  # (run q20's ECO: 3 overflows on Metal3 and Metal5 after 100 rounds, beside the west pins)
-  set_route_adjustments
-  global_route -congestion_iterations 100 -allow_congestion -verbose
+  # The routed nets already hold their tracks, so the few nets to route again get every layer whole. With
+  # the flow's shares, 3 gcells beside the west pins stayed over after 100 rounds (run q20), and the
+  # antenna rounds' detailed route then refused the congested guides (DRT-0352).
+  foreach {layer share} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+  global_route -congestion_iterations 100 -verbose
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose

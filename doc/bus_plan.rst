@@ -385,7 +385,7 @@ shift mode applies the same rules to its 40 ns period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 6 19 11 11 20 16
+   :widths: 20 7 22 13 13 25
 
    * - ports
      - bits
@@ -393,77 +393,72 @@ shift mode applies the same rules to its 40 ns period.
      - outside, ``func``
      - outside, ``shift``
      - sign-off configuration
-     - measured (run ``q19``)
    * - own in: ``dn_in`` slot 0
      - 69
      - 0.9 ns, pin to register, setup included
      - 6.29 ns
      - 38.88 ns
      - at least 3.095 ns outside, minimum at most 0 (entry ``*``)
-     - to come
    * - own out: ``up_out`` slot 0
      - 81
      - 0.9 ns, clock to pin
      - 6.29 ns
      - 38.88 ns
      - as own in
-     - to come
    * - pass-through in: ``dn_in`` slots 1 to 3, ``up_in``
      - 450
      - 1.0 ns, pin to pin
      - 3.095 ns
      - 19.39 ns
      - as own in
-     - to come
    * - pass-through out: ``dn_out``, ``up_out`` slots 1 to 3
      - 450
      - (with the inputs)
      - 3.095 ns
      - 19.39 ns
      - as own in
-     - to come
    * - clock: ``clk_core``
      - 1
      - the partition's own insertion delay, balanced by the top's tree
      -
      -
      - period and uncertainty of the locked limits, port registers within 300 ps of their mean (clock check)
-     - to come
    * - reset: ``rst_core_n``
      - 1
      - 7.41 ns (40 ns in ``shift``) to the reset synchronizer, no hold check
      - 0
      - 0
      - reset crossing into ``u_reset_sync``
-     - to come
    * - scan: ``scan_in``
      - 4
      - 2.485 ns
      - 4.705 ns
      - 21.0 ns
      - as own in
-     - to come
    * - scan: ``scan_out``
      - 4
      - 0.9 ns after the falling edge, through the lockup latch
      - 2.585 ns
      - 18.88 ns
      - at least 2.585 ns (``func``) and 18.88 ns (``shift``) outside (entries ``scan_out*``)
-     - to come
    * - scan: ``scan_en``
      - 1
      - 3.485 ns
      - 3.705 ns
      - 20.0 ns
      - as own in
-     - to come
    * - test: ``test_mode``
      - 1
      - the whole cycle, since it is held through a test
      - 0
      - 0
      - 0 outside (entry ``test_mode``)
-     - to come
+
+The measured figures of the partition's final run, per class, are generated from its extracted parasitics by
+``scripts/port_budgets.py``, since sign-off reports only the worst endpoint of each group. Sign-off remains the judge
+of every budget.
+
+.. include:: port_budgets.inc
 
 Every budget comes from the period (7.41 ns, 40 ns in ``shift``), the setup uncertainty (0.22 ns), the clock spread
 between positions and the wire, as follows.
@@ -504,8 +499,7 @@ between positions and the wire, as follows.
 
 The sign-off configuration of the partition holds every port to at least 3.095 ns outside, the smaller of the two bus
 figures, with a driver of ``sg13g2_buf_4`` and a load of 20 fF, so both bus classes pass it. ``scan_out`` and
-``test_mode`` have their own entries as in the table. The column for run ``q19`` takes the worst slack of each class at
-slow from its sign-off run. On the square outline, run ``q17`` at sign-off had -0.307 ns on the outputs (worst
+``test_mode`` have their own entries as in the table. On the square outline, run ``q17`` at sign-off had -0.307 ns on the outputs (worst
 ``up_out[53]``, an own-slot bit, 24 of 535 output endpoints) and -0.373 ns in ``shift`` from ``dn_in[67]`` to its input
 register.
 

@@ -189,7 +189,8 @@ stood for the taller partition, and nothing else.
      - The partition's mean register latency is written with its views, and the top balances each spine tap to the
        head's mean with it, on placement wires and again on the global routes (specification, section Floorplan and
        clocking).
-     - flat timing of ``t11`` with ``q19`` (README, own checks)
+     - flat timing of ``t12`` with ``q20``: insertion met, skew 1.246 ns at slow still missed (record of the taller
+       outline)
    * - T3
      - Spine repeaters and buffers in the channels would have no supply if the grid stopped at the head.
      - medium
@@ -208,7 +209,7 @@ stood for the taller partition, and nothing else.
      - medium
      - The head's size is now part of the plan (about 55,000 cells, the packet contexts, two lanes and the snapshot
        buffers), and the floorplan check holds the die to 4.3 to 4.7:1 with the head's utilization as the free setting.
-     - floorplan check on the top's placement of run ``t11``: 4.53:1, no fault
+     - floorplan check on the top's placement of runs ``t11`` and ``t12``: 4.53:1, no fault
    * - T6
      - The bundles carry 150 bits a slot, where the requirements speak of about 100 each way.
      - low

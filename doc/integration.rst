@@ -13,9 +13,8 @@ Outline
 =======
 
 The outline changed at the partition's run ``q19``. The partition now stands taller than wide, so that the row of four
-and the head come to about 4.5:1 again. The top has not been laid out on this outline yet, so its size below comes from
-the floorplan rules (Floorplan, section Top level). Its die height follows from the partition's height, and its width
-depends on the head's area, about 1.44 mm2 of cells and SRAMs at 55% utilization.
+and the head come to about 4.5:1 again. The top's die height follows from the partition's height, and its width from
+the head's area, about 1.44 mm2 of cells and SRAMs at 55% utilization (Floorplan, section Top level).
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +27,11 @@ depends on the head's area, about 1.44 mm2 of cells and SRAMs at 55% utilization
    * - ``beam_quad``, placed 4 times inside
      - 1105.92 x 1379.70
      - 1.25 tall
-     - floorplan of run ``q19``
+     - runs ``q19`` and ``q20``
    * - ``wheatear_mbg``
-     - about 6,394 x 1,410
-     - about 4.5:1
-     - floorplan rules on ``q19``'s partition, no top run yet
+     - 6385.92 x 1409.94
+     - 4.53:1
+     - run ``t12``
    * - ``wheatear_mbg``, previous outline
      - 7117.92 x 1266.30
      - 5.62:1
@@ -136,9 +135,9 @@ The port budgets count from the mean clock arrival at each port's registers, not
 must therefore be balanced to the block's clock pin plus that mean arrival, and the chip team should take the arrival
 from the final run.
 
-The table gives the latest figures, from the project's flat timing of run ``t10`` with the partition of ``q9d`` (routed
-SPEFs of both levels, scaled 1.12 at slow and 0.88 at fast). They were taken on the square outline and are superseded
-when the final run comes.
+The table gives the latest figures, from the project's flat timing of run ``t12`` with the partition of ``q20`` (routed
+SPEFs of both levels, scaled 1.12 at slow and 0.88 at fast), beside those of ``t10`` with ``q9d`` on the square
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -146,24 +145,24 @@ when the final run comes.
 
    * - figure
      - limit
-     - flat timing of ``t10`` with ``q9d`` (superseded)
-     - final run
+     - ``t10`` with ``q9d`` (square outline)
+     - ``t12`` with ``q20``
    * - insertion delay, ``clk_core`` pin to the latest register or SRAM, slow
      - 5.1 ns
      - 4.812 ns
-     - figure from the final run
+     - 4.597 ns
    * - insertion delay, fast
      - 5.1 ns
      - 2.14 ns
-     - figure from the final run
+     - 2.119 ns
    * - skew across the head and all partitions, slow
      - 0.6 ns
      - 1.413 ns, missed
-     - figure from the final run
+     - 1.246 ns, missed
    * - skew across the head and all partitions, fast
      - 0.6 ns
      - 0.531 ns
-     - figure from the final run
+     - 0.603 ns, missed
    * - mean ``clk_core`` arrival at the element and symbol port registers, slow
      - none
      - not measured
@@ -173,8 +172,9 @@ when the final run comes.
      - not measured
      - figure from the final run
 
-The skew at slow runs from ``u_quad3``'s early-clocked delay-line SRAM (``u_fft.u_delay0``) to the latest head context
-registers (``u_combiner.ctx_weight``). The same figures hold in both modes.
+In ``t12`` the skew at slow runs from ``u_quad3``'s early-clocked delay-line SRAM (``u_fft.u_delay0``) to the latest
+registers of ``u_quad0``. The partitions' mean arrivals fall from 4.27 ns at ``u_quad0`` to 3.80 ns at ``u_quad3``,
+against 3.93 ns at the head, so the spine as routed is not balanced (Open items). The same figures hold in both modes.
 
 Port timing
 ===========
@@ -250,8 +250,8 @@ chains 0 to 3 leave the far partition's lockup latch and cross the whole block, 
 shift mode both clocks are 40 ns, the element, symbol and register ports keep the budgets above, ``scan_in`` has 20 ns
 and ``scan_out`` 16.4 ns.
 
-Note that ``sym_ready`` misses its budget in run ``t10`` by 0.309 ns at slow (section Open items). Until that is closed
-the receiver should deliver ``sym_ready`` no later than 3.39 ns after the edge (run ``t10``).
+In run ``t12`` every port of the block meets its budget at sign-off, ``sym_ready`` included, which had missed by
+0.309 ns in run ``t10``.
 
 Power
 =====
@@ -290,7 +290,7 @@ supply pins.
      - ideal supply on
    * - ``beam_quad``
      - 1.5% (18 mV)
-     - ``VDD`` 0.107% (1.28 mV), ``VSS`` 0.190% (2.28 mV), run ``q17``
+     - ``VDD`` 0.159% (1.91 mV), ``VSS`` 0.111% (1.33 mV), run ``q20``
      - its TopMetal1 straps
    * - top
      - 1.5% (18 mV)
@@ -301,7 +301,7 @@ supply pins.
      -
      -
 
-Both runs are on the square outline. The top's figure assumes that the chip holds every TopMetal2 strap at the rail
+The top's figure assumes that the chip holds every TopMetal2 strap at the rail
 along its whole length. If the chip feeds the straps only at the block's west and east edges, the drop along a strap
 of about 6.4 mm comes on top of it and must fit the chip's own budget. We have not analysed that case.
 
@@ -429,40 +429,31 @@ Status, except the outline, which changed after the last sign-off runs.
    * - item
      - figure
      - run
-   * - new outline
-     - the taller partition and the 4.5:1 top have no placed, routed or signed-off run, so every layout figure here is
-       from the square outline
-     - floorplan of ``q19`` only
    * - top setup
-     - -0.309 ns at slow on 7 of 30,720 endpoints, all from ``sym_ready`` into ``u_combiner.u_symfifo.full_reg``,
-       whose registers are clocked 0.44 ns ahead of the mean arrival that the port budget counts from. Hold +0.012 ns
-     - ``t10``, sign-off
+     - -0.085 ns at slow inside a combining lane (``waiting_select[8]`` to ``held_weight[12]``); hold and every port
+       met
+     - ``t12``, sign-off
    * - partition timing
-     - setup -0.406 ns at slow (111 of 7,851 endpoints), recovery -0.344 ns, own-slot outputs -0.307 ns
-       (``up_out[53]``), hold -0.196 ns at fast (27 endpoints behind a late clock gate), shift mode ``dn_in[67]``
-       -0.373 ns
-     - ``q17``, sign-off
+     - setup -0.083 ns at slow (2 of 7,851 endpoints, trackers to ``rec_bin[5]``), own-slot outputs -0.128 ns
+       (``up_out[12]``, 5 of 535); hold, shift and recovery met
+     - ``q20``, sign-off
    * - partition electrical
-     - 16 pins over the slew limit at slow (worst 3.17 ns), 6 over 300 fF (worst 388 fF)
-     - ``q17``, sign-off
+     - 10 pins over the slew limit at slow (worst 3.32 ns against 2.51, behind a gate with no stronger cell); none over
+       300 fF
+     - ``q20``, sign-off
    * - partition clock slew
-     - 158.9 ps at typical on 2 of 3,754 clock pins (limit 150 ps)
-     - ``q17``, sign-off
+     - 172.7 ps at typical on 1 of 3,754 clock pins (limit 150 ps)
+     - ``q20``, sign-off
    * - clock skew
-     - 1.413 ns at slow against 0.6 ns (0.531 ns at fast), insertion 4.812 ns met
-     - flat timing of ``t10`` with ``q9d``
+     - 1.246 ns at slow against 0.6 ns (0.603 ns at fast), insertion 4.597 ns met
+     - flat timing of ``t12`` with ``q20``
    * - flat timing
-     - 113 checks pass and 3 fail: the skew above, and setup -1.632 ns inside ``u_quad0`` on ``q9d``'s strip detour,
-       which meets in ``q17`` but has not been run flat with it. Every crossing between the head and each partition
-       meets at both corners
-     - flat timing of ``t10`` with ``q9d``
+     - every crossing between the head and each partition meets in all four positions at both corners and in both
+       modes; the head's setup miss above; the skew
+     - flat timing of ``t12`` with ``q20``
    * - levels
-     - the partition has no passing whole run, and ``t10`` holds ``q9d``, which fails too
-     - ``t10``, ``q17``
-   * - own checks
-     - scan flush, four-state reset and bin-read latency pass on the final netlists of ``t9`` and ``q8`` and have not
-       been run again on ``t10`` and ``q17``
-     - ``t9``, ``q8``
+     - the partition has no passing whole run, so the top's ``levels`` check stays open
+     - ``t12``, ``q20``
    * - sign-off record
      - no row in the sign-off record at either level, since no whole run passes
      - none

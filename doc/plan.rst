@@ -430,12 +430,13 @@ floorplan document gives the sizes, pin plan, port budgets and power grid as the
 
 The partition stands taller than wide, its core 1.25 times as high as it is wide at the area of its starting
 utilization, so that the head and the row of four make a rectangle of about 4.5:1 under the payload processor. The SRAMs
-block Metal1 to Metal4 and Metal5 runs across them, so the partition's routes also use TopMetal1 between its supply
-straps to cross a strip; without it the columns beside the strips could not carry the nets between the bands.
+block Metal1 to Metal4 and Metal5 runs across them, so every net between two bands passes a strip's end in one of the
+columns beside the strips, where only Metal2 and Metal4 run upright. The partition routes on Metal2 to Metal5, with
+global routing keeping 70% of Metal2's tracks and 95% of Metal4's free.
 
 The head came out at 54,958 logic cells after synthesis (run ``t3`` of the run table), against the 16,000 of the first
 estimate; the estimate is now about 55,000. At 55% utilization over the taller core it is 1.85 mm wide, and the die is
-about 6.39 x 1.41 mm, 4.53:1 (run ``t11``). Most of
+about 6.39 x 1.41 mm, 4.53:1 (runs ``t11`` and ``t12``). Most of
 the difference is storage that this specification requires: 5,800 flops of packet contexts (the pair weights alone take
 4,320), two lanes with two exact products each, and three snapshot buffers in the element receiver, which are needed
 because a completed snapshot waits for the slot boundary while the DFT still reads the previous one.

@@ -163,3 +163,44 @@ overflow               0               0
 
 Metal2 now carries more of the routing than it did, which the kit's notes say slows detailed routing; the route time
 of ``q20`` is in the run table.
+
+Top ``t12`` on ``q20`` and flat timing
+======================================
+
+``t12`` was built on ``q20``'s clock-tree views (floorplan to route) and finished on its routed views and GDS. Its
+spine was balanced to a partition latency of 1.533 ns, ``q19``'s routed figure, since the clock-tree views of ``q20``
+gave 1.785 ns and those of ``q19`` had read 0.25 ns over its routed ones. On the global routes the taps came to 4.10 to
+4.22 ns against a target of 4.27 ns, within the tolerance. ``q20``'s routed views then gave 1.690 ns.
+
+Flat timing of the routed layouts (``make flat-timing``, both levels' netlists and SPEF) met every crossing in all four
+positions, both modes, slow and fast (88 of 88 items), and the insertion limit, but not the skew:
+
+======================  ===========  ===========  ===========
+clock region (slow)     max (ns)     min (ns)     mean (ns)
+======================  ===========  ===========  ===========
+head                    4.082        3.491        3.932
+``u_quad0``             4.597        3.823        4.271
+``u_quad1``             4.408        3.633        4.082
+``u_quad2``             4.234        3.459        3.908
+``u_quad3``             4.126        3.351        3.799
+======================  ===========  ===========  ===========
+
+::
+
+    PASS clock insertion slow func: 4.597 ns at u_quad0/rd_exp[1]_reg/CLK (limit 5.1)
+    FAIL clock skew slow func: 1.246 ns from u_quad3/u_fft.u_delay0.u_mem/A_CLK to u_quad0/rd_exp[1]_reg/CLK (limit 0.6)
+    FAIL clock skew fast func: 0.603 ns from u_combiner.u_symfifo.u_fifo.u_mem/A_CLK to u_quad0/rd_exp[1]_reg/CLK (limit 0.6)
+
+Against ``t10`` (1.413 ns) the skew fell by 0.17 ns, but the partitions' means still fall by 0.47 ns from ``u_quad0``
+to ``u_quad3``, as they did there: the global routes did not predict the routed spine any better than placement wires,
+and each partition spreads by 0.78 ns within itself, its SRAMs 0.2 ns ahead by design. The next step is to balance the
+taps once more on the routed top's extraction, with the partition's routed latency, in the top's ECO stage (its
+procedure exists, but runs only with repair, which is off on routed databases), and to narrow the spread inside the
+partition. Not done in this session.
+
+A second flat timing, with ``q20``'s views and SPEF written again by the final stage of commit ``72a26b0`` (every driver
+annotated, against 44 partly annotated before), gave 111 passed and 5 failed: insertion 4.600 ns, skew 1.263 ns at slow
+and 0.619 ns at fast, setup -0.085 ns in the head, every crossing met and the pass-through estimate within 1.0 ns in all
+24 cases. The crossing table of the bus plan comes from this run. Sign-off of ``t12`` (``t12-signoff.txt``) failed on
+DRC (16,384 Metal1 pin shapes off grid inside ``u_quad3``'s area, not yet diagnosed) and on LVS, which can't judge the
+partition before it has a passing run of its own.

@@ -46,6 +46,8 @@ q20a   beam_quad     global route      n/r       n/r        n/r     2,141     n/
 q20b   beam_quad     global route      n/r       n/r        n/r     2,864     n/r    1.53 mm2     ``q-t-outline.rst``
 q20c   beam_quad     clock tree        -0.06     -0.17      -0.033  >0        n/r    1.53 mm2     ``q-t-outline.rst``
 q20d   beam_quad     global route      -1.39     -5.76      -0.047  0         n/r    1.53 mm2     ``q-t-outline.rst``
+q20    beam_quad     sign-off          -0.13     -0.38      +0.004  0         0      1.53 mm2     ``q-t-outline.rst``, ``q-eco-sizing.rst``, ``q20-signoff.txt``
+t12    wheatear_mbg  sign-off          -0.08     -0.16      +0.021  0         16,384 9.00 mm2     ``t12-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -83,3 +85,14 @@ partition's routes held to Metal2 to Metal5 and the changes that each row's reco
 as tall as wide, ``q20b`` 1.15, ``q20c`` 1.20 with the four slots stacked in band S at a pitch of 0.42 um (its overflow
 from a scratch route of 5 rounds), and ``q20d`` 1.20 with the global-route shares of commit ``76b04a9``. They were
 stopped once they had decided their question.
+
+``q20`` is the partition on the taller outline routed on Metal2 to Metal5, in the build folder at 8 threads on an empty
+build folder of a new machine: floorplan and placement by the flow of commit ``76b04a9`` (made in a scratch build of the
+same content and copied in), clock tree to route by ``76b04a9``, and the ECO, final stage and views by ``e47e420``. Two
+earlier ECO attempts of the same run stopped, one on congestion of its global route and one on ``DRT-0352`` in an
+antenna round, and are described in ``q-eco-sizing.rst``. Its views were written again by commit ``72a26b0``, whose final
+stage extracts the final database; the layout and its sign-off are the same. ``t12`` is the top on ``q20``, made in a
+scratch build at 7 threads by the flow of ``76b04a9``: floorplan to route on ``q20``'s clock-tree views, with the
+spine balanced to a partition latency of 1.533 ns (``q19``'s routed figure, as an estimate for the routed partition),
+and the ECO, final stage and GDS on ``q20``'s routed views and GDS of ``e47e420``. Its build was then copied into the
+build folder for its sign-off.

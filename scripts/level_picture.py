@@ -82,7 +82,7 @@ options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_special_routing = False
 
-view = pya.LayoutView()
+view = pya.LayoutView(True)
 index = view.load_layout(layout, options, True)  # noqa: F821
 cellview = view.cellview(index)
 top = cellview.cell

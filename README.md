@@ -8,74 +8,92 @@ the hardened partition `beam_quad` (four 256x64 SRAMs each) in a row to its east
 
 ![wheatear_mbg routed](runs/wheatear_mbg_final.png)
 
-The assembly `wheatear_mbg` after detailed routing (run `t11`): the head with its two SRAMs at the west end (fill cells
-still cover its logic in this picture) and the four partitions `beam_quad` east of it, 6.39 x 1.41 mm (4.53:1). The
-partition alone after routing (run `q19`, 1.11 x 1.38 mm) is in [runs/beam_quad_final.png](runs/beam_quad_final.png).
+The assembly `wheatear_mbg` after detailed routing (run `t12`), 6.39 x 1.41 mm (4.53:1): the head at the west end, with
+its two SRAMs, and the four partitions `beam_quad` east of it as their abstracts. Fill and the power grid are left out,
+and the head's registers are coloured by unit: packet contexts blue, combining lanes orange, crossbar green,
+association red, weight fetch purple, symbol FIFO brown, element ports and calibration pink, registers and snapshots
+cyan, stations olive. The partition alone (run `q20`, 1.11 x 1.38 mm) is in
+[runs/beam_quad_final.png](runs/beam_quad_final.png), coloured the same way (dechirp blue, FFT orange, peak search
+green, trackers red, bin buffer purple, edge registers olive).
 
 ## Targets and results
 
-The design is **not signed off**. The partition now stands taller than wide, so that the assembly is about 4.5:1 as
-the requirements ask. On that outline the partition `q19` has run through `signoff` whole; the top `t11` has been built
-to GDS on it, but its sign-off has not run. Figures come from the commit that carries this README unless a row says
-otherwise; `q19` was built by the flow of commits `a82d240` (to detailed route) and `17ade94` (ECO to GDS), and `t11` by
-that of `a82d240` on `q19`'s clock-tree views (details in [runs](runs/runs.rst)).
+The design is **not signed off**. The partition `q20` and the top `t12` built on its routed views have each run
+through `signoff` whole. The partition misses by 0.128 ns at its own-slot outputs and 0.083 ns inside, and fails the
+clock-pin slew at one pin; the top misses by 0.085 ns inside the head. Flat timing of the two meets every crossing but
+not the clock skew across the levels.
+
+Figures come from commit `e47e420` for the partition (floorplan to route by the flow of `76b04a9`, which is the same for
+those stages) and from the top's scratch build on the same commit's flow up to its route (details in
+[runs](runs/runs.rst)). The records are [runs/q20-signoff.txt](runs/q20-signoff.txt),
+[runs/t12-signoff.txt](runs/t12-signoff.txt) and [runs/own-checks.txt](runs/own-checks.txt).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| aspect of the assembly | about 4.5:1 | 4.53:1 (6385.92 x 1409.94 um) | `t11`, floorplan check |
-| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um) | `q19`, sign-off `goals` |
-| partition routing layers | Metal2 to Metal5 | 362 nets on TopMetal1: **missed** (on Metal2 to Metal5 the outline did not route) | `q19`, sign-off `routing` |
-| clock, partition | 7.41 ns at slow | setup -0.376 ns (39 of 7,851 endpoints), own-slot outputs -0.232 ns, shift -0.307 ns, hold -0.003 ns at fast, recovery met: **missed** | `q19`, sign-off |
-| clock, top | 7.41 ns | setup +0.020 ns, hold +0.019 ns in the flow's final report (estimate, not sign-off); the last sign-off, `t10` on the square outline, missed by 0.309 ns | `t11`, flow |
-| slew and capacitance, partition | Liberty limits, 300 fF | 16 pins over the slew limit (worst 3.19 ns against 2.51); none over 300 fF | `q19`, sign-off |
-| clock-pin slew, partition | 150 ps at typical | met | `q19`, sign-off `clocks` |
-| beam samples into the slowest partition | at most 8 cycles | 8 | sign-off `bench` (RTL) and `gatesim` of `q19` |
+| aspect of the assembly | about 4.5:1 | 4.53:1 (6385.92 x 1409.94 um) | `t12`, floorplan check |
+| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um) | `q20`, sign-off `goals` |
+| partition routing layers | Metal2 to Metal5 | met | `q20`, sign-off `routing` |
+| clock, partition | 7.41 ns at slow | setup -0.083 ns (2 of 7,851 endpoints), own-slot outputs -0.128 ns (5 of 535): **missed**; hold +0.004 ns, shift and recovery met | `q20`, sign-off `slack` |
+| clock, top | 7.41 ns at slow | setup -0.085 ns inside the head (2 of 30,720 endpoints): **missed**; hold +0.021 ns and every port met | `t12`, sign-off `slack` |
+| slew and capacitance, partition | Liberty limits, 300 fF | 10 pins over the slew limit (worst 3.32 ns against 2.51): **missed**; none over 300 fF | `q20`, sign-off `electrical` |
+| slew and capacitance, top | Liberty limits, 300 fF | met | `t12`, sign-off `electrical` |
+| clock-pin slew | 150 ps at typical | partition 172.7 ps at one of 3,754 pins: **missed**; top met | `q20`, `t12`, sign-off `clocks` |
+| beam samples into the slowest partition | at most 8 cycles | 8 | sign-off `bench` (RTL) and `gatesim` of `q20` |
 | lane multiply-accumulates | at most 1.0 cycle each | 1.0 | as above |
-| bin-read latency, every partition | at most 6 cycles, equal | 6 | as above; on the netlists per partition last on `t9` and `q8` |
+| bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition (`t12` with `q20`) |
 | concurrent four-copy packets combined | at least 30 | 30 | as above |
-| clock insertion and skew across head and partitions | 5.1 ns, 0.6 ns | not measured on `t11` with `q19`; last 4.81 ns and 1.41 ns at slow: **missed** | flat timing of `t10` with `q9d` |
-| static IR drop | 1.5% (18 mV) a level | pass | `q19`, sign-off |
-| partition cells | 34,000 x 1.5 | 22,135 logic cells | `q19` synthesis |
-| head cells | 110,000 | 54,958 logic cells | `t11` synthesis |
-| DRC, LVS, antennas | no marker, no open or short | pass | `q19`, sign-off; the top's last on `t10` |
-| power at the workload | (reported) | partition 41.8 mW | `q19`, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | partition passing (score in the sign-off run); new tests killed 5 survivors in a scratch run (29 of 30 and 16 of 20 at both levels) | `q19`, sign-off `mutants` |
+| clock insertion across head and partitions | 5.1 ns | 4.600 ns at slow | flat timing of `t12` with `q20` |
+| clock skew across head and partitions | 0.6 ns | 1.263 ns at slow, 0.619 ns at fast: **missed** | flat timing of `t12` with `q20` |
+| crossings between the levels | met in all four positions | 88 of 88 crossing items met; pass-through budget met in 24 of 24 (estimate) | flat timing of `t12` with `q20` |
+| static IR drop | 1.5% (18 mV) a level | partition 0.159%, top pass | `q20`, `t12`, sign-off `ir` |
+| partition cells | 34,000 x 1.5 | 22,135 logic cells | `q20` synthesis |
+| head cells | 110,000 | 54,958 logic cells | `t12` synthesis |
+| DRC, LVS, antennas | no marker, no open or short | partition pass; top: DRC fails 16,384 Metal1 pin shapes off the 5 nm grid inside `u_quad3`'s area, LVS could not judge the partition (no passing run of its own), antennas pass | `q20`, `t12`, sign-off |
+| power at the workload | (reported) | partition 42.3 mW; top 86.0 mW | `q20`, `t12`, sign-off `power` |
+| mutants | 26 of 30, 14 of 20 in control | partition and top passing | `q20`, `t12`, sign-off `mutants` |
 
 ## Status
 
-Closed in this landing: the taller partition outline and the aspect check (review, third part, in the design review
-document); the reset tree of the partition (recovery now met); SRAM clock taps trimmed to their lead and clock-pin
-slew met; the spine balanced to the partition's mean latency on placement wires and again on the global routes; the
-bus plan, integration notes and `make handoff` with a view check; better tests for surviving mutants.
+Closed in this landing: the partition routes on Metal2 to Metal5 on the taller outline (global routing keeps 70% of
+Metal2 and 95% of Metal4 free, and the column adjustments, which had cut the columns' tracks, are gone); the ECO on the
+routed partition sizes the drivers of slow outputs and of the worst setup paths by itself, which took the partition
+from -1.113 ns on its routed database to -0.083 ns at sign-off; the recovery and hold misses of the partition are gone;
+pictures of both levels without fill, with registers coloured by unit; the crossing table regenerated from flat timing
+of the final runs; port budgets measured per class on sign-off's extraction.
 
 Open, each in `signoff/pending` with its figure:
 
-- The taller partition routes only with TopMetal1 across its SRAM strips, which the locked top layer (Metal5) does not
-  allow. The next attempts are a less tall outline within 4.3 to 4.7:1 at the top, or moving the slot stack to band M as
-  review finding T1 proposed.
-- Partition setup, own-slot outputs, shift and slew misses (`q19`), and a 3 ps hold miss at fast.
-- Top sign-off on `t11`, flat timing across the levels (clock skew), and the own checks on the final netlists.
-- The top picture should show the head's cells without fill.
+- Partition: setup -0.083 ns (trackers to `rec_bin[5]`), own-slot outputs -0.128 ns (`up_out[12]`), 10 slew pins
+  behind gates whose family has no stronger cell, and one clock-gate register whose clock pin sees 172.7 ps at typical.
+- Top: setup -0.085 ns in a combining lane.
+- Clock skew across the levels: 1.263 ns at slow. The spine of `t12` was balanced to the partition latency of `q19`
+  (1.533 ns), and `q20`'s routed views give 1.690 ns; the rest is the early SRAM taps of `u_quad3`.
+- Top DRC: 16,384 Metal1 pin shapes off the 5 nm grid inside the partition `u_quad3`'s area. The top's GDS stream
+  reports that it found no LEF macro for `beam_quad` and made a dummy one (its LEF path is taken from the DEF's folder);
+  this is the first thing to check. Top LVS waits for a passing partition run.
+- The final stage now extracts the final database (commit `72a26b0`); `q20`'s views were written again with it, and flat
+  timing with them has every driver annotated. `t12` itself was finished on the earlier views.
 - No `runs/signoff.csv` row at either level, since no whole run passes.
 
-The project's own checks (records in `runs/own-checks.txt`): the scan flush of `q19`'s netlist passed 4 of 4 chains;
-the top's scan flush, the four-state reset check, the bin-read latency on the netlists and flat timing last ran on
-`t9`/`q8` and `t10`/`q9d`.
+The project's own checks (records in `runs/own-checks.txt`):
 
 | check | result |
 |---|---|
-| scan flush, `beam_quad` (`q19`) | 4 of 4 chains flush at their length |
-| scan flush, top (`t9`) | 8 of 8 chains flush at their length |
-| four-state reset (`t9`, `q8`) | 3 of 3 control outputs known after reset |
-| bin-read latency on the netlist (`t9`, `q8`) | 6, 6, 6, 6 cycles and every throughput figure met (9 of 9) |
-| floorplan (`q19`, `t11`) | no fault, with the aspect targets |
-| flat timing (`t10` with `q9d`) | 113 passed, 3 failed: every crossing met; setup -1.632 ns inside `u_quad0`; skew 1.413 ns at slow |
+| scan flush, `beam_quad` (`q20`) | 4 of 4 chains flush at their length |
+| scan flush, top (`t12` with `q20`) | 8 of 8 chains flush at their length |
+| four-state reset (`t12` with `q20`) | 3 of 3 control outputs known after reset |
+| bin-read latency and workload on the netlists (`t12` with `q20`) | 6, 6, 6, 6 cycles and every throughput figure met (9 of 9) |
+| floorplan (`q20`, `t12`) | no fault, with the aspect targets |
+| flat timing (`t12` with `q20`) | 111 passed, 5 failed: every crossing met in all positions, pass-through budget met in 24 of 24; setup -0.085 ns in the head; skew 1.263 ns at slow and 0.619 ns at fast |
+| port budgets per class (`q20`, sign-off's extraction) | own-slot outputs -0.129 ns at slow; every other class met |
 
 ## Release 1.0
 
-Not yet made. Release 1.0 needs a fresh clone, an empty build folder and one `make signoff`, whose verdicts go into this
-README and `runs/`. That run takes longer than was left in this session after `q19`'s sign-off, so the release is open,
-together with the items above. Nothing is signed off.
+Not made. Release 1.0 needs a fresh clone, an empty build folder and one `make signoff`, whose verdicts go into this
+README and `runs/`. The build of this session started from an empty build folder on a new machine, but its top was
+built in a scratch folder on the partition's clock-tree views, so it is not that run. With the partition and the top
+each taking about an hour and a half to GDS and sign-off taking another two, the release run did not fit after the
+closure runs of this session. Nothing is signed off.
 
 ## Building
 

@@ -104,7 +104,7 @@ endef
 $(eval $(call routed_stage,$(QUAD),cts,place,beam_quad,flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(QUAD),grt,cts,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(QUAD),route,grt,beam_quad,flow/lib/route.tcl))
-$(eval $(call routed_stage,$(QUAD),eco,route,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl))
+$(eval $(call routed_stage,$(QUAD),eco,route,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))
 $(eval $(call routed_stage,$(QUAD),final,eco,beam_quad,flow/lib/route.tcl flow/lib/final.tcl))
 
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -166,7 +166,7 @@ $(TOP)/place.odb: $(TOP)/place.key | $(TOP)/floorplan.odb
 $(eval $(call routed_stage,$(TOP),cts,place,wheatear_mbg,flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(TOP),grt,cts,wheatear_mbg,flow/lib/route.tcl flow/lib/blocks.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(TOP),route,grt,wheatear_mbg,flow/lib/route.tcl))
-$(eval $(call routed_stage,$(TOP),eco,route,wheatear_mbg,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl))
+$(eval $(call routed_stage,$(TOP),eco,route,wheatear_mbg,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))
 $(eval $(call routed_stage,$(TOP),final,eco,wheatear_mbg,flow/lib/route.tcl flow/lib/final.tcl))
 
 $(TOP)/final.gds: $(TOP)/final.odb $(QUAD)/final.gds scripts/def2gds.py

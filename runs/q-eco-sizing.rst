@@ -66,3 +66,48 @@ Still open: the 10 slew pins sit behind gates whose family has no stronger cell 
 ``up_out[44]_reg/D`` at 3.3 ns), so only a buffer would mend them, which the routed database can't take by the resizer;
 the own-slot output ``up_out[12]`` misses by 0.128 ns; and one clock gate's register sees 172.7 ps of clock slew at
 typical. Not checked here: whether buffering the 316 weak drivers would do better than sizing their loads' drivers.
+
+``q21``: a second pass on a fresh extraction, buffers and a clock pin
+=====================================================================
+
+Sign-off of ``q20`` read three things that the ECO had not judged right:
+
+- ``up_out[12]`` at -0.128 ns: its register's output net read 36.9 fF of wire in the routing session's SPEF and
+  57.9 fF in sign-off's extraction, since sizing ``output912`` from ``buf_2`` to ``buf_8`` had moved it and its net was
+  routed again after the ECO had judged it;
+- 10 pins over the Liberty slew limit, each behind a gate with no stronger cell (``_28487_``, an ``o21ai_1`` driving
+  ``rd_data[43]`` 700 um across the strips to ``up_out[44]_reg``, 3.3 ns);
+- ``u_fft.g_stage[5].u_out_gate.enable_reg/CLK`` at 172.7 ps at typical: the register hangs on an upper branch of the
+  tree (``clknet_6_39_0_clk_core_regs``, 211 ps at slow), beside three leaf buffers.
+
+The ECO of ``q21`` runs in passes. Each pass sizes slow drivers, puts a ``buf_4`` after each driver still over 1.5 ns
+at slow that has no stronger cell, moves a register whose clock slew at slow is over 0.17 ns to the nearest buffer of
+its branch (kept only where worst setup and hold stay met or no worse), sizes the worst setup paths, and routes the
+changed nets again. The second pass first extracts the rerouted database, with each cut at the kit's resistance as
+sign-off sets it (the flow's database keeps a tenth of it), and judges that. The final stage extracts the same way.
+
+Flow figures of ``q21`` (slow, its own extraction):
+
+==========================  =============  =============  =============
+figure                      ECO in         after pass 1   final
+==========================  =============  =============  =============
+setup WNS (ns)              -1.113         -0.108         -0.149
+setup TNS (ns)              -9.763         -0.403         -0.486
+hold WNS (ns)               +0.007         -0.009         -0.008
+edits                       0              206            14
+nets routed again           0              492            30
+==========================  =============  =============  =============
+
+Pass 1: 77 swaps for slew, 39 buffers, 1 clock pin moved (to ``clknet_leaf_148_clk_core_regs``, 47.5 um away), 89
+setup swaps. Pass 2: 1 swap, 2 buffers, 11 setup swaps, from -0.063 ns after sizing. The reroute of pass 2 took setup
+from -0.063 to -0.149 ns, so the same effect that ``q20`` showed remains: a sized cell that moves gets a new route,
+which the pass does not see. Hold fell below zero for the first time in the ECO, by 8 ps; the moved clock pin is the
+suspect, not yet traced. Sign-off of ``q21`` had not ended at this landing.
+
+``t13``: the top's ECO on ``t12``'s routed database (scratch build, ``q20``'s views). The spine was balanced on
+extracted wires with the partition's routed mean latency (1.684 ns): three rounds of delay cells ahead of the taps and
+the head tree's root took the partitions' register means from 3.58 to 4.03 ns to 3.87 to 4.03 ns, and the head's from
+3.75 to 3.96 ns (the report ``eco_spine.txt``, estimates from the top's timing views of the partition). Then 154 slew
+swaps and 11 setup swaps; the flow's final report reads setup +0.075 ns and hold +0.023 ns, against -0.085 and +0.021 at
+the ECO's start. Flat timing and sign-off of ``t13`` were not run.
+

@@ -4,6 +4,7 @@
 # LEF paths are given whole, because a .lyt's own paths count from the DEF's folder and the vias
 # would be lost with only a warning.
 
+import os
 import re
 import sys
 
@@ -19,7 +20,14 @@ technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.map_file = map
-options.lefdef_config.lef_files = lefs.split()
+# A relative LEF path would count from the DEF's folder, and a macro whose LEF is not found becomes an
+# empty dummy with only a warning, which shifts a mirrored instance (run t12: a partition's pins off grid)
+lef_files = [os.path.abspath(name) for name in lefs.split()]
+absent = [name for name in lef_files if not os.path.isfile(name)]
+if absent:
+    print("def2gds: no LEF file " + " ".join(absent))
+    sys.exit(1)
+options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

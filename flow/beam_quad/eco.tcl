@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 source flow/lib/route.tcl
 source flow/lib/cts.tcl
 source flow/lib/eco.tcl
+source flow/lib/final.tcl
 source flow/beam_quad/setup.tcl
 source flow/beam_quad/closure.tcl
 
@@ -21,5 +22,19 @@ set eco_slew_limit 0.8
 # global route, on nets of the trackers that the router took round the strips
 set eco_setup_paths 200
 set eco_sizing_margin 0.05
+
+# Drivers still over 1.5 ns at slow, with no stronger cell in their family, get a buffer that drives their
+# net: sign-off of run q20 read 10 pins over the Liberty limit of 2.507 ns, all behind such drivers, which
+# the ECO had read at 2.6 to 3.3 ns
+set eco_buffer_slew 1.5
+set eco_buffer_cell sg13g2_buf_4
+
+# A register over 0.17 ns of clock slew at slow moves to the nearest buffer of its branch: sign-off reads
+# the clock pins at typical against 150 ps, and the one pin over in run q20 read 211 ps at slow and 172.7 ps
+# at typical
+set eco_clock_slew 0.17
+
+# A second pass judges the rerouted database on its own extraction
+set eco_passes 2
 
 eco_level $::env(LEVEL_DIR) $macros

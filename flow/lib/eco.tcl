@@ -21,6 +21,10 @@ proc destroy_changed_wires {before} {
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
     }
   }
+  # Nets whose pins an edit moved without changing a cell
+  if {[info exists ::eco_rewired_nets]} {
+    foreach net $::eco_rewired_nets { dict set nets [$net getName] $net }
+  }
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -37,21 +41,18 @@ proc eco_level {level_dir libs} {
   report_checks -path_delay min -group_path_count 10 -format end > $level_dir/reports/eco_before_hold_paths.txt
 
   # Drivers whose slew at slow passes the limit are sized up by odb alone, since the resizer stops on
-  # the routed database; only the sized cells move, and their nets are routed again
-  global eco_slew_limit eco_setup_paths
+  # the routed database; only the changed cells move, and their nets are routed again. A pass after the
+  # first judges the rerouted database on its own extraction: in run q20 the ECO judged the routing
+  # session's parasitics, and a net that it had routed again read 0.13 ns slower at sign-off.
+  global eco_slew_limit eco_passes
   if {[info exists eco_slew_limit]} {
-    set before [instance_places]
-    remove_fillers
-    set sized [size_slow_drivers $eco_slew_limit $level_dir/reports/eco_sized.txt]
-    if {[info exists eco_setup_paths]} {
-      global eco_sizing_margin
-      incr sized [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized.txt]
-    }
-    if {$sized > 0} {
-      reroute_changed_cells $level_dir $before
-    } else {
-      filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-      global_connect
+    if {![info exists eco_passes]} { set eco_passes 1 }
+    for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+      if {$pass > 1} {
+        extract_level $level_dir eco_pass$pass
+        write_timing_report $level_dir/reports/eco_pass${pass}_before.txt
+      }
+      if {[eco_pass $level_dir $pass] == 0} break
     }
   }
 
@@ -68,7 +69,6 @@ proc eco_level {level_dir libs} {
   # the head are balanced again on the extracted ones
   global clock_spine_master clock_spine_latency
   if {[info exists clock_spine_master]} {
-    source /opt/signoff/sdc.tcl
     balance_clock_spine clk_core [spine_taps] [head_clock_root clk_core] [block_clock_latency $clock_spine_latency] 0.10 \
       $level_dir/reports/eco_spine.txt extracted eco
   }
@@ -89,6 +89,158 @@ proc eco_level {level_dir libs} {
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $level_dir/reports/eco_antenna.txt
   write_stage $level_dir eco
+}
+
+# One pass of odb edits: sizing of slow drivers, buffers after the slow drivers that have no stronger
+# master, clock pins moved off slow branches, and sizing of the worst setup paths; then the changed cells
+# are legalized and their nets routed again. Returns the number of edits.
+proc eco_pass {level_dir pass} {
+  global eco_slew_limit eco_setup_paths eco_sizing_margin eco_buffer_slew eco_buffer_cell eco_clock_slew
+  set tag [expr {$pass == 1 ? "" : "_$pass"}]
+  set ::eco_rewired_nets {}
+  set before [instance_places]
+  remove_fillers
+  set changed 0
+
+  # The spine was balanced on estimated wires, which moved each tap once routed (flat timing of t12 with
+  # q20: the partitions' means from 3.79 ns at u_quad3 to 4.26 ns at u_quad0); on the first pass the
+  # partitions and the head are balanced again on the extracted wires, with the partition's routed latency
+  global eco_spine_balance clock_spine_master clock_spine_latency
+  if {$pass == 1 && [info exists eco_spine_balance] && $eco_spine_balance && [info exists clock_spine_master]} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    unset_dont_touch [get_nets spine_*]
+    balance_clock_spine clk_core [spine_taps] [head_clock_root clk_core] [block_clock_latency $clock_spine_latency] \
+      0.10 $level_dir/reports/eco_spine.txt extracted eco
+    set_dont_touch [get_nets spine_*]
+    incr changed [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+  }
+
+  incr changed [size_slow_drivers $eco_slew_limit $level_dir/reports/eco_sized$tag.txt]
+  if {[info exists eco_buffer_slew]} {
+    incr changed [buffer_slow_nets $eco_buffer_slew $eco_buffer_cell $pass $level_dir/reports/eco_buffered$tag.txt]
+  }
+  if {[info exists eco_clock_slew]} {
+    incr changed [move_slow_clock_pins $eco_clock_slew $level_dir/reports/eco_clock_moved$tag.txt]
+  }
+  if {[info exists eco_setup_paths]} {
+    incr changed [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized$tag.txt]
+  }
+  puts "eco pass $pass: $changed edits"
+  if {$changed > 0} {
+    reroute_changed_cells $level_dir $before
+  } else {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+  }
+  return $changed
+}
+
+# A driver whose output slew at slow stays over the limit after sizing, on a signal net, gets a buffer
+# beside it that drives the whole net: its family has no stronger cell (run q20: o21ai_1 across 700 um
+# of strips at 3.3 ns, against the Liberty limit of 2.507 ns). The legalizer puts the buffer in the
+# nearest free site. Returns the number of buffers.
+proc buffer_slow_nets {limit master_name pass report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "buffer_slow_nets: no master $master_name" }
+  set out [open $report w]
+  set slow {}
+  foreach inst [$block getInsts] {
+    set inst_master [$inst getMaster]
+    if {[$inst_master isBlock] || [$inst_master isFiller] || [$inst_master isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} { lappend slow [list $iterm $slew] }
+    }
+  }
+  set count 0
+  foreach entry $slow {
+    lassign $entry iterm slew
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set name eco_slew_buffer_${pass}_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setOrient [$inst getOrient]
+    $buffer setPlacementStatus PLACED
+    set driven [odb::dbNet_create $block eco_slew_net_${pass}_$count]
+    $iterm disconnect
+    $iterm connect $driven
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm X] connect $net
+    lappend ::eco_rewired_nets $net $driven
+    puts $out [format "%s/%s %s slew %.3f ns: %s drives %s" [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] $slew $name [$net getName]]
+    incr count
+  }
+  close $out
+  puts "buffer_slow_nets: $count nets over $limit ns got a $master_name"
+  return $count
+}
+
+# A register whose clock pin hangs on an upper branch of the tree, and whose clock slew at slow is over the
+# limit, moves to the nearest buffer of that branch, so that it is clocked beside the other registers (run
+# q20: u_fft.g_stage[5].u_out_gate.enable_reg at 211 ps at slow and 172.7 ps at typical, against 150). A
+# move stays only where worst setup and worst hold stay met or no worse. Clock gates stay where they are.
+proc move_slow_clock_pins {limit report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match *lgcp* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+
+    # The nearest buffer on the same net that drives a clock net
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+      set output [[$load findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      lassign [$load getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} { set best $output; set best_distance $distance }
+    }
+    if {$best eq ""} {
+      puts $out [format "%s/CLK slew %.3f ns on %s: no buffer on the net" [$inst getName] $slew [$net getName]]
+      continue
+    }
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    set new_setup [sta::worst_slack_cmd max]
+    set new_hold [sta::worst_slack_cmd min]
+    if {$new_setup >= min($setup, 0.0) && $new_hold >= min($hold, 0.0)} {
+      lappend ::eco_rewired_nets $net $best
+      puts $out [format "%s/CLK slew %.3f ns: %s to %s, %.1f um away; worst setup %.3f ns, hold %.3f ns" \
+        [$inst getName] $slew [$net getName] [$best getName] [expr {[ord::dbu_to_microns $best_distance]}] \
+        [expr {$new_setup * 1e9}] [expr {$new_hold * 1e9}]]
+      incr moved
+    } else {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      puts $out [format "%s/CLK slew %.3f ns: kept on %s, the move gave setup %.3f ns and hold %.3f ns" \
+        [$inst getName] $slew [$net getName] [expr {$new_setup * 1e9}] [expr {$new_hold * 1e9}]]
+    }
+  }
+  close $out
+  puts "move_slow_clock_pins: $moved clock pins moved"
+  return $moved
 }
 
 # Each cell output whose slew at slow is over the limit gets the next stronger master of its family,

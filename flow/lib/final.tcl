@@ -8,15 +8,25 @@ proc final_level {level_dir libs} {
   write_def $level_dir/final.def
   write_verilog $level_dir/final.v
 
-  global kit_platform
-  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-  write_spef $level_dir/final.spef
-  write_corner_spefs $level_dir/final
-
-  read_corner_spefs $level_dir/final
+  extract_level $level_dir final
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $level_dir/reports/final_paths.txt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $level_dir/reports/final_hold_paths.txt
   report_clock_skew > $level_dir/reports/final_skew.txt
   report_design_area
   write_timing_report $level_dir/reports/final_timing.txt
+}
+
+# Extraction of the database as it stands, with each cut at the kit's resistance as sign-off sets it (the
+# platform's script leaves a tenth of it in the database), into BASE.spef and one SPEF a corner, which the
+# session then reads
+proc extract_level {level_dir base} {
+  global kit_platform kit_cut_ohms
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} [concat {Cont 22.0} $kit_cut_ohms] {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef $level_dir/$base.spef
+  write_corner_spefs $level_dir/$base
+  read_corner_spefs $level_dir/$base
 }

@@ -4,11 +4,24 @@ source flow/lib/common.tcl
 source flow/lib/route.tcl
 source flow/lib/cts.tcl
 source flow/lib/eco.tcl
+source flow/lib/final.tcl
 source flow/wheatear_mbg/setup.tcl
 source flow/wheatear_mbg/closure.tcl
 
 # Repair on the routed database is off, because OpenROAD stops with a segmentation fault in the global
 # router's net callback at the first cell that the resizer swaps there
 set eco_repair 0
+
+# The spine is balanced again on the routed wires' extraction, with the partition's routed mean latency
+set eco_spine_balance 1
+
+# Outputs over 0.8 ns of slew at slow get a stronger cell, and the drivers of the 200 worst setup paths
+# are sized up one by one while the shortfall against 0.05 ns of setup slack falls: sign-off of run t12
+# read -0.085 ns at slow in a combiner lane (2 endpoints). One pass, since each incremental detailed
+# route of the whole assembly takes most of an hour.
+set eco_slew_limit 0.8
+set eco_setup_paths 200
+set eco_sizing_margin 0.05
+set eco_passes 1
 
 eco_level $::env(LEVEL_DIR) [list $sram_master $quad_lib]

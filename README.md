@@ -68,9 +68,23 @@ Open, each in `signoff/pending` with its figure:
 - Top: setup -0.085 ns in a combining lane.
 - Clock skew across the levels: 1.263 ns at slow. The spine of `t12` was balanced to the partition latency of `q19`
   (1.533 ns), and `q20`'s routed views give 1.690 ns; the rest is the early SRAM taps of `u_quad3`.
-- Top DRC: 16,384 Metal1 pin shapes off the 5 nm grid inside the partition `u_quad3`'s area. The top's GDS stream
-  reports that it found no LEF macro for `beam_quad` and made a dummy one (its LEF path is taken from the DEF's folder);
-  this is the first thing to check. Top LVS waits for a passing partition run.
+- Top DRC: 16,384 Metal1 pin shapes off the 5 nm grid (the report's cap), see below. Top LVS waits for a passing
+  partition run.
+- Runs after those sign-offs, not yet signed off (records in `runs/q-eco-sizing.rst`): `q21`, the partition's ECO
+  of the next commit in two passes (buffers after 41 slow drivers with no stronger cell, the clock-gate register moved
+  to a leaf buffer, setup sizing judged again on a fresh extraction with the kit's cut resistances), reads setup
+  -0.149 ns and hold -0.008 ns in the flow's final report; `t13`, the top's ECO on `t12`'s routed database in a scratch
+  build on `q20`'s views, balanced the spine on extracted wires (partition taps 3.87 to 4.03 ns, head 3.96 ns, against
+  3.58 to 4.03 ns before) and sized 165 cells: setup +0.075 ns and hold +0.023 ns in the flow's final report. Their
+  sign-off runs had not ended at this landing.
+- The top DRC markers are not the LEF path: the stream of `t12` placed all four partitions at the same origins with an
+  absolute path. The markers lie in the kit SRAM's mirrored sub-cells inside the partition's GDS (a count over the
+  flat GDS of `t12`), which the top reads as layout, most likely because no drc and lvs run of the partition passed on
+  that same GDS file (the top's scratch build had its own copy); not yet confirmed by a top run. The GDS stream now takes every LEF by an
+  absolute path and stops on a missing one.
+- The partition's own clock spread is 0.54 ns over its registers at slow (2.008 to 2.551 ns from the clock port, `q20`
+  final database), and its SRAM taps lead the mean by 0.2 ns, so the assembly skew limit of 0.6 ns can't be met by the
+  spine alone: the partition tree has to be narrowed.
 - The final stage now extracts the final database (commit `72a26b0`); `q20`'s views were written again with it, and flat
   timing with them has every driver annotated. `t12` itself was finished on the earlier views.
 - No `runs/signoff.csv` row at either level, since no whole run passes.

@@ -102,7 +102,21 @@ Pass 1: 77 swaps for slew, 39 buffers, 1 clock pin moved (to ``clknet_leaf_148_c
 setup swaps. Pass 2: 1 swap, 2 buffers, 11 setup swaps, from -0.063 ns after sizing. The reroute of pass 2 took setup
 from -0.063 to -0.149 ns, so the same effect that ``q20`` showed remains: a sized cell that moves gets a new route,
 which the pass does not see. Hold fell below zero for the first time in the ECO, by 8 ps; the moved clock pin is the
-suspect, not yet traced. Sign-off of ``q21`` had not ended at this landing.
+suspect, not yet traced. Sign-off of ``q21`` (``signoff run -j 8``) was still running at this landing. The groups that had reported:
+
+::
+
+    PASS  electrical   19 of 20 items passed   (the one failure: the pending row, now removed)
+    OPEN  slack        37 of 39 items passed
+            fail output_setup/func/slow_1p08V_125C: -0.10812 ns (at least 0), up_out[21]_reg/Q to up_out[21];
+                 6 of 535 endpoints miss, by 0.2136 ns in all
+    PASS  clocks       10 of 11 items passed   (the one failure: the pending row, now removed)
+    PASS  routing, lvs, crossings, exceptions, constrained, sdc, macros, bench, coverage, corners
+
+So every slew pin, the clock pin and register-to-register setup are met at sign-off, and hold too, although the flow
+read -8 ps. The own-slot outputs remain (-0.108 ns, against -0.128 in ``q20``): the output registers stand up to
+120 um from their pins, since the legalizer packs the 81 output and 69 input registers of a slot beside a dense pin
+stack (``up_out[12]_reg`` 120 um from its output buffer in ``q20``).
 
 ``t13``: the top's ECO on ``t12``'s routed database (scratch build, ``q20``'s views). The spine was balanced on
 extracted wires with the partition's routed mean latency (1.684 ns): three rounds of delay cells ahead of the taps and

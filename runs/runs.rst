@@ -48,7 +48,7 @@ q20c   beam_quad     clock tree        -0.06     -0.17      -0.033  >0        n/
 q20d   beam_quad     global route      -1.39     -5.76      -0.047  0         n/r    1.53 mm2     ``q-t-outline.rst``
 q20    beam_quad     sign-off          -0.13     -0.38      +0.004  0         0      1.53 mm2     ``q-t-outline.rst``, ``q-eco-sizing.rst``, ``q20-signoff.txt``
 t12    wheatear_mbg  sign-off          -0.08     -0.16      +0.021  0         16,384 9.00 mm2     ``t12-signoff.txt``
-q21    beam_quad     final (flow)      -0.149    -0.486     -0.008  0         0      1.53 mm2     ``q-eco-sizing.rst``
+q21    beam_quad     sign-off (part)   -0.108    -0.21      met     0         0      1.53 mm2     ``q-eco-sizing.rst``
 t13    wheatear_mbg  final (flow)      +0.075    0          +0.023  0         0      9.00 mm2     ``q-eco-sizing.rst``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
@@ -100,7 +100,8 @@ and the ECO, final stage and GDS on ``q20``'s routed views and GDS of ``e47e420`
 build folder for its sign-off.
 
 ``q21`` is ``q20``'s routed database (route stage held, same build folder) with the ECO, final stage and views of the
-commit after ``8d9850c`` at 8 threads; its row is the flow's final report on its own extraction with the kit's cut
-resistances. ``t13`` is ``t12``'s routed database in a scratch build, with the ECO and final stage of the same commit at
-7 threads on ``q20``'s views (before ``q21``'s existed); its row is the flow's final report. Neither had a sign-off run
-at this landing, and their DRC column is the detailed router's count.
+commit after ``8d9850c`` at 8 threads; its row is sign-off's slack, from a run that was still going at this landing
+(its slack, electrical, clocks, routing and lvs groups had reported; the flow's own final report read -0.149 ns and
+hold -0.008 ns). ``t13`` is ``t12``'s routed database in a scratch build, with the ECO and final stage of the same commit at
+7 threads on ``q20``'s views (before ``q21``'s existed); its row is the flow's final report. ``t13`` had no sign-off run at this landing, and
+the DRC column of both is the detailed router's count.

@@ -73,10 +73,12 @@ Open, each in `signoff/pending` with its figure:
 - Runs after those sign-offs, not yet signed off (records in `runs/q-eco-sizing.rst`): `q21`, the partition's ECO
   of the next commit in two passes (buffers after 41 slow drivers with no stronger cell, the clock-gate register moved
   to a leaf buffer, setup sizing judged again on a fresh extraction with the kit's cut resistances), reads setup
-  -0.149 ns and hold -0.008 ns in the flow's final report; `t13`, the top's ECO on `t12`'s routed database in a scratch
+  -0.149 ns and hold -0.008 ns in the flow's final report, and at sign-off (a run still going at this landing) every
+  slew pin, the clock pins, register-to-register setup and hold are met, leaving the own-slot outputs at -0.108 ns
+  (`up_out[21]`, 6 endpoints); `t13`, the top's ECO on `t12`'s routed database in a scratch
   build on `q20`'s views, balanced the spine on extracted wires (partition taps 3.87 to 4.03 ns, head 3.96 ns, against
-  3.58 to 4.03 ns before) and sized 165 cells: setup +0.075 ns and hold +0.023 ns in the flow's final report. Their
-  sign-off runs had not ended at this landing.
+  3.58 to 4.03 ns before) and sized 165 cells: setup +0.075 ns and hold +0.023 ns in the flow's final report. `t13` has no
+  sign-off run yet.
 - The top DRC markers are not the LEF path: the stream of `t12` placed all four partitions at the same origins with an
   absolute path. The markers lie in the kit SRAM's mirrored sub-cells inside the partition's GDS (a count over the
   flat GDS of `t12`), which the top reads as layout, most likely because no drc and lvs run of the partition passed on

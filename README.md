@@ -63,8 +63,8 @@ of the final runs; port budgets measured per class on sign-off's extraction.
 
 Open, each in `signoff/pending` with its figure:
 
-- Partition: setup -0.083 ns (trackers to `rec_bin[5]`), own-slot outputs -0.128 ns (`up_out[12]`), 10 slew pins
-  behind gates whose family has no stronger cell, and one clock-gate register whose clock pin sees 172.7 ps at typical.
+- Partition: own-slot outputs -0.108 ns (`up_out[21]`, 6 endpoints) at sign-off of `q21`. The setup, slew and
+  clock-pin misses of `q20` (-0.083 ns, 10 pins, 172.7 ps) are met in `q21`.
 - Top: setup -0.085 ns in a combining lane.
 - Clock skew across the levels: 1.263 ns at slow. The spine of `t12` was balanced to the partition latency of `q19`
   (1.533 ns), and `q20`'s routed views give 1.690 ns; the rest is the early SRAM taps of `u_quad3`.

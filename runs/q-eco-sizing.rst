@@ -114,9 +114,9 @@ suspect, not yet traced. Sign-off of ``q21`` (``signoff run -j 8``) was still ru
     PASS  routing, lvs, crossings, exceptions, constrained, sdc, macros, bench, coverage, corners
 
 So every slew pin, the clock pin and register-to-register setup are met at sign-off, and hold too, although the flow
-read -8 ps. The own-slot outputs remain (-0.108 ns, against -0.128 in ``q20``): the output registers stand up to
-120 um from their pins, since the legalizer packs the 81 output and 69 input registers of a slot beside a dense pin
-stack (``up_out[12]_reg`` 120 um from its output buffer in ``q20``).
+read -8 ps. The own-slot outputs remain (-0.108 ns, against -0.128 in ``q20``). The likely cause, seen in ``q20`` and not yet
+measured in ``q21``: the legalizer packs a slot's 81 output and 69 input registers beside a dense pin stack, and
+``up_out[12]_reg`` stood 120 um from its output buffer.
 
 ``t13``: the top's ECO on ``t12``'s routed database (scratch build, ``q20``'s views). The spine was balanced on
 extracted wires with the partition's routed mean latency (1.684 ns): three rounds of delay cells ahead of the taps and

@@ -111,7 +111,10 @@ suspect, not yet traced. Sign-off of ``q21`` (``signoff run -j 8``) was still ru
             fail output_setup/func/slow_1p08V_125C: -0.10812 ns (at least 0), up_out[21]_reg/Q to up_out[21];
                  6 of 535 endpoints miss, by 0.2136 ns in all
     PASS  clocks       10 of 11 items passed   (the one failure: the pending row, now removed)
-    PASS  routing, lvs, crossings, exceptions, constrained, sdc, macros, bench, coverage, corners
+    PASS  routing, lvs, crossings, exceptions, constrained, sdc, macros, bench, coverage, corners, power, ir,
+          gatesim, rtl
+
+(drc and mutants had not reported.)
 
 So every slew pin, the clock pin and register-to-register setup are met at sign-off, and hold too, although the flow
 read -8 ps. The own-slot outputs remain (-0.108 ns, against -0.128 in ``q20``). The likely cause, seen in ``q20`` and not yet

@@ -17,11 +17,13 @@ set eco_repair 0
 # q19 kept two gates at 1.1 to 1.2 ns each.
 set eco_slew_limit 0.8
 
-# Then the drivers of the 200 worst setup paths are sized up one by one while the shortfall against 0.05 ns
+# Then the drivers of the 200 worst setup paths are sized up one by one while the shortfall against 0.1 ns
 # of setup slack falls: the routed database of run q20 read -1.113 ns at slow, 0.96 ns worse than its
 # global route, on nets of the trackers that the router took round the strips
+# The margin is 0.1 ns since the reroute after the second pass cost the flow 0.09 ns in run q21 (-0.063 ns
+# judged, -0.149 ns in the final report)
 set eco_setup_paths 200
-set eco_sizing_margin 0.05
+set eco_sizing_margin 0.1
 
 # Drivers still over 1.5 ns at slow, with no stronger cell in their family, get a buffer that drives their
 # net: sign-off of run q20 read 10 pins over the Liberty limit of 2.507 ns, all behind such drivers, which

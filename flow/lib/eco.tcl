@@ -324,8 +324,10 @@ proc size_setup_paths {margin rounds paths report} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 \
                         -slack_max $margin] {
       foreach pin [[$path_end path] pins] {
-        set iterm [$block findITerm [get_full_name $pin]]
-        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        # By the timer's own pin: findITerm on the pin's full name misses every cell whose name holds a
+        # bus index, which left every register of run q21 unsized (up_out[21]_reg, sdfrbpq_1 into 73 fF)
+        lassign [sta::sta_to_db_pin $pin] iterm
+        if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
       }

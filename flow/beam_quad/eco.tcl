@@ -36,6 +36,12 @@ set eco_buffer_cell sg13g2_buf_4
 # at typical
 set eco_clock_slew 0.17
 
+# Registers that launch own-slot outputs short of the margin take their clock from an earlier buffer of
+# their own branch within 150 um, where their hold keeps 0.05 ns: the rows in front of the slot pin stack are
+# full, so neither the register nor its output buffer can grow or move there (run q22)
+set eco_advance_radius 150
+set eco_advance_hold_margin 0.05
+
 # A second pass judges the rerouted database on its own extraction
 set eco_passes 2
 

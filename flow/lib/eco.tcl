@@ -32,6 +32,76 @@ proc destroy_changed_wires {before} {
   puts "destroy_changed_wires: [dict size $nets] nets to route again"
 }
 
+# Row space beside each placed cell, so that a stronger master is taken only where it fits in place. In
+# run q22 the legalizer moved 33 port registers that had been sized up by up to 245 um, since the rows in
+# front of the slot pin stack are full, and the own-slot outputs lost 0.2 ns.
+proc build_row_space {} {
+  set block [ord::get_db_block]
+  set ::eco_rows {}
+  set ::eco_row_cells {}
+  set ::eco_site_width 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::eco_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    set ::eco_site_width [[$row getSite] getWidth]
+  }
+  set row_bottoms [dict keys $::eco_rows]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box xMax] [$inst getName]]
+    if {[[$inst getMaster] isBlock]} {
+      foreach y $row_bottoms {
+        if {$y + 1 > [$box yMin] - 2000 && $y < [$box yMax] + 2000} { dict lappend ::eco_row_cells $y $entry }
+      }
+    } else {
+      dict lappend ::eco_row_cells [$box yMin] $entry
+    }
+  }
+}
+
+# The origin at which the cell holds the master in its own row, moving left if it must, or "" where the
+# neighbours leave no room
+proc place_in_row {inst master} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set width [$master getWidth]
+  if {![dict exists $::eco_rows $y]} { return "" }
+  set left ""
+  foreach segment [dict get $::eco_rows $y] {
+    lassign $segment start end
+    if {$x0 >= $start && $x1 <= $end} { set left $start; set right $end; break }
+  }
+  if {$left eq ""} { return "" }
+  set name [$inst getName]
+  foreach entry [dict get $::eco_row_cells $y] {
+    lassign $entry cell_x0 cell_x1 cell_name
+    if {$cell_name eq $name} continue
+    if {$cell_x1 <= $x0 && $cell_x1 > $left} { set left $cell_x1 }
+    if {$cell_x0 >= $x1 && $cell_x0 < $right} { set right $cell_x0 }
+  }
+  if {$x0 + $width <= $right} { return $x0 }
+  if {$right - $left < $width} { return "" }
+  set x [expr {$right - $width}]
+  set x [expr {$x - (($x - $left) % $::eco_site_width)}]
+  return [expr {$x >= $left ? $x : ""}]
+}
+
+# Sets the master at an origin that place_in_row gave, books the new extent and returns the old origin
+proc set_master_in_row {inst master x} {
+  lassign [$inst getLocation] old_x y
+  $inst swapMaster $master
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set cells [dict get $::eco_row_cells [$box yMin]]
+  lset cells [lsearch -index 2 -exact $cells $name] [list [$box xMin] [$box xMax] $name]
+  dict set ::eco_row_cells [$box yMin] $cells
+  return $old_x
+}
+
 proc eco_level {level_dir libs} {
   global eco_setup_margin eco_hold_margin eco_repair
   read_level_state $level_dir route $libs
@@ -96,10 +166,12 @@ proc eco_level {level_dir libs} {
 # are legalized and their nets routed again. Returns the number of edits.
 proc eco_pass {level_dir pass} {
   global eco_slew_limit eco_setup_paths eco_sizing_margin eco_buffer_slew eco_buffer_cell eco_clock_slew
+  global eco_advance_radius eco_advance_hold_margin
   set tag [expr {$pass == 1 ? "" : "_$pass"}]
   set ::eco_rewired_nets {}
   set before [instance_places]
   remove_fillers
+  build_row_space
   set changed 0
 
   # The spine was balanced on estimated wires, which moved each tap once routed (flat timing of t12 with
@@ -121,6 +193,10 @@ proc eco_pass {level_dir pass} {
   }
   if {[info exists eco_clock_slew]} {
     incr changed [move_slow_clock_pins $eco_clock_slew $level_dir/reports/eco_clock_moved$tag.txt]
+  }
+  if {[info exists eco_advance_radius]} {
+    incr changed [advance_port_registers $eco_sizing_margin $eco_advance_hold_margin $eco_advance_radius \
+      $level_dir/reports/eco_advanced$tag.txt]
   }
   if {[info exists eco_setup_paths]} {
     incr changed [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized$tag.txt]
@@ -243,6 +319,131 @@ proc move_slow_clock_pins {limit report} {
   return $moved
 }
 
+# Registers that launch an output port short of the margin take their clock from an earlier leaf buffer
+# nearby. The rows in front of the slot pin stack are full, so the output buffers stand up to 220 um from
+# their pins (run q20) and a stronger register could only be had 200 um away (run q22). A move stays where
+# the register's worst setup, in and out, gets better and its hold stays over the margin or no worse.
+proc advance_port_registers {margin hold_margin radius report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+
+  # Clock nets with room under the fanout limit of 8, each with the gate or port at the root of its
+  # buffers, since a register may only move within the branch of its own clock gate
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { incr loads }
+    }
+    if {$loads >= 8} continue
+    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    if {$arrival eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $x $y $arrival [clock_root $net]]
+  }
+
+  set registers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $margin -to [all_outputs]] {
+    foreach pin [[$path_end path] pins] {
+      lassign [sta::sta_to_db_pin $pin] iterm
+      if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential]} continue
+      if {[lsearch -exact $registers $inst] < 0} { lappend registers $inst }
+      break
+    }
+  }
+
+  set moved 0
+  foreach inst $registers {
+    set name [$inst getName]
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    lassign [register_slacks $name] setup hold
+    lassign [$inst getLocation] x y
+    set candidates {}
+    set root [clock_root $net]
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y leaf_arrival leaf_root
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_net eq $net || $leaf_root ne $root || $distance > [ord::microns_to_dbu $radius]} continue
+      if {$leaf_arrival > $arrival - 0.03e-9} continue
+      lappend candidates [list $distance $leaf_net]
+    }
+    set best ""
+    set best_setup $setup
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
+      set leaf_net [lindex $candidate 1]
+      if {[llength [$leaf_net getITerms]] >= 9} continue
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      lassign [register_slacks $name] new_setup new_hold
+      if {$new_setup > $best_setup + 0.005e-9 && $new_hold >= min($hold, $hold_margin * 1e-9)} {
+        set best $leaf_net
+        set best_setup $new_setup
+        set best_hold $new_hold
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    if {$best eq ""} {
+      puts $out [format "%s setup %.3f ns: kept on %s, %d leaves tried" $name [expr {$setup * 1e9}] [$net getName] \
+        [llength $candidates]]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    lappend ::eco_rewired_nets $net $best
+    puts $out [format "%s setup %.3f to %.3f ns, hold %.3f ns: %s to %s" $name [expr {$setup * 1e9}] \
+      [expr {$best_setup * 1e9}] [expr {$best_hold * 1e9}] [$net getName] [$best getName]]
+    incr moved
+  }
+  close $out
+  puts "advance_port_registers: $moved of [llength $registers] registers moved to an earlier leaf"
+  return $moved
+}
+
+# The cell or port that drives a clock net through its buffers
+proc clock_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst]; break }
+    }
+    if {$driver eq ""} { return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0] }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] &&
+        ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Worst setup and hold slack of the paths into and out of one register
+proc register_slacks {name} {
+  set pins {}
+  foreach pin {D SCD SCE} {
+    set found [get_pins -quiet $name/$pin]
+    if {$found ne ""} { lappend pins $found }
+  }
+  # Each search frees the path ends of the one before, so each is read at once
+  set slacks {}
+  foreach delay {max min} {
+    set worst 1.0
+    foreach path_end [find_timing_paths -path_delay $delay -from [get_cells $name]] {
+      set worst [expr {min($worst, [$path_end slack])}]
+    }
+    foreach path_end [find_timing_paths -path_delay $delay -to $pins -group_path_count 3 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack])}]
+    }
+    lappend slacks $worst
+  }
+  return $slacks
+}
+
 # Each cell output whose slew at slow is over the limit gets the next stronger master of its family,
 # where the kit has one. The timer sees each swap, so the rounds repeat until no output is over the limit
 # or none can be sized further; one step alone left 16 pins over the Liberty limit at sign-off of run q19.
@@ -288,7 +489,13 @@ proc size_slow_round {limit out} {
       puts $out [format "%s %s slew %.3f ns, no stronger master" [$inst getName] [$master getName] $worst]
       continue
     }
-    $inst swapMaster $stronger
+    set x [place_in_row $inst $stronger]
+    if {$x eq ""} {
+      puts $out [format "%s %s slew %.3f ns, no room for %s" [$inst getName] [$master getName] $worst \
+        [$stronger getName]]
+      continue
+    }
+    set_master_in_row $inst $stronger $x
     puts $out [format "%s %s to %s, slew %.3f ns" [$inst getName] [$master getName] [$stronger getName] $worst]
     incr sized
   }
@@ -345,7 +552,9 @@ proc size_setup_paths {margin rounds paths report} {
         set stronger ""
       }
       if {$stronger eq ""} continue
-      $inst swapMaster $stronger
+      set x [place_in_row $inst $stronger]
+      if {$x eq ""} continue
+      set old_x [set_master_in_row $inst $stronger $x]
       set new_tns [setup_shortfall $margin]
       set new_hold [sta::worst_slack_cmd min]
       if {$new_tns > $tns + 1e-4 && $new_hold >= $hold} {
@@ -354,7 +563,7 @@ proc size_setup_paths {margin rounds paths report} {
         set tns $new_tns
         incr kept
       } else {
-        $inst swapMaster $master
+        set_master_in_row $inst $master $old_x
       }
     }
     incr total $kept

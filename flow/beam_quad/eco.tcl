@@ -25,6 +25,11 @@ set eco_slew_limit 0.8
 set eco_setup_paths 200
 set eco_sizing_margin 0.1
 
+# A stronger cell is taken only where it fits within 40 um of its place: the worst path of q20's routed
+# database (u_trackers.pending[18]_reg to rec_bin[5]_reg, -1.11 ns) has six gates with room only at 21 to
+# 60 um, while the legalizer had moved the sized port registers of run q22 up to 245 um
+set eco_move_radius 40
+
 # Drivers still over 1.5 ns at slow, with no stronger cell in their family, get a buffer that drives their
 # net: sign-off of run q20 read 10 pins over the Liberty limit of 2.507 ns, all behind such drivers, which
 # the ECO had read at 2.6 to 3.3 ns

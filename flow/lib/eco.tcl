@@ -32,17 +32,17 @@ proc destroy_changed_wires {before} {
   puts "destroy_changed_wires: [dict size $nets] nets to route again"
 }
 
-# Row space beside each placed cell, so that a stronger master is taken only where it fits in place. In
-# run q22 the legalizer moved 33 port registers that had been sized up by up to 245 um, since the rows in
-# front of the slot pin stack are full, and the own-slot outputs lost 0.2 ns.
+# Row space beside each placed cell, so that a stronger master is taken only where it fits within
+# eco_move_radius (20 um by default) of its place. In run q22 the legalizer moved 33 port registers that
+# had been sized up by up to 245 um, since the rows in front of the slot pin stack are full, and the
+# own-slot outputs lost 0.2 ns.
 proc build_row_space {} {
   set block [ord::get_db_block]
   set ::eco_rows {}
   set ::eco_row_cells {}
-  set ::eco_site_width 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict lappend ::eco_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend ::eco_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
     set ::eco_site_width [[$row getSite] getWidth]
   }
   set row_bottoms [dict keys $::eco_rows]
@@ -60,46 +60,68 @@ proc build_row_space {} {
   }
 }
 
-# The origin at which the cell holds the master in its own row, moving left if it must, or "" where the
-# neighbours leave no room
+# The nearest origin, within the radius, at which the cell holds the master without overlap, as
+# {x y orient}, or "" where there is none
 proc place_in_row {inst master} {
+  set radius [expr {[info exists ::eco_move_radius] ? $::eco_move_radius : 20.0}]
   set box [$inst getBBox]
-  set y [$box yMin]
   set x0 [$box xMin]
-  set x1 [$box xMax]
+  set y0 [$box yMin]
   set width [$master getWidth]
-  if {![dict exists $::eco_rows $y]} { return "" }
-  set left ""
-  foreach segment [dict get $::eco_rows $y] {
-    lassign $segment start end
-    if {$x0 >= $start && $x1 <= $end} { set left $start; set right $end; break }
-  }
-  if {$left eq ""} { return "" }
+  set reach [ord::microns_to_dbu $radius]
   set name [$inst getName]
-  foreach entry [dict get $::eco_row_cells $y] {
-    lassign $entry cell_x0 cell_x1 cell_name
-    if {$cell_name eq $name} continue
-    if {$cell_x1 <= $x0 && $cell_x1 > $left} { set left $cell_x1 }
-    if {$cell_x0 >= $x1 && $cell_x0 < $right} { set right $cell_x0 }
+  set best ""
+  set best_distance [expr {$reach + 1}]
+  dict for {y segments} $::eco_rows {
+    set dy [expr {abs($y - $y0)}]
+    if {$dy > $reach} continue
+    set cells {}
+    if {[dict exists $::eco_row_cells $y]} {
+      foreach entry [dict get $::eco_row_cells $y] {
+        if {[lindex $entry 2] ne $name} { lappend cells $entry }
+      }
+    }
+    set cells [lsort -integer -index 0 $cells]
+    foreach segment $segments {
+      lassign $segment start end orient
+      set left $start
+      foreach entry [concat $cells [list [list $end $end ""]]] {
+        lassign $entry cell_x0 cell_x1
+        if {$cell_x1 <= $start} continue
+        set right [expr {min($cell_x0, $end)}]
+        if {$right - $left >= $width} {
+          set x [expr {min(max($x0, $left), $right - $width)}]
+          set x [expr {$start + (($x - $start) / $::eco_site_width) * $::eco_site_width}]
+          if {$x < $left} { incr x $::eco_site_width }
+          set distance [expr {abs($x - $x0) + $dy}]
+          if {$x + $width <= $right && $distance < $best_distance} {
+            set best [list $x $y $orient]
+            set best_distance $distance
+          }
+        }
+        set left [expr {max($left, $cell_x1)}]
+        if {$left >= $end} break
+      }
+    }
   }
-  if {$x0 + $width <= $right} { return $x0 }
-  if {$right - $left < $width} { return "" }
-  set x [expr {$right - $width}]
-  set x [expr {$x - (($x - $left) % $::eco_site_width)}]
-  return [expr {$x >= $left ? $x : ""}]
+  return $best
 }
 
-# Sets the master at an origin that place_in_row gave, books the new extent and returns the old origin
-proc set_master_in_row {inst master x} {
-  lassign [$inst getLocation] old_x y
-  $inst swapMaster $master
-  $inst setLocation $x $y
+# Sets the master at a place that place_in_row gave, books the new extent and returns the old place
+proc set_master_in_row {inst master place} {
   set box [$inst getBBox]
   set name [$inst getName]
+  set old [list [$box xMin] [$box yMin] [$inst getOrient]]
   set cells [dict get $::eco_row_cells [$box yMin]]
-  lset cells [lsearch -index 2 -exact $cells $name] [list [$box xMin] [$box xMax] $name]
-  dict set ::eco_row_cells [$box yMin] $cells
-  return $old_x
+  dict set ::eco_row_cells [$box yMin] [lreplace $cells [set at [lsearch -index 2 -exact $cells $name]] $at]
+
+  lassign $place x y orient
+  $inst swapMaster $master
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  dict lappend ::eco_row_cells [$box yMin] [list [$box xMin] [$box xMax] $name]
+  return $old
 }
 
 proc eco_level {level_dir libs} {
@@ -363,6 +385,16 @@ proc advance_port_registers {margin hold_margin radius report} {
     set name [$inst getName]
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
+
+    # The last sink stays, since a buffer that drives nothing has no route guide (DRT-0222, run q23)
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { incr sinks }
+    }
+    if {$sinks < 2} {
+      puts $out [format "%s: kept as the last sink of %s" $name [$net getName]]
+      continue
+    }
     set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
     lassign [register_slacks $name] setup hold
     lassign [$inst getLocation] x y
@@ -489,13 +521,13 @@ proc size_slow_round {limit out} {
       puts $out [format "%s %s slew %.3f ns, no stronger master" [$inst getName] [$master getName] $worst]
       continue
     }
-    set x [place_in_row $inst $stronger]
-    if {$x eq ""} {
+    set place [place_in_row $inst $stronger]
+    if {$place eq ""} {
       puts $out [format "%s %s slew %.3f ns, no room for %s" [$inst getName] [$master getName] $worst \
         [$stronger getName]]
       continue
     }
-    set_master_in_row $inst $stronger $x
+    set_master_in_row $inst $stronger $place
     puts $out [format "%s %s to %s, slew %.3f ns" [$inst getName] [$master getName] [$stronger getName] $worst]
     incr sized
   }
@@ -552,9 +584,9 @@ proc size_setup_paths {margin rounds paths report} {
         set stronger ""
       }
       if {$stronger eq ""} continue
-      set x [place_in_row $inst $stronger]
-      if {$x eq ""} continue
-      set old_x [set_master_in_row $inst $stronger $x]
+      set place [place_in_row $inst $stronger]
+      if {$place eq ""} continue
+      set old_place [set_master_in_row $inst $stronger $place]
       set new_tns [setup_shortfall $margin]
       set new_hold [sta::worst_slack_cmd min]
       if {$new_tns > $tns + 1e-4 && $new_hold >= $hold} {
@@ -563,7 +595,7 @@ proc size_setup_paths {margin rounds paths report} {
         set tns $new_tns
         incr kept
       } else {
-        set_master_in_row $inst $master $old_x
+        set_master_in_row $inst $master $old_place
       }
     }
     incr total $kept

@@ -128,3 +128,44 @@ the head tree's root took the partitions' register means from 3.58 to 4.03 ns to
 swaps and 11 setup swaps; the flow's final report reads setup +0.075 ns and hold +0.023 ns, against -0.085 and +0.021 at
 the ECO's start. Flat timing and sign-off of ``t13`` were not run.
 
+
+``q22`` to ``q24``: registers sized, and cells kept near their place
+====================================================================
+
+``q21``'s ECO never sized a register. The setup sizing looked each path cell up by its full name, which misses every
+cell whose name holds a bus index (``up_out[21]_reg``), so the port registers stayed ``sdfrbpq_1`` driving 73 fF. On
+``q21``'s final database, ``up_out[21]_reg`` as ``sdfrbpq_2`` read +0.01 ns against -0.149 ns. The ECO now takes each
+cell from the timer's own pin.
+
+``q22`` (same routed database, that fix, a sizing margin of 0.1 ns) sized 215 cells in pass 1, 33 of them port
+registers, and judged +0.046 ns. The rerouted database then read -0.365 ns, and the final report -0.335 ns, all on
+own-slot outputs. The legalizer had put each stronger register in the nearest gap that held it, up to 245 um away
+(``up_out[60]_reg`` from (4.8, 253.3) to (52.8, 56.7)), since the rows in front of the slot pin stack are full. A count
+of filler width in 20 um squares of ``q20``'s routed database finds 0 to 5 um of free row in each square for the first
+100 um from the west edge, between y = 160 and 300 um. The output buffers stand there too, up to 222 um from their
+pins (``output914`` for ``up_out[14]``), 77 of the 81 more than 50 um away.
+
+A probe on ``q20``'s routed database read the same SPEF from its routing session and from a fresh extraction with the
+kit's cut resistances (the files differ only in their date). So the claim in the ``q21`` record above that the
+database's tenth of the cut resistance reaches extraction does not hold: the extractor evidently takes its cut
+resistance from the rules file. The loss after each pass came from the moved cells.
+
+Two changes followed:
+
+- A stronger master is taken only where a gap within ``eco_move_radius`` holds it, from the ECO's own map of the rows.
+  The cell moves there itself, so the legalizer leaves it alone. In a test on 150 cells of the routed database, none
+  moved in legalization and ``check_placement`` passed.
+- A register that launches an output port short of the margin takes its clock from an earlier buffer of its own
+  branch within 150 um. The root of each branch (gate or port) is traced through its buffers, so that a register never
+  moves under another clock gate. A move stays where the register's worst setup, in and out, gets better, and its hold
+  keeps 0.05 ns or gets no worse. On ``q22``'s final database this took the outputs from -0.335 to -0.109 ns, with hold
+  unchanged, in 60 s.
+
+``q23`` ran with a radius of 20 um. Pass 1 reached -0.390 ns, and the rerouted database read -0.422 ns, so the reroute
+cost 0.03 ns against 0.41 ns in ``q22``. Pass 2 sized only 4 cells and stayed at -0.422 ns. Its detailed route then
+stopped with ``DRT-0222`` (``clkbuf_leaf_13_clk_core_regs/X`` visited by no guide): the clock moves had taken every
+sink off that leaf. A register that is the last sink of its leaf now keeps its clock.
+
+The worst path of the routed database (``u_trackers.pending[18]_reg`` to ``rec_bin[5]_reg``, -1.11 ns) has 17 gates.
+Ten of them can take a stronger cell within 20 um, six only within 40 to 60 um, and three are the strongest of their
+family. ``q24`` uses a radius of 40 um.

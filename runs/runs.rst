@@ -50,6 +50,9 @@ q20    beam_quad     sign-off          -0.13     -0.38      +0.004  0         0 
 t12    wheatear_mbg  sign-off          -0.08     -0.16      +0.021  0         16,384 9.00 mm2     ``t12-signoff.txt``
 q21    beam_quad     sign-off (part)   -0.108    -0.21      met     0         0      1.53 mm2     ``q-eco-sizing.rst``
 t13    wheatear_mbg  final (flow)      +0.075    0          +0.023  0         0      9.00 mm2     ``q-eco-sizing.rst``
+q22    beam_quad     final (flow)      -0.335    -3.90      -0.008  0         0      1.53 mm2     ``q-eco-sizing.rst``
+q23    beam_quad     ECO pass 2        -0.422    -0.92      -0.020  0         n/r    1.53 mm2     ``q-eco-sizing.rst``
+t14    wheatear_mbg  final (flow)      +0.075    0          +0.022  0         0      9.00 mm2     ``q-eco-sizing.rst``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -105,3 +108,9 @@ commit after ``8d9850c`` at 8 threads; its row is sign-off's slack, from a run t
 hold -0.008 ns). ``t13`` is ``t12``'s routed database in a scratch build, with the ECO and final stage of the same commit at
 7 threads on ``q20``'s views (before ``q21``'s existed); its row is the flow's final report. ``t13`` had no sign-off run at this landing, and
 the DRC column of both is the detailed router's count.
+
+``q22`` to ``q24`` start again from ``q20``'s routed database (route stage held, main build folder, 8 threads), each with
+the ECO of the commit that its record names: ``q22`` with ``7ab1da0``, ``q23`` with ``a392b82`` (stopped in pass 2's
+detailed route by ``DRT-0222``; its row is pass 2's own extraction) and ``q24`` with ``f5f2bcf``. ``t14`` is ``t12``'s
+routed database in a scratch build with the top ECO of ``7ab1da0`` at 7 threads on ``q21``'s views; its row is the
+flow's final report.

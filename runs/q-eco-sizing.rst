@@ -169,3 +169,43 @@ sink off that leaf. A register that is the last sink of its leaf now keeps its c
 The worst path of the routed database (``u_trackers.pending[18]_reg`` to ``rec_bin[5]_reg``, -1.11 ns) has 17 gates.
 Ten of them can take a stronger cell within 20 um, six only within 40 to 60 um, and three are the strongest of their
 family. ``q24`` uses a radius of 40 um.
+
+``q24`` (radius 40 um) judged -0.051 ns at the end of pass 1, and the rerouted database read -0.111 ns, so the reroute
+cost 0.06 ns. Pass 2 sized 10 cells and moved 24 clock pins, and judged -0.087 ns. The final report reads setup
+-0.117 ns (``up_out[35]``), hold -0.024 ns (``dn_in[3]`` to ``own_dn[3]_reg/D`` at fast) and no DRC.
+
+==========================  ========  ========  ========  ========
+figure (flow, slow)         ``q21``   ``q22``   ``q23``   ``q24``
+==========================  ========  ========  ========  ========
+pass 1 judged (ns)          n/r       +0.046    -0.390    -0.051
+after pass 1 reroute (ns)   -0.108    -0.365    -0.422    -0.111
+final setup WNS (ns)        -0.149    -0.335    n/r       -0.117
+final hold WNS (ns)         -0.008    -0.008    n/r       -0.024
+==========================  ========  ========  ========  ========
+
+Sign-off of ``q24`` (``signoff run -j 8``):
+
+::
+
+    FAIL  electrical   15 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 3 pins over; worst own_dn[39]_reg/Q 346.8 fF (at most 300)
+    FAIL  slack        35 of 39 items passed
+            fail output_setup/func/slow_1p08V_125C: -0.087399 ns (at least 0), up_out[35]_reg/Q to up_out[35];
+                 6 of 535 endpoints miss, by 0.1626 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.008291 ns (at least 0), dn_in[3] to own_dn[3]_reg/D;
+                 7 of 7850 endpoints miss, by 0.02335 ns in all
+
+The outputs improved (-0.087 against -0.108 ns in ``q21``), but two classes came back. ``own_dn[38]_reg`` and
+``own_dn[39]_reg`` found no room for ``sdfrbpq_2`` within 40 um (``eco_sized.txt``: slew 2.15 ns, no room), and the
+buffer step skips registers, so their output nets, with 16 antenna diodes each, stayed at 347 fF. In ``q21`` the
+legalizer had moved them once sized. The input hold at ``own_dn[3]_reg`` read +0.01 ns at the ECO's start and fell
+by 0.02 ns. Its cause is not traced; the clock moves of the port registers are the suspect, since they load upper
+branches of the tree.
+
+``up_out[35]_reg`` has no room for a stronger cell within 150 um, and its output buffer none within 40 um. It was the
+last sink of its leaf in pass 2 and so kept its clock. The own-slot outputs have now missed in three different
+attempts (``q20`` sizing the output drivers, ``q21`` buffers and a second pass, ``q22`` to ``q24`` register sizing and
+clock moves), always at the registers and buffers packed in front of the slot pin stack. The cause lies in placement:
+the rows beside the stack are full before the port registers and buffers are legalized. The fix is to reserve those
+rows for the port cells in placement (or place them first and hold them), which means a new partition run from
+placement. That run did not fit in this session.

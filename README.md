@@ -18,98 +18,87 @@ green, trackers red, bin buffer purple, edge registers olive).
 
 ## Targets and results
 
-The design is **not signed off**. The partition `q20` and the top `t12` built on its routed views have each run
-through `signoff` whole. The partition misses by 0.128 ns at its own-slot outputs and 0.083 ns inside, and fails the
-clock-pin slew at one pin; the top misses by 0.085 ns inside the head. Flat timing of the two meets every crossing but
-not the clock skew across the levels.
+The design is **not signed off**. The partition's latest run `q24` fails sign-off on six own-slot outputs
+(-0.087 ns), one input hold (-0.008 ns) and two register outputs over 300 fF. Its DRC, LVS, clocks, mutants and every
+other group pass. The top `t14` on that partition passes slack and electrical at sign-off (the rest of its run was
+going at this landing, see Status). Flat timing of the two meets every crossing but not the clock skew at slow.
 
-Figures come from commit `e47e420` for the partition (floorplan to route by the flow of `76b04a9`, which is the same for
-those stages) and from the top's scratch build on the same commit's flow up to its route (details in
-[runs](runs/runs.rst)). The records are [runs/q20-signoff.txt](runs/q20-signoff.txt),
-[runs/t12-signoff.txt](runs/t12-signoff.txt) and [runs/own-checks.txt](runs/own-checks.txt).
+The partition figures come from commit `f5f2bcf` (ECO, final stage, GDS and views on the routed database of `q20`, whose
+floorplan to route is the flow of `76b04a9`). The top is `t12`'s routed database with the ECO and final stage of
+`7ab1da0` in a scratch build, streamed with `q24`'s GDS. Details are in [runs](runs/runs.rst), records in
+[runs/q-eco-sizing.rst](runs/q-eco-sizing.rst), [runs/q24-signoff.txt](runs/q24-signoff.txt) and
+[runs/own-checks.txt](runs/own-checks.txt).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | aspect of the assembly | about 4.5:1 | 4.53:1 (6385.92 x 1409.94 um) | `t12`, floorplan check |
-| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um) | `q20`, sign-off `goals` |
-| partition routing layers | Metal2 to Metal5 | met | `q20`, sign-off `routing` |
-| clock, partition | 7.41 ns at slow | setup -0.083 ns (2 of 7,851 endpoints), own-slot outputs -0.128 ns (5 of 535): **missed**; hold +0.004 ns, shift and recovery met | `q20`, sign-off `slack` |
-| clock, top | 7.41 ns at slow | setup -0.085 ns inside the head (2 of 30,720 endpoints): **missed**; hold +0.021 ns and every port met | `t12`, sign-off `slack` |
-| slew and capacitance, partition | Liberty limits, 300 fF | 10 pins over the slew limit (worst 3.32 ns against 2.51): **missed**; none over 300 fF | `q20`, sign-off `electrical` |
-| slew and capacitance, top | Liberty limits, 300 fF | met | `t12`, sign-off `electrical` |
-| clock-pin slew | 150 ps at typical | partition 172.7 ps at one of 3,754 pins: **missed**; top met | `q20`, `t12`, sign-off `clocks` |
-| beam samples into the slowest partition | at most 8 cycles | 8 | sign-off `bench` (RTL) and `gatesim` of `q20` |
+| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um) | `q24`, sign-off `goals` |
+| partition routing layers | Metal2 to Metal5 | met | `q24`, sign-off `routing` |
+| clock, partition | 7.41 ns at slow | own-slot outputs -0.087 ns (6 of 535 endpoints), input hold -0.008 ns at fast (7 of 7,850): **missed**; register setup, shift and recovery met | `q24`, sign-off `slack` |
+| clock, top | 7.41 ns at slow | met in every mode and corner (39 of 39 items) | `t14`, sign-off `slack` |
+| slew and capacitance, partition | Liberty limits, 300 fF | 2 register outputs at 347 fF: **missed**; every slew pin met | `q24`, sign-off `electrical` |
+| slew and capacitance, top | Liberty limits, 300 fF | met | `t14`, sign-off `electrical` |
+| clock-pin slew | 150 ps at typical | partition met (90.2 ps) | `q24`, sign-off `clocks` |
+| beam samples into the slowest partition | at most 8 cycles | 8 | sign-off `bench` and `gatesim` of `q24` |
 | lane multiply-accumulates | at most 1.0 cycle each | 1.0 | as above |
-| bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition (`t12` with `q20`) |
+| bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition (`t14` with `q24`) |
 | concurrent four-copy packets combined | at least 30 | 30 | as above |
-| clock insertion across head and partitions | 5.1 ns | 4.600 ns at slow | flat timing of `t12` with `q20` |
-| clock skew across head and partitions | 0.6 ns | 1.263 ns at slow, 0.619 ns at fast: **missed** | flat timing of `t12` with `q20` |
-| crossings between the levels | met in all four positions | 88 of 88 crossing items met; pass-through budget met in 24 of 24 (estimate) | flat timing of `t12` with `q20` |
-| static IR drop | 1.5% (18 mV) a level | partition 0.159%, top pass | `q20`, `t12`, sign-off `ir` |
-| partition cells | 34,000 x 1.5 | 22,135 logic cells | `q20` synthesis |
+| clock insertion across head and partitions | 5.1 ns | 4.621 ns at slow | flat timing of `t14` with `q24` |
+| clock skew across head and partitions | 0.6 ns | 0.945 ns at slow: **missed**; 0.516 ns at fast | flat timing of `t14` with `q24` |
+| crossings between the levels | met in all four positions | every crossing met; pass-through budget met in 24 of 24 (estimate) | flat timing of `t14` with `q24` |
+| static IR drop | 1.5% (18 mV) a level | partition 0.158% | `q24`, sign-off `ir` |
+| partition cells | 34,000 x 1.5 | 22,135 logic cells | `q24` synthesis |
 | head cells | 110,000 | 54,958 logic cells | `t12` synthesis |
-| DRC, LVS, antennas | no marker, no open or short | partition pass; top: DRC fails 16,384 Metal1 pin shapes off the 5 nm grid inside `u_quad3`'s area, LVS could not judge the partition (no passing run of its own), antennas pass | `q20`, `t12`, sign-off |
-| power at the workload | (reported) | partition 42.3 mW; top 86.0 mW | `q20`, `t12`, sign-off `power` |
-| mutants | 26 of 30, 14 of 20 in control | partition and top passing | `q20`, `t12`, sign-off `mutants` |
+| DRC, LVS, antennas | no marker, no open or short | partition pass | `q24`, sign-off |
+| power at the workload | (reported) | partition 42.4 mW | `q24`, sign-off `power` |
+| mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 16 of 20 | `q24`, sign-off `mutants` |
 
 ## Status
 
-Closed in this landing: the partition routes on Metal2 to Metal5 on the taller outline (global routing keeps 70% of
-Metal2 and 95% of Metal4 free, and the column adjustments, which had cut the columns' tracks, are gone); the ECO on the
-routed partition sizes the drivers of slow outputs and of the worst setup paths by itself, which took the partition
-from -1.113 ns on its routed database to -0.083 ns at sign-off; the recovery and hold misses of the partition are gone;
-pictures of both levels without fill, with registers coloured by unit; the crossing table regenerated from flat timing
-of the final runs; port budgets measured per class on sign-off's extraction.
+Closed in this landing:
+
+- The ECO sizes registers. It had looked cells up by name and so missed every name with a bus index.
+- A stronger cell is taken only where a gap within 40 um holds it. In `q22` the legalizer had moved sized port registers
+  up to 245 um.
+- Registers that launch late own-slot outputs take their clock from an earlier buffer of their own branch.
+- Top setup: `t14` meets slack at sign-off in every mode and corner (`t12` missed by 0.085 ns).
+- Clock-pin slew and every slew pin of the partition are met at sign-off (`q21`, `q24`).
+- Skew across the levels is down from 1.263 to 0.945 ns at slow, since the top's ECO balances the spine on extracted
+  wires.
+- The five partition mutants that survive are explained in the testbench notes. None can reach a port from inputs that
+  the head sends, and no test was added.
 
 Open, each in `signoff/pending` with its figure:
 
-- Partition: own-slot outputs -0.108 ns (`up_out[21]`, 6 endpoints) at sign-off of `q21`. The setup, slew and
-  clock-pin misses of `q20` (-0.083 ns, 10 pins, 172.7 ps) are met in `q21`.
-- Top: setup -0.085 ns in a combining lane.
-- Clock skew across the levels: 1.263 ns at slow. The spine of `t12` was balanced to the partition latency of `q19`
-  (1.533 ns), and `q20`'s routed views give 1.690 ns; the rest is the early SRAM taps of `u_quad3`.
-- Top DRC: 16,384 Metal1 pin shapes off the 5 nm grid (the report's cap), see below. Top LVS waits for a passing
-  partition run.
-- Runs after those sign-offs, not yet signed off (records in `runs/q-eco-sizing.rst`): `q21`, the partition's ECO
-  of the next commit in two passes (buffers after 41 slow drivers with no stronger cell, the clock-gate register moved
-  to a leaf buffer, setup sizing judged again on a fresh extraction with the kit's cut resistances), reads setup
-  -0.149 ns and hold -0.008 ns in the flow's final report, and at sign-off (a run still going at this landing) every
-  slew pin, the clock pins, register-to-register setup and hold are met, leaving the own-slot outputs at -0.108 ns
-  (`up_out[21]`, 6 endpoints); `t13`, the top's ECO on `t12`'s routed database in a scratch
-  build on `q20`'s views, balanced the spine on extracted wires (partition taps 3.87 to 4.03 ns, head 3.96 ns, against
-  3.58 to 4.03 ns before) and sized 165 cells: setup +0.075 ns and hold +0.023 ns in the flow's final report. `t13` has no
-  sign-off run yet.
-- The top DRC markers are not the LEF path: the stream of `t12` placed all four partitions at the same origins with an
-  absolute path. The markers lie in the kit SRAM's mirrored sub-cells inside the partition's GDS (a count over the
-  flat GDS of `t12`), which the top reads as layout, most likely because no drc and lvs run of the partition passed on
-  that same GDS file (the top's scratch build had its own copy); not yet confirmed by a top run. The GDS stream now takes every LEF by an
-  absolute path and stops on a missing one.
-- The partition's own clock spread is 0.54 ns over its registers at slow (2.008 to 2.551 ns from the clock port, `q20`
-  final database), and its SRAM taps lead the mean by 0.2 ns, so the assembly skew limit of 0.6 ns can't be met by the
-  spine alone: the partition tree has to be narrowed.
-- The final stage now extracts the final database (commit `72a26b0`); `q20`'s views were written again with it, and flat
-  timing with them has every driver annotated. `t12` itself was finished on the earlier views.
-- No `runs/signoff.csv` row at either level, since no whole run passes.
+- Partition own-slot outputs: -0.087 ns (`q24`), -0.108 ns (`q21`). Three different attempts missed. The cause is
+  placement: the rows in front of the slot pin stack are full, so the output buffers stand up to 222 um from their pins
+  and no stronger register fits near them. The fix is to reserve those rows for the port cells in placement, which
+  needs a new partition run from placement.
+- Partition input hold, -0.008 ns at `own_dn[3]_reg` (`q24`; `q21` met it), and 347 fF on `own_dn[38]` and
+  `own_dn[39]` (`q24`; `q21` met it). Both came with the ECO's new room rule: those registers found no room, and the
+  ECO buffers no register output.
+- Clock skew across the levels, 0.945 ns at slow. The partition's own registers spread 0.54 ns at slow, so the
+  partition's tree must be narrowed.
+- Top sign-off of `t14`: running at this landing. DRC, LVS and levels had not reported. `levels` can't pass until the
+  partition passes.
+- No `runs/signoff.csv` row at either level.
 
 The project's own checks (records in `runs/own-checks.txt`):
 
 | check | result |
 |---|---|
-| scan flush, `beam_quad` (`q20`) | 4 of 4 chains flush at their length |
-| scan flush, top (`t12` with `q20`) | 8 of 8 chains flush at their length |
-| four-state reset (`t12` with `q20`) | 3 of 3 control outputs known after reset |
-| bin-read latency and workload on the netlists (`t12` with `q20`) | 6, 6, 6, 6 cycles and every throughput figure met (9 of 9) |
+| scan flush, `beam_quad` (`q24`) | 4 of 4 chains flush at their length |
+| scan flush, top (`t14` with `q24`) | 8 of 8 chains flush at their length |
+| four-state reset (`t14` with `q24`) | every control output known after reset |
 | floorplan (`q20`, `t12`) | no fault, with the aspect targets |
-| flat timing (`t12` with `q20`) | 111 passed, 5 failed: every crossing met in all positions, pass-through budget met in 24 of 24; setup -0.085 ns in the head; skew 1.263 ns at slow and 0.619 ns at fast |
-| port budgets per class (`q20`, sign-off's extraction) | own-slot outputs -0.129 ns at slow; every other class met |
+| flat timing (`t14` with `q24`) | 114 passed, 2 failed: every crossing met in all positions, pass-through budget met in 24 of 24; skew 0.945 ns at slow in both modes |
 
 ## Release 1.0
 
 Not made. Release 1.0 needs a fresh clone, an empty build folder and one `make signoff`, whose verdicts go into this
-README and `runs/`. The build of this session started from an empty build folder on a new machine, but its top was
-built in a scratch folder on the partition's clock-tree views, so it is not that run. With the partition and the top
-each taking about an hour and a half to GDS and sign-off taking another two, the release run did not fit after the
-closure runs of this session. Nothing is signed off.
+README and `runs/`. The top of these runs was built in a scratch folder from an earlier routed database, so it is not
+that run. The partition's ECO alone takes about an hour, the top's flow several more and the top's sign-off two, so the
+release run did not fit after the closure runs of this session. Nothing is signed off.
 
 ## Building
 

@@ -53,6 +53,7 @@ t13    wheatear_mbg  final (flow)      +0.075    0          +0.023  0         0 
 q22    beam_quad     final (flow)      -0.335    -3.90      -0.008  0         0      1.53 mm2     ``q-eco-sizing.rst``
 q23    beam_quad     ECO pass 2        -0.422    -0.92      -0.020  0         n/r    1.53 mm2     ``q-eco-sizing.rst``
 t14    wheatear_mbg  final (flow)      +0.075    0          +0.022  0         0      9.00 mm2     ``q-eco-sizing.rst``
+q24    beam_quad     sign-off          -0.087    -0.16      -0.008  0         0      1.53 mm2     ``q-eco-sizing.rst``, ``q24-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.

@@ -90,6 +90,8 @@ The project's own checks (records in `runs/own-checks.txt`):
 | scan flush, `beam_quad` (`q24`) | 4 of 4 chains flush at their length |
 | scan flush, top (`t14` with `q24`) | 8 of 8 chains flush at their length |
 | four-state reset (`t14` with `q24`) | every control output known after reset |
+| bin-read latency and workload on the netlists (`t14` with `q24`) | 6, 6, 6, 6 cycles and every throughput figure met (9 of 9) |
+| level statistics (`t14` with `q24`) | starting utilization 51.99%, four partitions placed, channels 19.68 um |
 | floorplan (`q20`, `t12`) | no fault, with the aspect targets |
 | flat timing (`t14` with `q24`) | 114 passed, 2 failed: every crossing met in all positions, pass-through budget met in 24 of 24; skew 0.945 ns at slow in both modes |
 

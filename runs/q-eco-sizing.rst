@@ -209,3 +209,27 @@ clock moves), always at the registers and buffers packed in front of the slot pi
 the rows beside the stack are full before the port registers and buffers are legalized. The fix is to reserve those
 rows for the port cells in placement (or place them first and hold them), which means a new partition run from
 placement. That run did not fit in this session.
+
+``q25p``: port cells placed first (placement only, not adopted)
+----------------------------------------------------------------
+
+To test the placement fix named above, a scratch placement of the same floorplan (4 threads) legalized the 1,061 port
+cells (150 port registers, 160 port buffers, 900 pass-through buffers) alone, at their pins, with every other cell
+unplaced, then held them while the rest spread round them by incremental global placement. Judged at placement
+against ``q20``'s placed database:
+
+==============================================  ============  ============
+figure (placement)                              ``q20``       ``q25p``
+==============================================  ============  ============
+own-slot output buffers over 50 um from the pin  74 of 81      74 of 81
+own-slot output buffers over 100 um              9             8
+input buffers over 100 um                        69 of 276     60 of 276
+setup WNS (ns, placement wires)                  -0.008        -0.007
+==============================================  ============  ============
+
+It changed nothing that matters. Legalized alone, the port cells already stood up to 117 um from their pins (106,575 um
+of displacement in all). The cause is the pin stack itself: 600 pins on 516 um of the west edge (186 to 702 um), so
+each 3.78 um row beside the stack carries about four and a half pins, each with a buffer and, for an own-slot pin, a
+register. The rows fill about 100 um deep before the first logic cell. The next attempt must thin the stack, by
+spreading the slot pins over more of the 1,380 um edge, which changes the pin plan of both levels. The experiment's
+code was not committed.

@@ -72,8 +72,9 @@ Open, each in `signoff/pending` with its figure:
 
 - Partition own-slot outputs: -0.087 ns (`q24`), -0.108 ns (`q21`). Three different attempts missed. The cause is
   placement: the rows in front of the slot pin stack are full, so the output buffers stand up to 222 um from their pins
-  and no stronger register fits near them. The fix is to reserve those rows for the port cells in placement, which
-  needs a new partition run from placement.
+  and no stronger register fits near them. Placing the port cells first changed nothing (`q25p`): 600 pins on 516 um of
+  the west edge fill the rows 100 um deep by themselves. The stack must be thinned by spreading the slot pins over more
+  of the edge, which changes the pin plan of both levels.
 - Partition input hold, -0.008 ns at `own_dn[3]_reg` (`q24`; `q21` met it), and 347 fF on `own_dn[38]` and
   `own_dn[39]` (`q24`; `q21` met it). Both came with the ECO's new room rule: those registers found no room, and the
   ECO buffers no register output.

@@ -135,7 +135,7 @@ The port budgets count from the mean clock arrival at each port's registers, not
 must therefore be balanced to the block's clock pin plus that mean arrival, and the chip team should take the arrival
 from the final run.
 
-The table gives the latest figures, from the project's flat timing of run ``t12`` with the partition of ``q20`` (routed
+The table gives the latest figures, from the project's flat timing of run ``t14`` with the partition of ``q24`` (routed
 SPEFs of both levels, scaled 1.12 at slow and 0.88 at fast), beside those of ``t10`` with ``q9d`` on the square
 outline.
 
@@ -146,23 +146,23 @@ outline.
    * - figure
      - limit
      - ``t10`` with ``q9d`` (square outline)
-     - ``t12`` with ``q20``
+     - ``t14`` with ``q24``
    * - insertion delay, ``clk_core`` pin to the latest register or SRAM, slow
      - 5.1 ns
      - 4.812 ns
-     - 4.597 ns
+     - 4.621 ns
    * - insertion delay, fast
      - 5.1 ns
      - 2.14 ns
-     - 2.119 ns
+     - 2.141 ns
    * - skew across the head and all partitions, slow
      - 0.6 ns
      - 1.413 ns, missed
-     - 1.246 ns, missed
+     - 0.945 ns, missed
    * - skew across the head and all partitions, fast
      - 0.6 ns
      - 0.531 ns
-     - 0.603 ns, missed
+     - 0.516 ns
    * - mean ``clk_core`` arrival at the element and symbol port registers, slow
      - none
      - not measured
@@ -172,9 +172,11 @@ outline.
      - not measured
      - figure from the final run
 
-In ``t12`` the skew at slow runs from ``u_quad3``'s early-clocked delay-line SRAM (``u_fft.u_delay0``) to the latest
-registers of ``u_quad0``. The partitions' mean arrivals fall from 4.27 ns at ``u_quad0`` to 3.80 ns at ``u_quad3``,
-against 3.93 ns at the head, so the spine as routed is not balanced (Open items). The same figures hold in both modes.
+In ``t14`` the skew at slow runs from ``u_quad2``'s early-clocked delay-line SRAM (``u_fft.u_delay0``) to the latest
+registers of ``u_quad0``. The top's ECO balanced the spine on the routed wires, which brought the partitions' mean
+arrivals to 3.87 to 4.04 ns against 3.96 ns at the head (estimates from the partition's timing views). The rest of
+the skew is the partition's own spread of 0.54 ns over its registers at slow, with its SRAM taps ahead of them
+(Open items). The same figures hold in both modes.
 
 Port timing
 ===========
@@ -250,7 +252,7 @@ chains 0 to 3 leave the far partition's lockup latch and cross the whole block, 
 shift mode both clocks are 40 ns, the element, symbol and register ports keep the budgets above, ``scan_in`` has 20 ns
 and ``scan_out`` 16.4 ns.
 
-In run ``t12`` every port of the block meets its budget at sign-off, ``sym_ready`` included, which had missed by
+In runs ``t12`` and ``t14`` every port of the block meets its budget at sign-off, ``sym_ready`` included, which had missed by
 0.309 ns in run ``t10``.
 
 Power
@@ -429,31 +431,26 @@ Status, except the outline, which changed after the last sign-off runs.
    * - item
      - figure
      - run
-   * - top setup
-     - -0.085 ns at slow inside a combining lane (``waiting_select[8]`` to ``held_weight[12]``); hold and every port
-       met
-     - ``t12``, sign-off
+   * - top timing
+     - met at sign-off in every mode and corner; DRC and ``levels`` as in the README, section Status
+     - ``t14``, sign-off
    * - partition timing
-     - setup -0.083 ns at slow (2 of 7,851 endpoints, trackers to ``rec_bin[5]``), own-slot outputs -0.128 ns
-       (``up_out[12]``, 5 of 535); hold, shift and recovery met
-     - ``q20``, sign-off
+     - own-slot outputs -0.087 ns at slow (``up_out[35]``, 6 of 535), input hold -0.008 ns at fast (``own_dn[3]``,
+       7 endpoints); register setup, shift and recovery met
+     - ``q24``, sign-off
    * - partition electrical
-     - 10 pins over the slew limit at slow (worst 3.32 ns against 2.51, behind a gate with no stronger cell); none over
-       300 fF
-     - ``q20``, sign-off
-   * - partition clock slew
-     - 172.7 ps at typical on 1 of 3,754 clock pins (limit 150 ps)
-     - ``q20``, sign-off
+     - ``own_dn[38]`` and ``own_dn[39]`` register outputs at 347 fF against 300 fF; every slew pin met
+     - ``q24``, sign-off
    * - clock skew
-     - 1.246 ns at slow against 0.6 ns (0.603 ns at fast), insertion 4.597 ns met
-     - flat timing of ``t12`` with ``q20``
+     - 0.945 ns at slow against 0.6 ns (0.516 ns at fast), insertion 4.621 ns met
+     - flat timing of ``t14`` with ``q24``
    * - flat timing
      - every crossing between the head and each partition meets in all four positions at both corners and in both
-       modes; the head's setup miss above; the skew
-     - flat timing of ``t12`` with ``q20``
+       modes; the skew
+     - flat timing of ``t14`` with ``q24``
    * - levels
      - the partition has no passing whole run, so the top's ``levels`` check stays open
-     - ``t12``, ``q20``
+     - ``t14``, ``q24``
    * - sign-off record
      - no row in the sign-off record at either level, since no whole run passes
      - none

@@ -8,11 +8,11 @@ the hardened partition `beam_quad` (four 256x64 SRAMs each) in a row to its east
 
 ![wheatear_mbg routed](runs/wheatear_mbg_final.png)
 
-The assembly `wheatear_mbg` after detailed routing (run `t12`), 6.39 x 1.41 mm (4.53:1): the head at the west end, with
+The assembly `wheatear_mbg` after detailed routing and its ECO (run `t14`), 6.39 x 1.41 mm (4.53:1): the head at the west end, with
 its two SRAMs, and the four partitions `beam_quad` east of it as their abstracts. Fill and the power grid are left out,
 and the head's registers are coloured by unit: packet contexts blue, combining lanes orange, crossbar green,
 association red, weight fetch purple, symbol FIFO brown, element ports and calibration pink, registers and snapshots
-cyan, stations olive. The partition alone (run `q20`, 1.11 x 1.38 mm) is in
+cyan, stations olive. The partition alone (run `q24`, 1.11 x 1.38 mm) is in
 [runs/beam_quad_final.png](runs/beam_quad_final.png), coloured the same way (dechirp blue, FFT orange, peak search
 green, trackers red, bin buffer purple, edge registers olive).
 

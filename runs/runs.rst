@@ -52,7 +52,7 @@ q21    beam_quad     sign-off (part)   -0.108    -0.21      met     0         0 
 t13    wheatear_mbg  final (flow)      +0.075    0          +0.023  0         0      9.00 mm2     ``q-eco-sizing.rst``
 q22    beam_quad     final (flow)      -0.335    -3.90      -0.008  0         0      1.53 mm2     ``q-eco-sizing.rst``
 q23    beam_quad     ECO pass 2        -0.422    -0.92      -0.020  0         n/r    1.53 mm2     ``q-eco-sizing.rst``
-t14    wheatear_mbg  final (flow)      +0.075    0          +0.022  0         0      9.00 mm2     ``q-eco-sizing.rst``
+t14    wheatear_mbg  sign-off          +0.096    0          +0.022  0         0      9.00 mm2     ``q-eco-sizing.rst``, ``t14-signoff.txt``
 q24    beam_quad     sign-off          -0.087    -0.16      -0.008  0         0      1.53 mm2     ``q-eco-sizing.rst``, ``q24-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
@@ -113,5 +113,6 @@ the DRC column of both is the detailed router's count.
 ``q22`` to ``q24`` start again from ``q20``'s routed database (route stage held, main build folder, 8 threads), each with
 the ECO of the commit that its record names: ``q22`` with ``7ab1da0``, ``q23`` with ``a392b82`` (stopped in pass 2's
 detailed route by ``DRT-0222``; its row is pass 2's own extraction) and ``q24`` with ``f5f2bcf``. ``t14`` is ``t12``'s
-routed database in a scratch build with the top ECO of ``7ab1da0`` at 7 threads on ``q21``'s views; its row is the
-flow's final report.
+routed database in a scratch build with the top ECO of ``7ab1da0`` at 7 threads on ``q21``'s views (the flow's final
+report read +0.075 ns and hold +0.022 ns); it was copied into the build folder, streamed with ``q24``'s GDS and signed off
+against ``q24``'s views and sign-off run, whose figures its row gives.

@@ -20,13 +20,15 @@ green, trackers red, bin buffer purple, edge registers olive).
 
 The design is **not signed off**. The partition's latest run `q24` fails sign-off on six own-slot outputs
 (-0.087 ns), one input hold (-0.008 ns) and two register outputs over 300 fF. Its DRC, LVS, clocks, mutants and every
-other group pass. The top `t14` on that partition passes slack and electrical at sign-off (the rest of its run was
-going at this landing, see Status). Flat timing of the two meets every crossing but not the clock skew at slow.
+other group pass. The top `t14` on that partition gives `SIGNOFF OPEN` with 29 checks passed, DRC and LVS among them:
+only `levels` (the partition has no passing run) and `record` are open. Flat timing of the two meets every crossing but
+not the clock skew at slow.
 
 The partition figures come from commit `f5f2bcf` (ECO, final stage, GDS and views on the routed database of `q20`, whose
 floorplan to route is the flow of `76b04a9`). The top is `t12`'s routed database with the ECO and final stage of
 `7ab1da0` in a scratch build, streamed with `q24`'s GDS. Details are in [runs](runs/runs.rst), records in
-[runs/q-eco-sizing.rst](runs/q-eco-sizing.rst), [runs/q24-signoff.txt](runs/q24-signoff.txt) and
+[runs/q-eco-sizing.rst](runs/q-eco-sizing.rst), [runs/q24-signoff.txt](runs/q24-signoff.txt),
+[runs/t14-signoff.txt](runs/t14-signoff.txt) and
 [runs/own-checks.txt](runs/own-checks.txt).
 
 | target | limit | measured | run |
@@ -35,10 +37,10 @@ floorplan to route is the flow of `76b04a9`). The top is `t12`'s routed database
 | partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um) | `q24`, sign-off `goals` |
 | partition routing layers | Metal2 to Metal5 | met | `q24`, sign-off `routing` |
 | clock, partition | 7.41 ns at slow | own-slot outputs -0.087 ns (6 of 535 endpoints), input hold -0.008 ns at fast (7 of 7,850): **missed**; register setup, shift and recovery met | `q24`, sign-off `slack` |
-| clock, top | 7.41 ns at slow | met in every mode and corner (39 of 39 items) | `t14`, sign-off `slack` |
+| clock, top | 7.41 ns at slow | setup +0.096 ns, hold +0.022 ns, every port met (39 of 39 items) | `t14`, sign-off `slack` |
 | slew and capacitance, partition | Liberty limits, 300 fF | 2 register outputs at 347 fF: **missed**; every slew pin met | `q24`, sign-off `electrical` |
 | slew and capacitance, top | Liberty limits, 300 fF | met | `t14`, sign-off `electrical` |
-| clock-pin slew | 150 ps at typical | partition met (90.2 ps) | `q24`, sign-off `clocks` |
+| clock-pin slew | 150 ps at typical | partition 90.2 ps, top 75.2 ps | `q24`, `t14`, sign-off `clocks` |
 | beam samples into the slowest partition | at most 8 cycles | 8 | sign-off `bench` and `gatesim` of `q24` |
 | lane multiply-accumulates | at most 1.0 cycle each | 1.0 | as above |
 | bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition (`t14` with `q24`) |
@@ -46,12 +48,12 @@ floorplan to route is the flow of `76b04a9`). The top is `t12`'s routed database
 | clock insertion across head and partitions | 5.1 ns | 4.621 ns at slow | flat timing of `t14` with `q24` |
 | clock skew across head and partitions | 0.6 ns | 0.945 ns at slow: **missed**; 0.516 ns at fast | flat timing of `t14` with `q24` |
 | crossings between the levels | met in all four positions | every crossing met; pass-through budget met in 24 of 24 (estimate) | flat timing of `t14` with `q24` |
-| static IR drop | 1.5% (18 mV) a level | partition 0.158% | `q24`, sign-off `ir` |
+| static IR drop | 1.5% (18 mV) a level | partition 0.158%, top 0.141% | `q24`, `t14`, sign-off `ir` |
 | partition cells | 34,000 x 1.5 | 22,135 logic cells | `q24` synthesis |
-| head cells | 110,000 | 54,958 logic cells | `t12` synthesis |
-| DRC, LVS, antennas | no marker, no open or short | partition pass | `q24`, sign-off |
-| power at the workload | (reported) | partition 42.4 mW | `q24`, sign-off `power` |
-| mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 16 of 20 | `q24`, sign-off `mutants` |
+| head cells | 110,000 | 54,967 logic cells; 141,674 in the assembly | `t14`, sign-off `size` |
+| DRC, LVS, antennas | no marker, no open or short | pass at both levels | `q24`, `t14`, sign-off |
+| power at the workload | (reported) | partition 42.4 mW; assembly 255.5 mW | `q24`, `t14`, sign-off `power` |
+| mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 16 of 20; top passing | `q24`, `t14`, sign-off `mutants` |
 
 ## Status
 
@@ -61,7 +63,9 @@ Closed in this landing:
 - A stronger cell is taken only where a gap within 40 um holds it. In `q22` the legalizer had moved sized port registers
   up to 245 um.
 - Registers that launch late own-slot outputs take their clock from an earlier buffer of their own branch.
-- Top setup: `t14` meets slack at sign-off in every mode and corner (`t12` missed by 0.085 ns).
+- Top: `t14` gives `SIGNOFF OPEN`, open only on `levels` and `record`. Setup is met (+0.096 ns; `t12` missed by
+  0.085 ns), and DRC and LVS pass. The DRC markers of `t12` came from the partition being read as layout: with a
+  partition run whose drc and lvs passed on the same GDS, the top's DRC is clean.
 - Clock-pin slew and every slew pin of the partition are met at sign-off (`q21`, `q24`).
 - Skew across the levels is down from 1.263 to 0.945 ns at slow, since the top's ECO balances the spine on extracted
   wires.
@@ -80,8 +84,7 @@ Open, each in `signoff/pending` with its figure:
   ECO buffers no register output.
 - Clock skew across the levels, 0.945 ns at slow. The partition's own registers spread 0.54 ns at slow, so the
   partition's tree must be narrowed.
-- Top sign-off of `t14`: running at this landing. DRC, LVS and levels had not reported. `levels` can't pass until the
-  partition passes.
+- Top `levels`: open until the partition passes.
 - No `runs/signoff.csv` row at either level.
 
 The project's own checks (records in `runs/own-checks.txt`):

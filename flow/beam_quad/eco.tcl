@@ -47,6 +47,24 @@ set eco_clock_slew 0.17
 set eco_advance_radius 150
 set eco_advance_hold_margin 0.05
 
+# Own-slot outputs are driven by their registers, without the output buffer that the flow put in at
+# placement: in run q24 the registers stood within 83 um of their pins and the buffers up to 220 um away, and
+# up_out[35] missed by 0.087 ns at sign-off with 0.35 ns in its buffer and 290 um of wire
+set eco_bypass_ports {}
+for {set bit 0} {$bit < 81} {incr bit} { lappend eco_bypass_ports "up_out\[$bit\]" }
+
+# Drivers of strength 1 or 2 whose net holds over 0.27 pF at slow get a buffer too, registers among them:
+# sign-off of run q24 read own_dn[39]_reg/Q at 346.8 fF against the Liberty limit of 300 fF, with no room for a
+# stronger register within 40 um
+set eco_buffer_cap 0.27
+
+# Endpoints under 0.01 ns of hold at fast get a delay cell before their data pin, where setup keeps 0.05 ns
+# (the setup paths that such a cell lengthens are short): sign-off of run q24 read -0.008 ns at own_dn[3]_reg/D,
+# where the flow read -0.024 ns
+set eco_hold_pad_margin 0.01
+set eco_hold_pad_setup_margin 0.05
+set eco_hold_pad_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # A second pass judges the rerouted database on its own extraction
 set eco_passes 2
 

@@ -188,7 +188,8 @@ proc eco_level {level_dir libs} {
 # are legalized and their nets routed again. Returns the number of edits.
 proc eco_pass {level_dir pass} {
   global eco_slew_limit eco_setup_paths eco_sizing_margin eco_buffer_slew eco_buffer_cell eco_clock_slew
-  global eco_advance_radius eco_advance_hold_margin
+  global eco_advance_radius eco_advance_hold_margin eco_bypass_ports eco_buffer_cap eco_hold_pad_margin
+  global eco_hold_pad_cells eco_hold_pad_setup_margin
   set tag [expr {$pass == 1 ? "" : "_$pass"}]
   set ::eco_rewired_nets {}
   set before [instance_places]
@@ -209,9 +210,14 @@ proc eco_pass {level_dir pass} {
     incr changed [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
   }
 
+  if {$pass == 1 && [info exists eco_bypass_ports]} {
+    incr changed [bypass_port_buffers $eco_bypass_ports $level_dir/reports/eco_bypassed.txt]
+  }
   incr changed [size_slow_drivers $eco_slew_limit $level_dir/reports/eco_sized$tag.txt]
   if {[info exists eco_buffer_slew]} {
-    incr changed [buffer_slow_nets $eco_buffer_slew $eco_buffer_cell $pass $level_dir/reports/eco_buffered$tag.txt]
+    set cap_limit [expr {[info exists eco_buffer_cap] ? $eco_buffer_cap : ""}]
+    incr changed [buffer_slow_nets $eco_buffer_slew $eco_buffer_cell $pass $level_dir/reports/eco_buffered$tag.txt \
+      $cap_limit]
   }
   if {[info exists eco_clock_slew]} {
     incr changed [move_slow_clock_pins $eco_clock_slew $level_dir/reports/eco_clock_moved$tag.txt]
@@ -222,6 +228,10 @@ proc eco_pass {level_dir pass} {
   }
   if {[info exists eco_setup_paths]} {
     incr changed [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized$tag.txt]
+  }
+  if {[info exists eco_hold_pad_margin]} {
+    incr changed [pad_hold_endpoints $eco_hold_pad_margin $eco_hold_pad_setup_margin $eco_hold_pad_cells $pass \
+      $level_dir/reports/eco_hold_padded$tag.txt]
   }
   puts "eco pass $pass: $changed edits"
   if {$changed > 0} {
@@ -235,9 +245,10 @@ proc eco_pass {level_dir pass} {
 
 # A driver whose output slew at slow stays over the limit after sizing, on a signal net, gets a buffer
 # beside it that drives the whole net: its family has no stronger cell (run q20: o21ai_1 across 700 um
-# of strips at 3.3 ns, against the Liberty limit of 2.507 ns). The legalizer puts the buffer in the
-# nearest free site. Returns the number of buffers.
-proc buffer_slow_nets {limit master_name pass report} {
+# of strips at 3.3 ns, against the Liberty limit of 2.507 ns). So does a driver of strength 1 or 2,
+# register or gate, whose net at slow holds more than cap_limit pF, where given. The legalizer puts the
+# buffer in the nearest free site. Returns the number of buffers.
+proc buffer_slow_nets {limit master_name pass report {cap_limit ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "buffer_slow_nets: no master $master_name" }
@@ -245,7 +256,9 @@ proc buffer_slow_nets {limit master_name pass report} {
   set slow {}
   foreach inst [$block getInsts] {
     set inst_master [$inst getMaster]
-    if {[$inst_master isBlock] || [$inst_master isFiller] || [$inst_master isSequential]} continue
+    if {[$inst_master isBlock] || [$inst_master isFiller]} continue
+    set sequential [$inst_master isSequential]
+    set weak [expr {[regexp {_([0-9]+)$} [$inst_master getName] -> strength] && $strength <= 2}]
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
@@ -253,12 +266,19 @@ proc buffer_slow_nets {limit master_name pass report} {
       set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
       if {$pin eq ""} continue
       set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $limit} { lappend slow [list $iterm $slew] }
+      if {!$sequential && $slew ne "" && $slew > $limit} {
+        lappend slow [list $iterm $slew [[get_nets -of_objects $pin] capacitance [sta::find_scene slow] max]]
+      } elseif {$weak && $cap_limit ne ""} {
+        # A weak driver over the capacitance share, a register among them, since a register with no room
+        # for a stronger master keeps its load (run q24: own_dn[39]_reg/Q at 346.8 fF against 300)
+        set cap [[get_nets -of_objects $pin] capacitance [sta::find_scene slow] max]
+        if {$cap > $cap_limit * 1e-12} { lappend slow [list $iterm $slew $cap] }
+      }
     }
   }
   set count 0
   foreach entry $slow {
-    lassign $entry iterm slew
+    lassign $entry iterm slew cap
     set inst [$iterm getInst]
     set net [$iterm getNet]
     set name eco_slew_buffer_${pass}_$count
@@ -273,8 +293,9 @@ proc buffer_slow_nets {limit master_name pass report} {
     [$buffer findITerm A] connect $driven
     [$buffer findITerm X] connect $net
     lappend ::eco_rewired_nets $net $driven
-    puts $out [format "%s/%s %s slew %.3f ns: %s drives %s" [$inst getName] [[$iterm getMTerm] getName] \
-      [[$inst getMaster] getName] $slew $name [$net getName]]
+    puts $out [format "%s/%s %s slew %s ns, %.1f fF: %s drives %s" [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [expr {$slew eq "" ? "?" : [format %.3f $slew]}] [expr {$cap * 1e15}] $name \
+      [$net getName]]
     incr count
   }
   close $out
@@ -438,6 +459,185 @@ proc advance_port_registers {margin hold_margin radius report} {
   close $out
   puts "advance_port_registers: $moved of [llength $registers] registers moved to an earlier leaf"
   return $moved
+}
+
+# Own-slot output ports that a buffer drives from a register lose the buffer, so the register drives its
+# pin: the rows in front of the slot pin stack are full, and the legalizer had put the output buffers up to
+# 220 um from the pins (runs q20 and q24), while the registers stand within 83 um of them (q24: up_out[35]_reg
+# 74 um from its pin, output937 100 um east of it, -0.087 ns at sign-off). The port keeps its net, which
+# takes the register's loads; the register's own net and the buffer go. Returns the number of ports.
+proc bypass_port_buffers {ports report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  set count 0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "bypass_port_buffers: no port $port" }
+    set net [$bterm getNet]
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { incr loads }
+    }
+    set buffer [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : ""}]
+    if {$buffer eq "" || $loads > 0 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      puts $out "$port: not driven by a buffer alone, kept"
+      continue
+    }
+    set source [[$buffer findITerm A] getNet]
+    set register ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set register [$iterm getInst] }
+    }
+    if {$register eq "" || [llength [$source getBTerms]] > 0} {
+      puts $out "$port: [$buffer getName] is not driven by a register alone, kept"
+      continue
+    }
+    set buffer_name [$buffer getName]
+    set row_y [[$buffer getBBox] yMin]
+    set row [dict get $::eco_row_cells $row_y]
+    dict set ::eco_row_cells $row_y [lreplace $row [set at [lsearch -index 2 -exact $row $buffer_name]] $at]
+    set moved {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      lappend moved $iterm
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $source
+    lappend ::eco_rewired_nets $net
+    puts $out [format "%s: %s drives the pin, %s removed, %d loads moved" $port [$register getName] \
+      $buffer_name [llength $moved]]
+    incr count
+  }
+  close $out
+  puts "bypass_port_buffers: $count of [llength $ports] port buffers removed"
+  return $count
+}
+
+# A new cell at the nearest free row place to a point, within eco_move_radius, booked in the row map.
+# Returns the instance, or "" where there is no room.
+proc create_in_row {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  set place [place_in_row $inst $master]
+  if {$place eq ""} {
+    odb::dbInst_destroy $inst
+    return ""
+  }
+  lassign $place px py orient
+  $inst setOrient $orient
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
+  set box [$inst getBBox]
+  dict lappend ::eco_row_cells [$box yMin] [list [$box xMin] [$box xMax] $name]
+  return $inst
+}
+
+# Endpoints whose hold slack at fast is short of the margin get a delay cell in front of their data pin,
+# beside the endpoint or, where its rows are full, beside the net's driver. The first cell that lifts hold
+# to the margin while the endpoint's setup keeps the setup margin (or what it had, where it had less) is
+# kept; where none reaches the margin, the one that lifts hold most within the setup margin. Run q24 missed
+# hold by 8 ps at sign-off on own-slot inputs (dn_in[3] to own_dn[3]_reg/D, 7 endpoints), whose registers
+# are clocked 0.12 ns after the mean arrival at fast while the input arrives at it. Returns the number of
+# cells.
+proc pad_hold_endpoints {margin setup_margin cells pass report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set out [open $report w]
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    lassign [sta::sta_to_db_pin [lindex [[$path_end path] pins] 0]] iterm
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    lappend endpoints $iterm
+  }
+  set count 0
+  foreach iterm $endpoints {
+    set inst [$iterm getInst]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins $pin_name]
+    set setup [endpoint_slack $pin max]
+    set hold [endpoint_slack $pin min]
+    set setup_floor [expr {min($setup, $setup_margin * 1e-9)}]
+    set net [$iterm getNet]
+    set spots [list [$inst getLocation]]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { lappend spots [[$other getInst] getLocation] }
+    }
+    set best ""
+    set best_hold $hold
+    set tried {}
+    foreach cell $cells {
+      set master [$db findMaster $cell]
+      if {$master eq "NULL"} { error "pad_hold_endpoints: no master $cell" }
+      set name eco_hold_${pass}_$count
+      set pad ""
+      foreach spot $spots {
+        set pad [create_in_row $master $name {*}$spot]
+        if {$pad ne ""} break
+      }
+      if {$pad eq ""} {
+        lappend tried "$cell no room"
+        continue
+      }
+      set driven [odb::dbNet_create $block eco_hold_net_${pass}_$count]
+      $iterm disconnect
+      $iterm connect $driven
+      [$pad findITerm A] connect $net
+      [$pad findITerm X] connect $driven
+      set new_setup [endpoint_slack $pin max]
+      set new_hold [endpoint_slack $pin min]
+      lappend tried [format "%s hold %.3f setup %.3f" $cell [expr {$new_hold * 1e9}] [expr {$new_setup * 1e9}]]
+      # Undone for now: the data pin goes back on its net, the cell and its net go
+      $iterm disconnect
+      $iterm connect $net
+      set row_y [[$pad getBBox] yMin]
+      dict set ::eco_row_cells $row_y [lrange [dict get $::eco_row_cells $row_y] 0 end-1]
+      set pad_place [$pad getLocation]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $driven
+      if {$new_setup < $setup_floor} break
+      if {$new_hold > $best_hold + 0.002e-9} {
+        set best [list $master $pad_place]
+        set best_hold $new_hold
+        set best_setup $new_setup
+      }
+      if {$new_hold >= $margin * 1e-9} break
+    }
+    if {$best eq ""} {
+      puts $out [format "%s hold %.3f ns, setup %.3f ns: kept (%s)" $pin_name [expr {$hold * 1e9}] \
+        [expr {$setup * 1e9}] [join $tried ", "]]
+      continue
+    }
+    lassign $best master place
+    set pad [create_in_row $master eco_hold_${pass}_$count {*}$place]
+    set driven [odb::dbNet_create $block eco_hold_net_${pass}_$count]
+    $iterm disconnect
+    $iterm connect $driven
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $driven
+    lappend ::eco_rewired_nets $net $driven
+    puts $out [format "%s hold %.3f to %.3f ns, setup %.3f to %.3f ns: %s (%s)" $pin_name [expr {$hold * 1e9}] \
+      [expr {$best_hold * 1e9}] [expr {$setup * 1e9}] [expr {$best_setup * 1e9}] [$master getName] [join $tried ", "]]
+    incr count
+  }
+  close $out
+  puts "pad_hold_endpoints: $count of [llength $endpoints] endpoints padded"
+  return $count
+}
+
+# Worst slack of the paths that end at one pin, in seconds
+proc endpoint_slack {pin delay} {
+  set worst 1.0
+  foreach path_end [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  return $worst
 }
 
 # The cell or port that drives a clock net through its buffers

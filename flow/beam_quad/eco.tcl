@@ -29,6 +29,11 @@ set eco_sizing_margin 0.1
 # database (u_trackers.pending[18]_reg to rec_bin[5]_reg, -1.11 ns) has six gates with room only at 21 to
 # 60 um, while the legalizer had moved the sized port registers of run q22 up to 245 um
 set eco_move_radius 40
+# A driver of a long net may move up to a tenth of the net's half perimeter, up to 110 um: the pass-through
+# input buffers of run q26 drive 1,050 um across the partition, and the three pass-through outputs that missed
+# in the flow (-0.031 ns at dn_out[106]) had room for a stronger buffer only 80 um away
+set eco_move_share 0.1
+set eco_move_radius_max 110
 
 # Drivers still over 1.5 ns at slow, with no stronger cell in their family, get a buffer that drives their
 # net: sign-off of run q20 read 10 pins over the Liberty limit of 2.507 ns, all behind such drivers, which
@@ -47,22 +52,29 @@ set eco_clock_slew 0.17
 set eco_advance_radius 150
 set eco_advance_hold_margin 0.05
 
-# Own-slot outputs are driven by their registers, without the output buffer that the flow put in at
-# placement: in run q24 the registers stood within 83 um of their pins and the buffers up to 220 um away, and
-# up_out[35] missed by 0.087 ns at sign-off with 0.35 ns in its buffer and 290 um of wire
-set eco_bypass_ports {}
-for {set bit 0} {$bit < 81} {incr bit} { lappend eco_bypass_ports "up_out\[$bit\]" }
+# Own-slot output buffers move next to their registers, or between register and pin, where the rows have
+# room: in run q24 the registers stood within 83 um of their pins and the buffers up to 220 um away, and
+# up_out[35] missed by 0.087 ns at sign-off with 290 um of wire. Run q26 removed the buffers instead, which met
+# the outputs, but sign-off wants a buffer between each port and its logic (port_buffers).
+# Where the rows have no room, the buffer trades places with a logic cell within 40 um of the register that
+# has over 1 ns of setup slack at slow, and that cell takes the nearest room within 110 um of its place: the
+# rows within 100 um of the own-slot registers held 171 logic gates and 55 fanout buffers in q24
+set eco_swap_slack 1.0
+set eco_swap_radius 110
+set eco_port_buffer_ports {}
+for {set bit 0} {$bit < 81} {incr bit} { lappend eco_port_buffer_ports "up_out\[$bit\]" }
 
 # Drivers of strength 1 or 2 whose net holds over 0.27 pF at slow get a buffer too, registers among them:
 # sign-off of run q24 read own_dn[39]_reg/Q at 346.8 fF against the Liberty limit of 300 fF, with no room for a
 # stronger register within 40 um
 set eco_buffer_cap 0.27
 
-# Endpoints under 0.01 ns of hold at fast get a delay cell before their data pin, where setup keeps 0.05 ns
-# (the setup paths that such a cell lengthens are short): sign-off of run q24 read -0.008 ns at own_dn[3]_reg/D,
-# where the flow read -0.024 ns
-set eco_hold_pad_margin 0.01
-set eco_hold_pad_setup_margin 0.05
+# Endpoints that miss hold at fast get a delay cell before their data pin, where setup keeps 0.1 ns: sign-off
+# of run q24 read -0.008 ns at own_dn[3]_reg/D, where the flow read -0.024 ns. In run q26 a cell put in at 0.008
+# ns of hold on the flow's second pass cost its input 0.09 ns more setup than the ECO had judged, since the
+# new net was judged without wires (own_dn[13]_reg/D, -0.031 ns at sign-off)
+set eco_hold_pad_margin 0.0
+set eco_hold_pad_setup_margin 0.1
 set eco_hold_pad_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # A second pass judges the rerouted database on its own extraction

@@ -62,8 +62,8 @@ proc build_row_space {} {
 
 # The nearest origin, within the radius, at which the cell holds the master without overlap, as
 # {x y orient}, or "" where there is none
-proc place_in_row {inst master} {
-  set radius [expr {[info exists ::eco_move_radius] ? $::eco_move_radius : 20.0}]
+proc place_in_row {inst master {radius ""}} {
+  if {$radius eq ""} { set radius [expr {[info exists ::eco_move_radius] ? $::eco_move_radius : 20.0}] }
   set box [$inst getBBox]
   set x0 [$box xMin]
   set y0 [$box yMin]
@@ -105,6 +105,35 @@ proc place_in_row {inst master} {
     }
   }
   return $best
+}
+
+# How far a sized cell may move: eco_move_radius, or a share (eco_move_share) of the half perimeter of the
+# net that it drives, where that is more, up to eco_move_radius_max. A pass-through input buffer of run q26
+# drove 1,050 um across the partition (dn_in[175] to dn_out[106], -0.031 ns in the flow) and found room for
+# a stronger cell only 80 um away, which lengthens that net by a tenth at most.
+proc move_radius {inst} {
+  set radius [expr {[info exists ::eco_move_radius] ? $::eco_move_radius : 20.0}]
+  if {![info exists ::eco_move_share]} { return $radius }
+  set reach 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach other [[$iterm getNet] getITerms] {
+      lassign [[$other getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set half [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+      [tcl::mathfunc::min {*}$ys]}]
+    set reach [expr {max($reach, [ord::dbu_to_microns $half])}]
+  }
+  return [expr {min($::eco_move_radius_max, max($radius, $::eco_move_share * $reach))}]
 }
 
 # Sets the master at a place that place_in_row gave, books the new extent and returns the old place
@@ -188,7 +217,7 @@ proc eco_level {level_dir libs} {
 # are legalized and their nets routed again. Returns the number of edits.
 proc eco_pass {level_dir pass} {
   global eco_slew_limit eco_setup_paths eco_sizing_margin eco_buffer_slew eco_buffer_cell eco_clock_slew
-  global eco_advance_radius eco_advance_hold_margin eco_bypass_ports eco_buffer_cap eco_hold_pad_margin
+  global eco_advance_radius eco_advance_hold_margin eco_port_buffer_ports eco_buffer_cap eco_hold_pad_margin
   global eco_hold_pad_cells eco_hold_pad_setup_margin
   set tag [expr {$pass == 1 ? "" : "_$pass"}]
   set ::eco_rewired_nets {}
@@ -210,8 +239,8 @@ proc eco_pass {level_dir pass} {
     incr changed [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
   }
 
-  if {$pass == 1 && [info exists eco_bypass_ports]} {
-    incr changed [bypass_port_buffers $eco_bypass_ports $level_dir/reports/eco_bypassed.txt]
+  if {$pass == 1 && [info exists eco_port_buffer_ports]} {
+    incr changed [move_port_buffers $eco_port_buffer_ports $level_dir/reports/eco_port_buffers.txt]
   }
   incr changed [size_slow_drivers $eco_slew_limit $level_dir/reports/eco_sized$tag.txt]
   if {[info exists eco_buffer_slew]} {
@@ -461,61 +490,147 @@ proc advance_port_registers {margin hold_margin radius report} {
   return $moved
 }
 
-# Own-slot output ports that a buffer drives from a register lose the buffer, so the register drives its
-# pin: the rows in front of the slot pin stack are full, and the legalizer had put the output buffers up to
-# 220 um from the pins (runs q20 and q24), while the registers stand within 83 um of them (q24: up_out[35]_reg
-# 74 um from its pin, output937 100 um east of it, -0.087 ns at sign-off). The port keeps its net, which
-# takes the register's loads; the register's own net and the buffer go. Returns the number of ports.
-proc bypass_port_buffers {ports report} {
+# Own-slot output buffers move next to the register that drives them, or between it and the pin, where the
+# rows have room: in run q24 the legalizer had put them up to 220 um from both (up_out[35]: register 74 um
+# from its pin, buffer 100 um east of it, 290 um of wire in all, -0.087 ns at sign-off). Sign-off wants a
+# buffer between each port and its logic, so the buffer stays (run q26 removed it and failed port_buffers).
+# A move is kept where it shortens the wire from register to buffer to pin. Returns the number of moves.
+proc move_port_buffers {ports report} {
   set block [ord::get_db_block]
   set out [open $report w]
   set count 0
+  # The worst output first, since the first ones take the room beside the stack
+  set order {}
   foreach port $ports {
+    set found [get_ports -quiet $port]
+    if {$found eq ""} { error "move_port_buffers: no port $port" }
+    lappend order [list [endpoint_slack $found max] $port]
+  }
+  foreach entry [lsort -real -index 0 $order] {
+    set port [lindex $entry 1]
     set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} { error "bypass_port_buffers: no port $port" }
     set net [$bterm getNet]
     set drivers {}
-    set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { incr loads }
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm }
     }
     set buffer [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : ""}]
-    if {$buffer eq "" || $loads > 0 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      puts $out "$port: not driven by a buffer alone, kept"
+    if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      puts $out "$port: not driven by a buffer, kept"
       continue
     }
-    set source [[$buffer findITerm A] getNet]
     set register ""
-    foreach iterm [$source getITerms] {
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
       if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set register [$iterm getInst] }
     }
-    if {$register eq "" || [llength [$source getBTerms]] > 0} {
-      puts $out "$port: [$buffer getName] is not driven by a register alone, kept"
+    if {$register eq ""} {
+      puts $out "$port: [$buffer getName] is not driven by a register, kept"
       continue
     }
-    set buffer_name [$buffer getName]
-    set row_y [[$buffer getBBox] yMin]
-    set row [dict get $::eco_row_cells $row_y]
-    dict set ::eco_row_cells $row_y [lreplace $row [set at [lsearch -index 2 -exact $row $buffer_name]] $at]
-    set moved {}
-    foreach iterm [$source getITerms] {
-      if {[$iterm getInst] eq $buffer} continue
-      lappend moved $iterm
+    set pin_box [$bterm getBBox]
+    set pin [list [$pin_box xMin] [$pin_box yMin]]
+    set reg [$register getLocation]
+    set here [$buffer getLocation]
+    set length [wire_through $reg $here $pin]
+    set best ""
+    set best_length $length
+    foreach centre [list $reg [list [expr {([lindex $reg 0] + [lindex $pin 0]) / 2}] \
+                                     [expr {([lindex $reg 1] + [lindex $pin 1]) / 2}]] $pin] {
+      $buffer setLocation {*}$centre
+      set place [place_in_row $buffer [$buffer getMaster]]
+      $buffer setLocation {*}$here
+      if {$place eq ""} continue
+      set new_length [wire_through $reg [lrange $place 0 1] $pin]
+      if {$new_length < $best_length} {
+        set best $place
+        set best_length $new_length
+      }
     }
-    odb::dbInst_destroy $buffer
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $net
+    if {$best eq ""} {
+      # No free room: the buffer trades places with a logic cell beside the register that has slack to spare
+      set swap [swap_partner $buffer $reg $pin $length]
+      if {$swap eq ""} {
+        puts $out [format "%s: %s kept, %.1f um from register to pin, no closer room and no cell to trade with" \
+          $port [$buffer getName] [ord::dbu_to_microns $length]]
+        continue
+      }
+      lassign $swap gate gate_place new_length
+      puts $out [format "%s: %s traded places with %s (%s), %.1f to %.1f um from register to pin" $port \
+        [$buffer getName] [$gate getName] [[$gate getMaster] getName] [ord::dbu_to_microns $length] \
+        [ord::dbu_to_microns $new_length]]
+      incr count
+      continue
     }
-    odb::dbNet_destroy $source
-    lappend ::eco_rewired_nets $net
-    puts $out [format "%s: %s drives the pin, %s removed, %d loads moved" $port [$register getName] \
-      $buffer_name [llength $moved]]
+    set_master_in_row $buffer [$buffer getMaster] $best
+    puts $out [format "%s: %s moved, %.1f to %.1f um from register to pin" $port [$buffer getName] \
+      [ord::dbu_to_microns $length] [ord::dbu_to_microns $best_length]]
     incr count
   }
   close $out
-  puts "bypass_port_buffers: $count of [llength $ports] port buffers removed"
+  puts "move_port_buffers: $count of [llength $ports] port buffers moved"
   return $count
+}
+
+# A logic cell within eco_move_radius of the register, at least as wide as the buffer, on signal nets
+# without ports, whose setup slack at slow is over eco_swap_slack, trades places with the buffer: the
+# buffer takes its place, and the cell the nearest room to that place, within eco_swap_radius.
+# The cell that gives the shortest wire from register to buffer to pin is taken, where that is shorter than
+# now. Returns {cell place length}, or "" where none serves, with nothing changed.
+proc swap_partner {buffer reg pin length} {
+  set radius [ord::microns_to_dbu $::eco_move_radius]
+  lassign $reg rx ry
+  set width [[$buffer getMaster] getWidth]
+  set block [ord::get_db_block]
+  set candidates {}
+  dict for {y cells} $::eco_row_cells {
+    if {abs($y - $ry) > $radius} continue
+    foreach entry $cells {
+      lassign $entry x0 x1 name
+      if {abs($x0 - $rx) > $radius || $x1 - $x0 < $width} continue
+      set new_length [wire_through $reg [list $x0 $y] $pin]
+      if {$new_length >= $length} continue
+      lappend candidates [list $new_length $name]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate new_length name
+    set gate [$block findInst $name]
+    if {$gate eq "NULL" || [$gate getPlacementStatus] ne "PLACED"} continue
+    set master [$gate getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
+    set free 1
+    set output ""
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} { set free 0; break }
+      if {[$iterm isOutputSignal]} { set output [$iterm getMTerm] }
+    }
+    if {!$free || $output eq ""} continue
+    set slack [get_property [get_pins [$gate getName]/[$output getName]] slack_max]
+    if {$slack eq "" || $slack < $::eco_swap_slack} continue
+
+    # The buffer takes the cell's place; the cell takes the nearest room to its own place
+    set gate_box [$gate getBBox]
+    set gate_place [list [$gate_box xMin] [$gate_box yMin] [$gate getOrient]]
+    set old_buffer [set_master_in_row $buffer [$buffer getMaster] $gate_place]
+    set place [place_in_row $gate $master $::eco_swap_radius]
+    if {$place eq ""} {
+      set_master_in_row $buffer [$buffer getMaster] $old_buffer
+      continue
+    }
+    set_master_in_row $gate $master $place
+    return [list $gate $place $new_length]
+  }
+  return ""
+}
+
+# Manhattan length from a point through a second point to a third, in database units
+proc wire_through {from via to} {
+  lassign $from x0 y0
+  lassign $via x1 y1
+  lassign $to x2 y2
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0) + abs($x2 - $x1) + abs($y2 - $y1)}]
 }
 
 # A new cell at the nearest free row place to a point, within eco_move_radius, booked in the row map.
@@ -784,7 +899,7 @@ proc size_setup_paths {margin rounds paths report} {
         set stronger ""
       }
       if {$stronger eq ""} continue
-      set place [place_in_row $inst $stronger]
+      set place [place_in_row $inst $stronger [move_radius $inst]]
       if {$place eq ""} continue
       set old_place [set_master_in_row $inst $stronger $place]
       set new_tns [setup_shortfall $margin]

@@ -69,11 +69,12 @@ for {set bit 0} {$bit < 81} {incr bit} { lappend eco_port_buffer_ports "up_out\[
 # stronger register within 40 um
 set eco_buffer_cap 0.27
 
-# Endpoints that miss hold at fast get a delay cell before their data pin, where setup keeps 0.1 ns: sign-off
-# of run q24 read -0.008 ns at own_dn[3]_reg/D, where the flow read -0.024 ns. In run q26 a cell put in at 0.008
-# ns of hold on the flow's second pass cost its input 0.09 ns more setup than the ECO had judged, since the
-# new net was judged without wires (own_dn[13]_reg/D, -0.031 ns at sign-off)
-set eco_hold_pad_margin 0.0
+# Endpoints under 0.01 ns of hold at fast get a delay cell beside their data pin, where setup keeps 0.1 ns:
+# sign-off of run q24 read -0.008 ns at own_dn[3]_reg/D, where the flow read -0.024 ns. In runs q26 and q27
+# a pad that stood away from its endpoint cost its input 0.09 to 0.25 ns more setup than the ECO had judged,
+# since the new net was judged without wires (q26: own_dn[13]_reg/D -0.031 ns at sign-off; q27: own_dn[33]_reg/D
+# -0.161 ns in the flow). Run q26, with 0.01 ns, met hold at sign-off; run q27, with 0, read -0.028 ns in the flow.
+set eco_hold_pad_margin 0.01
 set eco_hold_pad_setup_margin 0.1
 set eco_hold_pad_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

@@ -654,7 +654,7 @@ proc create_in_row {master name x y} {
 }
 
 # Endpoints whose hold slack at fast is short of the margin get a delay cell in front of their data pin,
-# beside the endpoint or, where its rows are full, beside the net's driver. The first cell that lifts hold
+# beside the endpoint. The first cell that lifts hold
 # to the margin while the endpoint's setup keeps the setup margin (or what it had, where it had less) is
 # kept; where none reaches the margin, the one that lifts hold most within the setup margin. Run q24 missed
 # hold by 8 ps at sign-off on own-slot inputs (dn_in[3] to own_dn[3]_reg/D, 7 endpoints), whose registers
@@ -680,10 +680,9 @@ proc pad_hold_endpoints {margin setup_margin cells pass report} {
     set hold [endpoint_slack $pin min]
     set setup_floor [expr {min($setup, $setup_margin * 1e-9)}]
     set net [$iterm getNet]
+    # Only beside the endpoint: a pad beside the driver drives the whole wire, which the ECO judges without its
+    # wires (run q27: a buf_1 beside an input buffer took 0.31 ns, and own_dn[33]_reg/D fell to -0.16 ns)
     set spots [list [$inst getLocation]]
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { lappend spots [[$other getInst] getLocation] }
-    }
     set best ""
     set best_hold $hold
     set tried {}

@@ -54,6 +54,8 @@ q22    beam_quad     final (flow)      -0.335    -3.90      -0.008  0         0 
 q23    beam_quad     ECO pass 2        -0.422    -0.92      -0.020  0         n/r    1.53 mm2     ``q-eco-sizing.rst``
 t14    wheatear_mbg  sign-off          +0.096    0          +0.022  0         0      9.00 mm2     ``q-eco-sizing.rst``, ``t14-signoff.txt``
 q24    beam_quad     sign-off          -0.087    -0.16      -0.008  0         0      1.53 mm2     ``q-eco-sizing.rst``, ``q24-signoff.txt``
+q26    beam_quad     sign-off          -0.031    -0.08      met     0         0      1.53 mm2     ``q-eco-ports.rst``, ``q26-signoff.txt``
+q27    beam_quad     final (flow)      -0.161    -1.34      -0.028  0         0      1.53 mm2     ``q-eco-ports.rst``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -116,3 +118,8 @@ detailed route by ``DRT-0222``; its row is pass 2's own extraction) and ``q24`` 
 routed database in a scratch build with the top ECO of ``7ab1da0`` at 7 threads on ``q21``'s views (the flow's final
 report read +0.075 ns and hold +0.022 ns); it was copied into the build folder, streamed with ``q24``'s GDS and signed off
 against ``q24``'s views and sign-off run, whose figures its row gives.
+
+``q26`` to ``q28`` start again from ``q20``'s routed database (route stage held, main build folder, 8 threads), each with
+the ECO of the commit that its record names. ``q26``'s row is sign-off's (both modes fail by 0.031 ns, in two classes);
+``q27``'s is the flow's final report, since its second pass left it worse than ``q26`` and it was not signed off.
+

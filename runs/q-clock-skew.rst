@@ -1,0 +1,45 @@
+===================================================
+Clock skew across the levels: where the spread comes from
+===================================================
+
+Flat timing of ``t14`` with ``q24`` (``make flat-timing``, slow corner, both levels' routed extraction) read an
+insertion of 4.621 ns (limit 5.1, met) and a skew of 0.945 ns over every register and SRAM clock pin of the assembly
+(limit 0.6, missed):
+
+==========  ======  =====  ========  ========  =========
+region      pins    SRAMs  max (ns)  min (ns)  mean (ns)
+==========  ======  =====  ========  ========  =========
+head        14,975  2      4.300     3.718     4.155
+u_quad0     3,754   4      4.621     3.839     4.291
+u_quad1     3,754   4      4.564     3.781     4.234
+u_quad2     3,754   4      4.458     3.676     4.128
+u_quad3     3,754   4      4.513     3.731     4.183
+==========  ======  =====  ========  ========  =========
+
+The spine after the top's ECO puts the partitions' means within 0.163 ns of each other and of the head's. What is left
+is the spread inside each level: 0.78 ns in every partition and 0.58 ns in the head. A probe read the clock arrival at
+slow of every clock pin of ``q24``'s final database on the flow's final extraction (partition alone, from its clock
+port):
+
+==============================================  =====  ========  =========  ========
+clock pins of ``q24``                           count  min (ns)  mean (ns)  max (ns)
+==============================================  =====  ========  =========  ========
+registers behind the 48 clock gates             2,195  2.023     2.176      2.346
+registers on the ungated tree                   1,555  1.928     2.302      2.568
+all registers                                   3,750  1.928     2.228      2.568
+SRAM clock pins                                 4      1.786     1.948      2.075
+==============================================  =====  ========  =========  ========
+
+- The ungated registers hang on a tree of its own, 12 buffer levels deep for 1,488 of them (the gated branches have
+  the gate and 2 to 5 levels below it). It ends 0.13 ns later on the mean than the gated branches and spreads over
+  0.40 ns by itself. The 144 registers over 2.45 ns sit in two leaves of that tree in band M
+  (``clknet_leaf_55_clk_core_regs`` and ``clknet_leaf_56_clk_core_regs``, x 370 to 426 um, y 498 to 545 um): 84 of
+  them in ``u_binbuf`` (``exponent[*]``, ``request_stream[*]``).
+- The SRAM taps are set 0.2 ns ahead of the mean, but ``u_fft.u_delay0`` came 0.44 ns ahead (1.786 ns), since the
+  tree's levels are about 0.12 ns apart and the nearest tap wins.
+- The head's own spread, 0.58 ns, is by itself close to the whole limit.
+
+So the limit cannot be met by balancing the spine. It needs the partition's ungated tree rebuilt shallower and
+balanced against the gated branches, the SRAM taps set within about 0.1 ns of the mean, and the head's spread
+narrowed as well; each is a new clock tree and route of its level. This was not run: no such run fitted beside the
+sign-off work, and the item stays open in the pending list.

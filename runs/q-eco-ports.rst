@@ -1,0 +1,90 @@
+==========================================================
+Partition ECO: own-slot port cells and hold pads (``q26``, ``q27``)
+==========================================================
+
+Sign-off of ``q24`` failed on three classes (``q24-signoff.txt``):
+
+- own-slot outputs, -0.087 ns at slow (``up_out[35]``, 6 of 535 endpoints);
+- input hold at fast, -0.008 ns (``dn_in[3]`` to ``own_dn[3]_reg/D``, 7 endpoints);
+- capacitance, ``own_dn[39]_reg/Q`` and ``own_dn[38]_reg/Q`` at 346.8 fF against 300 fF.
+
+Causes
+======
+
+Outputs. A probe on ``q24``'s final database traced every own-slot output with under 0.1 ns of slack. The registers
+stand within 83 um of their pins (median 56 um; most at x = 4.8 um, against the west edge), but the output buffers that
+the flow put in at placement stand up to 220 um from both, east of the pin stack, since the rows beside the stack are
+full. ``up_out[35]``: register at (4.8, 204.1), pin at y = 273.3, buffer ``output937`` at (106.1, 283.5), 297 um of wire
+from register to buffer to pin; clock-to-output 0.548 ns into 52 fF, buffer 0.350 ns into 52 fF. The budget inside is
+0.9 ns from the mean clock arrival (own bundle, port budgets), and the register's clock came 0.08 ns after the mean.
+
+Hold. The own-slot input registers hang on the ungated register tree, which at fast reaches them 0.117 ns after the
+register that stands at the mean arrival (``own_dn[3]_reg/CLK`` 0.991 ns against 0.874 ns), while the input arrives
+at the mean through one buffer (``input863``, ``buf_2``, 0.050 ns).
+
+Capacitance. The two registers drive 1,050 um into the partition. The ECO of ``q24`` takes a stronger master only where
+it fits within 40 um, and there was none; its buffer step served gates only.
+
+Run ``q26`` (commit ``630ac43``)
+================================
+
+ECO of ``630ac43`` on ``q20``'s routed database (route stage held, main build folder, 8 threads):
+
+- the output buffer between each own-slot register and its pin was removed, so that the register drives its pin;
+- a driver of strength 1 or 2, a register too, whose net holds over 0.27 pF at slow gets a ``buf_4`` that drives the
+  net;
+- an endpoint under 0.01 ns of hold at fast gets the first delay cell (``buf_1``, then ``dlygate4sd1`` to ``sd3``) that
+  lifts it to 0.01 ns while its setup keeps 0.05 ns.
+
+Pass 1 made 281 edits (81 buffers removed, 61 slew swaps, 45 buffers, 1 clock pin, 84 setup swaps, 9 hold pads) and
+pass 2 made 11 (among them one hold pad, ``own_dn[13]_reg/D``, judged at 0.057 ns of setup). The flow's final report
+read setup -0.031 ns and hold +0.013 ns.
+
+Sign-off of ``q26`` (``signoff run -j 8``, the groups that had reported when ``q27`` started):
+
+- own-slot outputs met: none of the 81 is among the failing endpoints;
+- hold met at fast, and capacitance met;
+- ``electrical`` failed ``port_buffers``: "81 ports meet logic with no buffer or pad between: up_out[0], up_out[10], ...".
+  Sign-off wants a buffer between each port and its logic, so removing the buffer is not a fix;
+- setup -0.031 ns at ``own_dn[13]_reg/D``: the pad of pass 2 cost 0.09 ns more than the ECO had judged, since it
+  judged the new net without wires and the pad stood 75 um from the input buffer;
+- pass-through outputs -0.031 ns, ``dn_in[175]`` to ``dn_out[106]`` (3 of 535 endpoints). The input buffer
+  ``through_in_dn_in_175_1140`` (``buf_4``) drives 1,050 um and 390 fF at 0.61 ns of slew, so the output buffer takes
+  0.60 ns. The same path read -0.033 ns in ``q24``, behind the own-slot outputs. A stronger cell had room only 80 um
+  away, beyond the ECO's 40 um.
+
+Run ``q27`` (commit ``2e84e06``)
+================================
+
+ECO of the next commit, again on ``q20``'s routed database:
+
+- each own-slot output buffer stays, and moves, worst output first, to room beside its register, midway, or at its
+  pin, where that shortens the wire from register to buffer to pin. Where the rows are full, it trades places with a
+  logic cell within 40 um of the register that has over 1 ns of setup slack at slow (no register, clock or port cell),
+  and that cell takes the nearest room within 110 um. On ``q24``'s database this took the register-buffer-pin wire
+  from 211 um to 147 um on average (``up_out[35]``: 297 to 90 um), with 49 of 81 buffers moved;
+- a sized cell may move up to a tenth of the half perimeter of the net that it drives, up to 110 um, where that is
+  more than 40 um (the pass-through input buffers);
+- a hold pad needs a miss (slack under 0) and leaves 0.1 ns of setup.
+
+Pass 1 made 302 edits (48 output buffers moved or traded, 61 slew swaps, 45 buffers, 107 setup swaps, 6 hold pads).
+On its own extraction the database then read -0.106 ns of setup and -0.024 ns of hold, with 49 endpoints under 0, most of
+them own-slot inputs; pass 2 padded 34 of them. The flow's final report read setup -0.161 ns and hold -0.028 ns.
+A probe on the final database (flow extraction, slow) read:
+
+- own-slot outputs: worst ``up_out[35]`` at -0.02 ns (its buffer moved from 297 um to 127.5 um of wire; the register
+  stayed on its leaf, as the last sink there), every other own-slot output met;
+- pass-through outputs met, worst ``dn_out[49]`` at +0.03 ns, since the input buffers were sized up with the longer
+  reach;
+- own-slot input setup missed on 15 inputs, down to -0.16 ns (``own_dn[33]_reg/D``): pass 2 had put a ``buf_1`` pad
+  beside the input buffer, where it drove the whole wire to the register and took 0.31 ns, against the ECO's judgement
+  without wires.
+
+``q27`` was not signed off.
+
+Run ``q28``
+===========
+
+ECO of commit ``e534ce8``: as ``q27``, but a hold pad stands beside its endpoint or not at all, at ``q26``'s
+margin of 0.01 ns of hold and with 0.1 ns of setup kept.
+

@@ -76,6 +76,9 @@ set eco_buffer_cap 0.27
 # -0.161 ns in the flow). Run q26, with 0.01 ns, met hold at sign-off; run q27, with 0, read -0.028 ns in the flow.
 set eco_hold_pad_margin 0.01
 set eco_hold_pad_setup_margin 0.1
+# A pad is kept only where the data pin's slew at slow stays within 0.42 ns, the flow's bar for SRAM inputs (run q28: a
+# dlygate4sd3_1 pad took an SRAM address pin to 0.941 ns at sign-off, against the SRAM's limit of 0.595 ns at slow)
+set eco_hold_pad_slew 0.42
 set eco_hold_pad_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # A second pass judges the rerouted database on its own extraction

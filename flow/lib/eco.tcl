@@ -706,7 +706,9 @@ proc pad_hold_endpoints {margin setup_margin cells pass report} {
       [$pad findITerm X] connect $driven
       set new_setup [endpoint_slack $pin max]
       set new_hold [endpoint_slack $pin min]
-      lappend tried [format "%s hold %.3f setup %.3f" $cell [expr {$new_hold * 1e9}] [expr {$new_setup * 1e9}]]
+      set new_slew [get_property $pin slew_max]
+      lappend tried [format "%s hold %.3f setup %.3f slew %.3f" $cell [expr {$new_hold * 1e9}] [expr {$new_setup * 1e9}] \
+        $new_slew]
       # Undone for now: the data pin goes back on its net, the cell and its net go
       $iterm disconnect
       $iterm connect $net
@@ -715,7 +717,9 @@ proc pad_hold_endpoints {margin setup_margin cells pass report} {
       set pad_place [$pad getLocation]
       odb::dbInst_destroy $pad
       odb::dbNet_destroy $driven
-      if {$new_setup < $setup_floor} break
+      # The delay cells' outputs are slow: a pad that takes the pin past the slew limit is no fix (run q28:
+      # dlygate4sd3_1 pads on u_binbuf.u_buf0.u_mem/A_ADDR[6] gave 0.941 ns at slow against the SRAM's 0.595)
+      if {$new_setup < $setup_floor || ([info exists ::eco_hold_pad_slew] && $new_slew > $::eco_hold_pad_slew)} break
       if {$new_hold > $best_hold + 0.002e-9} {
         set best [list $master $pad_place]
         set best_hold $new_hold

@@ -682,7 +682,10 @@ proc pad_hold_endpoints {margin setup_margin cells pass report} {
     set net [$iterm getNet]
     # Only beside the endpoint: a pad beside the driver drives the whole wire, which the ECO judges without its
     # wires (run q27: a buf_1 beside an input buffer took 0.31 ns, and own_dn[33]_reg/D fell to -0.16 ns)
-    set spots [list [$inst getLocation]]
+    # At the pin itself: an SRAM's origin stands up to 190 um from its address pins (run q28: a buf_1 pad at the
+    # origin of u_binbuf.u_buf0.u_mem drove A_ADDR[6] at 0.941 ns of slew)
+    set pin_box [$iterm getBBox]
+    set spots [list [list [$pin_box xMin] [$pin_box yMin]]]
     set best ""
     set best_hold $hold
     set tried {}

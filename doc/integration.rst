@@ -435,12 +435,12 @@ Status, except the outline, which changed after the last sign-off runs.
      - met at sign-off in every mode and corner; DRC and ``levels`` as in the README, section Status
      - ``t14``, sign-off
    * - partition timing
-     - own-slot outputs -0.087 ns at slow (``up_out[35]``, 6 of 535), input hold -0.008 ns at fast (``own_dn[3]``,
-       7 endpoints); register setup, shift and recovery met
-     - ``q24``, sign-off
+     - setup met in every class, own-slot and pass-through outputs included; input hold -0.009 ns at fast
+       (``own_dn[60]``, 6 endpoints)
+     - ``q28``, sign-off
    * - partition electrical
-     - ``own_dn[38]`` and ``own_dn[39]`` register outputs at 347 fF against 300 fF; every slew pin met
-     - ``q24``, sign-off
+     - two SRAM address pins at 0.941 and 0.701 ns of slew at slow against 0.595 ns; capacitance and port buffers met
+     - ``q28``, sign-off
    * - clock skew
      - 0.945 ns at slow against 0.6 ns (0.516 ns at fast), insertion 4.621 ns met
      - flat timing of ``t14`` with ``q24``

@@ -88,3 +88,24 @@ Run ``q28``
 ECO of commit ``e534ce8``: as ``q27``, but a hold pad stands beside its endpoint or not at all, at ``q26``'s
 margin of 0.01 ns of hold and with 0.1 ns of setup kept.
 
+Pass 1 made 302 edits (48 output buffers moved or traded, 7 hold pads among them). On its own extraction the
+database then read +0.011 ns of setup and -0.010 ns of hold; pass 2 made 46 edits (18 hold pads beside their
+endpoints, 12 output registers moved to an earlier clock buffer of their branch, 8 setup swaps). The flow's final report
+read setup -0.029 ns (``up_out[34]``, one endpoint) and hold -0.031 ns on own-slot inputs.
+
+Sign-off of ``q28`` (``signoff run -j 12``; ``q28-signoff.txt``):
+
+- setup met in both modes at every corner, own-slot and pass-through outputs among them: the first partition run whose
+  setup, output and input classes all meet at sign-off. ``port_buffers`` and capacitance met;
+- hold at fast -0.009 ns, ``dn_in[60]`` to ``own_dn[60]_reg/D``, 6 of 7,850 endpoints. Pass 2 padded 18 of 50 endpoints under
+  0.01 ns and left 32: 21 had no room beside the register for any pad, and 11 would have kept under 0.1 ns of setup
+  with a ``buf_1``;
+- slew at slow on two SRAM address pins, ``u_binbuf.u_buf0.u_mem/A_ADDR[6]`` at 0.941 ns and ``A_ADDR[7]`` at
+  0.701 ns against 0.595 ns (0.550 ns against 0.476 at typical). Pass 1 padded them for hold with ``buf_1`` cells that
+  it placed at the SRAM's origin, far from the pins, on parasitics that the first pass's other edits had left stale.
+
+Both come from the hold pads. The ECO now places a pad at the endpoint's pin rather than its cell's origin, and keeps a
+pad only where the pin's slew at slow stays within 0.42 ns (commits after ``e534ce8``; not yet run in a layout run).
+For the input hold, the next step is to weaken the own-slot input buffer in its place (it stands at the pin and was sized
+for the wire to the register), which needs no room.
+

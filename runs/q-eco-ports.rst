@@ -40,7 +40,8 @@ Pass 1 made 281 edits (81 buffers removed, 61 slew swaps, 45 buffers, 1 clock pi
 pass 2 made 11 (among them one hold pad, ``own_dn[13]_reg/D``, judged at 0.057 ns of setup). The flow's final report
 read setup -0.031 ns and hold +0.013 ns.
 
-Sign-off of ``q26`` (``signoff run -j 8``, the groups that had reported when ``q27`` started):
+Sign-off of ``q26`` (``signoff run -j 8``; ``q26-signoff.txt``: 27 passed, DRC, LVS and mutants among them; slack,
+electrical and record open):
 
 - own-slot outputs met: none of the 81 is among the failing endpoints;
 - hold met at fast, and capacitance met;
@@ -105,7 +106,8 @@ Sign-off of ``q28`` (``signoff run -j 12``; ``q28-signoff.txt``):
   it placed at the SRAM's origin, far from the pins, on parasitics that the first pass's other edits had left stale.
 
 Both come from the hold pads. The ECO now places a pad at the endpoint's pin rather than its cell's origin, and keeps a
-pad only where the pin's slew at slow stays within 0.42 ns (commits after ``e534ce8``; not yet run in a layout run).
+pad only where the pin's slew at slow stays within 0.42 ns (commits ``e2404f9`` and ``32d43c7``; not yet run in a layout
+run).
 For the input hold, the next step is to weaken the own-slot input buffer in its place (it stands at the pin and was sized
 for the wire to the register), which needs no room.
 

@@ -74,14 +74,24 @@ set eco_buffer_cap 0.27
 # a pad that stood away from its endpoint cost its input 0.09 to 0.25 ns more setup than the ECO had judged,
 # since the new net was judged without wires (q26: own_dn[13]_reg/D -0.031 ns at sign-off; q27: own_dn[33]_reg/D
 # -0.161 ns in the flow). Run q26, with 0.01 ns, met hold at sign-off; run q27, with 0, read -0.028 ns in the flow.
-set eco_hold_pad_margin 0.01
+# The margin is 0.025 ns since the ECO of run q28 read own_dn[60]_reg/D at +0.003 ns in its second pass, where
+# sign-off read -0.009 ns after the last reroute: 0.012 ns apart.
+set eco_hold_pad_margin 0.025
 set eco_hold_pad_setup_margin 0.1
 # A pad is kept only where the data pin's slew at slow stays within 0.42 ns, the flow's bar for SRAM inputs (run q28: a
 # dlygate4sd3_1 pad took an SRAM address pin to 0.941 ns at sign-off, against the SRAM's limit of 0.595 ns at slow)
 set eco_hold_pad_slew 0.42
 set eco_hold_pad_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Ahead of any pad, a buffer that drives the endpoint alone is swapped in place for a weaker buffer or a delay cell
+# of no greater width, in this order: 21 own-slot input registers of run q28 had no room beside them for a pad, and
+# their input buffers (sg13g2_buf_4, 3.84 um) have the width of sg13g2_dlygate4sd1_1 and sd2_1
+set eco_hold_swap_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# A swap keeps 0.05 ns of setup: it keeps its place and wires, and once the SDC is read after the parasitics the
+# ECO's timer reads own_dn[21] and own_dn[60] within 0.001 ns of sign-off's figures for q28 (probe on q28's database)
+set eco_hold_swap_setup_margin 0.05
 
-# A second pass judges the rerouted database on its own extraction
-set eco_passes 2
+# A second pass judges the rerouted database on its own extraction, and a third the second's reroute: in run q28
+# own_dn[60]_reg/D read +0.003 ns of hold in the second pass and -0.009 ns at sign-off
+set eco_passes 3
 
 eco_level $::env(LEVEL_DIR) $macros

@@ -2,6 +2,7 @@
 # loaded the fast view gets the slow clock-to-output and hides hold misses at the top
 
 source flow/lib/common.tcl
+source flow/lib/final.tcl
 source flow/beam_quad/setup.tcl
 set level_dir $::env(LEVEL_DIR)
 set role $::env(VIEW_CORNER)
@@ -17,7 +18,7 @@ set_propagated_clock [all_clocks]
 set_level_rc
 # Views of an unrouted stage, for early top runs only, rest on placement wires
 if {$::env(VIEW_STAGE) eq "final"} {
-  read_corner_spefs $level_dir/final
+  read_extracted_corners $level_dir/final
 } else {
   estimate_parasitics -placement
 }

@@ -156,7 +156,7 @@ proc set_master_in_row {inst master place} {
 proc eco_level {level_dir libs} {
   global eco_setup_margin eco_hold_margin eco_repair
   read_level_state $level_dir route $libs
-  read_corner_spefs $level_dir/route
+  read_extracted_corners $level_dir/route
   write_timing_report $level_dir/reports/eco_before.txt
   report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/eco_before_paths.txt
   report_checks -path_delay min -group_path_count 10 -format end > $level_dir/reports/eco_before_hold_paths.txt
@@ -259,8 +259,9 @@ proc eco_pass {level_dir pass} {
     incr changed [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized$tag.txt]
   }
   if {[info exists eco_hold_pad_margin]} {
+    set swap_cells [expr {[info exists ::eco_hold_swap_cells] ? $::eco_hold_swap_cells : {}}]
     incr changed [pad_hold_endpoints $eco_hold_pad_margin $eco_hold_pad_setup_margin $eco_hold_pad_cells $pass \
-      $level_dir/reports/eco_hold_padded$tag.txt]
+      $level_dir/reports/eco_hold_padded$tag.txt $swap_cells]
   }
   puts "eco pass $pass: $changed edits"
   if {$changed > 0} {
@@ -660,7 +661,11 @@ proc create_in_row {master name x y} {
 # hold by 8 ps at sign-off on own-slot inputs (dn_in[3] to own_dn[3]_reg/D, 7 endpoints), whose registers
 # are clocked 0.12 ns after the mean arrival at fast while the input arrives at it. Returns the number of
 # cells.
-proc pad_hold_endpoints {margin setup_margin cells pass report} {
+# Before any pad, an endpoint whose data pin is the only load of a buffer has that buffer swapped in place for a
+# weaker buffer or a delay cell of no greater width (the cells of swap_cells, in that order): the rows beside
+# 21 of the own-slot input registers of run q28 had no room for a pad, and 6 of them missed hold at sign-off
+# (own_dn[60]_reg/D -0.009 ns), while their input buffers (sg13g2_buf_4) have a delay cell's width.
+proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set out [open $report w]
@@ -689,7 +694,44 @@ proc pad_hold_endpoints {margin setup_margin cells pass report} {
     set best ""
     set best_hold $hold
     set tried {}
-    foreach cell $cells {
+    set floor_broken 0
+    set driver [sole_buffer_driver $iterm]
+    # A swap keeps the cell's place and wires, so the timer reads its setup as sign-off does, and it may keep a
+    # smaller margin (eco_hold_swap_setup_margin) than a pad, whose new net is judged without wires
+    set swap_margin [expr {[info exists ::eco_hold_swap_setup_margin] ? $::eco_hold_swap_setup_margin : $setup_margin}]
+    set swap_floor [expr {min($setup, $swap_margin * 1e-9)}]
+    if {$driver ne ""} {
+      set driver_master [$driver getMaster]
+      foreach cell [weaker_masters $driver_master $swap_cells] {
+        set master [$db findMaster $cell]
+        set place [place_in_row $driver $master 0.0]
+        if {$place eq ""} {
+          lappend tried "[$driver getName] to $cell no room"
+          continue
+        }
+        set old_place [set_master_in_row $driver $master $place]
+        set new_setup [endpoint_slack $pin max]
+        set new_hold [endpoint_slack $pin min]
+        set new_slew [get_property $pin slew_max]
+        set_master_in_row $driver $driver_master $old_place
+        lappend tried [format "%s to %s hold %.3f setup %.3f slew %.3f" [$driver getName] $cell \
+          [expr {$new_hold * 1e9}] [expr {$new_setup * 1e9}] $new_slew]
+        if {$new_setup < $swap_floor || ([info exists ::eco_hold_pad_slew] && $new_slew > $::eco_hold_pad_slew)} {
+          set floor_broken 1
+          break
+        }
+        if {$new_hold > $best_hold + 0.002e-9} {
+          set best [list swap $master $place]
+          set best_hold $new_hold
+          set best_setup $new_setup
+        }
+        if {$new_hold >= $margin * 1e-9} break
+      }
+    }
+    # A pad costs more setup than a weaker driver, so none is tried where a swap already broke the setup floor
+    # or reached the margin
+    set pad_cells [expr {$floor_broken || $best_hold >= $margin * 1e-9 ? {} : $cells}]
+    foreach cell $pad_cells {
       set master [$db findMaster $cell]
       if {$master eq "NULL"} { error "pad_hold_endpoints: no master $cell" }
       set name eco_hold_${pass}_$count
@@ -724,7 +766,7 @@ proc pad_hold_endpoints {margin setup_margin cells pass report} {
       # dlygate4sd3_1 pads on u_binbuf.u_buf0.u_mem/A_ADDR[6] gave 0.941 ns at slow against the SRAM's 0.595)
       if {$new_setup < $setup_floor || ([info exists ::eco_hold_pad_slew] && $new_slew > $::eco_hold_pad_slew)} break
       if {$new_hold > $best_hold + 0.002e-9} {
-        set best [list $master $pad_place]
+        set best [list pad $master $pad_place]
         set best_hold $new_hold
         set best_setup $new_setup
       }
@@ -735,7 +777,16 @@ proc pad_hold_endpoints {margin setup_margin cells pass report} {
         [expr {$setup * 1e9}] [join $tried ", "]]
       continue
     }
-    lassign $best master place
+    lassign $best kind master place
+    if {$kind eq "swap"} {
+      set from [[$driver getMaster] getName]
+      set_master_in_row $driver $master $place
+      puts $out [format "%s hold %.3f to %.3f ns, setup %.3f to %.3f ns: %s %s to %s (%s)" $pin_name \
+        [expr {$hold * 1e9}] [expr {$best_hold * 1e9}] [expr {$setup * 1e9}] [expr {$best_setup * 1e9}] \
+        [$driver getName] $from [$master getName] [join $tried ", "]]
+      incr count
+      continue
+    }
     set pad [create_in_row $master eco_hold_${pass}_$count {*}$place]
     set driven [odb::dbNet_create $block eco_hold_net_${pass}_$count]
     $iterm disconnect
@@ -750,6 +801,38 @@ proc pad_hold_endpoints {margin setup_margin cells pass report} {
   close $out
   puts "pad_hold_endpoints: $count of [llength $endpoints] endpoints padded"
   return $count
+}
+
+# The buffer (sg13g2_buf_*) that drives a data pin and nothing else, or ""
+proc sole_buffer_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} { return "" }
+  set driver ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return "" }
+  return $driver
+}
+
+# The masters of a list that are slower than a buffer and no wider: weaker buffers, and delay cells
+proc weaker_masters {master names} {
+  set db [ord::get_db]
+  regexp {_([0-9]+)$} [$master getName] -> strength
+  set weaker {}
+  foreach name $names {
+    set candidate [$db findMaster $name]
+    if {$candidate eq "NULL"} { error "weaker_masters: no master $name" }
+    if {[$candidate getWidth] > [$master getWidth]} continue
+    if {[regexp {^sg13g2_buf_([0-9]+)$} $name -> other] && $other >= $strength} continue
+    lappend weaker $name
+  }
+  return $weaker
 }
 
 # Worst slack of the paths that end at one pin, in seconds

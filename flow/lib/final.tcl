@@ -28,5 +28,17 @@ proc extract_level {level_dir base} {
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   write_spef $level_dir/$base.spef
   write_corner_spefs $level_dir/$base
-  read_corner_spefs $level_dir/$base
+  read_extracted_corners $level_dir/$base
+}
+
+# Each corner's SPEF, and then the SDC again: the port budgets count from the register nearest the mean clock
+# arrival, which the SDC picks when it is read. Read before the parasitics, it picked one 0.022 ns earlier at fast
+# than sign-off's (probe on run q28: u_fft.g_stage[3].odd_word[0]_reg at 0.840 ns against
+# u_trackers.match_count[16]_reg at 0.862 ns), and the ECO read own-slot input hold 0.022 ns worse and setup
+# 0.038 ns better than sign-off; read again, within 0.001 ns of sign-off on both.
+proc read_extracted_corners {base} {
+  global sdc_file
+  read_corner_spefs $base
+  read_level_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 }

@@ -111,3 +111,45 @@ run).
 For the input hold, the next step is to weaken the own-slot input buffer in its place (it stands at the pin and was sized
 for the wire to the register), which needs no room.
 
+
+Run ``q29``
+===========
+
+ECO of commit ``e3188df`` on ``q20``'s routed database (main build folder, 8 threads), with three changes from ``q28``:
+
+- **The ECO reads the SDC again once the parasitics are in.** The port budgets count from the register nearest the
+  mean clock arrival (``at_mean_arrival`` in sign-off's SDC helpers), which the SDC picks when it is read. The ECO, the
+  final stage and the views read the SDC before the parasitics, and so picked another register. A probe on ``q28``'s
+  final database read ``u_fft.g_stage[3].odd_word[0]_reg`` at 0.840 ns at fast, where sign-off picked
+  ``u_trackers.match_count[16]_reg`` at 0.862 ns. The ECO therefore read own-slot input hold 0.022 ns worse and setup
+  0.038 ns better than sign-off. Read again, the same probe gave ``own_dn[21]_reg/D`` setup +0.0093 ns (sign-off of
+  ``q28``: +0.0088) and ``own_dn[60]_reg/D`` hold -0.0087 ns (sign-off: -0.0094).
+- **A buffer that drives a hold endpoint alone is swapped in place** for a weaker buffer or a delay cell of no greater
+  width (``sg13g2_buf_2``, ``buf_1``, ``dlygate4sd1_1``, ``sd2_1``, ``sd3_1``), before any pad is tried. The own-slot input
+  buffers stand at their pins and were sized for the wire to the register, so no room is needed. A swap keeps
+  0.05 ns of setup, a pad 0.1 ns.
+- The hold margin is 0.025 ns (from 0.01), and a third pass judges the second pass's reroute.
+
+========  =====  ==========================================  ==============================  =======================
+pass      edits  hold fixes                                  before the pass (own extraction)  notes
+========  =====  ==========================================  ==============================  =======================
+1         312    12 (3 SRAM address pads, 3 register pads,   route stage: -1.113 ns, hold    48 output buffers moved,
+                 6 input-buffer swaps)                       +0.020 ns                       120 setup swaps
+2         54     35 of 40 endpoints (swaps, most of them)    setup -0.025 ns, hold +0.008    6 registers advanced
+3         57     24 of 44 endpoints                          setup +0.017 ns, hold +0.005    30 setup swaps
+========  =====  ==========================================  ==============================  =======================
+
+The flow's final report read setup +0.022 ns and hold +0.007 ns.
+
+Sign-off of ``q29`` (``signoff run -j 10 --record``; ``q29-signoff.txt``) gives **SIGNOFF PASS**, 29 checks passed:
+
+- setup +0.0216 ns at slow (``dn_in[68]`` to ``own_dn[68]_reg/D``), outputs +0.0274 ns (``dn_in[118]`` to ``dn_out[49]``);
+- hold +0.0074 ns at fast (``dn_in[3]`` to ``own_dn[3]_reg/D``), output hold +0.053 ns;
+- slew worst 0.363 ns at slow (``u_fft.u_delay1.u_mem/A_ADDR[7]``, limit 0.595); the SRAM address pads of pass 1 stand
+  at their pins;
+- port buffers met, clock-pin slew 80.0 ps at typical, port-register spread 0.288 ns at slow (limit 0.5);
+- DRC, LVS, IR (0.158%), power (42.35 mW), mutants (29 of 30, 16 of 20) and every other group pass.
+
+Its figures are the partition's rows in ``runs/signoff.csv``.
+A second build of the same commit, in a fresh clone at 8 threads, produced a byte-identical final DEF and slow
+timing view (the release build, from its routed database).

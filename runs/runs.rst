@@ -57,6 +57,7 @@ q24    beam_quad     sign-off          -0.087    -0.16      -0.008  0         0 
 q26    beam_quad     sign-off          -0.031    -0.08      met     0         0      1.53 mm2     ``q-eco-ports.rst``, ``q26-signoff.txt``
 q27    beam_quad     final (flow)      -0.161    -1.34      -0.028  0         0      1.53 mm2     ``q-eco-ports.rst``
 q28    beam_quad     sign-off          +0.009    0          -0.009  0         0      1.53 mm2     ``q-eco-ports.rst``, ``q28-signoff.txt``
+q29    beam_quad     sign-off          +0.022    0          +0.007  0         0      1.53 mm2     ``q-eco-ports.rst``, ``q29-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -125,4 +126,7 @@ the ECO of the commit that its record names. ``q26``'s row is sign-off's (both m
 ``q27``'s is the flow's final report, since its second pass left it worse than ``q26`` and it was not signed off.
 ``q28``'s row is sign-off's (``signoff run -j 12``): setup met everywhere, hold missed at fast on six own-slot inputs,
 and two SRAM address pins over the slew limit. Flat timing and the own checks of this landing read ``t14`` with ``q28``.
+
+``q29`` starts again from ``q20``'s routed database (route stage held, main build folder, 8 threads) with the ECO of
+``e3188df``. Its row is sign-off's (``signoff run -j 10 --record``): SIGNOFF PASS.
 

@@ -135,7 +135,7 @@ The port budgets count from the mean clock arrival at each port's registers, not
 must therefore be balanced to the block's clock pin plus that mean arrival, and the chip team should take the arrival
 from the final run.
 
-The table gives the latest figures, from the project's flat timing of run ``t14`` with the partition of ``q24`` (routed
+The table gives the latest figures, from the project's flat timing of run ``t14`` with the partition of ``q29`` (routed
 SPEFs of both levels, scaled 1.12 at slow and 0.88 at fast), beside those of ``t10`` with ``q9d`` on the square
 outline.
 
@@ -146,23 +146,23 @@ outline.
    * - figure
      - limit
      - ``t10`` with ``q9d`` (square outline)
-     - ``t14`` with ``q24``
+     - ``t14`` with ``q29``
    * - insertion delay, ``clk_core`` pin to the latest register or SRAM, slow
      - 5.1 ns
      - 4.812 ns
-     - 4.621 ns
+     - 4.597 ns
    * - insertion delay, fast
      - 5.1 ns
      - 2.14 ns
-     - 2.141 ns
+     - 2.118 ns
    * - skew across the head and all partitions, slow
      - 0.6 ns
      - 1.413 ns, missed
-     - 0.945 ns, missed
+     - 0.933 ns, missed
    * - skew across the head and all partitions, fast
      - 0.6 ns
      - 0.531 ns
-     - 0.516 ns
+     - 0.493 ns
    * - mean ``clk_core`` arrival at the element and symbol port registers, slow
      - none
      - not measured
@@ -172,8 +172,8 @@ outline.
      - not measured
      - figure from the final run
 
-In ``t14`` the skew at slow runs from ``u_quad2``'s early-clocked delay-line SRAM (``u_fft.u_delay0``) to the latest
-registers of ``u_quad0``. The top's ECO balanced the spine on the routed wires, which brought the partitions' mean
+In ``t14`` with ``q29`` the skew at slow runs from ``u_quad2``'s early-clocked delay-line SRAM (``u_fft.u_delay0``) to
+the latest registers of ``u_quad0`` (``rd_exp[1]_reg``). The top's ECO balanced the spine on the routed wires, which brought the partitions' mean
 arrivals to 3.87 to 4.04 ns against 3.96 ns at the head (estimates from the partition's timing views). The rest of
 the skew is the partition's own spread of 0.54 ns over its registers at slow, with its SRAM taps ahead of them
 (Open items). The same figures hold in both modes.

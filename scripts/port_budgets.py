@@ -239,6 +239,12 @@ foreach class {own_in own_out} {
   }
   set cells [lsort -unique [lmap pin $pins { get_full_name [get_cells -of_objects $pin] }]]
   foreach cell $cells {
+    # An antenna diode that the router's repair put on a port net is a load with no clock (run q29: ANTENNA_248
+    # to ANTENNA_252 on own-slot inputs); it is listed, and left out of the registers
+    if {[get_property [get_cells $cell] ref_name] eq "sg13g2_antennanp"} {
+      puts $results "port_diode $class $cell"
+      continue
+    }
     if {![dict exists $clock_pins $cell]} {
       puts $results "port_endpoint $class $cell"
       continue
@@ -271,6 +277,7 @@ RESULT_LINES = {
     "untimed": re.compile(rf"^untimed (setup|hold) ({NAME}) (held [01]|none)$"),
     "clock_mean": re.compile(rf"^clock_mean ({NUMBER})$"),
     "port_endpoint": re.compile(rf"^port_endpoint ({NAME}) (\S+)$"),
+    "port_diode": re.compile(rf"^port_diode ({NAME}) (\S+)$"),
     "port_register": re.compile(rf"^port_register ({NAME}) (\S+) ({NUMBER}|none) ({NUMBER}|none)$"),
 }
 
@@ -315,7 +322,7 @@ def read_results(path, verdicts):
         verdicts.fail(f"{path}: {error.strerror}")
         return None
     data = {"path": path, "ports": {}, "checks": {}, "failing": {}, "unannotated": [], "port_registers": [],
-            "port_endpoints": []}
+            "port_endpoints": [], "port_diodes": []}
     good = True
     for number, line in enumerate(lines, 1):
         for key, pattern in RESULT_LINES.items():
@@ -327,8 +334,8 @@ def read_results(path, verdicts):
             good = False
             continue
         values = match.groups()
-        if key in ("path", "failing", "untimed", "ports", "port_endpoint", "port_register") and \
-                values[0 if key in ("ports", "port_endpoint", "port_register") else 1] not in CLASSES:
+        if key in ("path", "failing", "untimed", "ports", "port_endpoint", "port_diode", "port_register") and \
+                values[0 if key in ("ports", "port_endpoint", "port_diode", "port_register") else 1] not in CLASSES:
             verdicts.fail(f"{path}:{number}: unknown port class in '{line}'")
             good = False
             continue
@@ -360,6 +367,8 @@ def read_results(path, verdicts):
             data["clock_mean"] = float(values[0])
         elif key == "port_endpoint":
             data["port_endpoints"].append({"cls": values[0], "cell": values[1]})
+        elif key == "port_diode":
+            data["port_diodes"].append({"cls": values[0], "cell": values[1]})
         elif key == "port_register":
             early, late = (None if value == "none" else float(value) for value in values[2:])
             data["port_registers"].append({"cls": values[0], "pin": values[1], "early": early, "late": late})
@@ -426,6 +435,9 @@ def judge(data, sdc_text, verdicts):
     registers = data["port_registers"]
     for entry in data["port_endpoints"]:
         verdicts.fail(f"port registers {name}: {entry['cls']} reaches {entry['cell']}, which is no register")
+    if data["port_diodes"]:
+        verdicts.add(True, f"port registers {name}: {len(data['port_diodes'])} antenna diode(s) on port nets left out "
+                           f"({', '.join(sorted(entry['cell'] for entry in data['port_diodes']))})")
     missing = [entry["pin"] for entry in registers if entry["late"] is None]
     if missing:
         verdicts.fail(f"port registers {name}: no clk_core arrival at {len(missing)} register(s), first {missing[0]}")

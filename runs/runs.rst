@@ -58,6 +58,7 @@ q26    beam_quad     sign-off          -0.031    -0.08      met     0         0 
 q27    beam_quad     final (flow)      -0.161    -1.34      -0.028  0         0      1.53 mm2     ``q-eco-ports.rst``
 q28    beam_quad     sign-off          +0.009    0          -0.009  0         0      1.53 mm2     ``q-eco-ports.rst``, ``q28-signoff.txt``
 q29    beam_quad     sign-off          +0.022    0          +0.007  0         0      1.53 mm2     ``q-eco-ports.rst``, ``q29-signoff.txt``
+t14    wheatear_mbg  sign-off on q29   +0.096    0          +0.022  0         0      9.00 mm2     ``t14-q29-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -129,4 +130,7 @@ and two SRAM address pins over the slew limit. Flat timing and the own checks of
 
 ``q29`` starts again from ``q20``'s routed database (route stage held, main build folder, 8 threads) with the ECO of
 ``e3188df``. Its row is sign-off's (``signoff run -j 10 --record``): SIGNOFF PASS.
+``t14``'s layout is unchanged (the partition's abstract is identical to ``q21``'s, which its ECO used); streamed again
+with ``q29``'s GDS and signed off against ``q29``'s views and passing sign-off run (``signoff run -j 8 --record``), it
+gives SIGNOFF PASS, ``levels`` included. Flat timing and the own checks of this landing read ``t14`` with ``q29``.
 

@@ -7,7 +7,8 @@ processor. The head logic sits at its west end and four copies of the hardened p
 its east. The chip connects only to the block's own pins and supply straps. The partitions' pins, the bus plan and the
 partition port budgets are internal, and the Floorplan document gives them (sections Bus plan and Port budgets).
 
-The block is not signed off yet. Section Open items lists what is missing, and every layout figure here names its run.
+Both levels pass sign-off (runs ``q29`` and ``t14``), but the clock skew across the levels misses its limit and release
+1.0 is not made. Section Open items lists what is missing, and every layout figure here names its run.
 
 Outline
 =======
@@ -421,8 +422,8 @@ file                                                content
 Open items
 ==========
 
-Each item below stands with its figure in the sign-off pending list (``signoff/pending``) or in the README, section
-Status, except the outline, which changed after the last sign-off runs.
+The first two rows give the sign-off verdicts, which pass. Each other item stands with its figure in the sign-off
+pending list (``signoff/pending``) or in the README, section Status.
 
 .. list-table::
    :header-rows: 1
@@ -431,29 +432,26 @@ Status, except the outline, which changed after the last sign-off runs.
    * - item
      - figure
      - run
-   * - top timing
-     - met at sign-off in every mode and corner; DRC and ``levels`` as in the README, section Status
-     - ``t14``, sign-off
-   * - partition timing
-     - setup met in every class, own-slot and pass-through outputs included; input hold -0.009 ns at fast
-       (``own_dn[60]``, 6 endpoints)
-     - ``q28``, sign-off
-   * - partition electrical
-     - two SRAM address pins at 0.941 and 0.701 ns of slew at slow against 0.595 ns; capacitance and port buffers met
-     - ``q28``, sign-off
+   * - top sign-off
+     - ``SIGNOFF PASS``, ``levels`` included; setup +0.096 ns, hold +0.022 ns
+     - ``t14`` on ``q29``, sign-off
+   * - partition sign-off
+     - ``SIGNOFF PASS``; setup +0.022 ns, hold +0.007 ns
+     - ``q29``, sign-off
    * - clock skew
-     - 0.945 ns at slow against 0.6 ns (0.516 ns at fast), insertion 4.621 ns met
-     - flat timing of ``t14`` with ``q24``
+     - 0.933 ns at slow against 0.6 ns (0.493 ns at fast), insertion 4.597 ns met
+     - flat timing of ``t14`` with ``q29``
    * - flat timing
      - every crossing between the head and each partition meets in all four positions at both corners and in both
-       modes; the skew
-     - flat timing of ``t14`` with ``q24``
-   * - levels
-     - the partition has no passing whole run, so the top's ``levels`` check stays open
-     - ``t14``, ``q24``
-   * - sign-off record
-     - no row in the sign-off record at either level, since no whole run passes
-     - none
+       modes, hold too; only the skew fails
+     - flat timing of ``t14`` with ``q29``
+   * - port-register spread
+     - the partition's own-slot port registers arrive 0.341 ns apart at slow against the port budgets' 0.3 ns;
+       sign-off's ``port_skew`` (limit 0.5 ns) passes at 0.288 ns
+     - ``q29``, sign-off extraction
+   * - release 1.0
+     - not made: the release build had not finished at the last landing
+     - README, section Release 1.0
 
 DRC of the top ran the kit's main rules in full and left its extra rules out, as sign-off's own release run leaves them
 out above 10,000 cells.

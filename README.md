@@ -83,6 +83,11 @@ Open, each in `signoff/pending` with its figure:
 - Own-slot port registers arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`; 0.380 ns in `q28`).
   The cause: the ECO clocks late output registers from earlier buffers (`up_out[28]_reg` at 1.805 ns against a mean of
   2.074 ns). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns.
+- The partition's slow timing model reads own-slot input setup at its pins 0.194 to 0.283 ns more optimistic than
+  flat timing, in all four positions; hold and the up crossings agree within 0.09 ns. The cause was not found. The
+  top's sign-off times these crossings through the models, so flat timing judges them (all met, the worst down
+  crossing at slow by 2.09 ns). The hand-off was built with `make handoff-files` from the build folder as it stands:
+  `make handoff` rebuilds the top by the flow, and the top `t14` in this build folder is a scratch build that the flow did not make.
 - Release 1.0 (below).
 
 The project's own checks (records in `runs/own-checks.txt`):
@@ -97,6 +102,7 @@ The project's own checks (records in `runs/own-checks.txt`):
 | floorplan (`q20`, `t12`) | no fault, with the aspect targets |
 | flat timing (`t14` with `q29`) | 114 passed, 2 failed: every crossing met in all positions, hold met everywhere, pass-through budget met in 24 of 24; skew 0.933 ns at slow in both modes |
 | port budgets (`q29`, sign-off extraction) | 86 met, 2 missed: the port-register spread at slow in both modes |
+| hand-off views (`make handoff-files` on `q29` and `t14`; `runs/handoff-check.txt`) | 43 passed, 1 failed: the partition's slow timing model reads own-slot input setup 0.194 to 0.283 ns more optimistic than flat timing (tolerance 0.15 ns); every other view check passes |
 
 ## Release 1.0
 

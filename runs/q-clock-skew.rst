@@ -43,3 +43,26 @@ So the limit cannot be met by balancing the spine. It needs the partition's unga
 balanced against the gated branches, the SRAM taps set within about 0.1 ns of the mean, and the head's spread
 narrowed as well; each is a new clock tree and route of its level. This was not run: no such run fitted beside the
 sign-off work, and the item stays open in the pending list.
+
+The same probe on ``q29``'s final database (sign-off's extraction method, SDC read after the parasitics; slow corner,
+partition alone, from its clock port) reads:
+
+==============================================  =====  ========  =========  ========
+clock pins of ``q29``                           count  min (ns)  mean (ns)  max (ns)
+==============================================  =====  ========  =========  ========
+registers (``sdfrbpq``)                         3,750  1.895     2.198     2.525
+registers, 1st and 99th percentile              --     1.997     --        2.511
+SRAM clock pins                                 4      1.754     1.916     2.042
+==============================================  =====  ========  =========  ========
+
+- The early end of the registers is now the own-slot output registers that the ECO moved to level-5 branches of the
+  tree for output setup (``up_out[28]_reg`` at 1.895 ns, and 14 more under 1.93 ns).
+- The late end is unchanged from ``q24``: 144 registers over 2.42 ns on 18 leaves of the ungated tree, 84 of them in
+  ``u_binbuf``.
+- ``u_fft.u_delay0`` still comes 0.44 ns ahead of the mean. Delaying it in an ECO would cost its read paths the same
+  time, and those paths are the reason the taps lead.
+
+Flat timing of ``t14`` with ``q29`` reads 0.933 ns at slow, from ``u_quad2/u_fft.u_delay0.u_mem/A_CLK`` to
+``u_quad0/rd_exp[1]_reg/CLK``. Even with the partition's own spread cut to its registers' middle 98% (0.51 ns), the
+head's 0.58 ns leaves no room inside 0.6 ns, so an ECO of either level alone cannot meet the limit. The trees of both
+levels have to be rebuilt to one arrival target. No such run has been made yet.

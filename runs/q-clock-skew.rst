@@ -63,6 +63,8 @@ SRAM clock pins                                 4      1.754     1.916     2.042
   time, and those paths are the reason the taps lead.
 
 Flat timing of ``t14`` with ``q29`` reads 0.933 ns at slow, from ``u_quad2/u_fft.u_delay0.u_mem/A_CLK`` to
-``u_quad0/rd_exp[1]_reg/CLK``. Even with the partition's own spread cut to its registers' middle 98% (0.51 ns), the
-head's 0.58 ns leaves no room inside 0.6 ns, so an ECO of either level alone cannot meet the limit. The trees of both
+``u_quad0/rd_exp[1]_reg/CLK``. The head alone spreads 0.58 ns, so every partition's registers and SRAM taps would
+have to fall inside the head's window, in all four positions. Even cut to its registers' middle 98% (0.51 ns), a
+partition plus the 0.16 ns between the partitions' means (``t14``'s spine) is 0.67 ns. So an ECO of either level alone
+cannot meet the limit. The trees of both
 levels have to be rebuilt to one arrival target. No such run has been made yet.

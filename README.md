@@ -18,12 +18,13 @@ green, trackers red, bin buffer purple, edge registers olive).
 
 ## Targets and results
 
-**Both levels give `SIGNOFF PASS`**, each recorded with `--record` in [runs/signoff.csv](runs/signoff.csv): the partition
-`beam_quad` in run `q29` (29 checks passed) and the top `wheatear_mbg` in run `t14` on `q29`'s partition (30 checks
-passed, `levels` among them). The block is still **not complete against the requirements**: the clock skew across the
-head and all partitions is 0.933 ns at slow against 0.6 ns in the project's flat timing, which sign-off does not measure
-across the levels, and the own-slot port registers spread 0.341 ns against the port budgets' 0.3 ns. Both stand in
-`signoff/pending` with the project's flat-timing items. Release 1.0 is not made (section Release 1.0).
+**Both levels give `SIGNOFF PASS`**, and each run is recorded with `--record` in [runs/signoff.csv](runs/signoff.csv).
+The partition `beam_quad` passed in run `q29` (29 checks) and the top `wheatear_mbg` in run `t14` on `q29`'s partition
+(30 checks, `levels` among them). The design is still **not signed off**, because the project's flat timing misses the
+clock skew across the head and all partitions (0.933 ns at slow against 0.6 ns), which sign-off does not measure across
+the levels. The own-slot port registers also spread 0.341 ns against the port budgets' 0.3 ns. Both items stand in
+`signoff/pending`. We count the design as signed off only when one `make signoff` from a clean checkout passes at
+every level together with the project's own checks, and that release run has not been made yet (section Release 1.0).
 
 The partition figures come from commit `e3188df`: the ECO, final stage, GDS and views on the routed database of `q20`,
 whose floorplan to route is the flow of `76b04a9` (the content of those stages is unchanged since). The top is `t12`'s
@@ -84,8 +85,10 @@ Open, each in `signoff/pending` with its figure:
   The cause: the ECO clocks late output registers from earlier buffers (`up_out[28]_reg` at 1.805 ns against a mean of
   2.074 ns). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns.
 - The partition's slow timing model reads own-slot input setup at its pins 0.194 to 0.283 ns more optimistic than
-  flat timing, in all four positions; hold and the up crossings agree within 0.09 ns. The cause was not found. The
-  top's sign-off times these crossings through the models, so flat timing judges them (all met, the worst down
+  flat timing, in all four positions; hold and the up crossings agree within 0.09 ns. The model's input constraints
+  are scalars, written with no input slew, since the views carry no port drivers. A probe on `q29` shows the own-slot
+  input path slowing by 0.19 ns as the slew at `dn_in[3]` goes from 0 to 0.6 ns. The top's sign-off times these
+  crossings through the models, so flat timing judges them (all met, the worst down
   crossing at slow by 2.09 ns). The hand-off was built with `make handoff-files` from the build folder as it stands:
   `make handoff` rebuilds the top by the flow, and the top `t14` in this build folder is a scratch build that the flow did not make.
 - Release 1.0 (below).

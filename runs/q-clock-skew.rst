@@ -68,3 +68,18 @@ have to fall inside the head's window, in all four positions. Even cut to its re
 partition plus the 0.16 ns between the partitions' means (``t14``'s spine) is 0.67 ns. So an ECO of either level alone
 cannot meet the limit. The trees of both
 levels have to be rebuilt to one arrival target. No such run has been made yet.
+
+The next run rebuilds both trees to one target, in the clock-tree stage of each level (``flow/lib/cts.tcl``):
+
+1. The partition's insertion target is fixed at its registers' median arrival from the clock pin at slow, after the
+   tree builder has run. Each leaf buffer whose loads arrive more than 0.1 ns late takes its input from the
+   branch one level up. Each leaf that arrives more than 0.1 ns early gets a delay buffer at its input. Both rounds
+   repeat until no leaf moves. This is the same kind of edit that ``align_port_registers`` makes for port registers
+   today, but applied to every leaf.
+2. ``attach_sram_clocks`` sets each SRAM tap to its lead, 0.2 ns ahead of the target, with a delay buffer where the
+   nearest tap comes earlier, in place of taking the nearest tap as it is (``u_fft.u_delay0`` came 0.44 ns ahead).
+3. The head's tree gets the same leaf rounds, with the partition's target plus the spine's tap delay as its own target.
+   The spine is then balanced per position as it is now.
+
+Each level is judged at its clock-tree stage by the spread of all its clock pins (registers and SRAMs), and then by
+flat timing at global route, before it is routed.

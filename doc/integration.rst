@@ -256,6 +256,12 @@ and ``scan_out`` 16.4 ns.
 In runs ``t12`` and ``t14`` every port of the block meets its budget at sign-off, ``sym_ready`` included, which had missed by
 0.309 ns in run ``t10``.
 
+The block's own sign-off times the partitions through their Liberty views. Those views give each input a single setup
+and hold figure, characterized with no input slew, and the head drives the partitions' own-slot inputs over long
+wires. So at slow the views read the down crossings 0.19 to 0.28 ns more optimistic than flat timing does (hand-off
+check of ``q29`` with ``t14``). We take flat timing as the figure for those crossings. Every one of them meets by
+2.09 ns or more.
+
 Power
 =====
 

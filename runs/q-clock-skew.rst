@@ -69,13 +69,31 @@ partition plus the 0.16 ns between the partitions' means (``t14``'s spine) is 0.
 cannot meet the limit. The trees of both
 levels have to be rebuilt to one arrival target. No such run has been made yet.
 
-The next run rebuilds both trees to one target, in the clock-tree stage of each level (``flow/lib/cts.tcl``):
+A probe of the partition's own stages (``q20``'s clock-tree and routed databases, which ``q29`` starts from; slow,
+registers only, partition alone) shows where the spread comes from:
 
-1. The partition's insertion target is fixed at its registers' median arrival from the clock pin at slow, after the
-   tree builder has run. Each leaf buffer whose loads arrive more than 0.1 ns late takes its input from the
-   branch one level up. Each leaf that arrives more than 0.1 ns early gets a delay buffer at its input. Both rounds
-   repeat until no leaf moves. This is the same kind of edit that ``align_port_registers`` makes for port registers
-   today, but applied to every leaf.
+=========================================  ========  ========  =========  ======================
+stage and wires                            min (ns)  max (ns)  spread     latest leaves
+=========================================  ========  ========  =========  ======================
+clock tree, placement wires                1.863     2.144     0.280 ns   ``u_fft``, trackers
+detailed route, extracted                  1.912     2.429     0.517 ns   ``u_binbuf`` (leaves 47 to 66)
+=========================================  ========  ========  =========  ======================
+
+Along the clock path to ``u_binbuf.exponent[0]_reg`` (leaf 50), two routed nets carry twice the capacitance that
+placement estimated: the net into ``clkbuf_2_1_0_clk_core_regs`` (0.068 to 0.218 pF) and the leaf's parent net out of
+``clkbuf_6_25_0_clk_core_regs`` (0.154 to 0.302 pF). Those two stages take 0.23 ns more once routed. So the tree that
+the builder balanced on placement wires is unbalanced by its routes, and a rebuild balanced on placement wires alone
+would miss again.
+
+The next run rebuilds both trees to one target:
+
+1. The partition's insertion target is fixed at its registers' median arrival from the clock pin at slow. The leaf
+   balancing runs at the clock-tree stage, and again in the ECO on the extracted routed database, where the
+   misbalance shows. Each leaf buffer whose loads arrive more than 0.1 ns late takes its input from the
+   branch one level up, where that driver is under the fanout limit. Each leaf that arrives more than 0.1 ns early
+   gets a delay buffer ahead of its loads. Both rounds repeat until no leaf moves. ``align_port_registers`` makes
+   the same kind of edit for port registers today. A first probe of the clock-tree stage ran the rounds and stopped
+   at the legalization of the inserted delay buffers, so it gave no figure.
 2. ``attach_sram_clocks`` sets each SRAM tap to its lead, 0.2 ns ahead of the target, with a delay buffer where the
    nearest tap comes earlier, in place of taking the nearest tap as it is (``u_fft.u_delay0`` came 0.44 ns ahead).
 3. The head's tree gets the same leaf rounds, with the partition's target plus the spine's tap delay as its own target.

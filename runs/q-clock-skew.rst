@@ -75,7 +75,7 @@ registers only, partition alone) shows where the spread comes from:
 =========================================  ========  ========  =========  ======================
 stage and wires                            min (ns)  max (ns)  spread     latest leaves
 =========================================  ========  ========  =========  ======================
-clock tree, placement wires                1.863     2.144     0.280 ns   ``u_fft``, trackers
+clock tree, placement wires                1.863     2.144     0.280 ns   leaves 51 to 147      
 detailed route, extracted                  1.912     2.429     0.517 ns   ``u_binbuf`` (leaves 47 to 66)
 =========================================  ========  ========  =========  ======================
 
@@ -92,8 +92,8 @@ The next run rebuilds both trees to one target:
    misbalance shows. Each leaf buffer whose loads arrive more than 0.1 ns late takes its input from the
    branch one level up, where that driver is under the fanout limit. Each leaf that arrives more than 0.1 ns early
    gets a delay buffer ahead of its loads. Both rounds repeat until no leaf moves. ``align_port_registers`` makes
-   the same kind of edit for port registers today. A first probe of the clock-tree stage ran the rounds and stopped
-   at the legalization of the inserted delay buffers, so it gave no figure.
+   the same kind of edit for port registers today. A first probe of the clock-tree stage stopped with EST-0104
+   after its first delay buffers were inserted unplaced, so it gave no figure.
 2. ``attach_sram_clocks`` sets each SRAM tap to its lead, 0.2 ns ahead of the target, with a delay buffer where the
    nearest tap comes earlier, in place of taking the nearest tap as it is (``u_fft.u_delay0`` came 0.44 ns ahead).
 3. The head's tree gets the same leaf rounds, with the partition's target plus the spine's tap delay as its own target.

@@ -1,6 +1,6 @@
-===================================================
+=========================================================
 Clock skew across the levels: where the spread comes from
-===================================================
+=========================================================
 
 Flat timing of ``t14`` with ``q24`` (``make flat-timing``, slow corner, both levels' routed extraction) read an
 insertion of 4.621 ns (limit 5.1, met) and a skew of 0.945 ns over every register and SRAM clock pin of the assembly
@@ -47,13 +47,13 @@ sign-off work, and the item stays open in the pending list.
 The same probe on ``q29``'s final database (sign-off's extraction method, SDC read after the parasitics; slow corner,
 partition alone, from its clock port) reads:
 
-==============================================  =====  ========  =========  ========
-clock pins of ``q29``                           count  min (ns)  mean (ns)  max (ns)
-==============================================  =====  ========  =========  ========
-registers (``sdfrbpq``)                         3,750  1.895     2.198     2.525
-registers, 1st and 99th percentile              --     1.997     --        2.511
-SRAM clock pins                                 4      1.754     1.916     2.042
-==============================================  =====  ========  =========  ========
+==================================  =====  ========  =========  ========
+clock pins of ``q29``               count  min (ns)  mean (ns)  max (ns)
+==================================  =====  ========  =========  ========
+registers (``sdfrbpq``)             3,750  1.895     2.198      2.525
+registers, 1st and 99th percentile  --     1.997     --         2.511
+SRAM clock pins                     4      1.754     1.916      2.042
+==================================  =====  ========  =========  ========
 
 - The early end of the registers is now the own-slot output registers that the ECO moved to level-5 branches of the
   tree for output setup (``up_out[28]_reg`` at 1.895 ns, and 14 more under 1.93 ns).

@@ -1,6 +1,6 @@
-==========================================================
+===================================================================
 Partition ECO: own-slot port cells and hold pads (``q26``, ``q27``)
-==========================================================
+===================================================================
 
 Sign-off of ``q24`` failed on three classes (``q24-signoff.txt``):
 
@@ -130,14 +130,13 @@ ECO of commit ``e3188df`` on ``q20``'s routed database (main build folder, 8 thr
   0.05 ns of setup, a pad 0.1 ns.
 - The hold margin is 0.025 ns (from 0.01), and a third pass judges the second pass's reroute.
 
-========  =====  ==========================================  ==============================  =======================
-pass      edits  hold fixes                                  before the pass (own extraction)  notes
-========  =====  ==========================================  ==============================  =======================
-1         312    12 (3 SRAM address pads, 3 register pads,   route stage: -1.113 ns, hold    48 output buffers moved,
-                 6 input-buffer swaps)                       +0.020 ns                       120 setup swaps
-2         54     35 of 40 endpoints (swaps, most of them)    setup -0.025 ns, hold +0.008    6 registers advanced
-3         57     24 of 44 endpoints                          setup +0.017 ns, hold +0.005    30 setup swaps
-========  =====  ==========================================  ==============================  =======================
+====  =====  ===============================================================  ============================================  ========================================
+pass  edits  hold fixes                                                       before the pass (own extraction)              other edits
+====  =====  ===============================================================  ============================================  ========================================
+1     312    12 (3 SRAM address pads, 3 register pads, 6 input-buffer swaps)  route stage: setup -1.113 ns, hold +0.020 ns  48 output buffers moved, 120 setup swaps
+2     54     35 of 40 endpoints, most of them swaps                           setup -0.025 ns, hold +0.008 ns               6 registers advanced
+3     57     24 of 44 endpoints                                               setup +0.017 ns, hold +0.005 ns               30 setup swaps
+====  =====  ===============================================================  ============================================  ========================================
 
 The flow's final report read setup +0.022 ns and hold +0.007 ns.
 

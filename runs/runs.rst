@@ -8,58 +8,58 @@ are estimates. From ``q7`` on, slack is taken at the last stage the run reached:
 the extracted parasitics of the routing session (nominal RC), and sign-off's own extraction where the row says so.
 Hold is the worst over the slow and fast corners.
 
-=====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
-run    level         stage reached     WNS (ns)  TNS (ns)   hold    overflow  DRC    area (um2)   record
-=====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
-q1     beam_quad     global placement  -3.72     -1,748     n/r     n/r       n/r    1.53 mm2     ``q-placement-timing.rst``
-q2     beam_quad     global placement  -2.13     -74.9      n/r     n/r       n/r    1.53 mm2     ``q-placement-timing.rst``
-q3     beam_quad     global placement  -1.99     -78.4      n/r     n/r       n/r    1.53 mm2     ``q-placement-timing.rst``
-q4     beam_quad     global placement  -0.41     -10.9      n/r     n/r       n/r    1.53 mm2     ``q-placement-timing.rst``
-q5     beam_quad     global placement  -0.43     -22.7      n/r     n/r       n/r    1.53 mm2     ``t-top-placement.rst``
-q6     beam_quad     global placement  +0.05     0          n/r     n/r       n/r    1.53 mm2     ``q-placement-timing.rst``
-t1     wheatear_mbg  global placement  -13.26    -41,160    n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
-t2     wheatear_mbg  global placement  -3.70     -12.4      n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
-t3     wheatear_mbg  global placement  +0.01     0          n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
-t4     wheatear_mbg  global placement  -0.16     -0.37      n/r     n/r       n/r    9.02 mm2     ``t-top-placement.rst``
-q7     beam_quad     detailed route    +0.29     0          -0.73   0         0      1.53 mm2     ``q-first-routed.rst``
-q8     beam_quad     sign-off          -1.90     -232.7     +0.010  0         0      1.53 mm2     ``q-first-routed.rst``, ``q8-signoff.txt``
-t5     wheatear_mbg  clock tree        n/r       n/r        n/r     n/r       n/r    9.02 mm2     ``t-top-clock-route.rst``
-t6     wheatear_mbg  clock tree        n/r       n/r        n/r     n/r       n/r    9.02 mm2     ``t-top-clock-route.rst``
-t7     wheatear_mbg  global route      -0.53     -1.73      +0.06   559       n/r    9.02 mm2     ``t-top-clock-route.rst``
-t8     wheatear_mbg  global route      -0.30     -0.62      +0.076  0         n/r    9.02 mm2     ``t-top-clock-route.rst``
-q9a    beam_quad     global route      -0.78     -25.9      -0.070  0         n/r    1.53 mm2     ``q-corner-rc.rst``
-q9c    beam_quad     global route      -1.43     -209       -0.352  0         n/r    1.53 mm2     ``q-corner-rc.rst``
-q9d    beam_quad     sign-off          -1.63     -131.5     -0.021  0         0      1.53 mm2     ``q-corner-rc.rst``, ``q9-signoff.txt``
-t9     wheatear_mbg  sign-off          -0.54     -7.34      +0.010  0         0      9.01 mm2     ``t-top-routed.rst``, ``t9-signoff.txt``
-q10    beam_quad     placement         -0.77     -29.9      n/r     n/r       n/r    1.53 mm2     ``q-strip-detours.rst``
-q11    beam_quad     placement         -1.23     -57.0      n/r     n/r       n/r    1.53 mm2     ``q-strip-detours.rst``
-q12    beam_quad     clock tree        -0.44     -13.1      n/r     >0        n/r    1.53 mm2     ``q-strip-detours.rst``
-q13    beam_quad     placement         -0.29     -1.32      n/r     n/r       n/r    1.53 mm2     ``q-strip-detours.rst``
-q14    beam_quad     clock tree        -0.18     -1.55      n/r     >0        n/r    1.53 mm2     ``q-strip-detours.rst``
-q15    beam_quad     clock tree        0.00      0          +0.018  n/r       n/r    1.53 mm2     ``q-strip-detours.rst``
-q16    beam_quad     global route      -0.26     -10.5      -0.217  0         n/r    1.53 mm2     ``q-strip-detours.rst``
-q17    beam_quad     sign-off          -0.41     -15.4      -0.196  0         0      1.53 mm2     ``q-strip-detours.rst``, ``q17-signoff.txt``
-t10    wheatear_mbg  sign-off          -0.31     -0.90      +0.012  0         0      9.01 mm2     ``t-top-routed.rst``, ``t10-signoff.txt``
-q19    beam_quad     sign-off          -0.38     -4.06      -0.003  0         0      1.53 mm2     ``q-t-outline.rst``, ``q19-signoff.txt``
-t11    wheatear_mbg  final (flow)      +0.020    0          +0.019  0         0      9.00 mm2     ``q-t-outline.rst``
-q20a   beam_quad     global route      n/r       n/r        n/r     2,141     n/r    1.53 mm2     ``q-t-outline.rst``
-q20b   beam_quad     global route      n/r       n/r        n/r     2,864     n/r    1.53 mm2     ``q-t-outline.rst``
-q20c   beam_quad     clock tree        -0.06     -0.17      -0.033  >0        n/r    1.53 mm2     ``q-t-outline.rst``
-q20d   beam_quad     global route      -1.39     -5.76      -0.047  0         n/r    1.53 mm2     ``q-t-outline.rst``
-q20    beam_quad     sign-off          -0.13     -0.38      +0.004  0         0      1.53 mm2     ``q-t-outline.rst``, ``q-eco-sizing.rst``, ``q20-signoff.txt``
-t12    wheatear_mbg  sign-off          -0.08     -0.16      +0.021  0         16,384 9.00 mm2     ``t12-signoff.txt``
-q21    beam_quad     sign-off (part)   -0.108    -0.21      met     0         0      1.53 mm2     ``q-eco-sizing.rst``
-t13    wheatear_mbg  final (flow)      +0.075    0          +0.023  0         0      9.00 mm2     ``q-eco-sizing.rst``
-q22    beam_quad     final (flow)      -0.335    -3.90      -0.008  0         0      1.53 mm2     ``q-eco-sizing.rst``
-q23    beam_quad     ECO pass 2        -0.422    -0.92      -0.020  0         n/r    1.53 mm2     ``q-eco-sizing.rst``
-t14    wheatear_mbg  sign-off          +0.096    0          +0.022  0         0      9.00 mm2     ``q-eco-sizing.rst``, ``t14-signoff.txt``
-q24    beam_quad     sign-off          -0.087    -0.16      -0.008  0         0      1.53 mm2     ``q-eco-sizing.rst``, ``q24-signoff.txt``
-q26    beam_quad     sign-off          -0.031    -0.08      met     0         0      1.53 mm2     ``q-eco-ports.rst``, ``q26-signoff.txt``
-q27    beam_quad     final (flow)      -0.161    -1.34      -0.028  0         0      1.53 mm2     ``q-eco-ports.rst``
-q28    beam_quad     sign-off          +0.009    0          -0.009  0         0      1.53 mm2     ``q-eco-ports.rst``, ``q28-signoff.txt``
-q29    beam_quad     sign-off          +0.022    0          +0.007  0         0      1.53 mm2     ``q-eco-ports.rst``, ``q29-signoff.txt``
-t14    wheatear_mbg  sign-off on q29   +0.096    0          +0.022  0         0      9.00 mm2     ``t14-q29-signoff.txt``
-=====  ============  ================  ========  =========  ======  ========  =====  ===========  ====================================
+=====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
+run    level         stage reached     WNS (ns)  TNS (ns)   hold    overflow  DRC     area (um2)   record
+=====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
+q1     beam_quad     global placement  -3.72     -1,748     n/r     n/r       n/r     1.53 mm2     ``q-placement-timing.rst``
+q2     beam_quad     global placement  -2.13     -74.9      n/r     n/r       n/r     1.53 mm2     ``q-placement-timing.rst``
+q3     beam_quad     global placement  -1.99     -78.4      n/r     n/r       n/r     1.53 mm2     ``q-placement-timing.rst``
+q4     beam_quad     global placement  -0.41     -10.9      n/r     n/r       n/r     1.53 mm2     ``q-placement-timing.rst``
+q5     beam_quad     global placement  -0.43     -22.7      n/r     n/r       n/r     1.53 mm2     ``t-top-placement.rst``
+q6     beam_quad     global placement  +0.05     0          n/r     n/r       n/r     1.53 mm2     ``q-placement-timing.rst``
+t1     wheatear_mbg  global placement  -13.26    -41,160    n/r     n/r       n/r     9.02 mm2     ``t-top-placement.rst``
+t2     wheatear_mbg  global placement  -3.70     -12.4      n/r     n/r       n/r     9.02 mm2     ``t-top-placement.rst``
+t3     wheatear_mbg  global placement  +0.01     0          n/r     n/r       n/r     9.02 mm2     ``t-top-placement.rst``
+t4     wheatear_mbg  global placement  -0.16     -0.37      n/r     n/r       n/r     9.02 mm2     ``t-top-placement.rst``
+q7     beam_quad     detailed route    +0.29     0          -0.73   0         0       1.53 mm2     ``q-first-routed.rst``
+q8     beam_quad     sign-off          -1.90     -232.7     +0.010  0         0       1.53 mm2     ``q-first-routed.rst``, ``q8-signoff.txt``
+t5     wheatear_mbg  clock tree        n/r       n/r        n/r     n/r       n/r     9.02 mm2     ``t-top-clock-route.rst``
+t6     wheatear_mbg  clock tree        n/r       n/r        n/r     n/r       n/r     9.02 mm2     ``t-top-clock-route.rst``
+t7     wheatear_mbg  global route      -0.53     -1.73      +0.06   559       n/r     9.02 mm2     ``t-top-clock-route.rst``
+t8     wheatear_mbg  global route      -0.30     -0.62      +0.076  0         n/r     9.02 mm2     ``t-top-clock-route.rst``
+q9a    beam_quad     global route      -0.78     -25.9      -0.070  0         n/r     1.53 mm2     ``q-corner-rc.rst``
+q9c    beam_quad     global route      -1.43     -209       -0.352  0         n/r     1.53 mm2     ``q-corner-rc.rst``
+q9d    beam_quad     sign-off          -1.63     -131.5     -0.021  0         0       1.53 mm2     ``q-corner-rc.rst``, ``q9-signoff.txt``
+t9     wheatear_mbg  sign-off          -0.54     -7.34      +0.010  0         0       9.01 mm2     ``t-top-routed.rst``, ``t9-signoff.txt``
+q10    beam_quad     placement         -0.77     -29.9      n/r     n/r       n/r     1.53 mm2     ``q-strip-detours.rst``
+q11    beam_quad     placement         -1.23     -57.0      n/r     n/r       n/r     1.53 mm2     ``q-strip-detours.rst``
+q12    beam_quad     clock tree        -0.44     -13.1      n/r     >0        n/r     1.53 mm2     ``q-strip-detours.rst``
+q13    beam_quad     placement         -0.29     -1.32      n/r     n/r       n/r     1.53 mm2     ``q-strip-detours.rst``
+q14    beam_quad     clock tree        -0.18     -1.55      n/r     >0        n/r     1.53 mm2     ``q-strip-detours.rst``
+q15    beam_quad     clock tree        0.00      0          +0.018  n/r       n/r     1.53 mm2     ``q-strip-detours.rst``
+q16    beam_quad     global route      -0.26     -10.5      -0.217  0         n/r     1.53 mm2     ``q-strip-detours.rst``
+q17    beam_quad     sign-off          -0.41     -15.4      -0.196  0         0       1.53 mm2     ``q-strip-detours.rst``, ``q17-signoff.txt``
+t10    wheatear_mbg  sign-off          -0.31     -0.90      +0.012  0         0       9.01 mm2     ``t-top-routed.rst``, ``t10-signoff.txt``
+q19    beam_quad     sign-off          -0.38     -4.06      -0.003  0         0       1.53 mm2     ``q-t-outline.rst``, ``q19-signoff.txt``
+t11    wheatear_mbg  final (flow)      +0.020    0          +0.019  0         0       9.00 mm2     ``q-t-outline.rst``
+q20a   beam_quad     global route      n/r       n/r        n/r     2,141     n/r     1.53 mm2     ``q-t-outline.rst``
+q20b   beam_quad     global route      n/r       n/r        n/r     2,864     n/r     1.53 mm2     ``q-t-outline.rst``
+q20c   beam_quad     clock tree        -0.06     -0.17      -0.033  >0        n/r     1.53 mm2     ``q-t-outline.rst``
+q20d   beam_quad     global route      -1.39     -5.76      -0.047  0         n/r     1.53 mm2     ``q-t-outline.rst``
+q20    beam_quad     sign-off          -0.13     -0.38      +0.004  0         0       1.53 mm2     ``q-t-outline.rst``, ``q-eco-sizing.rst``, ``q20-signoff.txt``
+t12    wheatear_mbg  sign-off          -0.08     -0.16      +0.021  0         16,384  9.00 mm2     ``t12-signoff.txt``
+q21    beam_quad     sign-off (part)   -0.108    -0.21      met     0         0       1.53 mm2     ``q-eco-sizing.rst``
+t13    wheatear_mbg  final (flow)      +0.075    0          +0.023  0         0       9.00 mm2     ``q-eco-sizing.rst``
+q22    beam_quad     final (flow)      -0.335    -3.90      -0.008  0         0       1.53 mm2     ``q-eco-sizing.rst``
+q23    beam_quad     ECO pass 2        -0.422    -0.92      -0.020  0         n/r     1.53 mm2     ``q-eco-sizing.rst``
+t14    wheatear_mbg  sign-off          +0.096    0          +0.022  0         0       9.00 mm2     ``q-eco-sizing.rst``, ``t14-signoff.txt``
+q24    beam_quad     sign-off          -0.087    -0.16      -0.008  0         0       1.53 mm2     ``q-eco-sizing.rst``, ``q24-signoff.txt``
+q26    beam_quad     sign-off          -0.031    -0.08      met     0         0       1.53 mm2     ``q-eco-ports.rst``, ``q26-signoff.txt``
+q27    beam_quad     final (flow)      -0.161    -1.34      -0.028  0         0       1.53 mm2     ``q-eco-ports.rst``
+q28    beam_quad     sign-off          +0.009    0          -0.009  0         0       1.53 mm2     ``q-eco-ports.rst``, ``q28-signoff.txt``
+q29    beam_quad     sign-off          +0.022    0          +0.007  0         0       1.53 mm2     ``q-eco-ports.rst``, ``q29-signoff.txt``
+t14    wheatear_mbg  sign-off on q29   +0.096    0          +0.022  0         0       9.00 mm2     ``t14-q29-signoff.txt``
+=====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
 The ``q7`` slack of +0.29 ns came from an extraction in a session that read the routed database back, which gives far

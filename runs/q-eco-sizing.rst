@@ -218,14 +218,14 @@ cells (150 port registers, 160 port buffers, 900 pass-through buffers) alone, at
 unplaced, then held them while the rest spread round them by incremental global placement. Judged at placement
 against ``q20``'s placed database:
 
-==============================================  ============  ============
-figure (placement)                              ``q20``       ``q25p``
-==============================================  ============  ============
-own-slot output buffers over 50 um from the pin  74 of 81      74 of 81
-own-slot output buffers over 100 um              9             8
-input buffers over 100 um                        69 of 276     60 of 276
-setup WNS (ns, placement wires)                  -0.008        -0.007
-==============================================  ============  ============
+===============================================  =========  =========
+figure (placement)                               ``q20``    ``q25p``
+===============================================  =========  =========
+own-slot output buffers over 50 um from the pin  74 of 81   74 of 81
+own-slot output buffers over 100 um              9          8
+input buffers over 100 um                        69 of 276  60 of 276
+setup WNS (ns, placement wires)                  -0.008     -0.007
+===============================================  =========  =========
 
 It changed nothing that matters. Legalized alone, the port cells already stood up to 117 um from their pins (106,575 um
 of displacement in all). The cause is the pin stack itself: 600 pins on 516 um of the west edge (186 to 702 um), so

@@ -1,6 +1,6 @@
-==========================
+====================
 Spectrum path timing
-==========================
+====================
 
 The spectrum path of a partition takes one beam sample every 8 cycles and turns each stream's
 window into 128 quantized bins. It has three blocks in a row: the dechirp (``quad_dechirp``), the

@@ -1,6 +1,6 @@
-=======================
+======================
 Wheatear-MBG interface
-=======================
+======================
 
 This document gives what is seen at the ports of ``wheatear_mbg`` and of the partition ``beam_quad``, and every register.
 The function behind them is in the specification (the design document).

@@ -1,6 +1,6 @@
-=====================
+===================
 Wheatear-MBG design
-=====================
+===================
 
 Wheatear-MBG is the beamforming gateway of the payload chip. It takes element samples of a 4x4 antenna array from the
 channelizer, forms 16 beams in each of two channels, detects chirp-spread-spectrum packets in every beam, groups the copies

@@ -1,6 +1,6 @@
-==================================================================
+=================================================================
 beam_quad: corner parasitics, reset trees and lockup latches (q9)
-==================================================================
+=================================================================
 
 Run ``q8`` signed off with setup -1.90 ns, while the flow's own report on the SPEF of its routing session read
 -1.28 ns. Run ``q9`` looks for the cause of that gap and of the other misses of ``q8`` (recovery, clock slew at the

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Partition ECO: sizing on the routed database (``q20``)
-=====================================================
+======================================================
 
 ``q20`` routed on Metal2 to Metal5 with no overflow, but the routed database read far worse than its global route.
 The ECO stage's first timing report, on the routing session's extraction at slow:

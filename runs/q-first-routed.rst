@@ -1,6 +1,6 @@
-===============================================
+================================================
 beam_quad first routed pass: SRAM clocks (q7-q8)
-===============================================
+================================================
 
 Run ``q7`` took the partition through scan stitching, the clock tree, global and detailed routing for the first time.
 It routed with no violation in 24.6 minutes on 8 threads, and setup met on the extracted wires, but hold failed by

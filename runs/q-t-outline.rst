@@ -1,6 +1,6 @@
-==================================================================
+============================================================
 The taller outline: partition q19 and top t11 (global route)
-==================================================================
+============================================================
 
 The assembly of runs up to ``t10`` was 7.12 x 1.27 mm (5.62:1), since the square partition (1236 x 1236 um) set its
 height and the head had grown to about 55,000 cells. The requirements ask for about 4.5:1. The partition now stands

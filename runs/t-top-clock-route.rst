@@ -1,6 +1,6 @@
-=================================================
+====================================================
 wheatear_mbg clock spine and channel routing (t5-t7)
-=================================================
+====================================================
 
 Runs ``t5`` to ``t7`` took the assembly through its first clock trees and global routes, on timing views of the
 partition written from its clock-tree stage (run ``q8`` before routing). They are trial runs in a scratch folder, so

@@ -1,6 +1,6 @@
-=====================================================
+====================================================
 wheatear_mbg: layer shares and detailed routing (t9)
-=====================================================
+====================================================
 
 Run ``t8`` stopped in detailed routing with 12,995 violations after three iterations, 80 minutes in. Run ``t9``
 builds the top again from its floorplan, on the same routed views of the partition (``q8``), with the partition's

@@ -119,8 +119,9 @@ The release build so far, in a fresh clone with its own empty build folder, at 8
   since.
 - The clone was then moved to `e3188df`. The partition's ECO, final stage, GDS and views were rebuilt there. Its final
   DEF and slow timing view are byte-identical to `q29`'s.
-- The top then started from synthesis, on the flow of `e3188df`. At this landing it had reached RELEASE_STAGE and was
-  still running.
+- The top then started from synthesis, on the flow of `e3188df`. At this landing it had finished detailed routing
+  (no violation left after two antenna rounds) and its ECO had begun. The stop of this session ends that ECO, and
+  the next part starts from it.
 
 Nothing of the release is signed off yet. Its top is a new build of the top flow, not `t14`, so its figures may differ
 from those above.

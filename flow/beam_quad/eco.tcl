@@ -94,4 +94,24 @@ set eco_hold_swap_setup_margin 0.05
 # own_dn[60]_reg/D read +0.003 ns of hold in the second pass and -0.009 ns at sign-off
 set eco_passes 3
 
+# Clock balance on the routed extraction (flat timing of t14 with q29: 0.933 ns of skew across the levels, limit 0.6).
+# The partition's registers arrived from 1.805 to 2.405 ns at slow on q29's final extraction (median 2.083): the 198
+# registers over 2.25 ns hang on 31 leaves whose parents stand 150 to 350 um south of them. Leaves whose registers
+# arrive over 0.15 ns after the median get a new branch at their centroid, fed from a tree buffer within 200 um
+# through a delay cell where one is needed, and the second pass trims each branch to within 0.06 ns of the median
+# on its routes. The early end, 1.805 ns, is the own-slot output registers that this ECO clocks early for their
+# setup, so 0.15 ns after the median leaves the registers a spread of about 0.43 ns.
+set eco_leaf_balance {
+  leaves {^clkbuf_leaf_[0-9]+_clk_core_regs$}
+  nodes {^clkbuf_[0-9]+_[0-9]+_[0-9]+_clk_core_regs$}
+  late 0.15
+  radius 200
+  branch_cell sg13g2_buf_16
+  tolerance 0.06
+}
+# SRAM clock pins more than 0.27 ns ahead of the median get a delay cell ahead of their tap, where their read and
+# write paths keep their slack: in flat timing of t14 with q29 the SRAMs came 0.16 to 0.43 ns ahead of the partition's
+# mean, and u_quad2's u_fft.u_delay0 set the early end of the whole skew
+set eco_sram_floor 0.27
+
 eco_level $::env(LEVEL_DIR) $macros

@@ -239,6 +239,39 @@ proc eco_pass {level_dir pass} {
     incr changed [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
   }
 
+  # Clock balance on this pass's extraction: new branches for late leaves and delay for early SRAM taps on the
+  # first pass, their trim on the second, the spine's trim on both
+  global eco_leaf_balance eco_sram_floor eco_spine_trim
+  if {[info exists eco_leaf_balance] && $pass <= 2} {
+    set report $level_dir/reports/eco_clock_balance.txt
+    if {$pass == 1} {
+      close [open $report w]
+      dict with eco_leaf_balance {
+        incr changed [rebranch_late_leaves clk_core $leaves $nodes $late $radius $branch_cell $report 0]
+      }
+      if {[info exists eco_sram_floor]} {
+        incr changed [delay_early_srams clk_core $::sram_masters $eco_sram_floor $eco_sizing_margin $report]
+      }
+      # The first pass only balances the clock: the new branches are routed, and timing is repaired on their
+      # extraction in the passes after
+      puts "eco pass $pass: $changed clock edits"
+      reroute_changed_cells $level_dir $before
+      return [expr {max($changed, 1)}]
+    } else {
+      incr changed [trim_branches clk_core [dict get $eco_leaf_balance tolerance] $report]
+    }
+  }
+  if {![info exists eco_leaf_balance] && $pass == 1} { close [open $level_dir/reports/eco_clock_balance.txt w] }
+  if {[info exists eco_spine_trim] && $pass <= 2 && [info exists clock_spine_master]} {
+    incr changed [trim_clock_spine clk_core [block_clock_latency $clock_spine_latency] $eco_spine_trim \
+      {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} \
+      $level_dir/reports/eco_clock_balance.txt]
+  }
+  if {[info exists eco_sram_floor] && $pass <= 2 && !([info exists eco_leaf_balance] && $pass == 1)} {
+    incr changed [delay_early_srams clk_core $::sram_masters $eco_sram_floor $eco_sizing_margin \
+      $level_dir/reports/eco_clock_balance.txt]
+  }
+
   if {$pass == 1 && [info exists eco_port_buffer_ports]} {
     incr changed [move_port_buffers $eco_port_buffer_ports $level_dir/reports/eco_port_buffers.txt]
   }
@@ -1040,4 +1073,502 @@ proc reroute_changed_cells {level_dir before} {
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   global antenna_rounds
   repair_routed_antennas $level_dir $antenna_rounds
+}
+
+# Clock balance on the routed extraction
+set ::eco_clock_cells 0
+#
+# The tree builder balances its branches on placement wires, and the routes unbalance them: in q29's routed
+# database the partition's registers arrive from 1.805 to 2.405 ns at slow (median 2.083), and the 198 registers
+# over 2.25 ns hang on 31 leaves whose level-6 buffers stand 150 to 350 um away, south of the leaves, so that one
+# routed stage takes 0.27 to 0.32 ns (probe of q29's final database). Flat timing of t14 with q29 reads 0.933 ns of
+# skew across the levels against the limit of 0.6. These edits work on the extraction that the ECO reads, and a
+# later pass judges them on the extraction of their own routes.
+
+# The registers' clock arrivals at slow, in ns, as the port budgets count them, by pin object
+proc register_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins { dict set times $pin [expr {[dict get $corners slow] * 1e9}] }
+  return $times
+}
+
+# Mid arrival at slow, in ns, of the rising clock at a pin object, as the port budgets measure it
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get [lindex [dict values $times] 0] slow] * 1e9}]
+}
+
+proc inst_pin_arrival {inst pin} {
+  return [pin_arrival [get_pins [$inst getName]/$pin]]
+}
+
+proc median_of {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { incr loads }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# A cell of the master ahead of one input pin, at the pin's cell (the legalizer moves it), on a clock net of its
+# own. Returns the instance.
+proc insert_ahead {iterm master_name name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "insert_ahead: no master $master_name" }
+  set net [$iterm getNet]
+  set owner [$iterm getInst]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [$owner getLocation] x y
+  $inst setLocation $x $y
+  $inst setOrient [$owner getOrient]
+  $inst setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block ${name}_clock]
+  $driven setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $driven
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $driven
+  lappend ::eco_rewired_nets $net $driven
+  return $inst
+}
+
+# Undoes insert_ahead
+proc remove_ahead {inst iterm} {
+  set driven [[$inst findITerm X] getNet]
+  set net [[$inst findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  $iterm connect $net
+  set ::eco_rewired_nets [lsearch -all -inline -not -exact $::eco_rewired_nets $driven]
+  odb::dbNet_destroy $driven
+}
+
+# Worst setup and hold slack, in seconds, of the paths into and out of a set of cells (registers or SRAMs), named as
+# the database names them
+proc cells_slacks {names} {
+  set setup 1.0
+  set hold 1.0
+  foreach name $names {
+    set pins [get_pins -quiet -filter "direction == input" $name/*]
+    foreach delay {max min} {
+      set worst 1.0
+      foreach path_end [find_timing_paths -path_delay $delay -from [get_cells $name] -group_path_count 1] {
+        set worst [expr {min($worst, [$path_end slack])}]
+      }
+      if {[llength $pins]} {
+        foreach path_end [find_timing_paths -path_delay $delay -to $pins -group_path_count 1 -endpoint_path_count 1] {
+          set worst [expr {min($worst, [$path_end slack])}]
+        }
+      }
+      if {$delay eq "max"} { set setup [expr {min($setup, $worst)}] } else { set hold [expr {min($hold, $worst)}] }
+    }
+  }
+  return [list $setup $hold]
+}
+
+# An edit stands where the cells it touches keep their setup and hold slack, or the margin where they had more
+proc edit_keeps_slack {before after setup_margin hold_margin} {
+  lassign $before setup hold
+  lassign $after new_setup new_hold
+  return [expr {$new_setup >= min($setup, $setup_margin * 1e-9) - 1e-12 && $new_hold >= min($hold, $hold_margin * 1e-9) - 1e-12}]
+}
+
+# Slow-corner delay of each delay master, in ns, driving a clock buffer's input: the delay cells from the kit's slow
+# tables at an input slew of 0.1 ns and 0.03 pF, and sg13g2_buf_4 as a probe on q29's final database read it ahead of
+# a branch (0.05 to 0.11 ns on unrouted nets). The first guess for a branch's delay, which the next pass corrects.
+set ::eco_delay_estimates {sg13g2_buf_4 0.12 sg13g2_dlygate4sd1_1 0.37 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.75}
+
+# Late leaves of the register tree get a new branch: the leaves of one parent whose registers arrive more than
+# `late` ns after the registers' median are driven by a new buffer at their centroid, which takes its clock
+# from the tree buffer within `radius` um (with room under the fanout limit) whose arrival, with a delay cell
+# where one is needed, brings them nearest the median. With guard set, a branch stands only where the registers of
+# its leaves keep their slack or the margins on the timer's view, in which the new nets have no wires yet: on q29's
+# final database that view put five branches 0.2 to 0.5 ns ahead of their predicted arrival and undid them for hold
+# (probe), so the partition's ECO builds the branches without it, routes them and repairs timing on their
+# extraction. Leaves and tree buffers are named by the patterns. Returns the number of branches.
+proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_cell report {guard 1}} {
+  set block [ord::get_db_block]
+  set out [open $report a]
+  set times [register_arrivals $clock]
+  set target [median_of [dict values $times]]
+  puts $out [format "registers %d, median %.3f ns, late over %.3f ns" [dict size $times] $target [expr {$target + $late}]]
+
+  # Leaves and the arrivals of their registers
+  set leaf_times {}
+  set leaf_registers {}
+  dict for {pin time} $times {
+    lassign [sta::sta_to_db_pin $pin] iterm
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![regexp $leaf_pattern [$driver getName]]} continue
+    dict lappend leaf_times [$driver getName] $time
+    dict lappend leaf_registers [$driver getName] [[$iterm getInst] getName]
+  }
+
+  # Late leaves by parent
+  set groups {}
+  dict for {name list} $leaf_times {
+    set mean [mean_of $list]
+    if {$mean <= $target + $late} continue
+    set leaf [$block findInst $name]
+    set parent [net_driver [[$leaf findITerm A] getNet]]
+    if {$parent eq ""} continue
+    dict lappend groups [$parent getName] [list $leaf $mean]
+  }
+
+  # Tree buffers that can feed a branch
+  set nodes {}
+  foreach inst [$block getInsts] {
+    if {![regexp $node_pattern [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [net_loads $net] > 6} continue
+    lappend nodes $inst
+  }
+
+  set branches 0
+  set index 0
+  set fed {}
+  dict for {parent_name entries} $groups {
+    set xs {}
+    set ys {}
+    set leaf_delay {}
+    set registers {}
+    set means {}
+    foreach entry $entries {
+      lassign $entry leaf mean
+      lassign [$leaf getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend means $mean
+      lappend leaf_delay [expr {[inst_pin_arrival $leaf X] - [inst_pin_arrival $leaf A]}]
+      lappend registers {*}[dict get $leaf_registers [$leaf getName]]
+    }
+    set cx [expr {round([mean_of $xs])}]
+    set cy [expr {round([mean_of $ys])}]
+    # Branch buffer and its short wires to the leaves, as a level of the tree takes (q29: 0.12 to 0.13 ns), and the
+    # leaves' own buffers as they are
+    set downstream [expr {0.15 + [mean_of $leaf_delay]}]
+
+    # The feed: a tree buffer and a delay cell (or none), the pair that lands nearest the median, with the wire
+    # from the feed to the centroid at 0.6 ns a millimetre (q29: a routed clock stage of 280 um took 0.22 ns)
+    set best ""
+    set best_cost 1e9
+    foreach node $nodes {
+      if {[net_loads [[$node findITerm X] getNet]] > 6} continue
+      # Two new branches at most on one tree buffer, whose own subtree takes the load of their wires
+      if {[dict exists $fed [$node getName]] && [dict get $fed [$node getName]] >= 2} continue
+      lassign [$node getLocation] nx ny
+      set distance [expr {[ord::dbu_to_microns [expr {abs($nx - $cx) + abs($ny - $cy)}]] / 1000.0}]
+      if {$distance * 1000.0 > $radius} continue
+      set arrival [inst_pin_arrival $node X]
+      foreach {master delay} [concat {none 0.0} $::eco_delay_estimates] {
+        set predicted [expr {$arrival + 0.6 * $distance + $delay + $downstream}]
+        set cost [expr {abs($predicted - $target) + 0.1 * $distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $node $master $predicted $distance]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts $out [format "%s: %d late leaves, no tree buffer within %.0f um" $parent_name [llength $entries] $radius]
+      continue
+    }
+    lassign $best node master predicted distance
+    if {$predicted > [mean_of $means] - 0.05} {
+      puts $out [format "%s: %d late leaves at %.3f ns, the best feed %s gives %.3f ns" $parent_name [llength $entries] \
+        [mean_of $means] [$node getName] $predicted]
+      continue
+    }
+
+    set before [cells_slacks $registers]
+    set name eco_branch_$index
+    incr index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] $name]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block ${name}_clock]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm X] connect $branch_net
+    set feed_net [[$node findITerm X] getNet]
+    [$buffer findITerm A] connect $feed_net
+    set moved {}
+    foreach entry $entries {
+      set leaf [lindex $entry 0]
+      set input [$leaf findITerm A]
+      set old [$input getNet]
+      $input disconnect
+      $input connect $branch_net
+      lappend moved [list $input $old]
+    }
+    set delay_cell ""
+    if {$master ne "none"} {
+      set delay_cell [insert_ahead [$buffer findITerm A] $master ${name}_delay]
+    }
+    set after [cells_slacks $registers]
+    set now [mean_of [lmap entry $entries { inst_pin_arrival [lindex $entry 0] X }]]
+    if {$guard && ![edit_keeps_slack $before $after 0.05 0.03]} {
+      if {$delay_cell ne ""} { remove_ahead $delay_cell [$buffer findITerm A] }
+      foreach item $moved {
+        lassign $item input old
+        $input disconnect
+        $input connect $old
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $branch_net
+      puts $out [format "%s: %d leaves from %.3f to %.3f ns on %s via %s, undone: setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+        $parent_name [llength $entries] [mean_of $means] $now [$node getName] $master \
+        [expr {[lindex $before 0] * 1e9}] [expr {[lindex $after 0] * 1e9}] [expr {[lindex $before 1] * 1e9}] [expr {[lindex $after 1] * 1e9}]]
+      continue
+    }
+    foreach item $moved { lappend ::eco_rewired_nets [lindex $item 1] }
+    dict incr fed [$node getName]
+    lappend ::eco_rewired_nets $feed_net $branch_net
+    puts $out [format "%s: %d leaves (%d registers) from %.3f ns to %s, fed by %s (%.0f um) via %s: predicted %.3f ns, \
+      unrouted %.3f ns; setup %.3f to %.3f ns, hold %.3f to %.3f ns" $parent_name [llength $entries] [llength $registers] \
+      [mean_of $means] $name [$node getName] [expr {$distance * 1000.0}] $master $predicted $now \
+      [expr {[lindex $before 0] * 1e9}] [expr {[lindex $after 0] * 1e9}] [expr {[lindex $before 1] * 1e9}] [expr {[lindex $after 1] * 1e9}]]
+    incr branches
+  }
+  close $out
+  puts "rebranch_late_leaves: $branches new branches"
+  return $branches
+}
+
+# Branches that an earlier pass built are judged on their routes: a branch whose registers arrive more than
+# `tolerance` from the median gets the delay master nearest the delay still missing (one of the same width or
+# narrower, in place), one more delay cell, or loses its delay cell. Returns the number of changes.
+proc trim_branches {clock tolerance report} {
+  set block [ord::get_db_block]
+  set out [open $report a]
+  set times [register_arrivals $clock]
+  set target [median_of [dict values $times]]
+  set changes 0
+  foreach buffer [$block getInsts] {
+    if {![regexp {^eco_branch_[0-9]+$} [$buffer getName]]} continue
+    set leaves {}
+    set registers {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set leaf [$iterm getInst]
+      lappend leaves $leaf
+      foreach sink [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$sink getIoType] eq "INPUT"} { lappend registers [[$sink getInst] getName] }
+      }
+    }
+    set arrivals {}
+    foreach name $registers {
+      set pin [get_pins -quiet $name/CLK]
+      if {$pin ne ""} { lappend arrivals [pin_arrival $pin] }
+    }
+    if {![llength $arrivals]} continue
+    set now [mean_of $arrivals]
+    set error [expr {$now - $target}]
+    set delay_cell [$block findInst [$buffer getName]_delay]
+    if {abs($error) <= $tolerance} {
+      puts $out [format "%s: %d registers at %.3f ns, median %.3f ns: kept" [$buffer getName] [llength $registers] $now $target]
+      continue
+    }
+    # The options: another master for the delay cell (of no greater width), the delay cell out, or one more delay
+    # cell ahead of the branch, each judged by the kit's estimate of its delay
+    set current 0.0
+    set width 1e9
+    if {$delay_cell ne "NULL"} {
+      set current [dict get $::eco_delay_estimates [[$delay_cell getMaster] getName]]
+      set width [[$delay_cell getMaster] getWidth]
+    }
+    set old [expr {$delay_cell eq "NULL" ? "none" : [[$delay_cell getMaster] getName]}]
+    set best ""
+    set best_gap [expr {abs($error)}]
+    foreach {master delay} $::eco_delay_estimates {
+      if {$delay_cell ne "NULL" && [[[ord::get_db] findMaster $master] getWidth] <= $width && $master ne $old} {
+        set gap [expr {abs($error + $delay - $current)}]
+        if {$gap < $best_gap} { set best [list swap $master]; set best_gap $gap }
+      }
+      set gap [expr {abs($error + $delay)}]
+      if {$gap < $best_gap} { set best [list add $master]; set best_gap $gap }
+    }
+    if {$delay_cell ne "NULL" && abs($error - $current) < $best_gap} {
+      set best [list remove none]
+    }
+    if {$best eq ""} {
+      puts $out [format "%s: %d registers at %.3f ns, median %.3f ns: no nearer delay than %s" [$buffer getName] \
+        [llength $registers] $now $target $old]
+      continue
+    }
+    set before [cells_slacks $registers]
+    set input [$buffer findITerm A]
+    lassign $best action master
+    if {$action eq "remove"} {
+      remove_ahead $delay_cell $input
+      lappend ::eco_rewired_nets [$input getNet]
+    } elseif {$action eq "add"} {
+      set ahead [expr {$delay_cell eq "NULL" ? $input : [$delay_cell findITerm A]}]
+      insert_ahead $ahead $master [$buffer getName]_delay[expr {$delay_cell eq "NULL" ? "" : "_[incr ::eco_clock_cells]"}]
+    } else {
+      $delay_cell swapMaster [[ord::get_db] findMaster $master]
+      lappend ::eco_rewired_nets [[$delay_cell findITerm A] getNet] [$input getNet]
+    }
+    set best "$action $master"
+    set after [cells_slacks $registers]
+    puts $out [format "%s: %d registers at %.3f ns, median %.3f ns: delay %s, %s; setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+      [$buffer getName] [llength $registers] $now $target $old $best [expr {[lindex $before 0] * 1e9}] \
+      [expr {[lindex $after 0] * 1e9}] [expr {[lindex $before 1] * 1e9}] [expr {[lindex $after 1] * 1e9}]]
+    incr changes
+  }
+  close $out
+  puts "trim_branches: $changes changes"
+  return $changes
+}
+
+# SRAM clock pins that arrive more than `floor` ns ahead of the registers' median get a delay cell ahead of their
+# tap buffer, the longest that passes the floor by at most 0.1 ns, where the SRAM keeps its slack or the margins (q29's SRAM
+# taps came 0.16 to 0.43 ns ahead of the partition's mean in flat timing of t14, u_fft.u_delay0 the earliest).
+# Returns the number of cells.
+proc delay_early_srams {clock masters floor setup_margin report} {
+  set block [ord::get_db_block]
+  set out [open $report a]
+  set target [median_of [dict values [register_arrivals $clock]]]
+  set wanted [expr {$target - $floor}]
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set name [$inst getName]
+    set clock_pin [$inst findITerm A_CLK]
+    for {set round 1} {$round <= 3} {incr round} {
+      set arrival [inst_pin_arrival $inst A_CLK]
+      set missing [expr {$wanted - $arrival}]
+      if {$missing < 0.1} break
+      set tap [net_driver [$clock_pin getNet]]
+      if {$tap eq ""} break
+      set before [cells_slacks [list $name]]
+      set placed ""
+      set longest_first [lsort -real -decreasing -index 1 [lmap {master delay} $::eco_delay_estimates { list $master $delay }]]
+      foreach pair $longest_first {
+        lassign $pair master delay
+        if {$delay > $missing + 0.1} continue
+        set cell [insert_ahead [$tap findITerm A] $master eco_sram_delay_[incr ::eco_clock_cells]]
+        set after [cells_slacks [list $name]]
+        if {[edit_keeps_slack $before $after $setup_margin 0.03]} { set placed $master; break }
+        remove_ahead $cell [$tap findITerm A]
+      }
+      if {$placed eq ""} {
+        puts $out [format "%s at %.3f ns, floor %.3f ns: no delay cell keeps its slack" $name $arrival $wanted]
+        break
+      }
+      puts $out [format "%s at %.3f ns, floor %.3f ns: %s ahead of %s, now %.3f ns" $name $arrival $wanted $placed \
+        [$tap getName] [inst_pin_arrival $inst A_CLK]]
+      incr cells
+    }
+  }
+  close $out
+  puts "delay_early_srams: $cells delay cells"
+  return $cells
+}
+
+# The spine's taps and the head's root are balanced with delay cells of about 0.12 ns at the least (q29 with t14:
+# the partitions' means 3.918 to 4.073 ns and the head's 3.957 in flat timing, after the ECO's balance left
+# u_quad2 0.167 ns early). Each chain of delay cells is trimmed towards the median of the five means by giving
+# one of its cells another delay master of no greater width, in place, or by taking a cell out, while that
+# brings its mean nearer by over 0.01 ns. Returns the number of changes.
+proc trim_clock_spine {clock block_latency tolerance masters report} {
+  set block [ord::get_db_block]
+  set out [open $report a]
+  set chains {}
+  foreach tap [spine_taps] {
+    dict set chains [$tap getName] [list tap $tap "^[$tap getName]_delay_"]
+  }
+  dict set chains head [list head "" {^head_clock_delay_}]
+
+  proc chain_value {kind tap clock block_latency} {
+    if {$kind eq "head"} { return [expr {[mean_clock_arrival $clock slow]}] }
+    return [expr {[inst_pin_arrival $tap X] + $block_latency}]
+  }
+  set values {}
+  dict for {name chain} $chains {
+    lassign $chain kind tap pattern
+    dict set values $name [chain_value $kind $tap $clock $block_latency]
+  }
+  set target [median_of [dict values $values]]
+  puts $out [format "target %.3f ns: %s" $target [join [lmap {name value} $values { format "%s %.3f" $name $value }]]]
+
+  set changes 0
+  dict for {name chain} $chains {
+    lassign $chain kind tap pattern
+    for {set step 1} {$step <= 4} {incr step} {
+      set value [chain_value $kind $tap $clock $block_latency]
+      set error [expr {$value - $target}]
+      if {abs($error) <= $tolerance} break
+      set cells {}
+      foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} { lappend cells $inst }
+      }
+      set best ""
+      set best_error [expr {abs($error) - 0.01}]
+      foreach cell $cells {
+        set master [$cell getMaster]
+        # A cell out: its delay from input to output comes off
+        set cut [expr {[inst_pin_arrival $cell X] - [inst_pin_arrival $cell A]}]
+        if {abs($error - $cut) < $best_error} {
+          set best [list remove $cell]
+          set best_error [expr {abs($error - $cut)}]
+        }
+        foreach other $masters {
+          set candidate [[ord::get_db] findMaster $other]
+          if {$other eq [$master getName] || [$candidate getWidth] > [$master getWidth]} continue
+          $cell swapMaster $candidate
+          set trial [expr {[chain_value $kind $tap $clock $block_latency] - $target}]
+          $cell swapMaster $master
+          if {abs($trial) < $best_error} {
+            set best [list swap $cell $other]
+            set best_error [expr {abs($trial)}]
+          }
+        }
+      }
+      if {$best eq ""} break
+      lassign $best action cell other
+      set cell_name [$cell getName]
+      set old [[$cell getMaster] getName]
+      if {$action eq "swap"} {
+        $cell swapMaster [[ord::get_db] findMaster $other]
+      } else {
+        set input [[$cell findITerm A] getNet]
+        set output [[$cell findITerm X] getNet]
+        set loads [lsearch -all -inline -not -exact [$output getITerms] [$cell findITerm X]]
+        odb::dbInst_destroy $cell
+        foreach load $loads {
+          $load disconnect
+          $load connect $input
+        }
+        set ::eco_rewired_nets [lsearch -all -inline -not -exact $::eco_rewired_nets $output]
+        odb::dbNet_destroy $output
+        lappend ::eco_rewired_nets $input
+      }
+      puts $out [format "%s at %.3f ns: %s %s (%s)%s, now %.3f ns" $name $value $action $cell_name $old \
+        [expr {$action eq "swap" ? " to $other" : ""}] [chain_value $kind $tap $clock $block_latency]]
+      incr changes
+    }
+  }
+  close $out
+  puts "trim_clock_spine: $changes changes"
+  return $changes
 }

@@ -24,4 +24,13 @@ set eco_setup_paths 200
 set eco_sizing_margin 0.05
 set eco_passes 1
 
+# The spine's delay chains are trimmed to within 0.03 ns of the median of the partitions' and the head's means, by
+# another delay master in place or a cell taken out: in flat timing of t14 with q29 the partitions' means ran from
+# 3.918 to 4.073 ns and the head's was 3.957, since the balance's smallest delay cell is about 0.12 ns
+set eco_spine_trim 0.03
+# The head's SRAM clock pins more than 0.2 ns ahead of the head registers' median get a delay cell ahead of their tap,
+# where their paths keep their slack: flat timing of t14 with q29 read them at 3.541 and 3.567 ns, against the head
+# registers' 3.771 to 4.095 ns
+set eco_sram_floor 0.2
+
 eco_level $::env(LEVEL_DIR) [list $sram_master $quad_lib]

@@ -91,8 +91,9 @@ set eco_hold_swap_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_d
 set eco_hold_swap_setup_margin 0.05
 
 # A second pass judges the rerouted database on its own extraction, and a third the second's reroute: in run q28
-# own_dn[60]_reg/D read +0.003 ns of hold in the second pass and -0.009 ns at sign-off
-set eco_passes 3
+# own_dn[60]_reg/D read +0.003 ns of hold in the second pass and -0.009 ns at sign-off. The clock balance takes the
+# first pass on its own, so four passes give the timing repairs the three of q29.
+set eco_passes 4
 
 # Clock balance on the routed extraction (flat timing of t14 with q29: 0.933 ns of skew across the levels, limit 0.6).
 # The partition's registers arrived from 1.805 to 2.405 ns at slow on q29's final extraction (median 2.083): the 198

@@ -1342,6 +1342,18 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
     }
     foreach item $moved { lappend ::eco_rewired_nets [lindex $item 1] }
     dict incr fed [$node getName]
+    # A parent left with no load goes, since a buffer that drives nothing has no route guide (DRT-0222 in the first
+    # run of this step, at clkbuf_6_30_0_clk_core_regs)
+    set parent [$block findInst $parent_name]
+    set parent_net [[$parent findITerm X] getNet]
+    if {[net_loads $parent_net] == 0} {
+      set parent_input [[$parent findITerm A] getNet]
+      set ::eco_rewired_nets [lsearch -all -inline -not -exact $::eco_rewired_nets $parent_net]
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $parent_net
+      lappend ::eco_rewired_nets $parent_input
+      puts $out "  $parent_name drove only those leaves and was taken out"
+    }
     lappend ::eco_rewired_nets $feed_net $branch_net
     puts $out [format "%s: %d leaves (%d registers) from %.3f ns to %s, fed by %s (%.0f um) via %s: predicted %.3f ns, \
       unrouted %.3f ns; setup %.3f to %.3f ns, hold %.3f to %.3f ns" $parent_name [llength $entries] [llength $registers] \

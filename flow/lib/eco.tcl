@@ -1247,6 +1247,7 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
   set branches 0
   set index 0
   set fed {}
+  if {![info exists ::eco_branches]} { set ::eco_branches {} }
   dict for {parent_name entries} $groups {
     set xs {}
     set ys {}
@@ -1267,6 +1268,16 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
     # Branch buffer and its short wires to the leaves, as a level of the tree takes (q29: 0.12 to 0.13 ns), and the
     # leaves' own buffers as they are
     set downstream [expr {0.15 + [mean_of $leaf_delay]}]
+    # Where every load of the parent is late, the parent itself takes the feed where it stands, since a buffer left
+    # without loads has no route guide (DRT-0222 at clkbuf_6_30_0_clk_core_regs in q30's first run) and taking it
+    # out of the database crashed the timer; from its input on, the stage is as routed
+    set parent [$block findInst $parent_name]
+    set reuse [expr {[net_loads [[$parent findITerm X] getNet]] == [llength $entries]}]
+    if {$reuse} {
+      lassign [$parent getLocation] cx cy
+      set downstream [expr {[mean_of [lmap entry $entries { inst_pin_arrival [lindex $entry 0] X }]] - \
+        [inst_pin_arrival $parent A]}]
+    }
 
     # The feed: a tree buffer and a delay cell (or none), the pair that lands nearest the median, with the wire
     # from the feed to the centroid at 0.6 ns a millimetre (q29: a routed clock stage of 280 um took 0.22 ns)
@@ -1274,8 +1285,10 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
     set best_cost 1e9
     foreach node $nodes {
       if {[net_loads [[$node findITerm X] getNet]] > 6} continue
-      # Two new branches at most on one tree buffer, whose own subtree takes the load of their wires
+      # Two new branches at most on one tree buffer, whose own subtree takes the load of their wires; a parent that
+      # took a new feed in this round feeds no other, since its arrival is not yet known
       if {[dict exists $fed [$node getName]] && [dict get $fed [$node getName]] >= 2} continue
+      if {[lsearch -exact $::eco_branches [$node getName]] >= 0} continue
       lassign [$node getLocation] nx ny
       set distance [expr {[ord::dbu_to_microns [expr {abs($nx - $cx) + abs($ny - $cy)}]] / 1000.0}]
       if {$distance * 1000.0 > $radius} continue
@@ -1301,24 +1314,35 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
     }
 
     set before [cells_slacks $registers]
-    set name eco_branch_$index
-    incr index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] $name]
-    $buffer setLocation $cx $cy
-    $buffer setPlacementStatus PLACED
-    set branch_net [odb::dbNet_create $block ${name}_clock]
-    $branch_net setSigType CLOCK
-    [$buffer findITerm X] connect $branch_net
     set feed_net [[$node findITerm X] getNet]
-    [$buffer findITerm A] connect $feed_net
+    set parent_net [[$parent findITerm X] getNet]
     set moved {}
-    foreach entry $entries {
-      set leaf [lindex $entry 0]
-      set input [$leaf findITerm A]
-      set old [$input getNet]
-      $input disconnect
-      $input connect $branch_net
-      lappend moved [list $input $old]
+    set old_input ""
+    if {$reuse} {
+      set name $parent_name
+      set buffer $parent
+      set branch_net $parent_net
+      set old_input [[$parent findITerm A] getNet]
+      [$parent findITerm A] disconnect
+      [$parent findITerm A] connect $feed_net
+    } else {
+      set name eco_branch_$index
+      incr index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] $name]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      set branch_net [odb::dbNet_create $block ${name}_clock]
+      $branch_net setSigType CLOCK
+      [$buffer findITerm X] connect $branch_net
+      [$buffer findITerm A] connect $feed_net
+      foreach entry $entries {
+        set leaf [lindex $entry 0]
+        set input [$leaf findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $branch_net
+        lappend moved [list $input $old]
+      }
     }
     set delay_cell ""
     if {$master ne "none"} {
@@ -1328,32 +1352,27 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
     set now [mean_of [lmap entry $entries { inst_pin_arrival [lindex $entry 0] X }]]
     if {$guard && ![edit_keeps_slack $before $after 0.05 0.03]} {
       if {$delay_cell ne ""} { remove_ahead $delay_cell [$buffer findITerm A] }
-      foreach item $moved {
-        lassign $item input old
-        $input disconnect
-        $input connect $old
+      if {$old_input ne ""} {
+        [$parent findITerm A] disconnect
+        [$parent findITerm A] connect $old_input
+      } else {
+        foreach item $moved {
+          lassign $item input old
+          $input disconnect
+          $input connect $old
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch_net
       }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $branch_net
       puts $out [format "%s: %d leaves from %.3f to %.3f ns on %s via %s, undone: setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
         $parent_name [llength $entries] [mean_of $means] $now [$node getName] $master \
         [expr {[lindex $before 0] * 1e9}] [expr {[lindex $after 0] * 1e9}] [expr {[lindex $before 1] * 1e9}] [expr {[lindex $after 1] * 1e9}]]
       continue
     }
     foreach item $moved { lappend ::eco_rewired_nets [lindex $item 1] }
+    if {$old_input ne ""} { lappend ::eco_rewired_nets $old_input }
+    lappend ::eco_branches $name
     dict incr fed [$node getName]
-    # A parent left with no load goes, since a buffer that drives nothing has no route guide (DRT-0222 in the first
-    # run of this step, at clkbuf_6_30_0_clk_core_regs)
-    set parent [$block findInst $parent_name]
-    set parent_net [[$parent findITerm X] getNet]
-    if {[net_loads $parent_net] == 0} {
-      set parent_input [[$parent findITerm A] getNet]
-      set ::eco_rewired_nets [lsearch -all -inline -not -exact $::eco_rewired_nets $parent_net]
-      odb::dbInst_destroy $parent
-      odb::dbNet_destroy $parent_net
-      lappend ::eco_rewired_nets $parent_input
-      puts $out "  $parent_name drove only those leaves and was taken out"
-    }
     lappend ::eco_rewired_nets $feed_net $branch_net
     puts $out [format "%s: %d leaves (%d registers) from %.3f ns to %s, fed by %s (%.0f um) via %s: predicted %.3f ns, \
       unrouted %.3f ns; setup %.3f to %.3f ns, hold %.3f to %.3f ns" $parent_name [llength $entries] [llength $registers] \
@@ -1366,17 +1385,19 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
   return $branches
 }
 
-# Branches that an earlier pass built are judged on their routes: a branch whose registers arrive more than
+# Branches that an earlier pass of this session built (their buffers listed in ::eco_branches) are judged on their
+# routes: a branch whose registers arrive more than
 # `tolerance` from the median gets the delay master nearest the delay still missing (one of the same width or
-# narrower, in place), one more delay cell, or loses its delay cell. Returns the number of changes.
+# narrower, in place) or one more delay cell. Returns the number of changes.
 proc trim_branches {clock tolerance report} {
   set block [ord::get_db_block]
   set out [open $report a]
   set times [register_arrivals $clock]
   set target [median_of [dict values $times]]
   set changes 0
-  foreach buffer [$block getInsts] {
-    if {![regexp {^eco_branch_[0-9]+$} [$buffer getName]]} continue
+  if {![info exists ::eco_branches]} { set ::eco_branches {} }
+  foreach branch_name $::eco_branches {
+    set buffer [$block findInst $branch_name]
     set leaves {}
     set registers {}
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
@@ -1400,8 +1421,9 @@ proc trim_branches {clock tolerance report} {
       puts $out [format "%s: %d registers at %.3f ns, median %.3f ns: kept" [$buffer getName] [llength $registers] $now $target]
       continue
     }
-    # The options: another master for the delay cell (of no greater width), the delay cell out, or one more delay
-    # cell ahead of the branch, each judged by the kit's estimate of its delay
+    # The options: another master for the delay cell (of no greater width) or one more delay cell ahead of the
+    # branch, each judged by the kit's estimate of its delay. No cell is taken out: destroying a cell whose nets carry
+    # extracted parasitics crashed the timer (q30's second run).
     set current 0.0
     set width 1e9
     if {$delay_cell ne "NULL"} {
@@ -1419,9 +1441,6 @@ proc trim_branches {clock tolerance report} {
       set gap [expr {abs($error + $delay)}]
       if {$gap < $best_gap} { set best [list add $master]; set best_gap $gap }
     }
-    if {$delay_cell ne "NULL" && abs($error - $current) < $best_gap} {
-      set best [list remove none]
-    }
     if {$best eq ""} {
       puts $out [format "%s: %d registers at %.3f ns, median %.3f ns: no nearer delay than %s" [$buffer getName] \
         [llength $registers] $now $target $old]
@@ -1430,10 +1449,7 @@ proc trim_branches {clock tolerance report} {
     set before [cells_slacks $registers]
     set input [$buffer findITerm A]
     lassign $best action master
-    if {$action eq "remove"} {
-      remove_ahead $delay_cell $input
-      lappend ::eco_rewired_nets [$input getNet]
-    } elseif {$action eq "add"} {
+    if {$action eq "add"} {
       set ahead [expr {$delay_cell eq "NULL" ? $input : [$delay_cell findITerm A]}]
       insert_ahead $ahead $master [$buffer getName]_delay[expr {$delay_cell eq "NULL" ? "" : "_[incr ::eco_clock_cells]"}]
     } else {
@@ -1500,8 +1516,8 @@ proc delay_early_srams {clock masters floor setup_margin report} {
 # The spine's taps and the head's root are balanced with delay cells of about 0.12 ns at the least (q29 with t14:
 # the partitions' means 3.918 to 4.073 ns and the head's 3.957 in flat timing, after the ECO's balance left
 # u_quad2 0.167 ns early). Each chain of delay cells is trimmed towards the median of the five means by giving
-# one of its cells another delay master of no greater width, in place, or by taking a cell out, while that
-# brings its mean nearer by over 0.01 ns. Returns the number of changes.
+# one of its cells another delay master of no greater width, in place, while that brings its mean nearer by over
+# 0.01 ns. Returns the number of changes.
 proc trim_clock_spine {clock block_latency tolerance masters report} {
   set block [ord::get_db_block]
   set out [open $report a]
@@ -1538,12 +1554,8 @@ proc trim_clock_spine {clock block_latency tolerance masters report} {
       set best_error [expr {abs($error) - 0.01}]
       foreach cell $cells {
         set master [$cell getMaster]
-        # A cell out: its delay from input to output comes off
-        set cut [expr {[inst_pin_arrival $cell X] - [inst_pin_arrival $cell A]}]
-        if {abs($error - $cut) < $best_error} {
-          set best [list remove $cell]
-          set best_error [expr {abs($error - $cut)}]
-        }
+        # No cell is taken out: destroying a cell whose nets carry extracted parasitics crashed the timer (q30's
+        # second run, in the partition's clock balance)
         foreach other $masters {
           set candidate [[ord::get_db] findMaster $other]
           if {$other eq [$master getName] || [$candidate getWidth] > [$master getWidth]} continue
@@ -1560,21 +1572,7 @@ proc trim_clock_spine {clock block_latency tolerance masters report} {
       lassign $best action cell other
       set cell_name [$cell getName]
       set old [[$cell getMaster] getName]
-      if {$action eq "swap"} {
-        $cell swapMaster [[ord::get_db] findMaster $other]
-      } else {
-        set input [[$cell findITerm A] getNet]
-        set output [[$cell findITerm X] getNet]
-        set loads [lsearch -all -inline -not -exact [$output getITerms] [$cell findITerm X]]
-        odb::dbInst_destroy $cell
-        foreach load $loads {
-          $load disconnect
-          $load connect $input
-        }
-        set ::eco_rewired_nets [lsearch -all -inline -not -exact $::eco_rewired_nets $output]
-        odb::dbNet_destroy $output
-        lappend ::eco_rewired_nets $input
-      }
+      $cell swapMaster [[ord::get_db] findMaster $other]
       puts $out [format "%s at %.3f ns: %s %s (%s)%s, now %.3f ns" $name $value $action $cell_name $old \
         [expr {$action eq "swap" ? " to $other" : ""}] [chain_value $kind $tap $clock $block_latency]]
       incr changes

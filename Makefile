@@ -127,7 +127,7 @@ $(QUAD)/final.gds: $(QUAD)/final.odb scripts/def2gds.py
 # Hand-off views of the routed block: an abstract, and one timing view per corner, each written in a
 # session of its own, because with several corners loaded every view gets the slow clock-to-output
 $(QUAD)/views.key: $(QUAD)/final.key FORCE
-	$(call stage_key,stage=final,$(QUAD)/final.key flow/beam_quad/views.tcl)
+	$(call stage_key,stage=final,$(QUAD)/final.key flow/beam_quad/views.tcl constraints/beam_quad_view_slews.tcl)
 
 $(QUAD)/views.done: $(QUAD)/views.key | $(QUAD)/final.odb
 	@for corner in $(VIEW_CORNERS); do \

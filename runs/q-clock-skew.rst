@@ -101,3 +101,48 @@ The next run rebuilds both trees to one target:
 
 Each level is judged at its clock-tree stage by the spread of all its clock pins (registers and SRAMs), and then by
 flat timing at global route, before it is routed.
+
+Clock balance on the routed extraction (``q30``, ``t15``)
+=========================================================
+
+A probe read every register clock pin of ``q29``'s final database on its final extraction (slow corner, partition
+alone, sign-off's clock-arrival measure, which takes the middle of the early and late arrival): 1.805 to 2.405 ns,
+median 2.083 ns. Sign-off's ``clock_skew_ns`` of ``q29`` is the same spread, 0.600 ns. The registers over 2.25 ns
+(198 of them) hang on 31 leaves under eight level-6 buffers of the ungated register tree:
+
+==============================  ===========  ======================  =====================  =================
+level-6 buffer                  output (ns)  its late leaves         leaves' output (ns)    where
+==============================  ===========  ======================  =====================  =================
+``clkbuf_6_25_0_clk_core_regs`` 2.080        4 of 4                  2.399 to 2.402         250 to 350 um north
+``clkbuf_6_24_0_clk_core_regs`` 2.072        5 of 6                  2.376 to 2.388         170 to 200 um north
+``clkbuf_6_26_0_clk_core_regs`` 2.230        5 of 6                  2.357 to 2.364         beside (its input
+                                                                                            wire is long)
+``clkbuf_6_30_0_clk_core_regs`` 2.082        5 of 6                  2.337 to 2.351         160 to 240 um north
+==============================  ===========  ======================  =====================  =================
+
+One routed stage, from the level-6 buffer to leaves 150 to 350 um away, takes 0.27 to 0.32 ns, where a stage of the
+tree takes 0.12 ns. The early end is the own-slot output registers that the ECO clocks from level-5 buffers for their
+setup (1.805 to 1.836 ns, 18 registers), and the SRAMs, which the measure leaves out: ``u_fft.u_delay0`` at
+1.671 ns.
+
+The ECO now balances the clock before it repairs timing (``flow/lib/eco.tcl``, settings in ``flow/beam_quad/eco.tcl``
+and ``flow/wheatear_mbg/eco.tcl``):
+
+- Partition, first pass, on the routed extraction: the late leaves of each parent (over 0.15 ns after the median)
+  get a new buffer at their centroid, fed from the tree buffer within 200 um, and a delay cell where one is needed,
+  that brings them nearest the median; the wire from the feed is taken at 0.6 ns a millimetre. Where every load of
+  the parent is late, the parent itself takes the feed. The SRAM pins more than 0.27 ns ahead of the median get a
+  delay cell ahead of their tap where their paths keep their slack. The pass routes these edits and does nothing
+  else: on the timer's view before routing, where the new nets have no wires, a probe put the branches 0.05 to 0.29 ns
+  ahead of their prediction.
+- Partition, second pass, on the first pass's extraction: each branch more than 0.06 ns from the median gets another
+  delay master in place or one more delay cell; then the timing repairs of ``q29``'s ECO run, in this pass and two
+  more.
+- Top: the spine's delay chains are trimmed towards the median of the partitions' and the head's means, by another
+  delay master of no greater width in place; the head's SRAM pins more than 0.2 ns ahead of the head registers'
+  median get a delay cell where their paths keep their slack.
+
+Two runs of the partition's first pass stopped before a result. In the first, a parent left without loads had no route
+guide (``DRT-0222`` at ``clkbuf_6_30_0_clk_core_regs``). In the second, taking that parent out of the database stopped
+OpenROAD with an assertion as the timer read the next branch; the parent now takes the feed itself, and no step takes
+a cell out of a database whose nets carry extracted parasitics.

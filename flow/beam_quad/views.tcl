@@ -23,6 +23,20 @@ if {$::env(VIEW_STAGE) eq "final"} {
   estimate_parasitics -placement
 }
 
+# Inputs at the slews that the assembly gives them, from a generated table of flat timing: write_timing_model writes
+# each input constraint as a scalar at the session's input slew, and with none set (an ideal edge) the slow model read
+# own-slot input setup 0.19 to 0.28 ns more optimistic than flat timing (hand-off check of q29 with t14). The typical
+# view takes the slow corner's slews, which are the larger.
+source constraints/beam_quad_view_slews.tcl
+set applied 0
+dict for {port slew} [dict get $view_input_slews [expr {$role eq "fast" ? "fast" : "slow"}]] {
+  set found [get_ports -quiet [string map {[ \\[ ] \\]} $port]]
+  if {$found eq ""} { error "view slews: $design has no input $port" }
+  set_input_transition $slew $found
+  incr applied
+}
+puts "view slews: $applied inputs"
+
 file mkdir $level_dir/views
 write_timing_model -library_name ${design}_$role -cell_name $design $level_dir/views/${design}_$role.lib
 if {$role eq "slow"} {

@@ -258,6 +258,10 @@ proc eco_pass {level_dir pass} {
       reroute_changed_cells $level_dir $before
       return [expr {max($changed, 1)}]
     } else {
+      # Leaves still late on the routes get a new feed, and branches early or late by more than the tolerance a trim
+      dict with eco_leaf_balance {
+        incr changed [rebranch_late_leaves clk_core $leaves $nodes $late $radius $branch_cell $report 0]
+      }
       incr changed [trim_branches clk_core [dict get $eco_leaf_balance tolerance] $report]
     }
   }
@@ -1077,6 +1081,7 @@ proc reroute_changed_cells {level_dir before} {
 
 # Clock balance on the routed extraction
 set ::eco_clock_cells 0
+set ::eco_branch_index 0
 #
 # The tree builder balances its branches on placement wires, and the routes unbalance them: in q29's routed
 # database the partition's registers arrive from 1.805 to 2.405 ns at slow (median 2.083), and the 198 registers
@@ -1192,10 +1197,13 @@ proc edit_keeps_slack {before after setup_margin hold_margin} {
   return [expr {$new_setup >= min($setup, $setup_margin * 1e-9) - 1e-12 && $new_hold >= min($hold, $hold_margin * 1e-9) - 1e-12}]
 }
 
-# Slow-corner delay of each delay master, in ns, driving a clock buffer's input: the delay cells from the kit's slow
-# tables at an input slew of 0.1 ns and 0.03 pF, and sg13g2_buf_4 as a probe on q29's final database read it ahead of
-# a branch (0.05 to 0.11 ns on unrouted nets). The first guess for a branch's delay, which the next pass corrects.
-set ::eco_delay_estimates {sg13g2_buf_4 0.12 sg13g2_dlygate4sd1_1 0.37 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.75}
+# Slow-corner delay of each delay master, in ns, ahead of a branch buffer, as the mid arrival reads it: q30's branches
+# came out on their routes 0.11 to 0.24 ns earlier than predicted from the kit's slow tables at 0.1 ns and 0.03 pF
+# (dlygate4sd1_1 0.37, dlygate4sd2_1 0.45, dlygate4sd3_1 0.75 ns), and those without a delay cell 0.05 to 0.09 ns
+# later than with 0.15 ns for the branch buffer and its wires. The first guess, which the next pass corrects.
+set ::eco_delay_estimates {sg13g2_buf_4 0.10 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd3_1 0.55}
+# A new branch buffer and its wires to the leaves, at slow
+set ::eco_branch_stage 0.22
 
 # Late leaves of the register tree get a new branch: the leaves of one parent whose registers arrive more than
 # `late` ns after the registers' median are driven by a new buffer at their centroid, which takes its clock
@@ -1245,7 +1253,6 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
   }
 
   set branches 0
-  set index 0
   set fed {}
   if {![info exists ::eco_branches]} { set ::eco_branches {} }
   dict for {parent_name entries} $groups {
@@ -1267,16 +1274,33 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
     set cy [expr {round([mean_of $ys])}]
     # Branch buffer and its short wires to the leaves, as a level of the tree takes (q29: 0.12 to 0.13 ns), and the
     # leaves' own buffers as they are
-    set downstream [expr {0.15 + [mean_of $leaf_delay]}]
-    # Where every load of the parent is late, the parent itself takes the feed where it stands, since a buffer left
-    # without loads has no route guide (DRT-0222 at clkbuf_6_30_0_clk_core_regs in q30's first run) and taking it
-    # out of the database crashed the timer; from its input on, the stage is as routed
+    set downstream [expr {$::eco_branch_stage + [mean_of $leaf_delay]}]
+    # Where every load of the parent is late, the parent itself takes the feed, since a buffer left without loads has
+    # no route guide (DRT-0222 at clkbuf_6_30_0_clk_core_regs in q30's first run) and taking it out of the database
+    # crashed the timer. It moves to free room within 60 um of the leaves' centroid; where there is none, it stays
+    # and its stage to the leaves is taken as routed (in q30, which left every such parent in place, the parent of
+    # 2.36 ns leaves still drove them at 2.37 ns over its 200 um wire).
     set parent [$block findInst $parent_name]
     set reuse [expr {[net_loads [[$parent findITerm X] getNet]] == [llength $entries]}]
+    # A branch of an earlier pass behind its own delay cell keeps its feed, which the trim corrects: a new feed would
+    # leave the delay cell without a load
+    set feeder [net_driver [[$parent findITerm A] getNet]]
+    if {$reuse && $feeder ne "" && [string match *_delay* [$feeder getName]]} {
+      puts $out [format "%s: %d late leaves at %.3f ns, behind the delay cell %s: left to the trim" $parent_name \
+        [llength $entries] [mean_of $means] [$feeder getName]]
+      continue
+    }
+    set parent_place ""
     if {$reuse} {
-      lassign [$parent getLocation] cx cy
-      set downstream [expr {[mean_of [lmap entry $entries { inst_pin_arrival [lindex $entry 0] X }]] - \
-        [inst_pin_arrival $parent A]}]
+      set here [$parent getLocation]
+      $parent setLocation $cx $cy
+      set parent_place [place_in_row $parent [$parent getMaster] 60]
+      $parent setLocation {*}$here
+      if {$parent_place eq ""} {
+        lassign [$parent getLocation] cx cy
+        set downstream [expr {[mean_of [lmap entry $entries { inst_pin_arrival [lindex $entry 0] X }]] - \
+          [inst_pin_arrival $parent A]}]
+      }
     }
 
     # The feed: a tree buffer and a delay cell (or none), the pair that lands nearest the median, with the wire
@@ -1307,7 +1331,7 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
       continue
     }
     lassign $best node master predicted distance
-    if {$predicted > [mean_of $means] - 0.05} {
+    if {$predicted > $target + $late / 2} {
       puts $out [format "%s: %d late leaves at %.3f ns, the best feed %s gives %.3f ns" $parent_name [llength $entries] \
         [mean_of $means] [$node getName] $predicted]
       continue
@@ -1325,9 +1349,9 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
       set old_input [[$parent findITerm A] getNet]
       [$parent findITerm A] disconnect
       [$parent findITerm A] connect $feed_net
+      if {$parent_place ne ""} { set old_place [set_master_in_row $parent [$parent getMaster] $parent_place] }
     } else {
-      set name eco_branch_$index
-      incr index
+      set name eco_branch_[incr ::eco_branch_index]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] $name]
       $buffer setLocation $cx $cy
       $buffer setPlacementStatus PLACED
@@ -1355,6 +1379,7 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
       if {$old_input ne ""} {
         [$parent findITerm A] disconnect
         [$parent findITerm A] connect $old_input
+        if {$parent_place ne ""} { set_master_in_row $parent [$parent getMaster] $old_place }
       } else {
         foreach item $moved {
           lassign $item input old

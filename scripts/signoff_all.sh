@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of every level and the project's own checks on the built layouts. Every step runs even when
-# an earlier one fails; the summary lists each, and the exit status is that of the worst.
+# Sign-off of every level, each run recorded into runs/signoff.csv, and the project's own checks on the built
+# layouts. Every step runs even when an earlier one fails; the summary lists each, and the exit status is that of
+# the worst.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,8 +24,8 @@ step() {
   tail -n 5 "$log"
 }
 
-step signoff_beam_quad signoff run signoff/beam_quad.toml -j "$jobs" --out build/signoff/beam_quad
-step signoff_wheatear_mbg signoff run signoff/wheatear_mbg.toml -j "$jobs" --out build/signoff/wheatear_mbg
+step signoff_beam_quad signoff run signoff/beam_quad.toml -j "$jobs" --record --out build/signoff/beam_quad
+step signoff_wheatear_mbg signoff run signoff/wheatear_mbg.toml -j "$jobs" --record --out build/signoff/wheatear_mbg
 step scan_sim make --no-print-directory scan-sim
 step reset_sim make --no-print-directory reset-sim
 step netlist_latency make --no-print-directory netlist-latency

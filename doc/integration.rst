@@ -7,8 +7,9 @@ processor. The head logic sits at its west end and four copies of the hardened p
 its east. The chip connects only to the block's own pins and supply straps. The partitions' pins, the bus plan and the
 partition port budgets are internal, and the Floorplan document gives them (sections Bus plan and Port budgets).
 
-Both levels pass sign-off (runs ``q29`` and ``t14``), but the clock skew across the levels misses its limit and release
-1.0 is not made. Section Open items lists what is missing, and every layout figure here names its run.
+Both levels pass sign-off in release 1.0 (one ``make signoff`` of commit ``ebd3bc6`` from an empty build folder), but the
+clock skew across the levels misses its limit. Section Open items lists what is missing, and every layout figure here
+names its run.
 
 Outline
 =======
@@ -136,9 +137,8 @@ The port budgets count from the mean clock arrival at each port's registers, not
 must therefore be balanced to the block's clock pin plus that mean arrival, and the chip team should take the arrival
 from the final run.
 
-The table gives the latest figures, from the project's flat timing of run ``t14`` with the partition of ``q29`` (routed
-SPEFs of both levels, scaled 1.12 at slow and 0.88 at fast), beside those of ``t10`` with ``q9d`` on the square
-outline.
+The table gives the figures of release 1.0, from the project's flat timing of its top with its partition (routed SPEFs
+of both levels, scaled 1.12 at slow and 0.88 at fast), beside those of ``t10`` with ``q9d`` on the square outline.
 
 .. list-table::
    :header-rows: 1
@@ -147,23 +147,23 @@ outline.
    * - figure
      - limit
      - ``t10`` with ``q9d`` (square outline)
-     - ``t14`` with ``q29``
+     - release 1.0
    * - insertion delay, ``clk_core`` pin to the latest register or SRAM, slow
      - 5.1 ns
      - 4.812 ns
-     - 4.597 ns
+     - 4.555 ns
    * - insertion delay, fast
      - 5.1 ns
      - 2.14 ns
-     - 2.118 ns
+     - 2.132 ns
    * - skew across the head and all partitions, slow
      - 0.6 ns
      - 1.413 ns, missed
-     - 0.933 ns, missed
+     - 0.914 ns, missed
    * - skew across the head and all partitions, fast
      - 0.6 ns
      - 0.531 ns
-     - 0.493 ns
+     - 0.541 ns
    * - mean ``clk_core`` arrival at the element and symbol port registers, slow
      - none
      - not measured
@@ -173,11 +173,12 @@ outline.
      - not measured
      - figure from the final run
 
-In ``t14`` with ``q29`` the skew at slow runs from ``u_quad2``'s early-clocked delay-line SRAM (``u_fft.u_delay0``) to
-the latest registers of ``u_quad0`` (``rd_exp[1]_reg``). The top's ECO balanced the spine on the routed wires, which brought the partitions' mean
-arrivals to 3.87 to 4.04 ns against 3.96 ns at the head (estimates from the partition's timing views). The rest of
-the skew is the partition's own spread of 0.54 ns over its registers at slow, with its SRAM taps ahead of them
-(Open items). The same figures hold in both modes.
+In release 1.0 the skew at slow runs from ``u_quad1``'s early-clocked delay-line SRAM (``u_fft.u_delay0``) to the
+latest registers of ``u_quad0`` (``rd_exp[1]_reg``). The top's ECO balanced the spine on the routed wires, which brought
+the partitions' mean arrivals to 4.091 to 4.235 ns against 4.102 ns at the head. The rest of the skew is each
+partition's own spread, 0.77 ns from its earliest SRAM to its latest register at slow (Open items). The same figures
+hold in both modes. (Flat timing of ``t14`` with ``q29``, the figures before the release: insertion 4.597 ns, skew
+0.933 ns at slow and 0.493 ns at fast.)
 
 Port timing
 ===========
@@ -253,14 +254,16 @@ chains 0 to 3 leave the far partition's lockup latch and cross the whole block, 
 shift mode both clocks are 40 ns, the element, symbol and register ports keep the budgets above, ``scan_in`` has 20 ns
 and ``scan_out`` 16.4 ns.
 
-In runs ``t12`` and ``t14`` every port of the block meets its budget at sign-off, ``sym_ready`` included, which had missed by
-0.309 ns in run ``t10``.
+In runs ``t12``, ``t14`` and release 1.0 every port of the block meets its budget at sign-off, ``sym_ready`` included,
+which had missed by 0.309 ns in run ``t10``.
 
 The block's own sign-off times the partitions through their Liberty views. Those views give each input a single setup
 and hold figure, characterized with no input slew, and the head drives the partitions' own-slot inputs over long
 wires. So at slow the views read the down crossings 0.19 to 0.28 ns more optimistic than flat timing does (hand-off
 check of ``q29`` with ``t14``). We take flat timing as the figure for those crossings. Every one of them meets by
-2.09 ns or more.
+2.09 ns or more. From commit ``8656459`` the views are written at the input slews that flat timing reads at the
+partition's pins, the worst over the four positions (a generated table, ``constraints/beam_quad_view_slews.tcl``); no
+hand-off check has run yet on views written that way.
 
 Power
 =====
@@ -439,24 +442,24 @@ pending list (``signoff/pending``) or in the README, section Status.
      - figure
      - run
    * - top sign-off
-     - ``SIGNOFF PASS``, ``levels`` included; setup +0.096 ns, hold +0.022 ns
-     - ``t14`` on ``q29``, sign-off
+     - ``SIGNOFF PASS``, ``levels`` included; setup +0.061 ns, hold +0.019 ns
+     - release 1.0, sign-off
    * - partition sign-off
      - ``SIGNOFF PASS``; setup +0.022 ns, hold +0.007 ns
-     - ``q29``, sign-off
+     - release 1.0, sign-off
    * - clock skew
-     - 0.933 ns at slow against 0.6 ns (0.493 ns at fast), insertion 4.597 ns met
-     - flat timing of ``t14`` with ``q29``
+     - 0.914 ns at slow against 0.6 ns (0.541 ns at fast), insertion 4.555 ns met
+     - release 1.0, flat timing
    * - flat timing
      - every crossing between the head and each partition meets in all four positions at both corners and in both
        modes, hold too; only the skew fails
-     - flat timing of ``t14`` with ``q29``
+     - release 1.0, flat timing
    * - port-register spread
      - the partition's own-slot port registers arrive 0.341 ns apart at slow against the port budgets' 0.3 ns;
        sign-off's ``port_skew`` (limit 0.5 ns) passes at 0.288 ns
      - ``q29``, sign-off extraction
    * - release 1.0
-     - not made: the release build had not finished at the last landing
+     - made; both levels pass sign-off, and of the project's own checks only flat timing fails (the skew)
      - README, section Release 1.0
 
 DRC of the top ran the kit's main rules in full and left its extra rules out, as sign-off's own release run leaves them

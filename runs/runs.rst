@@ -59,6 +59,8 @@ q27    beam_quad     final (flow)      -0.161    -1.34      -0.028  0         0 
 q28    beam_quad     sign-off          +0.009    0          -0.009  0         0       1.53 mm2     ``q-eco-ports.rst``, ``q28-signoff.txt``
 q29    beam_quad     sign-off          +0.022    0          +0.007  0         0       1.53 mm2     ``q-eco-ports.rst``, ``q29-signoff.txt``
 t14    wheatear_mbg  sign-off on q29   +0.096    0          +0.022  0         0       9.00 mm2     ``t14-q29-signoff.txt``
+r1.0   beam_quad     sign-off          +0.022    0          +0.007  0         0       1.53 mm2     ``r1.0-beam_quad-signoff.txt``
+r1.0   wheatear_mbg  sign-off          +0.061    0          +0.019  0         0       9.00 mm2     ``r1.0-wheatear_mbg-signoff.txt``, ``r1.0-own-checks.txt``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -134,3 +136,8 @@ and two SRAM address pins over the slew limit. Flat timing and the own checks of
 with ``q29``'s GDS and signed off against ``q29``'s views and passing sign-off run (``signoff run -j 8 --record``), it
 gives SIGNOFF PASS, ``levels`` included. Flat timing and the own checks of this landing read ``t14`` with ``q29``.
 
+``r1.0`` is release 1.0: one ``make signoff`` of commit ``ebd3bc6`` in a fresh clone with an empty build folder at 8
+threads, made in parts that each started only the stages whose input content had changed (README, section Release
+1.0). Its partition is byte-identical to ``q29``; its top is a new build of the top flow from synthesis, with figures
+close to ``t14``'s. Both rows are sign-off's (``signoff run -j 8``), and the own checks and flat timing of the release
+are in ``r1.0-own-checks.txt``.

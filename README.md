@@ -8,55 +8,54 @@ the hardened partition `beam_quad` (four 256x64 SRAMs each) in a row to its east
 
 ![wheatear_mbg routed](runs/wheatear_mbg_final.png)
 
-The assembly `wheatear_mbg` after detailed routing and its ECO (run `t14`), 6.39 x 1.41 mm (4.53:1): the head at the west end, with
+The assembly `wheatear_mbg` of release 1.0 after detailed routing and its ECO, 6.39 x 1.41 mm (4.53:1): the head at the west end, with
 its two SRAMs, and the four partitions `beam_quad` east of it as their abstracts. Fill and the power grid are left out,
 and the head's registers are coloured by unit: packet contexts blue, combining lanes orange, crossbar green,
 association red, weight fetch purple, symbol FIFO brown, element ports and calibration pink, registers and snapshots
-cyan, stations olive. The partition alone (run `q29`, 1.11 x 1.38 mm) is in
+cyan, stations olive. The partition alone (release 1.0, identical to run `q29`; 1.11 x 1.38 mm) is in
 [runs/beam_quad_final.png](runs/beam_quad_final.png), coloured the same way (dechirp blue, FFT orange, peak search
 green, trackers red, bin buffer purple, edge registers olive).
 
 ## Targets and results
 
-**Both levels give `SIGNOFF PASS`**, and each run is recorded with `--record` in [runs/signoff.csv](runs/signoff.csv).
-The partition `beam_quad` passed in run `q29` (29 checks) and the top `wheatear_mbg` in run `t14` on `q29`'s partition
-(30 checks, `levels` among them). The design is still **not signed off**, because the project's flat timing misses the
-clock skew across the head and all partitions (0.933 ns at slow against 0.6 ns), which sign-off does not measure across
-the levels. The own-slot port registers also spread 0.341 ns against the port budgets' 0.3 ns. Both items stand in
-`signoff/pending`. We count the design as signed off only when one `make signoff` from a clean checkout passes at
-every level together with the project's own checks, and that release run has not been made yet (section Release 1.0).
+**Release 1.0 gives `SIGNOFF PASS` at both levels.** One `make signoff` of commit `ebd3bc6`, in a fresh clone with an
+empty build folder, built both levels from RTL and signed them off: the partition `beam_quad` with 30 checks passed,
+the top `wheatear_mbg` with 31, `levels` among them ([runs/r1.0-beam_quad-signoff.txt](runs/r1.0-beam_quad-signoff.txt),
+[runs/r1.0-wheatear_mbg-signoff.txt](runs/r1.0-wheatear_mbg-signoff.txt)). The design is still **not signed off**,
+because the project's flat timing misses the clock skew across the head and all partitions (0.914 ns at slow against
+0.6 ns), which sign-off does not measure across the levels. The own-slot port registers also spread 0.341 ns against
+the port budgets' 0.3 ns. Both items stand in `signoff/pending`, with the partition's timing model, whose input
+constraints read optimistic against flat timing.
 
-The partition figures come from commit `e3188df`: the ECO, final stage, GDS and views on the routed database of `q20`,
-whose floorplan to route is the flow of `76b04a9` (the content of those stages is unchanged since). The top is `t12`'s
-routed database with the ECO and final stage of `7ab1da0` in a scratch build, streamed with `q29`'s GDS; its layout
-was not rebuilt, since the partition's abstract is unchanged. The partition was signed off at `e3188df`, the top at
-`62794cb`; the commits after `e3188df` change no flow file. Details are in [runs](runs/runs.rst), records in
-[runs/q29-signoff.txt](runs/q29-signoff.txt), [runs/t14-q29-signoff.txt](runs/t14-q29-signoff.txt),
-[runs/q-eco-ports.rst](runs/q-eco-ports.rst), [runs/q-eco-sizing.rst](runs/q-eco-sizing.rst),
-[runs/q-clock-skew.rst](runs/q-clock-skew.rst) and [runs/own-checks.txt](runs/own-checks.txt).
+The figures below come from release 1.0 (commit `ebd3bc6`), unless the row names another run. The partition of the
+release is byte-identical to run `q29` (final DEF and slow timing view), so the partition figures are `q29`'s; the top
+is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), records in
+[runs/r1.0-own-checks.txt](runs/r1.0-own-checks.txt), [runs/q29-signoff.txt](runs/q29-signoff.txt),
+[runs/q-eco-ports.rst](runs/q-eco-ports.rst), [runs/q-eco-sizing.rst](runs/q-eco-sizing.rst) and
+[runs/q-clock-skew.rst](runs/q-clock-skew.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| aspect of the assembly | about 4.5:1 | 4.53:1 (6385.92 x 1409.94 um) | `t12`, floorplan check |
-| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um) | `q29`, sign-off `goals` |
-| partition routing layers | Metal2 to Metal5 | met | `q29`, sign-off `routing` |
-| clock, partition | 7.41 ns at slow | setup +0.022 ns (own-slot input), outputs +0.027 ns, hold +0.007 ns at fast | `q29`, sign-off `slack` |
-| clock, top | 7.41 ns at slow | setup +0.096 ns (`sym_ready`), hold +0.022 ns at fast, every port met | `t14` on `q29`, sign-off `slack` |
-| slew and capacitance | Liberty limits, 300 fF | met at both levels (partition worst 0.363 ns at an SRAM address against 0.595 ns); port buffers met | `q29`, `t14`, sign-off `electrical` |
-| clock-pin slew | 150 ps at typical | partition 80.0 ps, top 75.2 ps | `q29`, `t14`, sign-off `clocks` |
-| beam samples into the slowest partition | at most 8 cycles | 8 | sign-off `bench` and `gatesim` of `q29` and `t14` |
+| aspect of the assembly | about 4.5:1 | 4.53:1 (6385.92 x 1409.94 um) | release 1.0, sign-off `goals` and floorplan check |
+| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um) | release 1.0, sign-off `goals` |
+| partition routing layers | Metal2 to Metal5 | met | release 1.0, sign-off `routing` |
+| clock, partition | 7.41 ns at slow | setup +0.022 ns (own-slot input), outputs +0.027 ns, hold +0.007 ns at fast | release 1.0 (as `q29`), sign-off `slack` |
+| clock, top | 7.41 ns at slow | setup +0.061 ns (combining lane 1), hold +0.019 ns at fast, every port met | release 1.0, sign-off `slack` |
+| slew and capacitance | Liberty limits, 300 fF | met at both levels (partition worst 0.363 ns at an SRAM address against 0.595 ns); port buffers met | release 1.0, sign-off `electrical` |
+| clock-pin slew | 150 ps at typical | partition 80.0 ps, top 78.9 ps | release 1.0, sign-off `clocks` |
+| beam samples into the slowest partition | at most 8 cycles | 8 | release 1.0, sign-off `bench` and `gatesim` |
 | lane multiply-accumulates | at most 1.0 cycle each | 1.0 | as above |
-| bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition (`t14` with `q29`) |
+| bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition: 6, 6, 6, 6 |
 | concurrent four-copy packets combined | at least 30 | 30 | as above |
-| clock insertion across head and partitions | 5.1 ns | 4.597 ns at slow | flat timing of `t14` with `q29` |
-| clock skew across head and partitions | 0.6 ns | 0.933 ns at slow: **missed**; 0.493 ns at fast | flat timing of `t14` with `q29` |
-| crossings between the levels | met in all four positions | every crossing met, hold too; pass-through budget met in 24 of 24 (estimate) | flat timing of `t14` with `q29` |
-| static IR drop | 1.5% (18 mV) a level | partition 0.158%, top 0.141% | `q29`, `t14`, sign-off `ir` |
-| partition cells | 34,000 x 1.5 | 22,135 logic cells | `q29` synthesis |
-| head cells | 110,000 | 54,967 logic cells at synthesis; 54,958 in sign-off `size`, buffers and ties aside | `t14`, sign-off `size` |
-| DRC, LVS, antennas | no marker, no open or short | pass at both levels | `q29`, `t14`, sign-off |
-| power at the workload | (reported) | partition 42.35 mW; assembly 255.4 mW | `q29`, `t14`, sign-off `power` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at both levels | `q29`, `t14`, sign-off `mutants` |
+| clock insertion across head and partitions | 5.1 ns | 4.555 ns at slow | release 1.0, flat timing |
+| clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast | release 1.0, flat timing |
+| crossings between the levels | met in all four positions | every crossing met, hold too; pass-through budget met in 24 of 24 (estimate) | release 1.0, flat timing |
+| static IR drop | 1.5% (18 mV) a level | partition 0.158%, top 0.141% | release 1.0, sign-off `ir` |
+| partition cells | 34,000 x 1.5 | 22,135 logic cells | release 1.0 synthesis |
+| head cells | 110,000 | 54,967 logic cells at synthesis; 54,958 in sign-off `size`, buffers and ties aside | release 1.0, sign-off `size` |
+| DRC, LVS, antennas | no marker, no open or short | pass at both levels | release 1.0, sign-off |
+| power at the workload | (reported) | partition 42.35 mW; assembly 255.36 mW | release 1.0, sign-off `power` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at both levels | release 1.0, sign-off `mutants` |
 
 ## Status
 
@@ -109,22 +108,41 @@ The project's own checks (records in `runs/own-checks.txt`):
 
 ## Release 1.0
 
-Not made. Release 1.0 needs a fresh clone, an empty build folder and one `make signoff`, whose verdicts go into this
-README and `runs/`. The whole run takes about nine hours, more than a session, so it is made in parts, and each later
-part starts only the stages whose input content changed (stage keys).
+Version 1.0 reports commit `ebd3bc6`. It was made in a fresh clone of the repository with `build/` linked to a new,
+empty folder, by `make signoff` at 8 threads. The run takes about nine hours, more than a session, so it was made in
+parts, and each part started only the stages whose input content had changed (stage keys): the partition's synthesis
+to detailed route at `630ac43`, its ECO to views at `e3188df`, then the top from synthesis to GDS and
+`scripts/signoff_all.sh` at `ebd3bc6`. The commits between change no file that those stages read, so the whole is the
+build of `ebd3bc6`.
 
-The release build so far, in a fresh clone with its own empty build folder, at 8 threads:
+| step of `make signoff` | verdict | figures |
+|---|---|---|
+| sign-off `beam_quad` | `SIGNOFF PASS`, 30 passed | setup +0.022 ns, hold +0.007 ns, IR 0.158%, power 42.35 mW, mutants 29 of 30 and 16 of 20 |
+| sign-off `wheatear_mbg` | `SIGNOFF PASS`, 31 passed, `levels` included | setup +0.061 ns, hold +0.019 ns, IR 0.141%, power 255.36 mW, mutants 29 of 30 and 16 of 20 |
+| scan flush | pass | partition 4 of 4 chains, top 8 of 8, each at its length |
+| four-state reset | pass | 3 of 3 control outputs known after reset |
+| bin-read latency and workload on the netlists | pass | 6, 6, 6, 6 cycles; 9 of 9 |
+| flat timing | **fail**, 114 passed, 2 failed | skew 0.914 ns at slow in both modes (limit 0.6); every crossing and the pass-through budget met |
+| level statistics | pass | starting utilization 51.99%, channels 19.68 um |
 
-- The partition's synthesis to detailed route was made at commit `630ac43`. The content of those stages is unchanged
-  since.
-- The clone was then moved to `e3188df`. The partition's ECO, final stage, GDS and views were rebuilt there. Its final
-  DEF and slow timing view are byte-identical to `q29`'s.
-- The top then started from synthesis, on the flow of `e3188df`. At this landing it had finished detailed routing
-  (no violation left after two antenna rounds) and its ECO had begun. The stop of this session ends that ECO, and
-  the next part starts from it.
+Records: [runs/r1.0-beam_quad-signoff.txt](runs/r1.0-beam_quad-signoff.txt),
+[runs/r1.0-wheatear_mbg-signoff.txt](runs/r1.0-wheatear_mbg-signoff.txt) and
+[runs/r1.0-own-checks.txt](runs/r1.0-own-checks.txt). The crossing table of the bus plan is generated from the
+release's flat timing.
 
-Nothing of the release is signed off yet. Its top is a new build of the top flow, not `t14`, so its figures may differ
-from those above.
+Signed off: each level by the sign-off command. Not signed off: the design, since flat timing fails the skew; the
+pending list holds the skew (`flat_timing`, `clock_insertion`), the port-register spread (`port_budgets`) and the
+partition model's optimism (`handoff`).
+
+Against what this README claimed before the release (top `t14` on `q29`): the partition is byte-identical to `q29`.
+The top is a new build of the same flow, and its figures differ a little: setup +0.061 ns against +0.096 ns (now in a
+combining lane, before at `sym_ready`), hold +0.019 ns against +0.022 ns, clock-pin slew 78.9 ps against 75.2 ps,
+insertion 4.555 ns against 4.597 ns, skew at slow 0.914 ns against 0.933 ns and at fast 0.541 ns against 0.493 ns.
+No verdict changed.
+
+`scripts/signoff_all.sh` did not pass `--record` at `ebd3bc6`, so the release's own sign-off runs wrote no rows to
+`runs/signoff.csv`; it passes it from the commit after. The same release build was signed off again with `--record`
+to write them (section Status gives the outcome).
 
 ## Building
 

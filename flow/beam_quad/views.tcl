@@ -30,8 +30,9 @@ if {$::env(VIEW_STAGE) eq "final"} {
 source constraints/beam_quad_view_slews.tcl
 set applied 0
 dict for {port slew} [dict get $view_input_slews [expr {$role eq "fast" ? "fast" : "slow"}]] {
-  set found [get_ports -quiet [string map {[ \\[ ] \\]} $port]]
-  if {$found eq ""} { error "view slews: $design has no input $port" }
+  # A bus bit is found by its plain name
+  set found [get_ports -quiet $port]
+  if {[llength $found] != 1 || [get_full_name $found] ne $port} { error "view slews: $design has no single input $port" }
   set_input_transition $slew $found
   incr applied
 }

@@ -243,6 +243,14 @@ flat-timing:
 level-stats:
 	python3 scripts/level_stats.py $(LEVEL_STATS_FLAGS)
 
+# The partition's input slews for its slow and typical views, from the top's timing session of the routed top in the
+# build folder; the table is committed, so name the top run it comes from: make view-slews VIEW_SLEWS_RUN=NAME
+VIEW_SLEWS_RUN ?=
+.PHONY: view-slews
+view-slews:
+	@test -n "$(VIEW_SLEWS_RUN)" || { echo "view-slews: name the top run with VIEW_SLEWS_RUN"; exit 1; }
+	python3 scripts/view_slews.py --top-dir $(TOP) --quad-dir $(QUAD) --run "$(VIEW_SLEWS_RUN)"
+
 # Hand-off views of both levels in one folder
 include flow/handoff.mk
 

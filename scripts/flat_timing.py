@@ -178,13 +178,11 @@ RESULT_LINES = {
     "path": re.compile(rf"^path (setup|hold) (\S+) (\S+) ({NUMBER}) ({NUMBER}) (\d+) ({NUMBER}) (\S+) (\S+)$"),
     "worst": re.compile(rf"^worst (setup|hold) ({NUMBER}) (\S+) (\S+) (\S+)$"),
     "clock_pin": re.compile(rf"^clock_pin (\S+) (flop|sram) ({NUMBER}) ({NUMBER}) (\S+)$"),
-    "input_slew": re.compile(rf"^input_slew (\S+) (\S+) ({NUMBER})$"),
 }
 
 
 def read_results(path):
-    data = {"unannotated": [], "check_setup": [], "paths": [], "worst": {}, "clock_pins": [], "input_slews": {},
-            "faults": []}
+    data = {"unannotated": [], "check_setup": [], "paths": [], "worst": {}, "clock_pins": [], "faults": []}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -222,17 +220,12 @@ def read_results(path):
         elif key == "clock_pin":
             region, kind, late, early, pin = values
             data["clock_pins"].append((region, kind, float(late), float(early), pin))
-        elif key == "input_slew":
-            partition, port, slew = values
-            data["input_slews"].setdefault(port, {})[partition] = float(slew)
     for key in ("session", "partitions", "partial", "held"):
         if key not in data:
             data["faults"].append(f"{path}: no '{key}' line")
     for check in ("setup", "hold"):
         if check not in data["worst"]:
             data["faults"].append(f"{path}: no worst {check} path")
-    if not data["input_slews"]:
-        data["faults"].append(f"{path}: no input_slew line")
     return data
 
 
@@ -343,8 +336,7 @@ def main():
         sessions.append({"corner": corner, "mode": mode, "log": log, "faults": faults, "spef_messages": spef_messages,
                          "unannotated_loaded": loaded, "unannotated_unloaded": unloaded,
                          "partially_annotated": data.get("partial"), "unconstrained": data["check_setup"],
-                         "held_endpoints": data.get("held"), "worst": data["worst"],
-                         "input_slews": data["input_slews"], **summary})
+                         "held_endpoints": data.get("held"), "worst": data["worst"], **summary})
 
         verdict(not faults, f"session {name}: {len(faults)} unparsed or unexplained line(s)" +
                 ("" if not faults else f", first: {faults[0]}"))

@@ -219,27 +219,5 @@ foreach pin [sta::all_registers -clock_pins -edge_triggered] {
   puts $results [format "clock_pin %s %s %.4f %.4f %s" [region [get_full_name $pin]] $kind $late $early [get_full_name $pin]]
 }
 
-# Slew at each partition input, the worst over the partition's leaf pins on the port's net: the partition's
-# timing views are written at these slews (scripts/view_slews.py)
-puts "flat_timing: input slews"
-foreach partition $partitions {
-  foreach pin [get_pins -quiet $partition/*] {
-    if {[get_property $pin direction] ne "input"} continue
-    set port [get_property $pin name]
-    # The partition's own net of the port, whose pins are the partition's side of the edge; a bus bit is found by its
-    # plain name
-    set net [get_nets -quiet [exact $partition/$port]]
-    if {$net eq ""} { set net [get_nets -quiet $partition/$port] }
-    if {[llength $net] != 1} { error "input slews: no single net $partition/$port" }
-    set worst ""
-    foreach load [get_pins -quiet -of_objects $net] {
-      if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
-      set slew [get_property $load slew_max]
-      if {$slew ne "" && ($worst eq "" || $slew > $worst)} { set worst $slew }
-    }
-    if {$worst ne ""} { puts $results [format "input_slew %s %s %.4f" $partition $port $worst] }
-  }
-}
-
 close $results
 puts "flat_timing: done"

@@ -1,76 +1,73 @@
 #!/usr/bin/env python3
-"""Input slews of beam_quad for its timing views, from flat timing of the assembly.
+"""Input slews of beam_quad for its timing views, from the top's own timing session.
 
 write_timing_model writes each input constraint of the partition as a scalar, at the input slew set in the view's
 session; with none set it takes an ideal edge, and the slow model read own-slot input setup up to 0.28 ns more
-optimistic than flat timing (hand-off check of q29 with t14). This script takes, for every input of the partition, the
-worst slew at its leaf pins over the four positions and both modes of a flat timing run, at the slow and the fast
-corner, and writes them as a Tcl file that the views stage reads.
+optimistic than flat timing (hand-off check of q29 with t14). This script runs the top's routed netlist and SPEF at
+slow with the partitions as their timing views, reads the slew at every input pin of each partition, and writes the
+worst over the four positions as a Tcl table that the views stage reads for the slow and typical views.
 """
 import argparse
-import json
+import os
+import re
+import subprocess
 import sys
+import tempfile
 
-CORNERS = ("slow", "fast")
+CORNERS = ("slow",)
+LINE = re.compile(r"^slew (\S+) (\S+) (-?\d+(?:\.\d+)?)$")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--flat", default="build/flat/flat_timing.json", help="flat_timing.json of the run to read")
-    parser.add_argument("--run", required=True, help="name of the flat timing run, written into the file's header")
+    parser.add_argument("--top-dir", default="build/wheatear_mbg", help="top build folder with final.v and final_CORNER.spef")
+    parser.add_argument("--quad-dir", default="build/beam_quad", help="partition build folder with views/beam_quad_CORNER.lib")
+    parser.add_argument("--run", required=True, help="name of the top run, written into the file's header")
     parser.add_argument("--out", default="constraints/beam_quad_view_slews.tcl")
     args = parser.parse_args()
-    try:
-        data = json.load(open(args.flat))
-    except (OSError, ValueError) as error:
-        sys.exit(f"view_slews: cannot read {args.flat}: {error}")
-    if data.get("estimate"):
-        sys.exit(f"view_slews: {args.flat} is an estimate on placement wires")
-    slews = {corner: {} for corner in CORNERS}
-    positions = {corner: set() for corner in CORNERS}
-    modes = {corner: set() for corner in CORNERS}
-    for session in data.get("sessions", []):
-        corner = session.get("corner")
-        if corner not in slews:
-            continue
-        if session.get("faults"):
-            sys.exit(f"view_slews: session {corner} {session.get('mode')} has faults: {session['faults'][0]}")
-        found = session.get("input_slews")
-        if not found:
-            sys.exit(f"view_slews: session {corner} {session.get('mode')} has no input slews")
-        modes[corner].add(session.get("mode"))
-        for port, by_partition in found.items():
-            positions[corner].update(by_partition)
-            worst = max(by_partition.values())
-            slews[corner][port] = max(worst, slews[corner].get(port, 0.0))
+    work = tempfile.mkdtemp(prefix="view_slews_")
+    slews = {}
     for corner in CORNERS:
-        if modes[corner] != {"func", "shift"}:
-            sys.exit(f"view_slews: {args.flat} has the {corner} corner in modes {sorted(m for m in modes[corner] if m)}, "
-                     "not in func and shift")
-        if len(positions[corner]) != 4:
-            sys.exit(f"view_slews: {args.flat} gives {corner} slews for {len(positions[corner])} partitions, not 4")
-    ports = set(slews["slow"]) | set(slews["fast"])
-    missing = sorted(port for port in ports if port not in slews["slow"] or port not in slews["fast"])
-    if missing:
-        sys.exit(f"view_slews: {len(missing)} inputs have a slew at one corner only, first {missing[0]}")
+        results = os.path.join(work, f"{corner}.txt")
+        log = os.path.join(work, f"{corner}.log")
+        files = {"VIEW_SLEWS_TOP_NETLIST": f"{args.top_dir}/final.v", "VIEW_SLEWS_TOP_SPEF": f"{args.top_dir}/final_{corner}.spef",
+                 "VIEW_SLEWS_QUAD_LIB": f"{args.quad_dir}/views/beam_quad_{corner}.lib"}
+        missing = [path for path in files.values() if not os.path.isfile(path)]
+        if missing:
+            sys.exit(f"view_slews: missing {missing[0]}")
+        env = dict(os.environ, VIEW_SLEWS_CORNER=corner, VIEW_SLEWS_RESULTS=results, **files)
+        with open(log, "w") as out:
+            code = subprocess.call(["sta", "-no_init", "-exit", "scripts/view_slews.tcl"], stdout=out,
+                                   stderr=subprocess.STDOUT, env=env)
+        if code or "view_slews: done" not in open(log).read() or not os.path.isfile(results):
+            sys.exit(f"view_slews: the {corner} session stopped (code {code}), see {log}")
+        positions = set()
+        for number, line in enumerate(open(results).read().splitlines(), 1):
+            match = LINE.match(line)
+            if not match:
+                sys.exit(f"view_slews: {results}:{number}: cannot parse '{line}'")
+            partition, port, slew = match.groups()
+            positions.add(partition)
+            table = slews.setdefault(corner, {})
+            table[port] = max(float(slew), table.get(port, 0.0))
+        if len(positions) != 4:
+            sys.exit(f"view_slews: the {corner} session read {len(positions)} partitions, not 4")
+    ports = set(slews["slow"])
 
     def order(port):
         name, _, bit = port.partition("[")
         return (name, int(bit.rstrip("]")) if bit else -1)
 
-    lines = [f"# Generated by scripts/view_slews.py from flat timing of {args.run}; do not edit.",
-             "# Input slews of beam_quad in ns: the worst at each input's leaf pins over the four positions and both modes.",
+    lines = [f"# Generated by scripts/view_slews.py from the top's timing session of {args.run}; do not edit.",
+             "# Input slews of beam_quad in ns at its pins at slow: the worst over the four positions.",
              "set view_input_slews {"]
-    for corner in CORNERS:
-        lines.append(f"  {corner} {{")
-        for port in sorted(ports, key=order):
-            lines.append(f"    {{{port}}} {slews[corner][port]:.4f}")
-        lines.append("  }")
+    for port in sorted(ports, key=order):
+        lines.append(f"  {{{port}}} {slews['slow'][port]:.4f}")
     lines.append("}")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"view_slews: {len(ports)} inputs written to {args.out}; worst {max(slews['slow'].values()):.3f} ns at slow, "
-          f"{max(slews['fast'].values()):.3f} ns at fast")
+    print(f"view_slews: {len(ports)} inputs written to {args.out}; worst {max(slews['slow'].values()):.3f} ns "
+          f"(session in {work})")
 
 
 if __name__ == "__main__":

@@ -23,20 +23,25 @@ if {$::env(VIEW_STAGE) eq "final"} {
   estimate_parasitics -placement
 }
 
-# Inputs at the slews that the assembly gives them, from a generated table of flat timing: write_timing_model writes
-# each input constraint as a scalar at the session's input slew, and with none set (an ideal edge) the slow model read
-# own-slot input setup 0.19 to 0.28 ns more optimistic than flat timing (hand-off check of q29 with t14). The typical
-# view takes the slow corner's slews, which are the larger.
-source constraints/beam_quad_view_slews.tcl
-set applied 0
-dict for {port slew} [dict get $view_input_slews [expr {$role eq "fast" ? "fast" : "slow"}]] {
-  # A bus bit is found by its plain name
-  set found [get_ports -quiet $port]
-  if {[llength $found] != 1 || [get_full_name $found] ne $port} { error "view slews: $design has no single input $port" }
-  set_input_transition $slew $found
-  incr applied
+# The slow and typical views take their inputs at the slews that the assembly gives them at the partition's pins at
+# slow, the worst over the four positions (a table that scripts/view_slews.py generates from the top's timing session):
+# write_timing_model writes each input constraint as a scalar at the session's input slew, and with an ideal edge the
+# slow model read own-slot input setup 0.19 to 0.28 ns more optimistic than flat timing (hand-off check of q29 with
+# t14; with the slews, 0.147 ns at most). The fast view, which the top reads for hold, keeps ideal edges: with the
+# slews it read hold at u_quad3's own-slot inputs 0.159 ns more optimistic than flat timing, and with ideal edges
+# 0.016 ns at most.
+if {$role ne "fast"} {
+  source constraints/beam_quad_view_slews.tcl
+  set applied 0
+  dict for {port slew} $view_input_slews {
+    # A bus bit is found by its plain name
+    set found [get_ports -quiet $port]
+    if {[llength $found] != 1 || [get_full_name $found] ne $port} { error "view slews: $design has no single input $port" }
+    set_input_transition $slew $found
+    incr applied
+  }
+  puts "view slews: $applied inputs"
 }
-puts "view slews: $applied inputs"
 
 file mkdir $level_dir/views
 write_timing_model -library_name ${design}_$role -cell_name $design $level_dir/views/${design}_$role.lib

@@ -59,52 +59,48 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 
 ## Status
 
-Closed in this landing (records in [runs/q-eco-ports.rst](runs/q-eco-ports.rst), section Run `q29`):
+Closed in this landing:
 
-- Partition hold at fast: met (+0.007 ns in `q29`; -0.009 ns in `q28`). The ECO now swaps a buffer that drives a hold
-  endpoint alone for a weaker buffer or a delay cell of no greater width, in its place, before it tries a pad. The
-  own-slot input buffers stand at their pins and needed no room. The hold margin is 0.025 ns, and a third pass judges
-  the second pass's reroute.
-- The ECO's timing now agrees with sign-off's on the ports. The port budgets count from the register nearest the mean
-  clock arrival, which the SDC picks when it is read. The flow read the SDC before the parasitics, so it picked a
-  register 0.022 ns earlier at fast than sign-off did. It then read own-slot input hold 0.022 ns worse and setup
-  0.038 ns better than sign-off. The ECO, the final stage and the views now read the SDC again after the parasitics. On
-  `q28`'s database the ECO's figures then lie within 0.001 ns of sign-off's.
-- Partition slew: met. The SRAM address pads stand at their pins (worst SRAM pin 0.363 ns against 0.595 ns).
-- `SIGNOFF PASS` at both levels, with their rows in `runs/signoff.csv`. The top's `levels` check passes on `q29`'s run.
-- Flat timing hold inside `u_quad0` (-0.002 ns with `q28`): met with `q29`.
+- **Release 1.0** (section Release 1.0): both levels `SIGNOFF PASS` in one `make signoff` of `ebd3bc6` from an empty
+  build folder; the own checks pass except flat timing, which misses the skew. `make signoff` now records each level's
+  sign-off run with `--record`.
+- **The partition's timing model** (commit `32d464f`). `write_timing_model` writes each input constraint as a scalar at
+  the input slew of its session, and the views had ideal edges, so the slow model read own-slot input setup 0.19 to
+  0.28 ns more optimistic than flat timing. The slow and typical views now take the slew at each partition pin that
+  the top's own timing session reads, the worst over the four positions (`make view-slews`, a committed table); the fast
+  view, which the top reads for hold, keeps ideal edges, since with the slews it read hold 0.159 ns optimistic at
+  `u_quad3`. On `q29`'s layout with the top `t14` the hand-off check then passes 44 of 44, with every model slack within
+  0.147 ns of flat timing ([runs/handoff-check-slews.txt](runs/handoff-check-slews.txt)). Release 1.0's views predate
+  this, and no top has been signed off on the new views yet.
 
 Open, each in `signoff/pending` with its figure:
 
-- Clock skew across the levels, 0.933 ns at slow (flat timing of `t14` with `q29`; 0.973 ns with `q28`). The partition's
-  ungated register tree is 12 levels deep and ends 0.13 ns later on the mean than the gated branches. One SRAM tap
-  comes 0.44 ns ahead, and the head alone spreads 0.58 ns ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)). Both
-  levels' trees must be rebuilt, from the partition's clock tree stage on. No such run has been made.
-- Own-slot port registers arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`; 0.380 ns in `q28`).
-  The cause: the ECO clocks late output registers from earlier buffers (`up_out[28]_reg` at 1.805 ns against a mean of
-  2.074 ns). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns.
-- The partition's slow timing model reads own-slot input setup at its pins 0.194 to 0.283 ns more optimistic than
-  flat timing, in all four positions; hold and the up crossings agree within 0.09 ns. The model's input constraints
-  are scalars, written with no input slew, since the views carry no port drivers. A probe on `q29` shows the own-slot
-  input path slowing by 0.19 ns as the slew at `dn_in[3]` goes from 0 to 0.6 ns. The top's sign-off times these
-  crossings through the models, so flat timing judges them (all met, the worst down
-  crossing at slow by 2.09 ns). The hand-off was built with `make handoff-files` from the build folder as it stands:
-  `make handoff` rebuilds the top by the flow, and the top `t14` in this build folder is a scratch build that the flow did not make.
-- Release 1.0 (below).
+- **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. Each partition spreads 0.77 ns
+  from its earliest SRAM to its latest register. The head spreads 0.59 ns with its SRAMs. The partitions' means lie
+  0.14 ns apart. A probe of `q29` traced the partition's late end to leaves 150 to 350 um from their level-6 buffers
+  ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)). This landing adds a clock balance to the ECO of both levels, and
+  its runs are in progress (section Clock balance runs).
+- **Own-slot port registers** arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`, the release's
+  partition). The ECO clocks late output registers from earlier buffers for their setup (`up_out[28]_reg` at 1.805 ns
+  against a mean of 2.074 ns). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns.
+- **The partition model's optimism** stays listed until a release is built with the new views (above).
 
-The project's own checks (records in `runs/own-checks.txt`):
+The project's own checks of release 1.0 (records in [runs/r1.0-own-checks.txt](runs/r1.0-own-checks.txt)):
 
 | check | result |
 |---|---|
-| scan flush, `beam_quad` (`q29`) | 4 of 4 chains flush at their length |
-| scan flush, top (`t14` with `q29`) | 8 of 8 chains flush at their length |
-| four-state reset (`t14` with `q29`) | every control output known after reset (3 of 3) |
-| bin-read latency and workload on the netlists (`t14` with `q29`) | 6, 6, 6, 6 cycles and every throughput figure met (9 of 9) |
-| level statistics (`t14` with `q29`) | starting utilization 51.99%, four partitions placed, channels 19.68 um |
+| scan flush | partition 4 of 4 chains, top 8 of 8, each flushes at its length |
+| four-state reset | every control output known after reset (3 of 3) |
+| bin-read latency and workload on the netlists | 6, 6, 6, 6 cycles and every throughput figure met (9 of 9) |
+| level statistics | starting utilization 51.99%, four partitions placed, channels 19.68 um |
+| flat timing | 114 passed, 2 failed: every crossing met in all positions, hold met everywhere, pass-through budget met in 24 of 24; skew 0.914 ns at slow in both modes |
 | floorplan (`q20`, `t12`) | no fault, with the aspect targets |
-| flat timing (`t14` with `q29`) | 114 passed, 2 failed: every crossing met in all positions, hold met everywhere, pass-through budget met in 24 of 24; skew 0.933 ns at slow in both modes |
 | port budgets (`q29`, sign-off extraction) | 86 met, 2 missed: the port-register spread at slow in both modes |
-| hand-off views (`make handoff-files` on `q29` and `t14`; `runs/handoff-check.txt`) | 43 passed, 1 failed: the partition's slow timing model reads own-slot input setup 0.194 to 0.283 ns more optimistic than flat timing (tolerance 0.15 ns); every other view check passes |
+| hand-off views (`make handoff-files`, `q29` with `t14`) | 43 passed, 1 failed with the release's views ([runs/handoff-check.txt](runs/handoff-check.txt)); 44 of 44 with the views of `32d464f` |
+
+### Clock balance runs
+
+CLOCK_BALANCE_RUNS
 
 ## Release 1.0
 

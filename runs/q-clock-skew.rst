@@ -110,15 +110,14 @@ alone, sign-off's clock-arrival measure, which takes the middle of the early and
 median 2.083 ns. Sign-off's ``clock_skew_ns`` of ``q29`` is the same spread, 0.600 ns. The registers over 2.25 ns
 (198 of them) hang on 31 leaves under eight level-6 buffers of the ungated register tree:
 
-==============================  ===========  ======================  =====================  =================
-level-6 buffer                  output (ns)  its late leaves         leaves' output (ns)    where
-==============================  ===========  ======================  =====================  =================
-``clkbuf_6_25_0_clk_core_regs`` 2.080        4 of 4                  2.399 to 2.402         250 to 350 um north
-``clkbuf_6_24_0_clk_core_regs`` 2.072        5 of 6                  2.376 to 2.388         170 to 200 um north
-``clkbuf_6_26_0_clk_core_regs`` 2.230        5 of 6                  2.357 to 2.364         beside (its input
-                                                                                            wire is long)
-``clkbuf_6_30_0_clk_core_regs`` 2.082        5 of 6                  2.337 to 2.351         160 to 240 um north
-==============================  ===========  ======================  =====================  =================
+===============================  ===========  ===============  ===================  ============================
+level-6 buffer                   output (ns)  its late leaves  leaves' output (ns)  leaves from the buffer
+===============================  ===========  ===============  ===================  ============================
+``clkbuf_6_25_0_clk_core_regs``  2.080        4 of 4           2.399 to 2.402       250 to 350 um north
+``clkbuf_6_24_0_clk_core_regs``  2.072        5 of 6           2.376 to 2.388       170 to 200 um north
+``clkbuf_6_26_0_clk_core_regs``  2.230        5 of 6           2.357 to 2.364       beside it; its input is long
+``clkbuf_6_30_0_clk_core_regs``  2.082        5 of 6           2.337 to 2.351       160 to 240 um north
+===============================  ===========  ===============  ===================  ============================
 
 One routed stage, from the level-6 buffer to leaves 150 to 350 um away, takes 0.27 to 0.32 ns, where a stage of the
 tree takes 0.12 ns. The early end is the own-slot output registers that the ECO clocks from level-5 buffers for their
@@ -146,3 +145,48 @@ Two runs of the partition's first pass stopped before a result. In the first, a 
 guide (``DRT-0222`` at ``clkbuf_6_30_0_clk_core_regs``). In the second, taking that parent out of the database stopped
 OpenROAD with an assertion as the timer read the next branch; the parent now takes the feed itself, and no step takes
 a cell out of a database whose nets carry extracted parasitics.
+
+Run ``q30`` (the first form, commit ``15ad752``; ``q20``'s routed database, main build folder, 4 threads) built 15
+branches and re-fed 5 parents in its first pass, and one delay cell went ahead of ``u_fft.u_delay0``'s tap (1.691 to
+1.746 ns unrouted). On the first pass's routes (second pass, slow, partition alone), the branches landed as follows
+(``eco_clock_balance.txt``; median 2.093 ns):
+
+- on the median within 0.06 ns: 5 branches;
+- early: 7 branches at 1.848 to 1.980 ns, the delay cells giving 0.11 to 0.24 ns less than the kit's tables at 0.1 ns
+  and 0.03 pF predicted;
+- still late: 5 branches at 2.234 to 2.373 ns. Two were fed with no delay cell from tree buffers 49 to 83 um away, and
+  came out 0.05 to 0.09 ns later than predicted. The worst, ``clkbuf_6_30_0_clk_core_regs`` (2.373 ns), was a re-fed
+  parent left where it stood, 160 to 240 um south of its leaves.
+
+So the late end would have moved only from 2.405 to about 2.37 ns. The run was stopped in its third pass, to free its
+cores for the second form.
+
+Run ``q31`` (the second form, commit ``342a1f6``; the same database, a scratch build, 4 threads) calibrates the delays on
+``q30``'s routes (0.10 ns for ``sg13g2_buf_4``, 0.24 for ``dlygate4sd1_1``, 0.28 for ``dlygate4sd2_1``, 0.55 for
+``dlygate4sd3_1``, and 0.22 ns for a branch buffer and its wires), moves a re-fed parent to room within 60 um of its
+leaves' centroid, builds a branch only where it is predicted within 0.075 ns of the median, and gives leaves still
+late on the first pass's routes a new feed in the second pass. On the first pass's routes the two moved parents of
+``q30``'s worst groups came to 2.068 and 2.059 ns (from 2.403 and 2.359 ns). Three groups found no feed within
+200 um that met the bar and stayed at 2.257 to 2.283 ns, and one re-fed parent behind its delay cell came to
+2.204 ns.
+
+Run ``t15`` is the release's routed top (``r1.0``'s route stage, copied into a scratch build) with the top ECO of
+``020fd57`` at 3 threads, on ``q29``'s views. Its spine trim swapped two delay cells in place (``u_quad0``'s chain 4.010
+to 3.867 ns, ``u_quad1``'s 3.867 to 3.946 ns, against a median of 3.930 ns), and a delay cell went ahead of each head
+SRAM's tap (3.526 to 3.602 ns and 3.486 to 3.583 ns); a second cell kept neither SRAM's slack. Its flow's final
+report reads setup +0.070 ns and hold +0.019 ns. Flat timing of ``t15`` with ``q29`` reads 0.891 ns of skew at slow
+(release 1.0: 0.914 ns), 0.500 ns at fast, insertion 4.518 ns, and every crossing met:
+
+==========  ======  ========  =========  ========
+region      pins    min (ns)  mean (ns)  max (ns)
+==========  ======  ========  =========  ========
+head        14,975  3.781     4.101      4.248
+u_quad0     3,754   3.627     4.078      4.398
+u_quad1     3,754   3.721     4.172      4.492
+u_quad2     3,754   3.704     4.155      4.475
+u_quad3     3,754   3.747     4.198      4.518
+==========  ======  ========  =========  ========
+
+The head's early end moved from its SRAMs (3.661 ns in the release) to 3.781 ns, and the partitions' means lie
+0.120 ns apart (release: 0.144 ns). The skew is now each partition's own spread of 0.77 ns, from ``u_fft.u_delay0`` to
+the latest registers, which ``q29``'s partition keeps.

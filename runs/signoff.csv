@@ -22,16 +22,16 @@ wheatear_mbg,bench_cycles,193355
 wheatear_mbg,bench_lane_mac_cycles,1
 wheatear_mbg,bench_packets_combined,30
 wheatear_mbg,bench_quad_sample_cycles,8
-wheatear_mbg,cell_area_um2,1.67104e+06
+wheatear_mbg,cell_area_um2,1.66959e+06
 wheatear_mbg,core_area_um2,8.94202e+06
 wheatear_mbg,die_area_um2,9.00376e+06
 wheatear_mbg,excepted_endpoints,30884
 wheatear_mbg,exceptions,10
-wheatear_mbg,hold_slack_ns,0.022413
+wheatear_mbg,hold_slack_ns,0.019387
 wheatear_mbg,max_delays_ns,47.41
 wheatear_mbg,period_ns,7.41
-wheatear_mbg,power_mw,255.406
-wheatear_mbg,setup_slack_ns,0.095571
+wheatear_mbg,power_mw,255.364
+wheatear_mbg,setup_slack_ns,0.060631
 wheatear_mbg,synth_cells,54967
 wheatear_mbg,timed_endpoints,91636
-wheatear_mbg,wire_length_um,4.84118e+06
+wheatear_mbg,wire_length_um,4.83916e+06

@@ -137,8 +137,12 @@ insertion 4.555 ns against 4.597 ns, skew at slow 0.914 ns against 0.933 ns and 
 No verdict changed.
 
 `scripts/signoff_all.sh` did not pass `--record` at `ebd3bc6`, so the release's own sign-off runs wrote no rows to
-`runs/signoff.csv`; it passes it from the commit after. The same release build was signed off again with `--record`
-to write them (section Status gives the outcome).
+`runs/signoff.csv`; it passes it from the commit after. The same release build was then signed off again with
+`signoff run -j 4 --record`: `SIGNOFF PASS` at both levels again (29 and 30 checks passed, `record` writing 18 figures
+each), and `runs/signoff.csv` now holds the release's figures. The partition's rows did not change (its figures are
+`q29`'s); the top's setup, hold, power, cell area and wire length rows changed to the release's
+([runs/r1.0-beam_quad-record.txt](runs/r1.0-beam_quad-record.txt),
+[runs/r1.0-wheatear_mbg-record.txt](runs/r1.0-wheatear_mbg-record.txt)).
 
 ## Building
 

@@ -190,3 +190,43 @@ u_quad3     3,754   3.747     4.198      4.518
 The head's early end moved from its SRAMs (3.661 ns in the release) to 3.781 ns, and the partitions' means lie
 0.120 ns apart (release: 0.144 ns). The skew is now each partition's own spread of 0.77 ns, from ``u_fft.u_delay0`` to
 the latest registers, which ``q29``'s partition keeps.
+
+``q31`` ended its four passes with the flow's final report at setup -0.153 ns and hold -0.040 ns (``q29``: +0.022 and
++0.007 at sign-off). The worst setup paths are recovery checks from the reset synchronizer ``u_reset_sync.synced_reg``
+to FFT registers, whose clocks the balance moved and which the ECO does not repair. The probe of its final database
+(slow, partition alone, sign-off's measure) reads:
+
+=========  ========  ========  ========  ========  ========  ========
+registers  min (ns)  1st pct.  median    99th pct  max (ns)  spread
+=========  ========  ========  ========  ========  ========  ========
+``q29``    1.805     1.902     2.083     2.391     2.405     0.600
+``q31``    1.727     1.901     2.079     2.346     2.402     0.675
+=========  ========  ========  ========  ========  ========  ========
+
+The body of the distribution narrowed (1st to 99th percentile 0.489 to 0.445 ns), but both ends stayed:
+
+- the late end is the group of ``clkbuf_6_31_0_clk_core_regs`` (2.394 ns, ``fft_position[*]``, ``bin_last``), which
+  found no feed within 200 um that met the bar, and two registers that the ECO's later passes moved onto the net of
+  ``clkbuf_6_27_0_clk_core_regs`` (2.402 ns);
+- the early end is own-slot output registers that the ECO's later passes clocked from level-4 and level-5 buffers for
+  their setup (``up_out[53]_reg`` at 1.727 ns).
+
+Flat timing of ``t15`` with ``q31`` reads 0.830 ns of skew at slow (release 1.0: 0.914 ns), from
+``u_quad0/up_out[53]_reg`` to ``u_quad3/u_binbuf.rounded_i[15]_reg``. It also misses hold at fast by 0.003 ns on that
+register's up crossing (``u_quad0/up_out[53]_reg/Q`` to ``u_combiner.u_xbar.up_word[53]_reg/D``): 110 passed, 6 failed.
+
+=======  ======  ========  =========  ========
+region   pins    min (ns)  mean (ns)  max (ns)
+=======  ======  ========  =========  ========
+head     14,975  3.781     4.101      4.248
+u_quad0  3,754   3.686     4.064      4.396
+u_quad1  3,754   3.780     4.158      4.490
+u_quad2  3,754   3.763     4.141      4.473
+u_quad3  3,754   3.806     4.183      4.516
+=======  ======  ========  =========  ========
+
+So a balance in the ECO alone does not reach 0.6 ns. The ECO's own register moves for port setup undo it at the early
+end, groups far from any tree buffer keep the late end, and the timing that the moved clocks cost (reset recovery) is
+not repaired. Neither ``q30`` nor ``q31`` was signed off. The next attempt balances the register tree at the clock-tree
+stage, on routed estimates of its long stages, holds the ECO's register moves inside the balanced window, and repairs
+recovery in the ECO; the top's spine then aligns to the partition's window rather than its mean.

@@ -61,6 +61,9 @@ q29    beam_quad     sign-off          +0.022    0          +0.007  0         0 
 t14    wheatear_mbg  sign-off on q29   +0.096    0          +0.022  0         0       9.00 mm2     ``t14-q29-signoff.txt``
 r1.0   beam_quad     sign-off          +0.022    0          +0.007  0         0       1.53 mm2     ``r1.0-beam_quad-signoff.txt``
 r1.0   wheatear_mbg  sign-off          +0.061    0          +0.019  0         0       9.00 mm2     ``r1.0-wheatear_mbg-signoff.txt``, ``r1.0-own-checks.txt``
+q30    beam_quad     ECO pass 3        n/r       n/r        n/r     0         n/r     1.53 mm2     ``q-clock-skew.rst``
+q31    beam_quad     final (flow)      -0.153    -0.34      -0.040  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+t15    wheatear_mbg  final (flow)      +0.070    0          +0.019  0         n/r     9.00 mm2     ``q-clock-skew.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -141,3 +144,9 @@ threads, made in parts that each started only the stages whose input content had
 1.0). Its partition is byte-identical to ``q29``; its top is a new build of the top flow from synthesis, with figures
 close to ``t14``'s. Both rows are sign-off's (``signoff run -j 8``), and the own checks and flat timing of the release
 are in ``r1.0-own-checks.txt``.
+
+``q30`` and ``q31`` try the ECO's clock balance on ``q20``'s routed database (route stage held) at 4 threads: ``q30``
+by the flow of ``15ad752`` in the build folder, stopped in its third pass; ``q31`` by that of ``342a1f6`` in a scratch
+build, whose row is the flow's final report. ``t15`` is release 1.0's routed top in a scratch build with the top ECO of
+``020fd57`` at 3 threads on ``q29``'s views; its row is the flow's final report. None of the three was signed off; their
+flat timing (``t15`` with ``q29`` and with ``q31``) is in ``q-clock-skew.rst``.

@@ -78,8 +78,8 @@ Open, each in `signoff/pending` with its figure:
 - **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. Each partition spreads 0.77 ns
   from its earliest SRAM to its latest register. The head spreads 0.59 ns with its SRAMs. The partitions' means lie
   0.14 ns apart. A probe of `q29` traced the partition's late end to leaves 150 to 350 um from their level-6 buffers
-  ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)). This landing adds a clock balance to the ECO of both levels, and
-  its runs are in progress (section Clock balance runs).
+  ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)). This landing adds a clock balance to the ECO of both levels; its
+  best run so far, `t15` with `q31`, reads 0.830 ns and was not signed off (section Clock balance runs).
 - **Own-slot port registers** arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`, the release's
   partition). The ECO clocks late output registers from earlier buffers for their setup (`up_out[28]_reg` at 1.805 ns
   against a mean of 2.074 ns). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns.
@@ -100,7 +100,24 @@ The project's own checks of release 1.0 (records in [runs/r1.0-own-checks.txt](r
 
 ### Clock balance runs
 
-CLOCK_BALANCE_RUNS
+The ECO of each level now balances the clock on the routed extraction before it repairs timing (`flow/lib/eco.tcl`).
+In the partition, late leaves get a new branch fed from a nearer tree buffer through a delay cell, or their parent a
+new feed, and early SRAM taps a delay cell; in the top, the spine's delay chains are trimmed in place and the head's
+early SRAM taps get a delay cell. None of these runs was signed off; records in
+[runs/q-clock-skew.rst](runs/q-clock-skew.rst).
+
+| run | what | result |
+|---|---|---|
+| `t15` | release 1.0's routed top with the top's balance, on `q29`'s views | flow's final report setup +0.070 ns, hold +0.019 ns; flat timing with `q29`: skew 0.891 ns at slow, every crossing met |
+| `q30` | the partition's first form | stopped in its third pass: on its first pass's routes 5 branches still arrived 0.14 to 0.28 ns after the median |
+| `q31` | the second form: calibrated delays, re-fed parents moved to their leaves | flow's final report setup -0.153 ns (reset recovery), hold -0.040 ns; registers 1.727 to 2.402 ns (`q29`: 1.805 to 2.405) |
+| `t15` with `q31` | flat timing | skew 0.830 ns at slow, the best so far; hold at fast missed by 0.003 ns on `u_quad0/up_out[53]` |
+
+So a balance in the ECO alone does not reach 0.6 ns. The ECO's own register moves for port setup recreate the early
+end, groups far from any tree buffer keep the late end, and the recovery that the moved clocks cost goes unrepaired.
+The next attempt balances the partition's register tree at its clock-tree stage, holds the ECO's register moves
+inside the balanced window and repairs recovery in the ECO. Since it starts again at the partition's clock tree, the
+top must then be rebuilt on the new partition views.
 
 ## Release 1.0
 

@@ -172,6 +172,7 @@ each), and `runs/signoff.csv` now holds the release's figures. The partition's r
 | `make signoff` | both levels to GDS, then `signoff run` on each level and the project's own checks (hours; not in CI) |
 | `make scan-sim reset-sim netlist-latency` | scan flush of every chain, four-state reset check and bin-read latency on the final netlists |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with the view check |
+| `make view-slews VIEW_SLEWS_RUN=NAME` | regenerates `constraints/beam_quad_view_slews.tcl`, the partition's input slews for its slow and typical views, from the top's timing session of the routed top in `build/` |
 | `make flat-timing level-stats` | flat timing of the assembly with both levels' parasitics, clock insertion and skew, utilization and channels |
 | `make -f tb/bench.mk bench` | builds the testbench with Verilator and runs every run |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases` |

@@ -261,9 +261,11 @@ The block's own sign-off times the partitions through their Liberty views. Those
 and hold figure, characterized with no input slew, and the head drives the partitions' own-slot inputs over long
 wires. So at slow the views read the down crossings 0.19 to 0.28 ns more optimistic than flat timing does (hand-off
 check of ``q29`` with ``t14``). We take flat timing as the figure for those crossings. Every one of them meets by
-2.09 ns or more. From commit ``8656459`` the views are written at the input slews that flat timing reads at the
-partition's pins, the worst over the four positions (a generated table, ``constraints/beam_quad_view_slews.tcl``); no
-hand-off check has run yet on views written that way.
+2.09 ns or more. From commit ``32d464f`` the slow and typical views are written at the input slews that the top's own
+timing session reads at the partition's pins, the worst over the four positions (a generated table,
+``constraints/beam_quad_view_slews.tcl``), and the fast view, which the top reads for hold, with ideal edges. Views of
+``q29``'s layout written that way agree with flat timing of ``t14`` with ``q29`` within 0.147 ns on every crossing
+(hand-off check, 44 of 44); release 1.0's views predate them.
 
 Power
 =====

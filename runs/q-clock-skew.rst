@@ -192,8 +192,11 @@ The head's early end moved from its SRAMs (3.661 ns in the release) to 3.781 ns,
 the latest registers, which ``q29``'s partition keeps.
 
 ``q31`` ended its four passes with the flow's final report at setup -0.153 ns and hold -0.040 ns (``q29``: +0.022 and
-+0.007 at sign-off). The worst setup paths are recovery checks from the reset synchronizer ``u_reset_sync.synced_reg``
-to FFT registers, whose clocks the balance moved and which the ECO does not repair. The probe of its final database
++0.007 at sign-off). The worst setup paths are own-slot ports: the output ``up_out[14]`` at -0.153 ns, whose register
+a later pass had clocked from ``clkbuf_6_0_0_clk_core_regs`` and judged at -0.028 ns before the last reroute, and the
+inputs ``dn_in[28]`` and ``dn_in[39]`` at -0.07 and -0.05 ns. (An earlier form of this record named reset recovery here;
+the report's first path is a recovery check, but it is met by 3.54 ns, and the five violated paths are the ports.) The
+probe of its final database
 (slow, partition alone, sign-off's measure) reads:
 
 =========  ========  ========  ========  ========  ========  ========
@@ -226,7 +229,7 @@ u_quad3  3,754   3.806     4.183      4.516
 =======  ======  ========  =========  ========
 
 So a balance in the ECO alone does not reach 0.6 ns. The ECO's own register moves for port setup undo it at the early
-end, groups far from any tree buffer keep the late end, and the timing that the moved clocks cost (reset recovery) is
-not repaired. Neither ``q30`` nor ``q31`` was signed off. The next attempt balances the register tree at the clock-tree
+end, groups far from any tree buffer keep the late end, and the own-slot port paths that the moved clocks cost are
+judged before the last reroute and miss after it. Neither ``q30`` nor ``q31`` was signed off. The next attempt balances the register tree at the clock-tree
 stage, on routed estimates of its long stages, holds the ECO's register moves inside the balanced window, and repairs
 recovery in the ECO; the top's spine then aligns to the partition's window rather than its mean.

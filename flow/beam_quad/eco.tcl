@@ -51,6 +51,11 @@ set eco_clock_slew 0.17
 # full, so neither the register nor its output buffer can grow or move there (run q22)
 set eco_advance_radius 150
 set eco_advance_hold_margin 0.05
+# No register takes a clock more than 0.2 ns ahead of the registers' median: in q29 and q31 the advanced
+# registers set the early end of the partition's clock (up_out[28]_reg at 1.805 ns, up_out[53]_reg at 1.727 ns,
+# against medians of 2.083 and 2.079), which took the own-slot registers 0.341 ns apart (port budget 0.3) and
+# the skew across the levels to 0.83 ns and over (limit 0.6)
+set eco_advance_floor 0.2
 
 # Own-slot output buffers move next to their registers, or between register and pin, where the rows have
 # room: in run q24 the registers stood within 83 um of their pins and the buffers up to 220 um away, and
@@ -98,21 +103,23 @@ set eco_passes 4
 # Clock balance on the routed extraction (flat timing of t14 with q29: 0.933 ns of skew across the levels, limit 0.6).
 # The partition's registers arrived from 1.805 to 2.405 ns at slow on q29's final extraction (median 2.083): the 198
 # registers over 2.25 ns hang on 31 leaves whose parents stand 150 to 350 um south of them. Leaves whose registers
-# arrive over 0.15 ns after the median get a new branch at their centroid, fed from a tree buffer within 200 um
+# arrive over 0.15 ns after the median get a new branch at their centroid, fed from a tree buffer within 300 um
 # through a delay cell where one is needed, and the second pass trims each branch to within 0.06 ns of the median
 # on its routes. The early end, 1.805 ns, is the own-slot output registers that this ECO clocks early for their
-# setup, so 0.15 ns after the median leaves the registers a spread of about 0.43 ns.
+# setup, so 0.15 ns after the median leaves the registers a spread of about 0.43 ns. With 200 um (q31) the leaves of
+# clkbuf_6_31_0 found no feed that helped and kept the late end at 2.39 ns.
 set eco_leaf_balance {
   leaves {^clkbuf_leaf_[0-9]+_clk_core_regs$}
   nodes {^clkbuf_[0-9]+_[0-9]+_[0-9]+_clk_core_regs$}
   late 0.15
-  radius 200
+  radius 300
   branch_cell sg13g2_buf_16
   tolerance 0.06
 }
-# SRAM clock pins more than 0.27 ns ahead of the median get a delay cell ahead of their tap, where their read and
+# SRAM clock pins more than 0.2 ns ahead of the median get a delay cell ahead of their tap, where their read and
 # write paths keep their slack: in flat timing of t14 with q29 the SRAMs came 0.16 to 0.43 ns ahead of the partition's
-# mean, and u_quad2's u_fft.u_delay0 set the early end of the whole skew
-set eco_sram_floor 0.27
+# mean, and u_quad2's u_fft.u_delay0 set the early end of the whole skew. The floor is that of the advanced port
+# registers, so that neither sets the early end alone (q31 took 0.27 and left u_fft.u_delay0 at 1.746 ns).
+set eco_sram_floor 0.2
 
 eco_level $::env(LEVEL_DIR) $macros

@@ -267,8 +267,9 @@ proc eco_pass {level_dir pass} {
   }
   if {![info exists eco_leaf_balance] && $pass == 1} { close [open $level_dir/reports/eco_clock_balance.txt w] }
   if {[info exists eco_spine_trim] && $pass <= 2 && [info exists clock_spine_master]} {
-    incr changed [trim_clock_spine clk_core [block_clock_latency $clock_spine_latency] $eco_spine_trim \
-      {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} \
+    set masters {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    if {[info exists ::eco_spine_masters]} { set masters $::eco_spine_masters }
+    incr changed [trim_clock_spine clk_core [block_clock_latency $clock_spine_latency] $eco_spine_trim $masters \
       $level_dir/reports/eco_clock_balance.txt]
   }
   if {[info exists eco_sram_floor] && $pass <= 2 && !([info exists eco_leaf_balance] && $pass == 1)} {
@@ -289,8 +290,9 @@ proc eco_pass {level_dir pass} {
     incr changed [move_slow_clock_pins $eco_clock_slew $level_dir/reports/eco_clock_moved$tag.txt]
   }
   if {[info exists eco_advance_radius]} {
+    set floor [expr {[info exists ::eco_advance_floor] ? $::eco_advance_floor : ""}]
     incr changed [advance_port_registers $eco_sizing_margin $eco_advance_hold_margin $eco_advance_radius \
-      $level_dir/reports/eco_advanced$tag.txt]
+      $level_dir/reports/eco_advanced$tag.txt $floor]
   }
   if {[info exists eco_setup_paths]} {
     incr changed [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized$tag.txt]
@@ -433,9 +435,15 @@ proc move_slow_clock_pins {limit report} {
 # nearby. The rows in front of the slot pin stack are full, so the output buffers stand up to 220 um from
 # their pins (run q20) and a stronger register could only be had 200 um away (run q22). A move stays where
 # the register's worst setup, in and out, gets better and its hold stays over the margin or no worse.
-proc advance_port_registers {margin hold_margin radius report} {
+proc advance_port_registers {margin hold_margin radius report {floor ""}} {
   set block [ord::get_db_block]
   set out [open $report w]
+  # With a floor, no register takes a clock that arrives more than `floor` ns ahead of the registers' median
+  set earliest ""
+  if {$floor ne ""} {
+    set earliest [expr {[median_of [dict values [register_arrivals clk_core]]] - $floor}]
+    puts $out [format "no clock earlier than %.3f ns, %.3f ns ahead of the registers' median" $earliest $floor]
+  }
 
   # Clock nets with room under the fanout limit of 8, each with the gate or port at the root of its
   # buffers, since a register may only move within the branch of its own clock gate
@@ -452,7 +460,7 @@ proc advance_port_registers {margin hold_margin radius report} {
     set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
     if {$arrival eq ""} continue
     lassign [$inst getLocation] x y
-    lappend leaves [list $net $x $y $arrival [clock_root $net]]
+    lappend leaves [list $net $x $y $arrival [clock_root $net] $inst]
   }
 
   set registers {}
@@ -489,10 +497,12 @@ proc advance_port_registers {margin hold_margin radius report} {
     set candidates {}
     set root [clock_root $net]
     foreach leaf $leaves {
-      lassign $leaf leaf_net leaf_x leaf_y leaf_arrival leaf_root
+      lassign $leaf leaf_net leaf_x leaf_y leaf_arrival leaf_root leaf_inst
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$leaf_net eq $net || $leaf_root ne $root || $distance > [ord::microns_to_dbu $radius]} continue
-      if {$leaf_arrival > $arrival - 0.03e-9} continue
+      # The timer's arrival properties are in ns
+      if {$leaf_arrival > $arrival - 0.03} continue
+      if {$earliest ne "" && [inst_pin_arrival $leaf_inst X] < $earliest} continue
       lappend candidates [list $distance $leaf_net]
     }
     set best ""
@@ -1331,7 +1341,10 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
       continue
     }
     lassign $best node master predicted distance
-    if {$predicted > $target + $late / 2} {
+    # A feed that lands within half the tolerance of the median stands, and so does one that brings the leaves at
+    # least 0.06 ns nearer while staying inside it: in q31 three groups (clkbuf_6_17_0, 6_18_0, 6_20_0) kept 2.26 ns
+    # where their best feed gave 2.19 ns, against the median of 2.098 ns
+    if {$predicted > $target + $late / 2 && ($predicted > $target + $late || $predicted > [mean_of $means] - 0.06)} {
       puts $out [format "%s: %d late leaves at %.3f ns, the best feed %s gives %.3f ns" $parent_name [llength $entries] \
         [mean_of $means] [$node getName] $predicted]
       continue

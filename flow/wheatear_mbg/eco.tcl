@@ -28,6 +28,10 @@ set eco_passes 1
 # another delay master in place or a cell taken out: in flat timing of t14 with q29 the partitions' means ran from
 # 3.918 to 4.073 ns and the head's was 3.957, since the balance's smallest delay cell is about 0.12 ns
 set eco_spine_trim 0.03
+# The trim may also take the small buffers, whose delays lie between those of buf_4 and no cell: in t15 the only step
+# for u_quad0's chain was dlygate4sd1_1 to buf_4, which took it from 0.080 ns late to 0.063 ns early, and flat timing of
+# t15 with q31 read the partitions' means 0.120 ns apart. Each chain cell drives only the next cell or its tap beside it.
+set eco_spine_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # The head's SRAM clock pins more than 0.2 ns ahead of the head registers' median get a delay cell ahead of their tap,
 # where their paths keep their slack: flat timing of t14 with q29 read them at 3.541 and 3.567 ns, against the head
 # registers' 3.771 to 4.095 ns

@@ -110,11 +110,12 @@ early SRAM taps get a delay cell. None of these runs was signed off; records in
 |---|---|---|
 | `t15` | release 1.0's routed top with the top's balance, on `q29`'s views | flow's final report setup +0.070 ns, hold +0.019 ns; flat timing with `q29`: skew 0.891 ns at slow, every crossing met |
 | `q30` | the partition's first form | stopped in its third pass: on its first pass's routes 5 branches still arrived 0.14 to 0.28 ns after the median |
-| `q31` | the second form: calibrated delays, re-fed parents moved to their leaves | flow's final report setup -0.153 ns (reset recovery), hold -0.040 ns; registers 1.727 to 2.402 ns (`q29`: 1.805 to 2.405) |
+| `q31` | the second form: calibrated delays, re-fed parents moved to their leaves | flow's final report setup -0.153 ns (own-slot output `up_out[14]`), hold -0.040 ns; registers 1.727 to 2.402 ns (`q29`: 1.805 to 2.405) |
 | `t15` with `q31` | flat timing | skew 0.830 ns at slow, the best so far; hold at fast missed by 0.003 ns on `u_quad0/up_out[53]` |
 
 So a balance in the ECO alone does not reach 0.6 ns. The ECO's own register moves for port setup recreate the early
-end, groups far from any tree buffer keep the late end, and the recovery that the moved clocks cost goes unrepaired.
+end, groups far from any tree buffer keep the late end, and the own-slot port paths that the moved clocks cost miss
+after the last reroute.
 The next attempt balances the partition's register tree at its clock-tree stage, holds the ECO's register moves
 inside the balanced window and repairs recovery in the ECO. Since it starts again at the partition's clock tree, the
 top must then be rebuilt on the new partition views.

@@ -105,7 +105,7 @@ set eco_passes 4
 # registers over 2.25 ns hang on 31 leaves whose parents stand 150 to 350 um south of them. Leaves whose registers
 # arrive over 0.15 ns after the median get a new branch at their centroid, fed from a tree buffer within 300 um
 # through a delay cell where one is needed, and the second pass trims each branch to within 0.06 ns of the median
-# on its routes. The early end, 1.805 ns, is the own-slot output registers that this ECO clocks early for their
+# on its routes (the third pass those of the second). The early end, 1.805 ns, is the own-slot output registers that this ECO clocks early for their
 # setup, so 0.15 ns after the median leaves the registers a spread of about 0.43 ns. With 200 um (q31) the leaves of
 # clkbuf_6_31_0 found no feed that helped and kept the late end at 2.39 ns.
 set eco_leaf_balance {

@@ -212,6 +212,15 @@ proc eco_level {level_dir libs} {
   write_stage $level_dir eco
 }
 
+# The hold margin that a delayed SRAM tap must keep at the SRAM's pins, or "" where the pass's hold pads mend them
+proc sram_hold_margin {} {
+  if {[info exists ::eco_sram_hold_padded] && $::eco_sram_hold_padded} {
+    if {![info exists ::eco_hold_pad_margin]} { error "eco_sram_hold_padded needs eco_hold_pad_margin" }
+    return ""
+  }
+  return 0.03
+}
+
 # One pass of odb edits: sizing of slow drivers, buffers after the slow drivers that have no stronger
 # master, clock pins moved off slow branches, and sizing of the worst setup paths; then the changed cells
 # are legalized and their nets routed again. Returns the number of edits.
@@ -242,7 +251,7 @@ proc eco_pass {level_dir pass} {
   # Clock balance on this pass's extraction: new branches for late leaves and delay for early SRAM taps on the
   # first pass, their trim on the second, the spine's trim on both
   global eco_leaf_balance eco_sram_floor eco_spine_trim
-  if {[info exists eco_leaf_balance] && $pass <= 2} {
+  if {[info exists eco_leaf_balance] && $pass <= 3} {
     set report $level_dir/reports/eco_clock_balance.txt
     if {$pass == 1} {
       close [open $report w]
@@ -250,19 +259,26 @@ proc eco_pass {level_dir pass} {
         incr changed [rebranch_late_leaves clk_core $leaves $nodes $late $radius $branch_cell $report 0]
       }
       if {[info exists eco_sram_floor]} {
-        incr changed [delay_early_srams clk_core $::sram_masters $eco_sram_floor $eco_sizing_margin $report]
+        incr changed [delay_early_srams clk_core $::sram_masters $eco_sram_floor $eco_sizing_margin $report \
+          [sram_hold_margin]]
       }
       # The first pass only balances the clock: the new branches are routed, and timing is repaired on their
       # extraction in the passes after
       puts "eco pass $pass: $changed clock edits"
       reroute_changed_cells $level_dir $before
       return [expr {max($changed, 1)}]
-    } else {
-      # Leaves still late on the routes get a new feed, and branches early or late by more than the tolerance a trim
+    } elseif {$pass == 2} {
+      # Leaves still late on the routes get a new feed, and the branches of the first pass, now routed, a trim where
+      # they are early or late by more than the tolerance. A branch built in this pass is trimmed only in the next, on
+      # its routes: in q32 three branches of the second pass read 1.79 to 1.91 ns unrouted and took 0.24 to 0.28 ns of
+      # delay at once, where the first pass's branches came 0.0 to 0.18 ns later on their routes than unrouted.
+      set routed $::eco_branches
       dict with eco_leaf_balance {
         incr changed [rebranch_late_leaves clk_core $leaves $nodes $late $radius $branch_cell $report 0]
       }
-      incr changed [trim_branches clk_core [dict get $eco_leaf_balance tolerance] $report]
+      incr changed [trim_branches clk_core [dict get $eco_leaf_balance tolerance] $report $routed]
+    } else {
+      incr changed [trim_branches clk_core [dict get $eco_leaf_balance tolerance] $report $::eco_branches]
     }
   }
   if {![info exists eco_leaf_balance] && $pass == 1} { close [open $level_dir/reports/eco_clock_balance.txt w] }
@@ -273,7 +289,7 @@ proc eco_pass {level_dir pass} {
       $level_dir/reports/eco_clock_balance.txt]
   }
   if {[info exists eco_sram_floor] && $pass <= 2 && !([info exists eco_leaf_balance] && $pass == 1)} {
-    incr changed [delay_early_srams clk_core $::sram_masters $eco_sram_floor $eco_sizing_margin \
+    incr changed [delay_early_srams clk_core $::sram_masters $eco_sram_floor $eco_sizing_margin [sram_hold_margin] \
       $level_dir/reports/eco_clock_balance.txt]
   }
 
@@ -1427,14 +1443,15 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
 # routes: a branch whose registers arrive more than
 # `tolerance` from the median gets the delay master nearest the delay still missing (one of the same width or
 # narrower, in place) or one more delay cell. Returns the number of changes.
-proc trim_branches {clock tolerance report} {
+proc trim_branches {clock tolerance report {names ""}} {
   set block [ord::get_db_block]
   set out [open $report a]
   set times [register_arrivals $clock]
   set target [median_of [dict values $times]]
   set changes 0
   if {![info exists ::eco_branches]} { set ::eco_branches {} }
-  foreach branch_name $::eco_branches {
+  if {$names eq ""} { set names $::eco_branches }
+  foreach branch_name $names {
     set buffer [$block findInst $branch_name]
     set leaves {}
     set registers {}
@@ -1510,7 +1527,7 @@ proc trim_branches {clock tolerance report} {
 # tap buffer, the longest that passes the floor by at most 0.1 ns, where the SRAM keeps its slack or the margins (q29's SRAM
 # taps came 0.16 to 0.43 ns ahead of the partition's mean in flat timing of t14, u_fft.u_delay0 the earliest).
 # Returns the number of cells.
-proc delay_early_srams {clock masters floor setup_margin report} {
+proc delay_early_srams {clock masters floor setup_margin report {hold_margin 0.03}} {
   set block [ord::get_db_block]
   set out [open $report a]
   set target [median_of [dict values [register_arrivals $clock]]]
@@ -1534,7 +1551,8 @@ proc delay_early_srams {clock masters floor setup_margin report} {
         if {$delay > $missing + 0.1} continue
         set cell [insert_ahead [$tap findITerm A] $master eco_sram_delay_[incr ::eco_clock_cells]]
         set after [cells_slacks [list $name]]
-        if {[edit_keeps_slack $before $after $setup_margin 0.03]} { set placed $master; break }
+        if {$hold_margin eq "" ? [edit_keeps_slack [list [lindex $before 0] 1.0] [list [lindex $after 0] 1.0] $setup_margin 0] \
+              : [edit_keeps_slack $before $after $setup_margin $hold_margin]} { set placed $master; break }
         remove_ahead $cell [$tap findITerm A]
       }
       if {$placed eq ""} {

@@ -36,5 +36,16 @@ set eco_spine_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1
 # where their paths keep their slack: flat timing of t14 with q29 read them at 3.541 and 3.567 ns, against the head
 # registers' 3.771 to 4.095 ns
 set eco_sram_floor 0.2
+# In t15 a second delay cell kept neither SRAM's slack: their reads keep 1.17 ns of setup, but hold at their own inputs
+# stood at 0.02 to 0.03 ns (A_DIN[16] and A_ADDR[1] of u_combiner.u_assoc.u_table.u_mem, A_ADDR[0] of the symbol FIFO;
+# probe of t15's final database), and flat timing of t15 read the SRAMs at 3.781 and 3.844 ns against head registers
+# from 3.914 ns. So an SRAM tap is delayed where its setup keeps the margin, and the inputs that then miss hold get a
+# pad beside the pin in the same pass, where setup keeps 0.1 ns and the pin's slew at slow stays within 0.42 ns (the
+# partition's bar for SRAM inputs).
+set eco_sram_hold_padded 1
+set eco_hold_pad_margin 0.025
+set eco_hold_pad_setup_margin 0.1
+set eco_hold_pad_slew 0.42
+set eco_hold_pad_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 eco_level $::env(LEVEL_DIR) [list $sram_master $quad_lib]

@@ -289,8 +289,8 @@ proc eco_pass {level_dir pass} {
       $level_dir/reports/eco_clock_balance.txt]
   }
   if {[info exists eco_sram_floor] && $pass <= 2 && !([info exists eco_leaf_balance] && $pass == 1)} {
-    incr changed [delay_early_srams clk_core $::sram_masters $eco_sram_floor $eco_sizing_margin [sram_hold_margin] \
-      $level_dir/reports/eco_clock_balance.txt]
+    incr changed [delay_early_srams clk_core $::sram_masters $eco_sram_floor $eco_sizing_margin \
+      $level_dir/reports/eco_clock_balance.txt [sram_hold_margin]]
   }
 
   if {$pass == 1 && [info exists eco_port_buffer_ports]} {

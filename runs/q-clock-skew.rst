@@ -230,6 +230,175 @@ u_quad3  3,754   3.806     4.183      4.516
 
 So a balance in the ECO alone does not reach 0.6 ns. The ECO's own register moves for port setup undo it at the early
 end, groups far from any tree buffer keep the late end, and the own-slot port paths that the moved clocks cost are
-judged before the last reroute and miss after it. Neither ``q30`` nor ``q31`` was signed off. The next attempt balances the register tree at the clock-tree
-stage, on routed estimates of its long stages, holds the ECO's register moves inside the balanced window, and repairs
-recovery in the ECO; the top's spine then aligns to the partition's window rather than its mean.
+judged before the last reroute and miss after it. Neither ``q30`` nor ``q31`` was signed off. The plan that followed was
+to balance the register tree at the clock-tree stage, on routed estimates of its long stages, to hold the ECO's
+register moves inside the balanced window, and to align the top's spine to the partition's window.
+
+Balance at global route: a probe
+================================
+
+A probe tried the balance at the start of the partition's global-route stage, on ``q20``'s clock-tree database (the
+tree of ``q29``): global route with the flow's layer adjustments and no repair, then the ECO's branch procedure on the
+global-route estimates (late bar 0.12 ns, feeds within 300 um) and a delay ahead of each SRAM tap more than 0.22 ns
+ahead of the median, each followed by an incremental global route. Slow corner, partition alone:
+
+==========================================  ========  ========  ========  ========  ==================
+wires                                       min (ns)  median    99th pct  max (ns)  SRAM taps (ns)
+==========================================  ========  ========  ========  ========  ==================
+placement estimate                          1.863     2.000     2.131     2.144     1.658 to 1.753
+global route, before the balance            1.938     2.125     2.584     2.686     1.648 to 1.951
+global route, 19 branches and 3 SRAM cells  1.982     2.185     2.525     2.598     1.963 to 2.496
+global route, 7 more branches and a trim    1.982     2.207     2.515     2.668     2.030 to 2.521
+==========================================  ========  ========  ========  ========  ==================
+
+- Global routing sees the detours that placement wires miss: of the 176 registers more than 0.2 ns after the median,
+  141 sit in the lower part of band M (y 500 to 700 um) and 32 in band N, whose leaves are fed across the strips. It reads them later than the routed
+  extraction does (2.686 ns against 2.429 ns for the same tree, routed and extracted in ``q20``).
+- The branches moved the late end by only 0.02 to 0.09 ns. Most feeds within 300 um are trunk buffers of levels 1 to 4,
+  and a long branch on a trunk buffer slows its whole subtree: two SRAM taps under such buffers went from 1.95 to
+  2.50 ns.
+
+So the tree cannot be mended at global route with this procedure, and the balance stays in the ECO on the routed
+extraction. The fourth form below changes the ECO instead.
+
+Fourth form
+===========
+
+The ECO of commit ``b673e72`` (runs ``q32`` and ``t16``) and ``c3d113f`` (run ``q34``) changes the following:
+
+- No own-slot output register is clocked more than 0.2 ns ahead of the registers' median (``eco_advance_floor``).
+  Without the floor the ECO took them to level-4 and level-5 buffers, 0.27 to 0.35 ns ahead.
+- SRAM taps are delayed up to the same floor, 0.2 ns ahead of the median (``q31``: 0.27 ns).
+- Late leaves take feeds within 300 um (``q31``: 200 um), and a feed stands where it brings the leaves at least
+  0.06 ns nearer, within the late bar; ``q31``'s bar (within half the bar of the median) left three groups at
+  2.26 ns where their best feed gave 2.19 ns.
+- The advance's step of 0.03 ns was compared with arrivals in ns as 0.03e-9, so any earlier leaf counted; it is now
+  0.03 ns.
+- In the top, the spine trim may take ``sg13g2_buf_1`` and ``sg13g2_buf_2`` as well: in ``t15`` the only step for
+  ``u_quad0``'s chain was ``dlygate4sd1_1`` to ``buf_4``, from 0.080 ns late to 0.063 ns early, and flat timing then
+  read the partitions' means 0.120 ns apart.
+- In the top, an SRAM tap is delayed where its setup keeps the margin, and the SRAM inputs that then miss hold get a
+  pad beside the pin in the same pass. A probe of ``t15``'s final database read the head SRAMs' reads at 1.17 ns of
+  setup and their inputs' hold at 0.02 to 0.03 ns (``A_DIN[16]`` and ``A_ADDR[1]`` of the association table's SRAM),
+  which is what stopped a second delay cell in ``t15``. On that database a second cell took the table's SRAM from
+  3.601 to 3.717 ns, its inputs fell to -0.033 ns of hold, and 25 pads brought the worst hold back to +0.024 ns
+  (probe).
+- From ``c3d113f``, a branch built in the partition's second pass is trimmed in the third, on its routes. ``q32``
+  (``b673e72``) built three branches in its second pass and trimmed them at once on their unrouted arrivals (1.79 to
+  1.91 ns), where the first pass's branches came 0.0 to 0.18 ns later on their routes than unrouted.
+
+Run ``q32`` (commit ``b673e72``; ``q20``'s routed database, route stage held, in a scratch build at 8 threads) made 15
+branches and one SRAM delay in its first pass and 3 more branches in its second, and moved 55 own-slot output
+registers to earlier leaves within the floor in its second pass. The flow's final report after four passes reads setup
+-0.289 ns and hold -0.074 ns:
+
+=============  ========  ========  ========  ========
+pass           WNS (ns)  TNS (ns)  hold      hold TNS
+=============  ========  ========  ========  ========
+2, before      -1.112    -11.96    -0.070    -3.65
+3, before      -0.416    -5.81     -0.340    -2.36
+4, before      -0.295    -1.11     -0.203    -1.68
+final report   -0.289    -0.95     -0.074    -1.66
+=============  ========  ========  ========  ========
+
+- The setup misses are own-slot outputs: ``up_out[27]`` at -0.289 ns, whose register is the last sink of its leaf and
+  was not moved, and ``up_out[14]``, ``[12]``, ``[26]`` and ``[38]`` at -0.08 to -0.11 ns, which the floor held back.
+- The hold misses are own-slot inputs (``own_dn[11]``, ``[39]``, ``[7]``, ``[35]`` at -0.07 ns) with no room for a
+  pad beside the register, and ``peak_min[7]_reg`` behind the branch below.
+
+The probe of its final database (slow, partition alone, registers and lockup latches) reads:
+
+=========  ========  ========  ========  ========  ========  ===================
+registers  min (ns)  1st pct.  median    99th pct  max (ns)  own-slot registers
+=========  ========  ========  ========  ========  ========  ===================
+``q29``    1.805     1.902     2.083     2.391     2.405     1.805 to 2.146
+``q31``    1.727     1.901     2.079     2.346     2.402     1.727 to 2.265
+``q32``    1.892     1.907     2.090     2.363     2.607     1.938 to 2.596
+=========  ========  ========  ========  ========  ========  ===================
+
+- The early end is now the gated FFT registers of stage 1 (1.892 ns), where they always were; no port register is
+  ahead of the floor.
+- The late end is one branch: ``eco_branch_10``, built in the second pass for the late leaves of
+  ``clkbuf_6_7_0_clk_core_regs`` and at once given a delay cell on its unrouted arrival of 1.871 ns, drives five leaves
+  at 2.59 to 2.61 ns on its routes (``up_out[27]``, ``own_dn[67]``, ``peak_min[*]``, ``u_binbuf.request_valid``).
+  This is the case that commit ``c3d113f`` mends (run ``q34``).
+
+Run ``q34`` (commit ``c3d113f``, whose partition ECO ``c3b6769`` keeps; the same database, a scratch build at 4
+threads) trims the second pass's branches in the third pass on their routes: ``eco_branch_10`` read 1.998 ns there
+(against 1.871 ns unrouted in ``q32``) and took a ``buf_4``, ``eco_branch_11`` 1.844 ns and a ``dlygate4sd1_1``. The
+flow's final report reads setup -0.212 ns and hold -0.108 ns (pass 3 had started from -0.093 and -0.080 ns, pass 4
+from -0.224 and -0.102 ns): the setup misses are own-slot outputs (``up_out[11]``, ``[12]``, ``[13]`` at -0.20 to
+-0.21 ns, ``up_out[44]`` and ``[47]`` at -0.15 ns) and the hold misses own-slot inputs (``own_dn[44]`` at -0.11 ns,
+``[42]``, ``[18]``, ``[66]`` at -0.09 to -0.10 ns). It was not signed off. Its probe reads:
+
+=========  ========  ========  ========  ========  ========  ===================
+registers  min (ns)  1st pct.  median    99th pct  max (ns)  own-slot registers
+=========  ========  ========  ========  ========  ========  ===================
+``q34``    1.892     1.907     2.086     2.365     2.386     1.990 to 2.386
+=========  ========  ========  ========  ========  ========  ===================
+
+- The registers spread 0.494 ns (``q29``: 0.600), the narrowest of these runs; the 1st to 99th percentile is 0.458 ns.
+- The late end is now the subtree of ``clkbuf_6_6_0_clk_core_regs`` (2.224 ns at its output, leaves 0, 2 and 12 at
+  2.38 ns), which holds own-slot input registers (``own_dn[*]``) at the west edge. The second pass found no feed for
+  it that brought it 0.06 ns nearer (best 2.296 ns against 2.267 ns), and the advance then moved output registers
+  onto the nets of ``clkbuf_5_3_0`` and ``clkbuf_6_6_0`` themselves (``eco_advanced_*.txt``), whose extra load made
+  the subtree's leaves later still. Those input registers are the ones that miss hold: a later capture clock costs the
+  inputs' hold what it gives the outputs' setup.
+
+The port-budget script on ``q34``'s final extraction (``scripts/port_budgets.py --stage final``: 78 met, 10 missed)
+shows why both port classes miss: the 150 own-slot port registers arrive from 1.990 to 2.386 ns with a mean of
+2.237 ns, 0.148 ns after the mean of all registers (2.089 ns), from which the port budgets count. A late port register
+costs its input hold (``own_dn[44]`` -0.107 ns at fast) and its output setup (``up_out[11]`` -0.213 ns at slow) at
+once. In ``q29`` the ECO met the outputs by clocking single output registers early, which the floor now limits; the
+cause is that the west edge's port-register subtrees (``clkbuf_6_6_0`` and its neighbours in band S) are fed late and
+have no early trunk buffer within 300 um.
+
+Run ``t16`` is release 1.0's routed top again (``r1.0``'s route stage in a scratch build) with the top ECO of
+``c3b6769`` at 7 threads, on ``q32``'s views (their clock mean 1.744 ns; ``q34``'s views read 1.740 ns). Its first start,
+on ``c3d113f``, stopped at the SRAM delay, whose report and hold margin that commit passed in the wrong order. In its
+one pass:
+
+- the spine trim took three chains and the head's root with the small buffers: ``u_quad0`` 4.063 to 3.961 ns
+  (``dlygate4sd1_1`` to ``buf_1``), ``u_quad1`` 3.920 to 3.999 ns, ``u_quad3`` 4.019 to 3.979 ns, the head 3.907 to
+  3.986 ns, against a median of 3.983 ns (``t15``: 0.099 ns between its chains after the trim, here 0.038 ns);
+- a ``dlygate4sd2_1`` went ahead of each head SRAM's tap, which took them from 3.606 and 3.565 ns to 3.915 and
+  3.896 ns (floor 3.787 ns), and 36 of the 39 inputs then under 0.025 ns of hold got a pad beside the pin. Three had
+  no room, among them the symbol FIFO SRAM's ``A_ADDR[0]`` at -0.044 ns.
+
+The flow's final report reads setup +0.070 ns and hold -0.111 ns, at that pin (``u_combiner.u_symfifo.read_pointer[0]_reg``
+to ``u_fifo.u_mem/A_ADDR[0]``). It was not signed off.
+
+Flat timing of ``t16`` (``make flat-timing``'s script on the scratch builds; slow corner, both levels' routed
+extraction):
+
+==========  ======================  ======================
+region      with ``q32``: min/max   with ``q34``: min/max
+==========  ======================  ======================
+head        3.998 / 4.332           3.998 / 4.332
+u_quad0     3.842 / 4.655           3.834 / 4.422
+u_quad1     3.890 / 4.704           3.883 / 4.471
+u_quad2     3.874 / 4.687           3.866 / 4.454
+u_quad3     3.876 / 4.689           3.868 / 4.456
+skew        0.862 ns                0.637 ns
+insertion   4.704 ns                4.471 ns
+==========  ======================  ======================
+
+``t16`` with ``q34`` reads 0.637 ns of skew at slow (limit 0.6; release 1.0: 0.914 ns, the best before: 0.830 ns), 0.340
+ns at fast, and 110 passed, 6 failed: the skew in both modes, and hold at the symbol FIFO SRAM's ``A_ADDR[0]`` (-0.111 ns
+at slow, -0.066 ns at fast) in both modes. Every crossing is met in all four positions. The partitions' means lie
+0.049 ns apart (4.118 to 4.167 ns; ``t15`` with ``q31``: 0.120 ns), and the head's registers and SRAMs now span
+3.998 to 4.332 ns (0.334 ns; ``t15``: 0.467 ns).
+
+What is left of the 0.637 ns:
+
+- the early end is each partition's ``u_fft.u_delay1`` SRAM (3.834 ns in ``u_quad0``, 0.28 ns ahead of its mean).
+  The SRAM delay acts only where a tap is more than 0.1 ns short of its floor (0.2 ns ahead of the median), so a tap
+  0.28 ns ahead stays;
+- the late end is the own-slot input registers under ``clkbuf_6_6_0_clk_core_regs`` (``u_quad1/own_dn[58]_reg`` at
+  4.471 ns), the subtree that also costs the port budgets (above).
+
+Were the ``u_fft.u_delay1`` taps at the floor, the early end would be ``u_quad0``'s ``u_binbuf.u_buf1`` at 3.888 ns,
+0.583 ns from the late end: an estimate from these figures, not a run. The late end is also the cause of the
+partition's port misses. Both are changes to the partition's ECO, followed by a top ECO on its views, which did not
+fit in this landing. The head SRAM delay needs a guard that keeps a delay only where every input it pushes under the
+hold margin gets a pad.

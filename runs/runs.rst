@@ -64,6 +64,9 @@ r1.0   wheatear_mbg  sign-off          +0.061    0          +0.019  0         0 
 q30    beam_quad     ECO pass 3        n/r       n/r        n/r     0         n/r     1.53 mm2     ``q-clock-skew.rst``
 q31    beam_quad     final (flow)      -0.153    -0.34      -0.040  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 t15    wheatear_mbg  final (flow)      +0.070    0          +0.019  0         n/r     9.00 mm2     ``q-clock-skew.rst``
+q32    beam_quad     sign-off          -0.288    -0.93      -0.077  0         0       1.53 mm2     ``q-clock-skew.rst``, ``q32-signoff.txt``
+q34    beam_quad     final (flow)      -0.212    -2.51      -0.108  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+t16    wheatear_mbg  final (flow)      +0.070    0          -0.111  0         n/r     9.00 mm2     ``q-clock-skew.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -150,3 +153,10 @@ by the flow of ``15ad752`` in the build folder, stopped in its third pass; ``q31
 build, whose row is the flow's final report. ``t15`` is release 1.0's routed top in a scratch build with the top ECO of
 ``020fd57`` at 3 threads on ``q29``'s views; its row is the flow's final report. None of the three was signed off; their
 flat timing (``t15`` with ``q29`` and with ``q31``) is in ``q-clock-skew.rst``.
+
+``q32`` and ``q34`` are the fourth form of the partition's clock balance on the same routed database in scratch builds:
+``q32`` by the ECO of ``b673e72`` at 8 threads, signed off without ``--record`` (``signoff run -j 4``: FAIL, 27 passed;
+slack, clocks and record fail), ``q34`` by that of ``c3d113f`` at 4 threads, whose row is the flow's final report.
+``t16`` is release 1.0's routed top with the top ECO of ``c3b6769`` at 7 threads on ``q32``'s views; its row is the
+flow's final report. Flat timing of ``t16`` with ``q34`` reads 0.637 ns of skew, the best so far
+(``q-clock-skew.rst``).

@@ -25,7 +25,8 @@ the top `wheatear_mbg` with 31, `levels` among them ([runs/r1.0-beam_quad-signof
 because the project's flat timing misses the clock skew across the head and all partitions (0.914 ns at slow against
 0.6 ns), which sign-off does not measure across the levels. The own-slot port registers also spread 0.341 ns against
 the port budgets' 0.3 ns. Both items stand in `signoff/pending`, with the partition's timing model, whose input
-constraints read optimistic against flat timing.
+constraints read optimistic against flat timing. The best skew since the release is 0.637 ns (section Clock balance
+runs), on runs that are not signed off.
 
 The figures below come from release 1.0 (commit `ebd3bc6`), unless the row names another run. The partition of the
 release is byte-identical to run `q29` (final DEF and slow timing view), so the partition figures are `q29`'s; the top
@@ -48,7 +49,7 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition: 6, 6, 6, 6 |
 | concurrent four-copy packets combined | at least 30 | 30 | as above |
 | clock insertion across head and partitions | 5.1 ns | 4.555 ns at slow | release 1.0, flat timing |
-| clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast | release 1.0, flat timing |
+| clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast (best since: 0.637 ns at slow, `t16` with `q34`, not signed off) | release 1.0, flat timing |
 | crossings between the levels | met in all four positions | every crossing met, hold too; pass-through budget met in 24 of 24 (estimate) | release 1.0, flat timing |
 | static IR drop | 1.5% (18 mV) a level | partition 0.158%, top 0.141% | release 1.0, sign-off `ir` |
 | partition cells | 34,000 x 1.5 | 22,135 logic cells | release 1.0 synthesis |
@@ -59,11 +60,14 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 
 ## Status
 
-Closed in this landing:
+Release 1.0 (commit `ebd3bc6`, section Release 1.0) is the signed-off build: both levels `SIGNOFF PASS` in one
+`make signoff` from an empty build folder. The flow at later commits carries the clock balance of this and the last
+landing in both levels' ECO, whose runs are not signed off (section Clock balance runs): `make` at this commit builds
+the fourth form of the balance, whose partition (run `q34`) misses own-slot port setup and hold in the flow's final
+report. Release 1.0 is rebuilt from its own commit.
 
-- **Release 1.0** (section Release 1.0): both levels `SIGNOFF PASS` in one `make signoff` of `ebd3bc6` from an empty
-  build folder; the own checks pass except flat timing, which misses the skew. `make signoff` now records each level's
-  sign-off run with `--record`.
+Closed before this landing and unchanged:
+
 - **The partition's timing model** (commit `32d464f`). `write_timing_model` writes each input constraint as a scalar at
   the input slew of its session, and the views had ideal edges, so the slow model read own-slot input setup 0.19 to
   0.28 ns more optimistic than flat timing. The slow and typical views now take the slew at each partition pin that
@@ -71,18 +75,20 @@ Closed in this landing:
   view, which the top reads for hold, keeps ideal edges, since with the slews it read hold 0.159 ns optimistic at
   `u_quad3`. On `q29`'s layout with the top `t14` the hand-off check then passes 44 of 44, with every model slack within
   0.147 ns of flat timing ([runs/handoff-check-slews.txt](runs/handoff-check-slews.txt)). Release 1.0's views predate
-  this, and no top has been signed off on the new views yet.
+  this, and no top has been signed off on the new views yet. Each corner's view is written in a session of its own.
 
 Open, each in `signoff/pending` with its figure:
 
-- **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. Each partition spreads 0.77 ns
-  from its earliest SRAM to its latest register. The head spreads 0.59 ns with its SRAMs. The partitions' means lie
-  0.14 ns apart. A probe of `q29` traced the partition's late end to leaves 150 to 350 um from their level-6 buffers
-  ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)). This landing adds a clock balance to the ECO of both levels; its
-  best run so far, `t15` with `q31`, reads 0.830 ns and was not signed off (section Clock balance runs).
+- **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. The best figure since is 0.637 ns,
+  flat timing of the top `t16` with the partition `q34`, neither signed off (section Clock balance runs). Its early end
+  is each partition's `u_fft.u_delay1` SRAM, 0.28 ns ahead of the partition's mean, and its late end the own-slot input
+  registers under one subtree at the partition's west edge
+  ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)).
 - **Own-slot port registers** arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`, the release's
   partition). The ECO clocks late output registers from earlier buffers for their setup (`up_out[28]_reg` at 1.805 ns
-  against a mean of 2.074 ns). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns.
+  against a mean of 2.074 ns). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns. With the advance held within
+  0.2 ns of the median (`q34`) the port registers stay late as a group, 0.148 ns after the mean of all registers, and
+  the own-slot outputs miss setup by 0.213 ns and the inputs hold by 0.107 ns.
 - **The partition model's optimism** stays listed until a release is built with the new views (above).
 
 The project's own checks of release 1.0 (records in [runs/r1.0-own-checks.txt](runs/r1.0-own-checks.txt)):
@@ -100,25 +106,31 @@ The project's own checks of release 1.0 (records in [runs/r1.0-own-checks.txt](r
 
 ### Clock balance runs
 
-The ECO of each level now balances the clock on the routed extraction before it repairs timing (`flow/lib/eco.tcl`).
-In the partition, late leaves get a new branch fed from a nearer tree buffer through a delay cell, or their parent a
-new feed, and early SRAM taps a delay cell; in the top, the spine's delay chains are trimmed in place and the head's
-early SRAM taps get a delay cell. None of these runs was signed off; records in
-[runs/q-clock-skew.rst](runs/q-clock-skew.rst).
+The ECO of each level balances the clock on the routed extraction before it repairs timing (`flow/lib/eco.tcl`). In
+the partition, late leaves get a new branch fed from a nearer tree buffer through a delay cell, or their parent a new
+feed, early SRAM taps a delay cell, and own-slot output registers an earlier clock for their setup; in the top, the
+spine's delay chains are trimmed in place and the head's early SRAM taps get a delay cell. None of these runs was
+signed off except `q32`, which failed; records in [runs/q-clock-skew.rst](runs/q-clock-skew.rst), rows in
+[runs/runs.rst](runs/runs.rst).
 
 | run | what | result |
 |---|---|---|
 | `t15` | release 1.0's routed top with the top's balance, on `q29`'s views | flow's final report setup +0.070 ns, hold +0.019 ns; flat timing with `q29`: skew 0.891 ns at slow, every crossing met |
 | `q30` | the partition's first form | stopped in its third pass: on its first pass's routes 5 branches still arrived 0.14 to 0.28 ns after the median |
 | `q31` | the second form: calibrated delays, re-fed parents moved to their leaves | flow's final report setup -0.153 ns (own-slot output `up_out[14]`), hold -0.040 ns; registers 1.727 to 2.402 ns (`q29`: 1.805 to 2.405) |
-| `t15` with `q31` | flat timing | skew 0.830 ns at slow, the best so far; hold at fast missed by 0.003 ns on `u_quad0/up_out[53]` |
+| `t15` with `q31` | flat timing | skew 0.830 ns at slow; hold at fast missed by 0.003 ns on `u_quad0/up_out[53]` |
+| probe | the balance at global route, on `q20`'s clock tree | global routing reads the detours (registers to 2.686 ns); branches moved the late end by 0.02 to 0.09 ns and slowed trunk subtrees, so the balance stays in the ECO |
+| `q32` | the fourth form (`b673e72`): output registers advance no further than 0.2 ns ahead of the median, SRAMs delayed to the same floor, feeds from 300 um | sign-off FAIL, 27 passed: own-slot output setup -0.288 ns, input hold -0.077 ns, port skew 0.503 ns ([runs/q32-signoff.txt](runs/q32-signoff.txt)); registers 1.892 to 2.607 ns, the late end one branch trimmed on its unrouted arrival |
+| `q34` | `c3d113f`: such a branch is trimmed a pass later, on its routes | flow's final report setup -0.212 ns (own-slot outputs), hold -0.108 ns (own-slot inputs); registers 1.892 to 2.386 ns, the narrowest spread (0.494 ns) |
+| `t16` | release 1.0's routed top with the top ECO of `c3b6769` on `q32`'s views: finer spine trim, head SRAMs delayed with hold pads at their inputs | flow's final report setup +0.070 ns, hold -0.111 ns at a head SRAM input with no room for a pad; the spine's chains within 0.038 ns of each other |
+| `t16` with `q34` | flat timing | skew 0.637 ns at slow, 0.340 ns at fast; 110 passed, 6 failed (the skew, and the hold above in both modes); every crossing met |
 
-So a balance in the ECO alone does not reach 0.6 ns. The ECO's own register moves for port setup recreate the early
-end, groups far from any tree buffer keep the late end, and the own-slot port paths that the moved clocks cost miss
-after the last reroute.
-The next attempt balances the partition's register tree at its clock-tree stage, holds the ECO's register moves
-inside the balanced window and repairs recovery in the ECO. Since it starts again at the partition's clock tree, the
-top must then be rebuilt on the new partition views.
+So the fourth form takes the skew from 0.830 to 0.637 ns, and what is left is known: the partition's `u_fft.u_delay1`
+taps, which the SRAM delay leaves up to 0.1 ns short of its floor, and the late port-register subtree at the west edge,
+which is also why the own-slot ports miss. The port budgets count from the mean of all registers, so a clock balance
+that moves the mean or leaves the port registers late as a group costs both port classes at once. The next step is a
+partition ECO that takes the `u_fft.u_delay1` taps to the floor and feeds the west edge's port-register subtree from an
+earlier trunk buffer, then a top ECO on its views with a guard on the head SRAM delay.
 
 ## Release 1.0
 

@@ -402,3 +402,22 @@ Were the ``u_fft.u_delay1`` taps at the floor, the early end would be ``u_quad0`
 partition's port misses. Both are changes to the partition's ECO, followed by a top ECO on its views, which did not
 fit in this landing. The head SRAM delay needs a guard that keeps a delay only where every input it pushes under the
 hold margin gets a pad.
+
+A probe on ``q34``'s final database (its extraction, slow, partition alone; registers' median 2.086 ns) tried one delay
+cell ahead of each SRAM tap and read the SRAM's own worst setup and hold before and with it (the ECO's guard asks
+hold to keep 0.03 ns, or what it had if less):
+
+========================  ==============  ===================================  ===================================
+SRAM                      arrival (ns)    with ``buf_4``                       with ``dlygate4sd1_1``
+========================  ==============  ===================================  ===================================
+``u_binbuf.u_buf0``       1.946, 0.141    2.079; setup 1.105, hold 0.058       2.236; setup 0.940, hold -0.010
+``u_binbuf.u_buf1``       1.877, 0.209    1.990; setup 1.227, hold 0.124       2.144; setup 1.064, hold 0.058
+``u_fft.u_delay0``        2.067, 0.020    2.091; setup 1.163, hold 0.012       2.241; setup 1.003, hold -0.141
+``u_fft.u_delay1``        1.825, 0.261    1.955; setup 1.195, hold 0.026       2.110; setup 1.030, hold -0.098
+========================  ==============  ===================================  ===================================
+
+(The second column gives the arrival and how far it stands ahead of the median; before the probe's cells the SRAMs
+kept setup 1.186 to 1.346 ns and hold 0.025 to 0.160 ns.) So a ``buf_4`` ahead of ``u_fft.u_delay1`` takes it to 0.131
+ns ahead of the median and misses the guard by 0.004 ns of hold, which pads at its inputs would mend as in ``t16``'s head;
+with ``u_binbuf.u_buf1`` given a ``buf_4`` as well, the flat figures of ``t16`` with ``q34`` would put the early end at
+the registers (about 3.92 ns) and the skew near 0.55 ns. That is an estimate from a probe, not a run.

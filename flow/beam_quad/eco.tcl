@@ -56,6 +56,10 @@ set eco_advance_hold_margin 0.05
 # against medians of 2.083 and 2.079), which took the own-slot registers 0.341 ns apart (port budget 0.3) and
 # the skew across the levels to 0.83 ns and over (limit 0.6)
 set eco_advance_floor 0.2
+# A net that drives tree buffers takes no more than two advanced registers: in q34 the advance put 6 or 7 registers on
+# each of clknet_5_0_0 to 5_3_0, whose subtrees hold the west edge's own-slot input registers, the late end of the flat
+# skew of t16 with q34
+set eco_advance_internal_max 2
 
 # Own-slot output buffers move next to their registers, or between register and pin, where the rows have
 # room: in run q24 the registers stood within 83 um of their pins and the buffers up to 220 um away, and
@@ -116,10 +120,24 @@ set eco_leaf_balance {
   branch_cell sg13g2_buf_16
   tolerance 0.06
 }
-# SRAM clock pins more than 0.2 ns ahead of the median get a delay cell ahead of their tap, where their read and
+# Each feed takes the clock through a buffer of its own beside the tree buffer: in q34 three direct feeds of 280 to 296 um
+# on clkbuf_3_0_0_clk_core_regs slowed its stage to the west edge's subtree from 0.130 to 0.273 ns, and that subtree's
+# own-slot input registers from 2.129 ns (q29) to 2.386 ns. The feed buffer's stage, 0.10 ns at slow, is an estimate
+# that the trim of the next pass corrects; it errs early, since the trim can only add delay.
+set eco_feed_cell sg13g2_buf_16
+set eco_feed_stage 0.10
+# SRAM clock pins more than the floor ahead of the median get a delay cell ahead of their tap, where their read and
 # write paths keep their slack: in flat timing of t14 with q29 the SRAMs came 0.16 to 0.43 ns ahead of the partition's
 # mean, and u_quad2's u_fft.u_delay0 set the early end of the whole skew. The floor is that of the advanced port
-# registers, so that neither sets the early end alone (q31 took 0.27 and left u_fft.u_delay0 at 1.746 ns).
-set eco_sram_floor 0.2
+# registers, so that neither sets the early end alone (q31 took 0.27 and left u_fft.u_delay0 at 1.746 ns); from q35
+# the floor is 0.15 ns, with the step below, so that a tap lands within 0.18 ns of the median.
+set eco_sram_floor 0.15
+# A tap acts once it is 0.03 ns short of the floor, where q34's acted at 0.1 ns: q34 left u_fft.u_delay1.u_mem 0.28 ns
+# ahead of its partition's mean in flat timing of t16 with q34, which set the early end of the skew (0.637 ns). A probe of
+# q34's final database put a buf_4 ahead of its tap: 0.131 ns ahead of the median, setup 1.195 ns, hold 0.026 ns at its
+# inputs. So the taps are delayed on setup alone, as at the top, and the SRAM inputs that then miss hold get pads in
+# the passes after.
+set eco_sram_step 0.03
+set eco_sram_hold_padded 1
 
 eco_level $::env(LEVEL_DIR) $macros

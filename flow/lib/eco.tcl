@@ -461,6 +461,11 @@ proc advance_port_registers {margin hold_margin radius report {floor ""}} {
     puts $out [format "no clock earlier than %.3f ns, %.3f ns ahead of the registers' median" $earliest $floor]
   }
 
+  # A net that drives tree buffers takes at most eco_advance_internal_max registers: in q34 the advance put 6 or 7
+  # registers on each of clknet_5_0_0 to 5_3_0 and 3 more on clknet_6_6_0, whose wires slowed every subtree below them,
+  # the west edge's own-slot input registers among them (clkbuf_6_6_0 to its leaf: 0.140 ns in q29, 0.159 ns in q34)
+  set internal_max [expr {[info exists ::eco_advance_internal_max] ? $::eco_advance_internal_max : ""}]
+
   # Clock nets with room under the fanout limit of 8, each with the gate or port at the root of its
   # buffers, since a register may only move within the branch of its own clock gate
   set leaves {}
@@ -526,6 +531,7 @@ proc advance_port_registers {margin hold_margin radius report {floor ""}} {
     foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
       set leaf_net [lindex $candidate 1]
       if {[llength [$leaf_net getITerms]] >= 9} continue
+      if {$internal_max ne "" && [internal_register_loads $leaf_net] >= $internal_max} continue
       $clock_pin disconnect
       $clock_pin connect $leaf_net
       lassign [register_slacks $name] new_setup new_hold
@@ -552,6 +558,17 @@ proc advance_port_registers {margin hold_margin radius report {floor ""}} {
   close $out
   puts "advance_port_registers: $moved of [llength $registers] registers moved to an earlier leaf"
   return $moved
+}
+
+# The registers on a clock net that also drives buffers of the tree, or 0 where it drives none
+proc internal_register_loads {net} {
+  set registers 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[[[$iterm getInst] getMaster] isSequential]} { incr registers } else { incr buffers }
+  }
+  return [expr {$buffers ? $registers : 0}]
 }
 
 # Own-slot output buffers move next to the register that drives them, or between it and the pin, where the
@@ -699,11 +716,11 @@ proc wire_through {from via to} {
 
 # A new cell at the nearest free row place to a point, within eco_move_radius, booked in the row map.
 # Returns the instance, or "" where there is no room.
-proc create_in_row {master name x y} {
+proc create_in_row {master name x y {radius ""}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
-  set place [place_in_row $inst $master]
+  set place [place_in_row $inst $master $radius]
   if {$place eq ""} {
     odb::dbInst_destroy $inst
     return ""
@@ -733,8 +750,14 @@ proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} 
   set db [ord::get_db]
   set out [open $report w]
   set endpoints {}
+  # SRAM inputs may keep a margin of their own (eco_hold_pad_sram_margin), and pads may stand up to
+  # eco_hold_pad_radius um from the pin (the move radius where unset)
+  set sram_margin [expr {[info exists ::eco_hold_pad_sram_margin] ? $::eco_hold_pad_sram_margin : $margin}]
+  set radius [expr {[info exists ::eco_hold_pad_radius] ? $::eco_hold_pad_radius : ""}]
+  set all_margin $margin
+  set margin_any [expr {max($margin, $sram_margin)}]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $margin] {
+                      -slack_max $margin_any] {
     lassign [sta::sta_to_db_pin [lindex [[$path_end path] pins] 0]] iterm
     if {$iterm eq "" || $iterm eq "NULL"} continue
     lappend endpoints $iterm
@@ -746,6 +769,8 @@ proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} 
     set pin [get_pins $pin_name]
     set setup [endpoint_slack $pin max]
     set hold [endpoint_slack $pin min]
+    set margin [expr {[[$inst getMaster] getName] in $::sram_masters ? $sram_margin : $all_margin}]
+    if {$hold >= $margin * 1e-9} continue
     set setup_floor [expr {min($setup, $setup_margin * 1e-9)}]
     set net [$iterm getNet]
     # Only beside the endpoint: a pad beside the driver drives the whole wire, which the ECO judges without its
@@ -800,7 +825,7 @@ proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} 
       set name eco_hold_${pass}_$count
       set pad ""
       foreach spot $spots {
-        set pad [create_in_row $master $name {*}$spot]
+        set pad [create_in_row $master $name {*}$spot $radius]
         if {$pad ne ""} break
       }
       if {$pad eq ""} {
@@ -850,7 +875,7 @@ proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} 
       incr count
       continue
     }
-    set pad [create_in_row $master eco_hold_${pass}_$count {*}$place]
+    set pad [create_in_row $master eco_hold_${pass}_$count {*}$place $radius]
     set driven [odb::dbNet_create $block eco_hold_net_${pass}_$count]
     $iterm disconnect
     $iterm connect $driven
@@ -1281,6 +1306,13 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
   set branches 0
   set fed {}
   if {![info exists ::eco_branches]} { set ::eco_branches {} }
+  # With a feed cell, each feed takes the clock through a buffer of its own beside the tree buffer, which then drives
+  # only that buffer's short wire. In q34 clkbuf_3_0_0_clk_core_regs fed three branches of 280 to 296 um directly, and
+  # its own stage to clkbuf_4_1_0_clk_core_regs rose from 0.130 ns (q29) to 0.273 ns: the west edge's own-slot input
+  # registers below it came 0.257 ns later (own_dn[58]_reg, 2.129 to 2.386 ns; probe of the final databases) and set the
+  # late end of the flat skew. The feed cell's own stage is taken into the prediction.
+  set feed_cell [expr {[info exists ::eco_feed_cell] ? $::eco_feed_cell : ""}]
+  set feed_stage [expr {$feed_cell ne "" ? $::eco_feed_stage : 0.0}]
   dict for {parent_name entries} $groups {
     set xs {}
     set ys {}
@@ -1311,7 +1343,7 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
     # A branch of an earlier pass behind its own delay cell keeps its feed, which the trim corrects: a new feed would
     # leave the delay cell without a load
     set feeder [net_driver [[$parent findITerm A] getNet]]
-    if {$reuse && $feeder ne "" && [string match *_delay* [$feeder getName]]} {
+    if {$reuse && $feeder ne "" && ([string match *_delay* [$feeder getName]] || [string match *_feed [$feeder getName]])} {
       puts $out [format "%s: %d late leaves at %.3f ns, behind the delay cell %s: left to the trim" $parent_name \
         [llength $entries] [mean_of $means] [$feeder getName]]
       continue
@@ -1342,7 +1374,7 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
       lassign [$node getLocation] nx ny
       set distance [expr {[ord::dbu_to_microns [expr {abs($nx - $cx) + abs($ny - $cy)}]] / 1000.0}]
       if {$distance * 1000.0 > $radius} continue
-      set arrival [inst_pin_arrival $node X]
+      set arrival [expr {[inst_pin_arrival $node X] + $feed_stage}]
       foreach {master delay} [concat {none 0.0} $::eco_delay_estimates] {
         set predicted [expr {$arrival + 0.6 * $distance + $delay + $downstream}]
         set cost [expr {abs($predicted - $target) + 0.1 * $distance}]
@@ -1368,6 +1400,19 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
 
     set before [cells_slacks $registers]
     set feed_net [[$node findITerm X] getNet]
+    set tree_net $feed_net
+    set tap ""
+    if {$feed_cell ne ""} {
+      set tap_name [expr {$reuse ? "${parent_name}_feed" : "eco_branch_[expr {$::eco_branch_index + 1}]_feed"}]
+      set tap [odb::dbInst_create $block [[ord::get_db] findMaster $feed_cell] $tap_name]
+      $tap setLocation {*}[$node getLocation]
+      $tap setOrient [$node getOrient]
+      $tap setPlacementStatus PLACED
+      set feed_net [odb::dbNet_create $block ${tap_name}_clock]
+      $feed_net setSigType CLOCK
+      [$tap findITerm A] connect $tree_net
+      [$tap findITerm X] connect $feed_net
+    }
     set parent_net [[$parent findITerm X] getNet]
     set moved {}
     set old_input ""
@@ -1418,6 +1463,10 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $branch_net
       }
+      if {$tap ne ""} {
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $feed_net
+      }
       puts $out [format "%s: %d leaves from %.3f to %.3f ns on %s via %s, undone: setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
         $parent_name [llength $entries] [mean_of $means] $now [$node getName] $master \
         [expr {[lindex $before 0] * 1e9}] [expr {[lindex $after 0] * 1e9}] [expr {[lindex $before 1] * 1e9}] [expr {[lindex $after 1] * 1e9}]]
@@ -1427,10 +1476,11 @@ proc rebranch_late_leaves {clock leaf_pattern node_pattern late radius branch_ce
     if {$old_input ne ""} { lappend ::eco_rewired_nets $old_input }
     lappend ::eco_branches $name
     dict incr fed [$node getName]
-    lappend ::eco_rewired_nets $feed_net $branch_net
-    puts $out [format "%s: %d leaves (%d registers) from %.3f ns to %s, fed by %s (%.0f um) via %s: predicted %.3f ns, \
+    lappend ::eco_rewired_nets $tree_net $feed_net $branch_net
+    puts $out [format "%s: %d leaves (%d registers) from %.3f ns to %s, fed by %s%s (%.0f um) via %s: predicted %.3f ns, \
       unrouted %.3f ns; setup %.3f to %.3f ns, hold %.3f to %.3f ns" $parent_name [llength $entries] [llength $registers] \
-      [mean_of $means] $name [$node getName] [expr {$distance * 1000.0}] $master $predicted $now \
+      [mean_of $means] $name [$node getName] [expr {$tap ne "" ? " through [$tap getName]" : ""}] \
+      [expr {$distance * 1000.0}] $master $predicted $now \
       [expr {[lindex $before 0] * 1e9}] [expr {[lindex $after 0] * 1e9}] [expr {[lindex $before 1] * 1e9}] [expr {[lindex $after 1] * 1e9}]]
     incr branches
   }
@@ -1532,6 +1582,9 @@ proc delay_early_srams {clock masters floor setup_margin report {hold_margin 0.0
   set out [open $report a]
   set target [median_of [dict values [register_arrivals $clock]]]
   set wanted [expr {$target - $floor}]
+  # A tap acts once it is eco_sram_step ns short of the floor (0.1 where unset): q34 left u_fft.u_delay1.u_mem 0.28 ns
+  # ahead of its partition's mean in flat timing of t16, short of its floor by less than 0.1 ns, and it set the early end
+  set step [expr {[info exists ::eco_sram_step] ? $::eco_sram_step : 0.1}]
   set cells 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $masters} continue
@@ -1540,7 +1593,7 @@ proc delay_early_srams {clock masters floor setup_margin report {hold_margin 0.0
     for {set round 1} {$round <= 3} {incr round} {
       set arrival [inst_pin_arrival $inst A_CLK]
       set missing [expr {$wanted - $arrival}]
-      if {$missing < 0.1} break
+      if {$missing < $step} break
       set tap [net_driver [$clock_pin getNet]]
       if {$tap eq ""} break
       set before [cells_slacks [list $name]]

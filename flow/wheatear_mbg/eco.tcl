@@ -47,5 +47,10 @@ set eco_hold_pad_margin 0.025
 set eco_hold_pad_setup_margin 0.1
 set eco_hold_pad_slew 0.42
 set eco_hold_pad_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# The SRAM inputs keep 0.1 ns of hold, and a pad may stand up to 50 um from its pin: in t16 the ECO read the symbol
+# FIFO's A_ADDR[0] at -0.044 ns and found no room for any pad within the move radius of 20 um, and its final report
+# read -0.111 ns there once the delayed tap was routed, 0.067 ns worse. The SRAM inputs keep over 4.7 ns of setup.
+set eco_hold_pad_sram_margin 0.1
+set eco_hold_pad_radius 50
 
 eco_level $::env(LEVEL_DIR) [list $sram_master $quad_lib]

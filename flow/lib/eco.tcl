@@ -155,11 +155,21 @@ proc set_master_in_row {inst master place} {
 
 proc eco_level {level_dir libs} {
   global eco_setup_margin eco_hold_margin eco_repair
-  read_level_state $level_dir route $libs
-  read_extracted_corners $level_dir/route
-  write_timing_report $level_dir/reports/eco_before.txt
-  report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/eco_before_paths.txt
-  report_checks -path_delay min -group_path_count 10 -format end > $level_dir/reports/eco_before_hold_paths.txt
+  # Each pass ends with a checkpoint (its database and the balance's state), and ECO_FROM_PASS=K starts from the
+  # checkpoint of pass K-1: run q35 stopped in its third pass's global route, an hour and a half in
+  set first 1
+  if {[info exists ::env(ECO_FROM_PASS)] && $::env(ECO_FROM_PASS) > 1} {
+    set first $::env(ECO_FROM_PASS)
+    set checkpoint eco_pass[expr {$first - 1}]_done
+    read_level_state $level_dir $checkpoint $libs
+    source $level_dir/$checkpoint.tcl
+  } else {
+    read_level_state $level_dir route $libs
+    read_extracted_corners $level_dir/route
+    write_timing_report $level_dir/reports/eco_before.txt
+    report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/eco_before_paths.txt
+    report_checks -path_delay min -group_path_count 10 -format end > $level_dir/reports/eco_before_hold_paths.txt
+  }
 
   # Drivers whose slew at slow passes the limit are sized up by odb alone, since the resizer stops on
   # the routed database; only the changed cells move, and their nets are routed again. A pass after the
@@ -168,12 +178,14 @@ proc eco_level {level_dir libs} {
   global eco_slew_limit eco_passes
   if {[info exists eco_slew_limit]} {
     if {![info exists eco_passes]} { set eco_passes 1 }
-    for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    for {set pass $first} {$pass <= $eco_passes} {incr pass} {
       if {$pass > 1} {
         extract_level $level_dir eco_pass$pass
         write_timing_report $level_dir/reports/eco_pass${pass}_before.txt
       }
-      if {[eco_pass $level_dir $pass] == 0} break
+      set edits [eco_pass $level_dir $pass]
+      write_eco_checkpoint $level_dir $pass
+      if {$edits == 0} break
     }
   }
 
@@ -210,6 +222,16 @@ proc eco_level {level_dir libs} {
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $level_dir/reports/eco_antenna.txt
   write_stage $level_dir eco
+}
+
+# The database after a pass, and the clock balance's state that the next pass reads
+proc write_eco_checkpoint {level_dir pass} {
+  write_db $level_dir/eco_pass${pass}_done.odb
+  set out [open $level_dir/eco_pass${pass}_done.tcl w]
+  foreach name {eco_branches eco_branch_index eco_clock_cells} {
+    if {[info exists ::$name]} { puts $out [list set ::$name [set ::$name]] }
+  }
+  close $out
 }
 
 # The hold margin that a delayed SRAM tap must keep at the SRAM's pins, or "" where the pass's hold pads mend them
@@ -1121,7 +1143,10 @@ proc reroute_changed_cells {level_dir before} {
   foreach {layer share} $::route_adjustments {
     set_global_routing_layer_adjustment $layer 0.0
   }
-  global_route -congestion_iterations 100 -verbose
+  # Congestion that is left is handed to the detailed router, whose markers the ECO's DRC report and sign-off count:
+  # run q35's third pass stopped with one track over on Metal5 in one gcell (GRT-0116) after 100 rounds on 112 nets
+  global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $level_dir/reports/eco_congestion.rpt -verbose
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose

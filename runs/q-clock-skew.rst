@@ -421,3 +421,44 @@ kept setup 1.186 to 1.346 ns and hold 0.025 to 0.160 ns.) So a ``buf_4`` ahead o
 ns ahead of the median and misses the guard by 0.004 ns of hold, which pads at its inputs would mend as in ``t16``'s head;
 with ``u_binbuf.u_buf1`` given a ``buf_4`` as well, the flat figures of ``t16`` with ``q34`` would put the early end at
 the registers (about 3.92 ns) and the skew near 0.55 ns. That is an estimate from a probe, not a run.
+
+Fifth form (commit ``d2c948a``)
+-------------------------------
+
+The probes of ``q29``, ``q31``, ``q32`` and ``q34``'s final databases (every clock sink's slow arrival with its chain of
+clock drivers) show where ``q34``'s late end came from. The west edge's own-slot input register ``own_dn[58]_reg``
+hangs on the same eight tree buffers in each run, and its arrival rose from 2.129 ns (``q29``) to 2.386 ns (``q34``):
+
+==============================================  ===========  ===========
+stage (output of)                               ``q29`` ns   ``q34`` ns
+==============================================  ===========  ===========
+``clkbuf_3_0_0_clk_core_regs`` (its loads)      1.548 (3)    1.609 (6)
+``clkbuf_4_1_0_clk_core_regs``                  1.678        1.882
+``clkbuf_5_3_0_clk_core_regs``                  1.822        2.057
+``clkbuf_6_6_0_clk_core_regs`` (its loads)      1.982 (6)    2.224 (9)
+``clkbuf_leaf_12_clk_core_regs``                2.124        2.384
+==============================================  ===========  ===========
+
+The stage from ``clkbuf_3_0_0`` to ``clkbuf_4_1_0`` took 0.130 ns in ``q29`` and 0.273 ns in ``q34``: the balance had
+fed three new branches of 280 to 296 um straight from ``clkbuf_3_0_0`` (``eco_branch_5``, ``eco_branch_10`` and the
+re-fed ``clkbuf_6_4_0``), and each feed's wire loads the tree buffer's other subtrees. The advance then put six or seven
+output registers on each of ``clknet_5_0_0`` to ``5_3_0`` and three on ``clknet_6_6_0`` (``eco_advanced_*.txt``), which
+slowed the stages below them again. So the balance's own edits made the late end that it then could not feed.
+
+The fifth form changes three things in the partition and one in the top:
+
+- each feed takes the clock through a ``buf_16`` of its own beside the tree buffer, which then drives one short wire
+  more; the prediction takes 0.10 ns for that stage, an estimate that errs early, since the trim can only add delay;
+- a tree net that drives tree buffers takes at most two advanced registers;
+- an SRAM tap acts once it is 0.03 ns short of its floor, now 0.15 ns ahead of the median (was 0.1 ns short of
+  0.2 ns), and is judged on setup alone: the SRAM inputs that then miss hold get pads in the passes after, as in the top;
+- at the top, the SRAM inputs keep 0.1 ns of hold and their pads may stand up to 50 um from the pin.
+
+Run ``t17`` (commit ``d2c948a``, release 1.0's routed top in a scratch build, 7 threads, on ``q34``'s views) tests the
+top's change alone. Its ECO delayed both head SRAM taps by a ``dlygate4sd2_1`` as in ``t16`` (3.594 to 3.904 ns and
+3.554 to 3.884 ns) and padded 66 endpoints, 51 of them SRAM inputs; none was left without room. The symbol FIFO's
+``A_ADDR[0]`` went from -0.044 to +0.160 ns of hold with a ``dlygate4sd3_1``. The flow's final report reads setup
++0.070 ns and hold +0.025 ns (``t16``: hold -0.111 ns at that pin). Flat timing of ``t17`` with ``q34`` reads 112
+passed, 4 failed: the skew, still 0.637 ns at slow in both modes since its ends lie in ``q34``, and hold at fast inside
+``u_quad3`` (``u_trackers.g_stream[7].stored_count[5]_reg`` to ``continue_count[6]_reg/SCD``, -0.046 ns), a path of
+``q34``'s own that ``t16``'s worse head miss had hidden. The head's registers and SRAMs span 3.996 to 4.330 ns.

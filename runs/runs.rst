@@ -67,6 +67,7 @@ t15    wheatear_mbg  final (flow)      +0.070    0          +0.019  0         n/
 q32    beam_quad     sign-off          -0.288    -0.93      -0.077  0         0       1.53 mm2     ``q-clock-skew.rst``, ``q32-signoff.txt``
 q34    beam_quad     final (flow)      -0.212    -2.51      -0.108  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 t16    wheatear_mbg  final (flow)      +0.070    0          -0.111  0         n/r     9.00 mm2     ``q-clock-skew.rst``
+t17    wheatear_mbg  final (flow)      +0.070    0          +0.025  0         n/r     9.00 mm2     ``q-clock-skew.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -160,3 +161,6 @@ slack, clocks and record fail), ``q34`` by that of ``c3d113f`` at 4 threads, who
 ``t16`` is release 1.0's routed top with the top ECO of ``c3b6769`` at 7 threads on ``q32``'s views; its row is the
 flow's final report. Flat timing of ``t16`` with ``q34`` reads 0.637 ns of skew, the best so far
 (``q-clock-skew.rst``).
+
+``t17`` is release 1.0's routed top with the top ECO of ``d2c948a`` (the fifth form) at 7 threads on ``q34``'s views;
+its row is the flow's final report, and it was not signed off.

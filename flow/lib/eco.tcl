@@ -1143,16 +1143,74 @@ proc reroute_changed_cells {level_dir before} {
   foreach {layer share} $::route_adjustments {
     set_global_routing_layer_adjustment $layer 0.0
   }
-  # Congestion that is left is handed to the detailed router, whose markers the ECO's DRC report and sign-off count:
-  # run q35's third pass stopped with one track over on Metal5 in one gcell (GRT-0116) after 100 rounds on 112 nets
-  global_route -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file $level_dir/reports/eco_congestion.rpt -verbose
+  # Where the global route leaves congestion, the nets of the cells at each congested gcell lose their wires too and
+  # are routed again with it, in up to three rounds of a growing reach: run q35's third pass stopped with one track
+  # over on Metal5 in one gcell after 100 rounds on 112 nets (GRT-0116), where a sized register's net met routed nets
+  # that held every other track, and the detailed router refuses congested guides (DRT-0352)
+  set report $level_dir/reports/eco_congestion.rpt
+  file delete -force $report
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report -verbose
+  for {set round 1} {$round <= 3} {incr round} {
+    set boxes [congestion_boxes $report]
+    if {![llength $boxes]} break
+    relieve_congestion $boxes [expr {10.0 * $round}]
+    file delete -force $report
+    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report -verbose
+  }
+  if {[llength [congestion_boxes $report]]} { error "reroute_changed_cells: global route left congestion, see $report" }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   global antenna_rounds
   repair_routed_antennas $level_dir $antenna_rounds
+}
+
+# The congested gcells of a global route's report, in microns; none where it has none or is missing
+proc congestion_boxes {report} {
+  if {![file exists $report]} { return {} }
+  set in [open $report]
+  set boxes {}
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $in
+  return $boxes
+}
+
+# The signal nets of every cell within `reach` um of a congested gcell lose their wires, so that the global router
+# may move them. Returns the number of nets.
+proc relieve_congestion {boxes reach} {
+  set nets {}
+  set boxes_dbu [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [ord::microns_to_dbu [expr {$x0 - $reach}]] [ord::microns_to_dbu [expr {$y0 - $reach}]] \
+      [ord::microns_to_dbu [expr {$x1 + $reach}]] [ord::microns_to_dbu [expr {$y1 + $reach}]]
+  }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set bbox [$inst getBBox]
+    foreach box $boxes_dbu {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMax] < $x0 || [$bbox xMin] > $x1 || [$bbox yMax] < $y0 || [$bbox yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+      }
+      break
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "relieve_congestion: [llength $boxes] gcells, $destroyed nets lose their wires (reach $reach um)"
+  return $destroyed
 }
 
 # Clock balance on the routed extraction

@@ -1143,21 +1143,20 @@ proc reroute_changed_cells {level_dir before} {
   foreach {layer share} $::route_adjustments {
     set_global_routing_layer_adjustment $layer 0.0
   }
-  # Where the global route leaves congestion, the nets of the cells at each congested gcell lose their wires too and
-  # are routed again with it, in up to three rounds of a growing reach: run q35's third pass stopped with one track
-  # over on Metal5 in one gcell after 100 rounds on 112 nets (GRT-0116), where a sized register's net met routed nets
-  # that held every other track, and the detailed router refuses congested guides (DRT-0352)
+  # Where the global route leaves congestion, the nets of the cells within 10 um of each congested gcell lose their
+  # wires too and are routed again with it: run q35's third pass stopped with one track over on Metal5 in one gcell
+  # after 100 rounds on 112 nets (GRT-0116), where a sized register's net met routed nets that held every other track.
+  # Once is all: a second global route in the session writes the first one's gcells to its report again, though its
+  # own overflow reads 0 (q35's second start of its third pass), so the detailed router judges the guides and refuses
+  # congested ones (DRT-0352).
   set report $level_dir/reports/eco_congestion.rpt
   file delete -force $report
   global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report -verbose
-  for {set round 1} {$round <= 3} {incr round} {
-    set boxes [congestion_boxes $report]
-    if {![llength $boxes]} break
-    relieve_congestion $boxes [expr {10.0 * $round}]
-    file delete -force $report
-    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report -verbose
+  set boxes [congestion_boxes $report]
+  if {[llength $boxes]} {
+    relieve_congestion $boxes 10.0
+    global_route -congestion_iterations 100 -allow_congestion -verbose
   }
-  if {[llength [congestion_boxes $report]]} { error "reroute_changed_cells: global route left congestion, see $report" }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose

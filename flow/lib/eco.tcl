@@ -155,21 +155,11 @@ proc set_master_in_row {inst master place} {
 
 proc eco_level {level_dir libs} {
   global eco_setup_margin eco_hold_margin eco_repair
-  # Each pass ends with a checkpoint (its database and the balance's state), and ECO_FROM_PASS=K starts from the
-  # checkpoint of pass K-1: run q35 stopped in its third pass's global route, an hour and a half in
-  set first 1
-  if {[info exists ::env(ECO_FROM_PASS)] && $::env(ECO_FROM_PASS) > 1} {
-    set first $::env(ECO_FROM_PASS)
-    set checkpoint eco_pass[expr {$first - 1}]_done
-    read_level_state $level_dir $checkpoint $libs
-    source $level_dir/$checkpoint.tcl
-  } else {
-    read_level_state $level_dir route $libs
-    read_extracted_corners $level_dir/route
-    write_timing_report $level_dir/reports/eco_before.txt
-    report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/eco_before_paths.txt
-    report_checks -path_delay min -group_path_count 10 -format end > $level_dir/reports/eco_before_hold_paths.txt
-  }
+  read_level_state $level_dir route $libs
+  read_extracted_corners $level_dir/route
+  write_timing_report $level_dir/reports/eco_before.txt
+  report_checks -path_delay max -group_path_count 10 -format end > $level_dir/reports/eco_before_paths.txt
+  report_checks -path_delay min -group_path_count 10 -format end > $level_dir/reports/eco_before_hold_paths.txt
 
   # Drivers whose slew at slow passes the limit are sized up by odb alone, since the resizer stops on
   # the routed database; only the changed cells move, and their nets are routed again. A pass after the
@@ -178,7 +168,11 @@ proc eco_level {level_dir libs} {
   global eco_slew_limit eco_passes
   if {[info exists eco_slew_limit]} {
     if {![info exists eco_passes]} { set eco_passes 1 }
-    for {set pass $first} {$pass <= $eco_passes} {incr pass} {
+    # Each pass ends with a checkpoint of its database and the balance's state, for probes. A session that read the
+    # second pass's checkpoint of run q35 and ran its third pass stopped in detailed routing (DRT-1010, non-orthogonal
+    # wires on 31 nets at the west edge's pins, which the continuous runs never met), so the ECO always starts from
+    # the routed database.
+    for {set pass 1} {$pass <= $eco_passes} {incr pass} {
       if {$pass > 1} {
         extract_level $level_dir eco_pass$pass
         write_timing_report $level_dir/reports/eco_pass${pass}_before.txt
@@ -224,7 +218,7 @@ proc eco_level {level_dir libs} {
   write_stage $level_dir eco
 }
 
-# The database after a pass, and the clock balance's state that the next pass reads
+# The database after a pass, and the clock balance's state that the next pass would read
 proc write_eco_checkpoint {level_dir pass} {
   write_db $level_dir/eco_pass${pass}_done.odb
   set out [open $level_dir/eco_pass${pass}_done.tcl w]

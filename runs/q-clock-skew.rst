@@ -462,3 +462,20 @@ top's change alone. Its ECO delayed both head SRAM taps by a ``dlygate4sd2_1`` a
 passed, 4 failed: the skew, still 0.637 ns at slow in both modes since its ends lie in ``q34``, and hold at fast inside
 ``u_quad3`` (``u_trackers.g_stream[7].stored_count[5]_reg`` to ``continue_count[6]_reg/SCD``, -0.046 ns), a path of
 ``q34``'s own that ``t16``'s worse head miss had hidden. The head's registers and SRAMs span 3.996 to 4.330 ns.
+
+Run ``q35`` is the fifth form's partition ECO on the same routed database (route stage of ``q20``, as ``q32`` and ``q34``)
+in a scratch build at 8 threads. It took five starts:
+
+- the first (commit ``d2c948a``) ran its first two passes and stopped in the third pass's global route, with one track
+  over on Metal5 in one gcell after 100 rounds on 112 nets (GRT-0116). The net was ``u_peaks.measured_mag[2]``, whose
+  register the third pass had sized up (slew 0.822 ns against the ECO's 0.8 ns bar); the congestion report reads
+  capacity 0 and usage 1 on Metal5 in that gcell;
+- the second (``26b68fc``, which lets the global route end with congestion and writes a checkpoint after each pass) ran
+  the same first two passes, edit for edit, and its detailed router then refused the congested guides (DRT-0352);
+- the third (``6a8dd86``) read the second pass's checkpoint and ran the third pass again, with up to three rounds in
+  which the nets of the cells near each congested gcell lose their wires. After the first round the global route read
+  no overflow, but its report listed the first route's gcell again, and the script stopped on it;
+- the fourth (``210c4cd``, one round) got past the global route the same way, and its detailed router stopped on
+  non-orthogonal wires at 31 nets of the west edge's pins (DRT-1010), which no continuous run has met, so the ECO no
+  longer resumes from a checkpoint (``bdb95a1``);
+- the fifth started again from the routed database at ``bdb95a1``, with the relief in the session.

@@ -432,10 +432,10 @@ hangs on the same eight tree buffers in each run, and its arrival rose from 2.12
 ==============================================  ===========  ===========
 stage (output of)                               ``q29`` ns   ``q34`` ns
 ==============================================  ===========  ===========
-``clkbuf_3_0_0_clk_core_regs`` (its loads)      1.548 (3)    1.609 (6)
+``clkbuf_3_0_0_clk_core_regs`` (pins on net)    1.548 (3)    1.609 (6)
 ``clkbuf_4_1_0_clk_core_regs``                  1.678        1.882
 ``clkbuf_5_3_0_clk_core_regs``                  1.822        2.057
-``clkbuf_6_6_0_clk_core_regs`` (its loads)      1.982 (6)    2.224 (9)
+``clkbuf_6_6_0_clk_core_regs`` (pins on net)    1.982 (6)    2.224 (9)
 ``clkbuf_leaf_12_clk_core_regs``                2.124        2.384
 ==============================================  ===========  ===========
 
@@ -479,3 +479,65 @@ in a scratch build at 8 threads. It took five starts:
   non-orthogonal wires at 31 nets of the west edge's pins (DRT-1010), which no continuous run has met, so the ECO no
   longer resumes from a checkpoint (``bdb95a1``);
 - the fifth started again from the routed database at ``bdb95a1``, with the relief in the session.
+
+The fifth start ran all four passes (its first three with the same edit counts as the first start's: 16, 349 and
+112) and the final stage. In its third
+pass the global route again left the one gcell over, the relief took the wires of 131 nets, and the detailed route
+then ran clean. The flow's final report reads setup -0.061 ns and hold -0.009 ns:
+
+=============  ========  ========  ========  ========
+``q35``        WNS ns    TNS ns    hold ns   hold TNS
+=============  ========  ========  ========  ========
+pass 3 before  -0.057    -0.45     -0.009    -0.02
+pass 4 before  -0.060    -0.38     -0.005    -0.02
+final report   -0.061    -0.37     -0.009    -0.03
+=============  ========  ========  ========  ========
+
+(``q34``: pass 4 started from -0.224 and -0.102 ns, and its final report read -0.212 and -0.108 ns.) The setup misses
+are five own-slot outputs (``up_out[14]`` and ``[34]`` at -0.06 ns, ``[49]``, ``[47]``, ``[39]`` at -0.03 to
+-0.05 ns); the hold misses are own-slot inputs (``own_dn[22]``, ``[54]``, ``[66]`` at -0.01 ns), which had no pad that
+kept 0.1 ns of setup: their window is about 0.13 ns wide, and the setup sizing of the fourth pass took back some of the
+input buffers that the hold swaps of earlier passes had made weaker (``eco_setup_sized_4.txt``). The SRAM inputs took
+40 pads over the passes, none left without one.
+
+The probe of its final database (slow, partition alone, registers and lockup latches):
+
+=========  ========  ========  ========  ========  ========  ===================
+registers  min (ns)  1st pct.  median    99th pct  max (ns)  own-slot registers
+=========  ========  ========  ========  ========  ========  ===================
+``q34``    1.892     1.907     2.086     2.365     2.386     1.990 to 2.386
+``q35``    1.901     1.908     2.093     2.231     2.368     1.984 to 2.189
+=========  ========  ========  ========  ========  ========  ===================
+
+- The west edge's subtree is back: ``own_dn[58]_reg`` arrives at 2.189 ns (``q34``: 2.386), with
+  ``clkbuf_3_0_0_clk_core_regs`` at 1.597 ns and 3 pins on its net, and ``clkbuf_5_3_0`` with 3 (``q34``: 9).
+- The own-slot port registers (144 in the probe) spread 0.206 ns, their mean 0.057 ns after that of all registers
+  (``q34``: 0.396 ns and 0.148 ns).
+- Only 2 registers arrive after 2.26 ns: ``bin_valid_reg`` and one more hang straight on ``clkbuf_6_27_0_clk_core_regs``
+  (2.364 ns), 330 um from its parent. The balance looks only at leaves, so a register on a level-6 net is not seen.
+
+The port-budget script on ``q35``'s final extraction (``scripts/port_budgets.py --stage final``) reads 84 met, 4 missed:
+the 150 own-slot port registers arrive 0.206 ns apart at slow (limit 0.3; ``q34``: 0.396, ``q29``: 0.341 at
+sign-off), from 1.984 ns at ``up_out[30]_reg`` to 2.189 ns at ``up_out[16]_reg``, with a mean of 2.143 ns against
+2.086 ns over all registers; the misses are own-slot output setup (-0.062 ns, 14 endpoints) and own-slot input hold
+(-0.009 ns at fast, 7 endpoints), each in both modes.
+
+Flat timing of ``t17`` with ``q35`` (``make flat-timing``'s script on the scratch builds; ``runs/t17-q35-flat.txt``)
+reads **116 passed, 0 failed**: skew 0.526 ns at slow (limit 0.6) and 0.362 ns at fast, insertion 4.450 ns, hold
+met everywhere (worst 0.081 ns at slow, 0.025 ns at fast in the head), every crossing met.
+
+==========  ======================
+region      min / max / mean (ns)
+==========  ======================
+head        3.996 / 4.330 / 4.183
+u_quad0     3.924 / 4.401 / 4.113
+u_quad1     3.973 / 4.450 / 4.162
+u_quad2     3.956 / 4.433 / 4.145
+u_quad3     3.958 / 4.435 / 4.146
+==========  ======================
+
+The early end is now ``u_quad0``'s ``u_dechirp.held_phase[7]_reg`` (3.924 ns), a register of the dechirp's gated
+tree, and the late end ``u_quad1/bin_valid_reg`` (4.450 ns), the register on ``clkbuf_6_27_0`` above. No SRAM is at
+either end. This pair of runs is not the design yet: ``t17``'s ECO balanced its spine on ``q34``'s views (clock mean
+1.740 ns), not ``q35``'s, neither level is signed off, and ``q35`` misses its own-slot ports in the flow's report by
+0.061 ns of setup and 0.009 ns of hold.

@@ -25,8 +25,9 @@ the top `wheatear_mbg` with 31, `levels` among them ([runs/r1.0-beam_quad-signof
 because the project's flat timing misses the clock skew across the head and all partitions (0.914 ns at slow against
 0.6 ns), which sign-off does not measure across the levels. The own-slot port registers also spread 0.341 ns against
 the port budgets' 0.3 ns. Both items stand in `signoff/pending`, with the partition's timing model, whose input
-constraints read optimistic against flat timing. The best skew since the release is 0.637 ns (section Clock balance
-runs), on runs that are not signed off.
+constraints read optimistic against flat timing. Since the release, flat timing of the top `t17` with the partition
+`q35` passes all 116 checks, with 0.526 ns of skew at slow (section Clock balance runs), on runs that are not signed
+off.
 
 The figures below come from release 1.0 (commit `ebd3bc6`), unless the row names another run. The partition of the
 release is byte-identical to run `q29` (final DEF and slow timing view), so the partition figures are `q29`'s; the top
@@ -49,7 +50,7 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition: 6, 6, 6, 6 |
 | concurrent four-copy packets combined | at least 30 | 30 | as above |
 | clock insertion across head and partitions | 5.1 ns | 4.555 ns at slow | release 1.0, flat timing |
-| clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast (best since: 0.637 ns at slow, `t16` with `q34`, not signed off) | release 1.0, flat timing |
+| clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast (best since: 0.526 ns at slow, `t17` with `q35`, flat timing 116 passed, 0 failed; not signed off) | release 1.0, flat timing |
 | crossings between the levels | met in all four positions | every crossing met, hold too; pass-through budget met in 24 of 24 (estimate) | release 1.0, flat timing |
 | static IR drop | 1.5% (18 mV) a level | partition 0.158%, top 0.141% | release 1.0, sign-off `ir` |
 | partition cells | 34,000 x 1.5 | 22,135 logic cells | release 1.0 synthesis |
@@ -63,8 +64,8 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 Release 1.0 (commit `ebd3bc6`, section Release 1.0) is the signed-off build: both levels `SIGNOFF PASS` in one
 `make signoff` from an empty build folder. The flow at later commits carries the clock balance of this and the last
 landing in both levels' ECO, whose runs are not signed off (section Clock balance runs): `make` at this commit builds
-the fourth form of the balance, whose partition (run `q34`) misses own-slot port setup and hold in the flow's final
-report. Release 1.0 is rebuilt from its own commit.
+the fifth form of the balance, whose partition (run `q35`) misses own-slot output setup by 0.061 ns and input hold by
+0.009 ns in the flow's final report. Release 1.0 is rebuilt from its own commit.
 
 Closed before this landing and unchanged:
 
@@ -79,16 +80,14 @@ Closed before this landing and unchanged:
 
 Open, each in `signoff/pending` with its figure:
 
-- **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. The best figure since is 0.637 ns,
-  flat timing of the top `t16` with the partition `q34`, neither signed off (section Clock balance runs). Its early end
-  is each partition's `u_fft.u_delay1` SRAM, 0.28 ns ahead of the partition's mean, and its late end the own-slot input
-  registers under one subtree at the partition's west edge
+- **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. Flat timing of the top `t17` with
+  the partition `q35` passes every check, skew 0.526 ns at slow, but neither run is signed off: `q35` misses its
+  own-slot ports (above), and `t17`'s ECO balanced its spine on `q34`'s views, not `q35`'s
   ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)).
 - **Own-slot port registers** arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`, the release's
-  partition). The ECO clocks late output registers from earlier buffers for their setup (`up_out[28]_reg` at 1.805 ns
-  against a mean of 2.074 ns). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns. With the advance held within
-  0.2 ns of the median (`q34`) the port registers stay late as a group, 0.148 ns after the mean of all registers, and
-  the own-slot outputs miss setup by 0.213 ns and the inputs hold by 0.107 ns.
+  partition). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns. In `q35` they arrive 0.206 ns apart (flow
+  extraction), their mean 0.057 ns after that of all registers, and the own-slot outputs miss setup by 0.062 ns and
+  the inputs hold by 0.009 ns.
 - **The partition model's optimism** stays listed until a release is built with the new views (above).
 
 The project's own checks of release 1.0 (records in [runs/r1.0-own-checks.txt](runs/r1.0-own-checks.txt)):
@@ -124,13 +123,19 @@ signed off except `q32`, which failed; records in [runs/q-clock-skew.rst](runs/q
 | `q34` | `c3d113f`: such a branch is trimmed a pass later, on its routes | flow's final report setup -0.212 ns (own-slot outputs), hold -0.108 ns (own-slot inputs); registers 1.892 to 2.386 ns, the narrowest spread (0.494 ns) |
 | `t16` | release 1.0's routed top with the top ECO of `c3b6769` on `q32`'s views: finer spine trim, head SRAMs delayed with hold pads at their inputs | flow's final report setup +0.070 ns, hold -0.111 ns at a head SRAM input with no room for a pad; the spine's chains within 0.038 ns of each other |
 | `t16` with `q34` | flat timing | skew 0.637 ns at slow, 0.340 ns at fast; 110 passed, 6 failed (the skew, and the hold above in both modes); every crossing met |
+| `t17` | release 1.0's routed top with the top ECO of the fifth form (`d2c948a`) on `q34`'s views: SRAM inputs keep 0.1 ns of hold, pads up to 50 um from the pin | flow's final report setup +0.070 ns, hold +0.025 ns: all 51 SRAM inputs under the margin padded |
+| `t17` with `q34` | flat timing | skew 0.637 ns at slow (its ends lie in `q34`); 112 passed, 4 failed: the skew, and hold at fast inside `u_quad3` (-0.046 ns, a scan input of `q34`'s trackers) in both modes |
+| `q35` | the fifth form (`bdb95a1`): each feed through a buffer of its own beside the tree buffer, at most two advanced registers on a tree net, SRAM taps to within 0.18 ns of the median with pads at their inputs, congestion relief in the ECO's global route | flow's final report setup -0.061 ns (own-slot outputs), hold -0.009 ns (own-slot inputs); registers 1.901 to 2.368 ns, own-slot port registers 0.206 ns apart |
+| `t17` with `q35` | flat timing | **116 passed, 0 failed**: skew 0.526 ns at slow, 0.362 ns at fast, insertion 4.450 ns; every crossing and hold met ([runs/t17-q35-flat.txt](runs/t17-q35-flat.txt)) |
 
-So the fourth form takes the skew from 0.830 to 0.637 ns, and what is left is known: the partition's `u_fft.u_delay1`
-taps, which the SRAM delay leaves up to 0.1 ns short of its floor, and the late port-register subtree at the west edge,
-which is also why the own-slot ports miss. The port budgets count from the mean of all registers, so a clock balance
-that moves the mean or leaves the port registers late as a group costs both port classes at once. The next step is a
-partition ECO that takes the `u_fft.u_delay1` taps to the floor and feeds the west edge's port-register subtree from an
-earlier trunk buffer, then a top ECO on its views with a guard on the head SRAM delay.
+So the fourth form took the skew from 0.830 to 0.637 ns, and the fifth to 0.526 ns. The fourth form's late end was of
+its own making: its feeds hung long wires on trunk buffers, and its advance hung registers on level-5 nets, which slowed
+every subtree below them, the west edge's port registers among them. With each feed behind a buffer of its own, that
+subtree is back where it was before the balance, and the port registers arrive as a group near the mean. What is left:
+the partition's own-slot outputs miss setup by up to 0.062 ns and its inputs hold by 0.009 ns, whose window is about
+0.13 ns wide; a register hung straight on a level-6 net, which the balance does not see, is the late end
+(`bin_valid_reg`); and the top must be balanced again on `q35`'s views. Then both levels go to sign-off, and a release is
+built from one commit.
 
 ## Release 1.0
 

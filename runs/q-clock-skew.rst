@@ -516,6 +516,11 @@ registers  min (ns)  1st pct.  median    99th pct  max (ns)  own-slot registers
 - Only 2 registers arrive after 2.26 ns: ``bin_valid_reg`` and one more hang straight on ``clkbuf_6_27_0_clk_core_regs``
   (2.364 ns), 330 um from its parent. The balance looks only at leaves, so a register on a level-6 net is not seen.
 
+Sign-off of ``q35`` (``signoff run -j 8``, not recorded; ``runs/q35-signoff.txt``) reads FAIL, 29 passed, with slack
+alone failing: own-slot output setup -0.062 ns at slow (14 of 535 endpoints, 0.373 ns in all) and hold -0.009 ns at
+fast (``own_dn[22]``, 7 of 7,850 endpoints), each in both modes. Its ``port_skew`` reads 0.162 ns (limit 0.5;
+``q29``: 0.288, ``q32``: 0.503), and every other check passes, ``clocks``, ``drc``, ``lvs`` and ``mutants`` among them.
+
 The port-budget script on ``q35``'s final extraction (``scripts/port_budgets.py --stage final``) reads 84 met, 4 missed:
 the 150 own-slot port registers arrive 0.206 ns apart at slow (limit 0.3; ``q34``: 0.396, ``q29``: 0.341 at
 sign-off), from 1.984 ns at ``up_out[30]_reg`` to 2.189 ns at ``up_out[16]_reg``, with a mean of 2.143 ns against

@@ -69,6 +69,7 @@ q34    beam_quad     final (flow)      -0.212    -2.51      -0.108  0         n/
 t16    wheatear_mbg  final (flow)      +0.070    0          -0.111  0         n/r     9.00 mm2     ``q-clock-skew.rst``
 t17    wheatear_mbg  final (flow)      +0.070    0          +0.025  0         n/r     9.00 mm2     ``q-clock-skew.rst``
 q35    beam_quad     final (flow)      -0.061    -0.37      -0.009  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+q35    beam_quad     sign-off          -0.062    -0.37      -0.009  0         0       1.53 mm2     ``q-clock-skew.rst``, ``q35-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -165,5 +166,6 @@ flow's final report. Flat timing of ``t16`` with ``q34`` reads 0.637 ns of skew,
 
 ``t17`` is release 1.0's routed top with the top ECO of ``d2c948a`` (the fifth form) at 7 threads on ``q34``'s views;
 its row is the flow's final report, and it was not signed off. ``q35`` is the fifth form's partition ECO (fifth start,
-``bdb95a1``, 8 threads) on the same routed database as ``q32`` and ``q34``; its row is the flow's final report. Flat
+``bdb95a1``, 8 threads) on the same routed database as ``q32`` and ``q34``; its rows are the flow's final report and its
+sign-off without ``--record`` (``signoff run -j 8``: FAIL, 29 passed; slack alone fails). Flat
 timing of ``t17`` with ``q35`` reads 116 passed, 0 failed, with 0.526 ns of skew at slow (``t17-q35-flat.txt``).

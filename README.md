@@ -64,8 +64,8 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 Release 1.0 (commit `ebd3bc6`, section Release 1.0) is the signed-off build: both levels `SIGNOFF PASS` in one
 `make signoff` from an empty build folder. The flow at later commits carries the clock balance of this and the last
 landing in both levels' ECO, whose runs are not signed off (section Clock balance runs): `make` at this commit builds
-the fifth form of the balance, whose partition (run `q35`) misses own-slot output setup by 0.061 ns and input hold by
-0.009 ns in the flow's final report. Release 1.0 is rebuilt from its own commit.
+the fifth form of the balance, whose partition (run `q35`) fails sign-off on slack alone: own-slot output setup by 0.062 ns
+and input hold by 0.009 ns. Release 1.0 is rebuilt from its own commit.
 
 Closed before this landing and unchanged:
 
@@ -109,7 +109,7 @@ The ECO of each level balances the clock on the routed extraction before it repa
 the partition, late leaves get a new branch fed from a nearer tree buffer through a delay cell, or their parent a new
 feed, early SRAM taps a delay cell, and own-slot output registers an earlier clock for their setup; in the top, the
 spine's delay chains are trimmed in place and the head's early SRAM taps get a delay cell. None of these runs was
-signed off except `q32`, which failed; records in [runs/q-clock-skew.rst](runs/q-clock-skew.rst), rows in
+signed off except `q32` and `q35`, which failed; records in [runs/q-clock-skew.rst](runs/q-clock-skew.rst), rows in
 [runs/runs.rst](runs/runs.rst).
 
 | run | what | result |
@@ -125,7 +125,7 @@ signed off except `q32`, which failed; records in [runs/q-clock-skew.rst](runs/q
 | `t16` with `q34` | flat timing | skew 0.637 ns at slow, 0.340 ns at fast; 110 passed, 6 failed (the skew, and the hold above in both modes); every crossing met |
 | `t17` | release 1.0's routed top with the top ECO of the fifth form (`d2c948a`) on `q34`'s views: SRAM inputs keep 0.1 ns of hold, pads up to 50 um from the pin | flow's final report setup +0.070 ns, hold +0.025 ns: all 51 SRAM inputs under the margin padded |
 | `t17` with `q34` | flat timing | skew 0.637 ns at slow (its ends lie in `q34`); 112 passed, 4 failed: the skew, and hold at fast inside `u_quad3` (-0.046 ns, a scan input of `q34`'s trackers) in both modes |
-| `q35` | the fifth form (`bdb95a1`): each feed through a buffer of its own beside the tree buffer, at most two advanced registers on a tree net, SRAM taps to within 0.18 ns of the median with pads at their inputs, congestion relief in the ECO's global route | flow's final report setup -0.061 ns (own-slot outputs), hold -0.009 ns (own-slot inputs); registers 1.901 to 2.368 ns, own-slot port registers 0.206 ns apart |
+| `q35` | the fifth form (`bdb95a1`): each feed through a buffer of its own beside the tree buffer, at most two advanced registers on a tree net, SRAM taps to within 0.18 ns of the median with pads at their inputs, congestion relief in the ECO's global route | sign-off FAIL, 29 passed, slack alone: own-slot output setup -0.062 ns, input hold -0.009 ns; `port_skew` 0.162 ns ([runs/q35-signoff.txt](runs/q35-signoff.txt)); registers 1.901 to 2.368 ns, own-slot port registers 0.206 ns apart |
 | `t17` with `q35` | flat timing | **116 passed, 0 failed**: skew 0.526 ns at slow, 0.362 ns at fast, insertion 4.450 ns; every crossing and hold met ([runs/t17-q35-flat.txt](runs/t17-q35-flat.txt)) |
 
 So the fourth form took the skew from 0.830 to 0.637 ns, and the fifth to 0.526 ns. The fourth form's late end was of

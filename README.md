@@ -81,7 +81,7 @@ Closed before this landing and unchanged:
 Open, each in `signoff/pending` with its figure:
 
 - **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. Flat timing of the top `t17` with
-  the partition `q35` passes every check, skew 0.526 ns at slow, but neither run is signed off: `q35` misses its
+  the partition `q35` passes every check, skew 0.526 ns at slow, but neither run is signed off: `q35` fails sign-off on its
   own-slot ports (above), and `t17`'s ECO balanced its spine on `q34`'s views, not `q35`'s
   ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)).
 - **Own-slot port registers** arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`, the release's

@@ -24,6 +24,10 @@ set eco_slew_limit 0.8
 # judged, -0.149 ns in the final report)
 set eco_setup_paths 200
 set eco_sizing_margin 0.1
+# A cell is sized up for setup only where the paths through it keep the hold pads' margin, or their hold where it
+# was less: run q35's fourth pass took own-slot input buffers that the third had weakened for hold one size up again,
+# for the setup margin above, and its final report read -0.009 ns of hold at own_dn[22]_reg/D
+set eco_sizing_hold_margin 0.025
 
 # A stronger cell is taken only where it fits within 40 um of its place: the worst path of q20's routed
 # database (u_trackers.pending[18]_reg to rec_bin[5]_reg, -1.11 ns) has six gates with room only at 21 to
@@ -56,10 +60,13 @@ set eco_advance_hold_margin 0.05
 # against medians of 2.083 and 2.079), which took the own-slot registers 0.341 ns apart (port budget 0.3) and
 # the skew across the levels to 0.83 ns and over (limit 0.6)
 set eco_advance_floor 0.2
-# A net that drives tree buffers takes no more than two advanced registers: in q34 the advance put 6 or 7 registers on
+# A net that drives tree buffers takes no more than this many advanced registers: in q34 the advance put 6 or 7 registers on
 # each of clknet_5_0_0 to 5_3_0, whose subtrees hold the west edge's own-slot input registers, the late end of the flat
 # skew of t16 with q34
-set eco_advance_internal_max 2
+# The limit is 3 from q36: q35 ended with two on each level-6 net of the own-slot outputs' subtrees (clknet_6_1_0 to
+# 6_7_0, 7 loads each), and up_out[34]_reg, 30 um from clkbuf_6_1_0 and 0.167 ns later, missed setup by 0.060 ns at
+# sign-off. A third register adds an estimated 5 to 10 fF to a net of 130 to 160 fF.
+set eco_advance_internal_max 3
 
 # Own-slot output buffers move next to their registers, or between register and pin, where the rows have
 # room: in run q24 the registers stood within 83 um of their pins and the buffers up to 220 um away, and

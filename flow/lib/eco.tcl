@@ -309,7 +309,12 @@ proc eco_pass {level_dir pass} {
       $level_dir/reports/eco_clock_balance.txt [sram_hold_margin]]
   }
 
-  if {$pass == 1 && [info exists eco_port_buffer_ports]} {
+  # Port buffers move in the first pass that repairs timing, the second where the first only balances the clock: from
+  # run q30 to q35 the first pass returned before this step, so the own-slot output buffers stayed where the flow put
+  # them (q35: output914 at 140 um from up_out[14]_reg, whose port missed setup by 0.062 ns at sign-off; release 1.0's
+  # ECO had moved it to 134 um from register to pin in all, 362 um before)
+  set first_repair [expr {[info exists eco_leaf_balance] ? 2 : 1}]
+  if {$pass == $first_repair && [info exists eco_port_buffer_ports]} {
     incr changed [move_port_buffers $eco_port_buffer_ports $level_dir/reports/eco_port_buffers.txt]
   }
   incr changed [size_slow_drivers $eco_slew_limit $level_dir/reports/eco_sized$tag.txt]
@@ -327,7 +332,9 @@ proc eco_pass {level_dir pass} {
       $level_dir/reports/eco_advanced$tag.txt $floor]
   }
   if {[info exists eco_setup_paths]} {
-    incr changed [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized$tag.txt]
+    set sizing_hold [expr {[info exists ::eco_sizing_hold_margin] ? $::eco_sizing_hold_margin : ""}]
+    incr changed [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized$tag.txt \
+      $sizing_hold]
   }
   if {[info exists eco_hold_pad_margin]} {
     set swap_cells [expr {[info exists ::eco_hold_swap_cells] ? $::eco_hold_swap_cells : {}}]
@@ -544,10 +551,15 @@ proc advance_port_registers {margin hold_margin radius report {floor ""}} {
     }
     set best ""
     set best_setup $setup
-    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
+    # Every candidate within the radius is tried, nearest first: from q29 to q35 only the six nearest were, and in
+    # q35 four of those six for up_out[34]_reg were level-6 nets already at eco_advance_internal_max, so the nets
+    # further out (clknet_5_8_0 at 138 um, 0.18 ns earlier) were never judged
+    set tried 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
       set leaf_net [lindex $candidate 1]
       if {[llength [$leaf_net getITerms]] >= 9} continue
       if {$internal_max ne "" && [internal_register_loads $leaf_net] >= $internal_max} continue
+      incr tried
       $clock_pin disconnect
       $clock_pin connect $leaf_net
       lassign [register_slacks $name] new_setup new_hold
@@ -560,8 +572,8 @@ proc advance_port_registers {margin hold_margin radius report {floor ""}} {
       $clock_pin connect $net
     }
     if {$best eq ""} {
-      puts $out [format "%s setup %.3f ns: kept on %s, %d leaves tried" $name [expr {$setup * 1e9}] [$net getName] \
-        [llength $candidates]]
+      puts $out [format "%s setup %.3f ns: kept on %s, %d of %d nets tried" $name [expr {$setup * 1e9}] [$net getName] \
+        $tried [llength $candidates]]
       continue
     }
     $clock_pin disconnect
@@ -1053,9 +1065,13 @@ proc setup_shortfall {margin} {
 }
 
 # Cells that drive the worst setup paths get the next stronger master of their family, one at a time, and
-# a swap stays only where it cuts the setup shortfall at slow and keeps hold where it was. The resizer
-# cannot do this on the routed database (RSZ-0074, or a crash in the global router's callback).
-proc size_setup_paths {margin rounds paths report} {
+# a swap stays only where it cuts the setup shortfall at slow, keeps the worst hold where it was, and, given
+# hold_margin, keeps the hold of the paths through the cell at hold_margin ns, or where it was if less. The resizer cannot do this on
+# the routed database (RSZ-0074, or a crash in the global router's callback). Without the last test, run q35's
+# fourth pass took 27 own-slot input buffers one size up for their setup margin (input888 and input844 among
+# them, which the third pass had weakened for hold), since the worst hold stood elsewhere at -0.005 ns; its
+# final report read -0.009 ns of hold at own_dn[22]_reg/D behind input844.
+proc size_setup_paths {margin rounds paths report {hold_margin ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set out [open $report w]
@@ -1094,10 +1110,15 @@ proc size_setup_paths {margin rounds paths report} {
       if {$stronger eq ""} continue
       set place [place_in_row $inst $stronger [move_radius $inst]]
       if {$place eq ""} continue
+      if {$hold_margin ne ""} { set own_hold [hold_through $inst] }
       set old_place [set_master_in_row $inst $stronger $place]
       set new_tns [setup_shortfall $margin]
       set new_hold [sta::worst_slack_cmd min]
-      if {$new_tns > $tns + 1e-4 && $new_hold >= $hold} {
+      set keeps_own 1
+      if {$hold_margin ne ""} {
+        set keeps_own [expr {[hold_through $inst] >= min($own_hold, $hold_margin * 1e-9) - 1e-12}]
+      }
+      if {$new_tns > $tns + 1e-4 && $new_hold >= $hold && $keeps_own} {
         puts $out [format "%s %s to %s, shortfall %.3f ns" [$inst getName] [$master getName] [$stronger getName] \
           $new_tns]
         set tns $new_tns
@@ -1114,6 +1135,20 @@ proc size_setup_paths {margin rounds paths report} {
   close $out
   puts "size_setup_paths: $total cells sized up"
   return $total
+}
+
+# The worst hold slack, in seconds, of the paths through the outputs of an instance, or 1.0 where none
+proc hold_through {inst} {
+  set worst 1.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    foreach path_end [find_timing_paths -path_delay min -through $pin -group_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack])}]
+    }
+  }
+  return $worst
 }
 
 # Cells that changed are legalized with every other cell held, and their nets routed again

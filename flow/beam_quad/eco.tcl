@@ -85,7 +85,7 @@ for {set bit 0} {$bit < 81} {incr bit} { lappend eco_port_buffer_ports "up_out\[
 # stronger register within 40 um
 set eco_buffer_cap 0.27
 
-# Endpoints under 0.01 ns of hold at fast get a delay cell beside their data pin, where setup keeps 0.1 ns:
+# Endpoints under 0.01 ns of hold at fast get a delay cell beside their data pin, where setup keeps a margin:
 # sign-off of run q24 read -0.008 ns at own_dn[3]_reg/D, where the flow read -0.024 ns. In runs q26 and q27
 # a pad that stood away from its endpoint cost its input 0.09 to 0.25 ns more setup than the ECO had judged,
 # since the new net was judged without wires (q26: own_dn[13]_reg/D -0.031 ns at sign-off; q27: own_dn[33]_reg/D
@@ -93,7 +93,11 @@ set eco_buffer_cap 0.27
 # The margin is 0.025 ns since the ECO of run q28 read own_dn[60]_reg/D at +0.003 ns in its second pass, where
 # sign-off read -0.009 ns after the last reroute: 0.012 ns apart.
 set eco_hold_pad_margin 0.025
-set eco_hold_pad_setup_margin 0.1
+# From q37 a pad keeps 0.05 ns of setup, as a swap does: pads now stand beside the data pin, and the 14 own-slot pads of
+# q35's second pass, judged at 0.103 to 0.177 ns of setup, read 0.087 to 0.154 ns in its final extraction (-0.045 to
+# +0.027 ns apart), while q36 left own_dn[23]_reg/D at -0.008 ns of hold where a buf_1 pad read +0.024 ns of hold and
+# 0.088 ns of setup
+set eco_hold_pad_setup_margin 0.05
 # A pad is kept only where the data pin's slew at slow stays within 0.42 ns, the flow's bar for SRAM inputs (run q28: a
 # dlygate4sd3_1 pad took an SRAM address pin to 0.941 ns at sign-off, against the SRAM's limit of 0.595 ns at slow)
 set eco_hold_pad_slew 0.42

@@ -309,13 +309,17 @@ proc eco_pass {level_dir pass} {
       $level_dir/reports/eco_clock_balance.txt [sram_hold_margin]]
   }
 
-  # Port buffers move in the first pass that repairs timing, the second where the first only balances the clock: from
+  # Port buffers move in every pass that repairs timing, from the second where the first only balances the clock: from
   # run q30 to q35 the first pass returned before this step, so the own-slot output buffers stayed where the flow put
   # them (q35: output914 at 140 um from up_out[14]_reg, whose port missed setup by 0.062 ns at sign-off; release 1.0's
-  # ECO had moved it to 134 um from register to pin in all, 362 um before)
+  # ECO had moved it to 134 um from register to pin in all, 362 um before). The later passes bring back a buffer that
+  # has drifted: in q36, output923, sized up in the third pass, stood 111 um east of its earlier place after that pass
+  # (up_out[22]: +0.064 ns of setup before the pass, -0.125 ns after; the cause is not found, since the sizing's own
+  # place and a legalization of it alone, replayed on the pass's starting database, kept it within 2 um).
   set first_repair [expr {[info exists eco_leaf_balance] ? 2 : 1}]
-  if {$pass == $first_repair && [info exists eco_port_buffer_ports]} {
-    incr changed [move_port_buffers $eco_port_buffer_ports $level_dir/reports/eco_port_buffers.txt]
+  if {$pass >= $first_repair && [info exists eco_port_buffer_ports]} {
+    set buffers_tag [expr {$pass == $first_repair ? "" : "_$pass"}]
+    incr changed [move_port_buffers $eco_port_buffer_ports $level_dir/reports/eco_port_buffers$buffers_tag.txt]
   }
   incr changed [size_slow_drivers $eco_slew_limit $level_dir/reports/eco_sized$tag.txt]
   if {[info exists eco_buffer_slew]} {

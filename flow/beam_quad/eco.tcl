@@ -67,6 +67,12 @@ set eco_advance_floor 0.2
 # 6_7_0, 7 loads each), and up_out[34]_reg, 30 um from clkbuf_6_1_0 and 0.167 ns later, missed setup by 0.060 ns at
 # sign-off. A third register adds an estimated 5 to 10 fF to a net of 130 to 160 fF.
 set eco_advance_internal_max 3
+# Registers whose data inputs fall short of the hold pads' margin take an earlier clock of their own branch within the
+# same radius and floor, where their setup keeps the sizing margin: q36 left own_dn[23]_reg/D, own_dn[66]_reg/D and
+# u_regs.cfg_valid_reg/D at -0.004 to 0.000 ns of hold at fast, and q37 own_dn[5]_reg/D at -0.006 ns with no room for a
+# pad within 40 um. A probe on q36's final database (2 threads) moved all three to a leaf 0.02 to 0.03 ns earlier: hold
+# +0.017 ns, setup 0.121 to 0.135 ns, judged without the new clock wires.
+set eco_advance_hold 1
 
 # Own-slot output buffers move next to their registers, or between register and pin, where the rows have
 # room: in run q24 the registers stood within 83 um of their pins and the buffers up to 220 um away, and

@@ -335,6 +335,11 @@ proc eco_pass {level_dir pass} {
     incr changed [advance_port_registers $eco_sizing_margin $eco_advance_hold_margin $eco_advance_radius \
       $level_dir/reports/eco_advanced$tag.txt $floor]
   }
+  if {[info exists ::eco_advance_hold] && $::eco_advance_hold && $pass >= $first_repair} {
+    set floor [expr {[info exists ::eco_advance_floor] ? $::eco_advance_floor : ""}]
+    incr changed [advance_hold_registers $eco_hold_pad_margin $eco_sizing_margin $eco_advance_radius \
+      $level_dir/reports/eco_hold_advanced$tag.txt $floor]
+  }
   if {[info exists eco_setup_paths]} {
     set sizing_hold [expr {[info exists ::eco_sizing_hold_margin] ? $::eco_sizing_hold_margin : ""}]
     incr changed [size_setup_paths $eco_sizing_margin 6 $eco_setup_paths $level_dir/reports/eco_setup_sized$tag.txt \
@@ -493,23 +498,7 @@ proc advance_port_registers {margin hold_margin radius report {floor ""}} {
   # the west edge's own-slot input registers among them (clkbuf_6_6_0 to its leaf: 0.140 ns in q29, 0.159 ns in q34)
   set internal_max [expr {[info exists ::eco_advance_internal_max] ? $::eco_advance_internal_max : ""}]
 
-  # Clock nets with room under the fanout limit of 8, each with the gate or port at the root of its
-  # buffers, since a register may only move within the branch of its own clock gate
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} { incr loads }
-    }
-    if {$loads >= 8} continue
-    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-    if {$arrival eq ""} continue
-    lassign [$inst getLocation] x y
-    lappend leaves [list $net $x $y $arrival [clock_root $net] $inst]
-  }
+  set leaves [advance_clock_nets]
 
   set registers {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
@@ -589,6 +578,122 @@ proc advance_port_registers {margin hold_margin radius report {floor ""}} {
   }
   close $out
   puts "advance_port_registers: $moved of [llength $registers] registers moved to an earlier leaf"
+  return $moved
+}
+
+# Clock nets with room under the fanout limit of 8, each as {net x y arrival root driver}, with the gate or port at the
+# root of its buffers, since a register may only move within the branch of its own clock gate
+proc advance_clock_nets {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { incr loads }
+    }
+    if {$loads >= 8} continue
+    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    if {$arrival eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $x $y $arrival [clock_root $net] $inst]
+  }
+  return $leaves
+}
+
+# Registers whose data inputs fall short of the hold margin take their clock from an earlier net of their own branch
+# within the radius, where their setup keeps the setup margin (or what it had, if less) and no path from them falls
+# short of the hold margin: own-slot input registers whose rows hold no room for a pad (q36: own_dn[5]_reg/D and
+# u_regs.cfg_valid_reg/D, every pad "no room") or whose input buffer, made weaker, leaves setup short (own_dn[62]_reg/D,
+# 0.047 ns). The net that brings hold nearest above the margin is taken, else the one with the most hold. Each move is
+# judged without the new clock wire, which the next pass reads. Returns the number of registers moved.
+proc advance_hold_registers {hold_margin setup_margin radius report {floor ""}} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  set earliest ""
+  if {$floor ne ""} {
+    set earliest [expr {[median_of [dict values [register_arrivals clk_core]]] - $floor}]
+    puts $out [format "no clock earlier than %.3f ns, %.3f ns ahead of the registers' median" $earliest $floor]
+  }
+  set internal_max [expr {[info exists ::eco_advance_internal_max] ? $::eco_advance_internal_max : ""}]
+  set leaves [advance_clock_nets]
+
+  set registers {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max [expr {$hold_margin * 1e-9}]] {
+    lassign [sta::sta_to_db_pin [lindex [[$path_end path] pins] 0]] iterm
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[lsearch -exact $registers $inst] < 0} { lappend registers $inst }
+  }
+
+  set moved 0
+  foreach inst $registers {
+    set name [$inst getName]
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { incr sinks }
+    }
+    if {$sinks < 2} {
+      puts $out [format "%s: kept as the last sink of %s" $name [$net getName]]
+      continue
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    lassign [register_slacks $name] setup hold
+    set setup_floor [expr {min($setup, $setup_margin * 1e-9)}]
+    lassign [$inst getLocation] x y
+    set root [clock_root $net]
+    set candidates {}
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y leaf_arrival leaf_root leaf_inst
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_net eq $net || $leaf_root ne $root || $distance > [ord::microns_to_dbu $radius]} continue
+      if {$leaf_arrival > $arrival - 0.005} continue
+      if {$earliest ne "" && [inst_pin_arrival $leaf_inst X] < $earliest} continue
+      lappend candidates [list $distance $leaf_net]
+    }
+    set best ""
+    set best_hold $hold
+    set best_met 0
+    set tried 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set leaf_net [lindex $candidate 1]
+      if {[llength [$leaf_net getITerms]] >= 9} continue
+      if {$internal_max ne "" && [internal_register_loads $leaf_net] >= $internal_max} continue
+      incr tried
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      lassign [register_slacks $name] new_setup new_hold
+      $clock_pin disconnect
+      $clock_pin connect $net
+      if {$new_setup < $setup_floor || $new_hold <= $hold + 0.002e-9} continue
+      set met [expr {$new_hold >= $hold_margin * 1e-9}]
+      # Nearest above the margin, else the most hold
+      if {($met && (!$best_met || $new_hold < $best_hold)) || (!$met && !$best_met && $new_hold > $best_hold)} {
+        set best $leaf_net
+        set best_hold $new_hold
+        set best_setup $new_setup
+        set best_met $met
+      }
+    }
+    if {$best eq ""} {
+      puts $out [format "%s hold %.3f ns, setup %.3f ns: kept on %s, %d of %d nets tried" $name [expr {$hold * 1e9}] \
+        [expr {$setup * 1e9}] [$net getName] $tried [llength $candidates]]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    lappend ::eco_rewired_nets $net $best
+    puts $out [format "%s hold %.3f to %.3f ns, setup %.3f to %.3f ns: %s to %s" $name [expr {$hold * 1e9}] \
+      [expr {$best_hold * 1e9}] [expr {$setup * 1e9}] [expr {$best_setup * 1e9}] [$net getName] [$best getName]]
+    incr moved
+  }
+  close $out
+  puts "advance_hold_registers: $moved of [llength $registers] registers moved to an earlier net"
   return $moved
 }
 

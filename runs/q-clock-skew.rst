@@ -546,3 +546,61 @@ tree, and the late end ``u_quad1/bin_valid_reg`` (4.450 ns), the register on ``c
 either end. This pair of runs is not the design yet: ``t17``'s ECO balanced its spine on ``q34``'s views (clock mean
 1.740 ns), not ``q35``'s, neither level is signed off, and ``q35`` misses its own-slot ports in the flow's report by
 0.061 ns of setup and 0.009 ns of hold.
+
+Own-slot ports after the fifth form (``q36`` to ``q38``)
+--------------------------------------------------------
+
+``q35``'s misses had three causes, found in its ECO reports and by probes of its final database (2 threads):
+
+- **The port buffers never moved.** Since the first form of the balance (commit ``020fd57``, run ``q30``), the ECO's
+  first pass only balances the clock and returns before ``move_port_buffers``, which ran in that pass alone. So from
+  ``q30`` to ``q35`` every own-slot output buffer stayed where the flow had put it: ``q35``'s ``output914`` stood at
+  (99, 132) um, 140 um from ``up_out[14]_reg`` at (4, 177) um, and ``up_out[14]`` missed by 0.062 ns at sign-off.
+  Release 1.0's ECO had moved the same buffer to 134 um from register to pin in all (362 um before).
+- **Setup sizing undid the hold swaps.** For its 0.1 ns margin, the fourth pass's setup sizing took 27 own-slot input
+  buffers one size up (``input888`` and ``input844`` among them), which the third pass had made weaker for hold. A
+  sizing stood where the worst hold of the whole block did not fall, and that stood at -0.005 ns elsewhere, so each
+  input could fall to it: the final report read -0.009 ns behind ``input844`` (``own_dn[22]``).
+- **The advance judged only the six nearest nets.** For ``up_out[34]_reg`` four of those six were level-6 nets that
+  already held the limit of two advanced registers, and ``clknet_5_8_0`` at 138 um, 0.18 ns earlier, was never tried.
+  The report called them "12 leaves tried".
+
+The fixes, one run each, all at 8 threads on the routed database of release 1.0 (the route DEF byte-identical to the one
+``q32`` to ``q35`` started from), built by ``make quad-gds quad-views`` in a clone whose build folder began as a copy of
+release 1.0's, so that the stage keys rerun the ECO and the stages after it:
+
+- ``q36`` (commit ``15a421f``): port buffers move in the first pass that repairs timing; setup sizing keeps 0.025 ns
+  of hold on the paths through the sized cell, or the hold it had where less (``eco_sizing_hold_margin``); the advance
+  tries every net in its radius, three registers to a tree net.
+- ``q37`` (``ca3007c``): port buffers move in every repair pass, and hold pads keep 0.05 ns of setup, as swaps do.
+  ``q36`` had left ``output923`` 111 um east of its place after the third pass (the sizing's own place and a
+  legalization of it alone, replayed on the pass's starting database, kept it within 2 um, so the cause is not
+  found), and ``up_out[22]`` fell from +0.064 to -0.125 ns. The 14 own-slot pads of ``q35``'s second pass, judged at
+  0.103 to 0.177 ns of setup, read 0.087 to 0.154 ns in its final extraction (-0.045 to +0.027 ns apart), and
+  ``q36`` left ``own_dn[23]_reg/D`` at -0.008 ns where a pad read +0.024 ns of hold at 0.088 ns of setup.
+- ``q38`` (``bbfa8e2``): registers whose data inputs fall short of the pads' hold margin take an earlier clock of their
+  own branch, where their setup keeps 0.1 ns. A probe of the new step on ``q36``'s final database moved
+  ``own_dn[23]_reg``, ``own_dn[66]_reg`` and ``u_regs.cfg_valid_reg`` each to a leaf 0.02 to 0.03 ns earlier: hold
+  +0.017 ns, setup 0.121 to 0.135 ns, judged without the new clock wires.
+
+The flow's figures at each pass (WNS and worst hold in ns, on the ECO's own extraction of each pass):
+
+===============  ===============  ===============  ===============
+run              pass 3 before    pass 4 before    final report
+===============  ===============  ===============  ===============
+``q35``          -0.057 / -0.009  -0.060 / -0.005  -0.061 / -0.009
+``q36``          -0.028 / -0.013  -0.125 / -0.008  -0.081 / -0.004
+``q37``          -0.040 / -0.006  stopped          stopped
+===============  ===============  ===============  ===============
+
+``q36``'s only setup miss at the end is ``up_out[22]`` (-0.081 ns, the buffer that drifted), and its hold misses are
+``own_dn[23]``, ``own_dn[66]`` and ``u_regs.cfg_valid_reg`` (-0.004 to 0.000 ns), each with no room for a pad or a pad
+that left setup under 0.1 ns. It moved 48 of the 81 own-slot output buffers in its second pass. ``q37`` was stopped in
+its third pass's reroute to start ``q38`` sooner: after its third pass's sizing the ECO read -0.012 ns of setup
+(``up_out[34]``) and ``own_dn[5]_reg/D`` at -0.006 ns with no room for a pad within 40 um.
+
+Flat timing of ``t19`` with ``q36`` (``t19``: release 1.0's routed top with the top ECO of ``15a421f`` on ``q36``'s
+views; ``runs/t19-q36-flat.txt``) reads **116 passed, 0 failed**: skew 0.555 ns at slow (limit 0.6) and 0.381 ns at
+fast, insertion 4.458 ns, every crossing and hold met. The ends are those of ``t17`` with ``q35``: ``u_quad0``'s
+``u_dechirp.held_phase[7]_reg`` (3.902 ns) and ``u_quad1/bin_valid_reg`` (4.458 ns). ``t19``'s own final report reads
+setup +0.105 ns and hold +0.025 ns.

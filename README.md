@@ -25,9 +25,9 @@ the top `wheatear_mbg` with 31, `levels` among them ([runs/r1.0-beam_quad-signof
 because the project's flat timing misses the clock skew across the head and all partitions (0.914 ns at slow against
 0.6 ns), which sign-off does not measure across the levels. The own-slot port registers also spread 0.341 ns against
 the port budgets' 0.3 ns. Both items stand in `signoff/pending`, with the partition's timing model, whose input
-constraints read optimistic against flat timing. Since the release, flat timing of the top `t17` with the partition
-`q35` passes all 116 checks, with 0.526 ns of skew at slow (section Clock balance runs), on runs that are not signed
-off.
+constraints read optimistic against flat timing. Since the release, flat timing passes all 116 checks on runs that
+are not signed off: the top `t17` with the partition `q35` at 0.526 ns of skew at slow, and `t19` with `q36` at 0.555 ns
+(section Clock balance runs).
 
 The figures below come from release 1.0 (commit `ebd3bc6`), unless the row names another run. The partition of the
 release is byte-identical to run `q29` (final DEF and slow timing view), so the partition figures are `q29`'s; the top
@@ -127,6 +127,10 @@ signed off except `q32` and `q35`, which failed; records in [runs/q-clock-skew.r
 | `t17` with `q34` | flat timing | skew 0.637 ns at slow (its ends lie in `q34`); 112 passed, 4 failed: the skew, and hold at fast inside `u_quad3` (-0.046 ns, a scan input of `q34`'s trackers) in both modes |
 | `q35` | the fifth form (`bdb95a1`): each feed through a buffer of its own beside the tree buffer, at most two advanced registers on a tree net, SRAM taps to within 0.18 ns of the median with pads at their inputs, congestion relief in the ECO's global route | sign-off FAIL, 29 passed, slack alone: own-slot output setup -0.062 ns, input hold -0.009 ns; `port_skew` 0.162 ns ([runs/q35-signoff.txt](runs/q35-signoff.txt)); registers 1.901 to 2.368 ns, own-slot port registers 0.206 ns apart |
 | `t17` with `q35` | flat timing | **116 passed, 0 failed**: skew 0.526 ns at slow, 0.362 ns at fast, insertion 4.450 ns; every crossing and hold met ([runs/t17-q35-flat.txt](runs/t17-q35-flat.txt)) |
+| `q36` | `15a421f`: port buffers move in the first pass that repairs timing (from `q30` to `q35` they never moved), setup sizing keeps 0.025 ns of hold through the sized cell, the advance judges every net in its radius | flow's final report setup -0.081 ns (`up_out[22]`, whose buffer drifted 111 um in the third pass), hold -0.004 ns (3 own-slot inputs) |
+| `q37` | `ca3007c`: port buffers move in every repair pass; hold pads keep 0.05 ns of setup | stopped in its third pass to start `q38` sooner; -0.040 ns and -0.006 ns at that pass's start |
+| `t19` | release 1.0's routed top with the top ECO of `15a421f` on `q36`'s views | flow's final report setup +0.105 ns, hold +0.025 ns |
+| `t19` with `q36` | flat timing | **116 passed, 0 failed**: skew 0.555 ns at slow, 0.381 ns at fast, insertion 4.458 ns ([runs/t19-q36-flat.txt](runs/t19-q36-flat.txt)) |
 
 So the fourth form took the skew from 0.830 to 0.637 ns, and the fifth to 0.526 ns. The fourth form's late end was of
 its own making: its feeds hung long wires on trunk buffers, and its advance hung registers on level-5 nets, which slowed

@@ -1728,8 +1728,16 @@ proc trim_branches {clock tolerance report {names ""}} {
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set leaf [$iterm getInst]
+      # A register that an advance hung on the branch's own net counts as one of its registers: in q38 the hold advance
+      # of the second pass put u_binbuf.rounded_i[15]_reg on eco_branch_6's net, and the third pass stopped here
+      # ("invalid command name NULL", a register has no X pin)
+      set output [$leaf findITerm X]
+      if {$output eq "NULL"} {
+        lappend registers [$leaf getName]
+        continue
+      }
       lappend leaves $leaf
-      foreach sink [[[$leaf findITerm X] getNet] getITerms] {
+      foreach sink [[$output getNet] getITerms] {
         if {[$sink getIoType] eq "INPUT"} { lappend registers [[$sink getInst] getName] }
       }
     }

@@ -486,18 +486,7 @@ proc move_slow_clock_pins {limit report} {
 proc advance_port_registers {margin hold_margin radius report {floor ""}} {
   set block [ord::get_db_block]
   set out [open $report w]
-  # With a floor, no register takes a clock that arrives more than `floor` ns ahead of the registers' median
-  set earliest ""
-  if {$floor ne ""} {
-    set earliest [expr {[median_of [dict values [register_arrivals clk_core]]] - $floor}]
-    puts $out [format "no clock earlier than %.3f ns, %.3f ns ahead of the registers' median" $earliest $floor]
-  }
-
-  # A net that drives tree buffers takes at most eco_advance_internal_max registers: in q34 the advance put 6 or 7
-  # registers on each of clknet_5_0_0 to 5_3_0 and 3 more on clknet_6_6_0, whose wires slowed every subtree below them,
-  # the west edge's own-slot input registers among them (clkbuf_6_6_0 to its leaf: 0.140 ns in q29, 0.159 ns in q34)
-  set internal_max [expr {[info exists ::eco_advance_internal_max] ? $::eco_advance_internal_max : ""}]
-
+  set earliest [advance_earliest $floor $out]
   set leaves [advance_clock_nets]
 
   set registers {}
@@ -513,69 +502,7 @@ proc advance_port_registers {margin hold_margin radius report {floor ""}} {
     }
   }
 
-  set moved 0
-  foreach inst $registers {
-    set name [$inst getName]
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-
-    # The last sink stays, since a buffer that drives nothing has no route guide (DRT-0222, run q23)
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} { incr sinks }
-    }
-    if {$sinks < 2} {
-      puts $out [format "%s: kept as the last sink of %s" $name [$net getName]]
-      continue
-    }
-    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-    lassign [register_slacks $name] setup hold
-    lassign [$inst getLocation] x y
-    set candidates {}
-    set root [clock_root $net]
-    foreach leaf $leaves {
-      lassign $leaf leaf_net leaf_x leaf_y leaf_arrival leaf_root leaf_inst
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$leaf_net eq $net || $leaf_root ne $root || $distance > [ord::microns_to_dbu $radius]} continue
-      # The timer's arrival properties are in ns
-      if {$leaf_arrival > $arrival - 0.03} continue
-      if {$earliest ne "" && [inst_pin_arrival $leaf_inst X] < $earliest} continue
-      lappend candidates [list $distance $leaf_net]
-    }
-    set best ""
-    set best_setup $setup
-    # Every candidate within the radius is tried, nearest first: from q29 to q35 only the six nearest were, and in
-    # q35 four of those six for up_out[34]_reg were level-6 nets already at eco_advance_internal_max, so the nets
-    # further out (clknet_5_8_0 at 138 um, 0.18 ns earlier) were never judged
-    set tried 0
-    foreach candidate [lsort -integer -index 0 $candidates] {
-      set leaf_net [lindex $candidate 1]
-      if {[llength [$leaf_net getITerms]] >= 9} continue
-      if {$internal_max ne "" && [internal_register_loads $leaf_net] >= $internal_max} continue
-      incr tried
-      $clock_pin disconnect
-      $clock_pin connect $leaf_net
-      lassign [register_slacks $name] new_setup new_hold
-      if {$new_setup > $best_setup + 0.005e-9 && $new_hold >= min($hold, $hold_margin * 1e-9)} {
-        set best $leaf_net
-        set best_setup $new_setup
-        set best_hold $new_hold
-      }
-      $clock_pin disconnect
-      $clock_pin connect $net
-    }
-    if {$best eq ""} {
-      puts $out [format "%s setup %.3f ns: kept on %s, %d of %d nets tried" $name [expr {$setup * 1e9}] [$net getName] \
-        $tried [llength $candidates]]
-      continue
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    lappend ::eco_rewired_nets $net $best
-    puts $out [format "%s setup %.3f to %.3f ns, hold %.3f ns: %s to %s" $name [expr {$setup * 1e9}] \
-      [expr {$best_setup * 1e9}] [expr {$best_hold * 1e9}] [$net getName] [$best getName]]
-    incr moved
-  }
+  set moved [advance_each $registers $leaves $radius $earliest setup [list $hold_margin] $out]
   close $out
   puts "advance_port_registers: $moved of [llength $registers] registers moved to an earlier leaf"
   return $moved
@@ -602,21 +529,65 @@ proc advance_clock_nets {} {
   return $leaves
 }
 
+# The earliest clock arrival an advance may give a register, `floor` ns ahead of the registers' median, written to the
+# report; "" without a floor
+proc advance_earliest {floor out} {
+  if {$floor eq ""} { return "" }
+  set earliest [expr {[median_of [dict values [register_arrivals clk_core]]] - $floor}]
+  puts $out [format "no clock earlier than %.3f ns, %.3f ns ahead of the registers' median" $earliest $floor]
+  return $earliest
+}
+
+# The clock nets a register may take: of its own root, within the radius, arriving `gain` ns or more before its clock
+# pin and not before `earliest`. Returns {count nets}: how many are within reach, and those with room under the fanout
+# limit and eco_advance_internal_max, nearest first. Every one is to be tried: from q29 to q35 only the six nearest
+# were, and in q35 four of those six for up_out[34]_reg were level-6 nets already at the limit, so the nets further out
+# (clknet_5_8_0 at 138 um, 0.18 ns earlier) were never judged. A net that drives tree buffers takes at most
+# eco_advance_internal_max registers: in q34 the advance put 6 or 7 registers on each of clknet_5_0_0 to 5_3_0 and 3
+# more on clknet_6_6_0, whose wires slowed every subtree below them, the west edge's own-slot input registers among
+# them (clkbuf_6_6_0 to its leaf: 0.140 ns in q29, 0.159 ns in q34). Returns "" where the register is the last sink of
+# its net, which stays, since a buffer that drives nothing has no route guide (DRT-0222, run q23).
+proc advance_candidates {inst leaves radius earliest gain} {
+  set net [[$inst findITerm CLK] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { incr sinks }
+  }
+  if {$sinks < 2} { return "" }
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  lassign [$inst getLocation] x y
+  set root [clock_root $net]
+  set candidates {}
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_x leaf_y leaf_arrival leaf_root leaf_inst
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_net eq $net || $leaf_root ne $root || $distance > [ord::microns_to_dbu $radius]} continue
+    # The timer's arrival properties are in ns
+    if {$leaf_arrival > $arrival - $gain} continue
+    if {$earliest ne "" && [inst_pin_arrival $leaf_inst X] < $earliest} continue
+    lappend candidates [list $distance $leaf_net]
+  }
+  set internal_max [expr {[info exists ::eco_advance_internal_max] ? $::eco_advance_internal_max : ""}]
+  set nets {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set leaf_net [lindex $candidate 1]
+    if {[llength [$leaf_net getITerms]] >= 9} continue
+    if {$internal_max ne "" && [internal_register_loads $leaf_net] >= $internal_max} continue
+    lappend nets $leaf_net
+  }
+  return [list [llength $candidates] $nets]
+}
+
 # Registers whose data inputs fall short of the hold margin take their clock from an earlier net of their own branch
 # within the radius, where their setup keeps the setup margin (or what it had, if less) and no path from them falls
-# short of the hold margin: own-slot input registers whose rows hold no room for a pad (q36: own_dn[5]_reg/D and
-# u_regs.cfg_valid_reg/D, every pad "no room") or whose input buffer, made weaker, leaves setup short (own_dn[62]_reg/D,
+# short of the hold margin: own-slot input registers whose rows hold no room for a pad (q36: u_regs.cfg_valid_reg/D;
+# q37: own_dn[5]_reg/D; every pad "no room") or whose input buffer, made weaker, leaves setup short (own_dn[62]_reg/D,
 # 0.047 ns). The net that brings hold nearest above the margin is taken, else the one with the most hold. Each move is
 # judged without the new clock wire, which the next pass reads. Returns the number of registers moved.
 proc advance_hold_registers {hold_margin setup_margin radius report {floor ""}} {
   set block [ord::get_db_block]
   set out [open $report w]
-  set earliest ""
-  if {$floor ne ""} {
-    set earliest [expr {[median_of [dict values [register_arrivals clk_core]]] - $floor}]
-    puts $out [format "no clock earlier than %.3f ns, %.3f ns ahead of the registers' median" $earliest $floor]
-  }
-  set internal_max [expr {[info exists ::eco_advance_internal_max] ? $::eco_advance_internal_max : ""}]
+  set earliest [advance_earliest $floor $out]
   set leaves [advance_clock_nets]
 
   set registers {}
@@ -629,71 +600,81 @@ proc advance_hold_registers {hold_margin setup_margin radius report {floor ""}} 
     if {[lsearch -exact $registers $inst] < 0} { lappend registers $inst }
   }
 
+  set moved [advance_each $registers $leaves $radius $earliest hold [list $hold_margin $setup_margin] $out]
+  close $out
+  puts "advance_hold_registers: $moved of [llength $registers] registers moved to an earlier net"
+  return $moved
+}
+
+# Each register takes the candidate net that serves it best, judged on the timer's view without the new clock wire.
+# For setup (margins {hold_margin}): the most setup, where it gains over 0.005 ns and hold keeps the margin or what it
+# had. For hold (margins {hold_margin setup_margin}): where setup keeps its margin, or what it had if less, and hold
+# gains over 0.002 ns, the net that brings hold nearest above the margin, else the one with the most hold. Returns the
+# number of registers moved.
+proc advance_each {registers leaves radius earliest mode margins out} {
+  lassign $margins hold_margin setup_margin
+  set gain [expr {$mode eq "setup" ? 0.03 : 0.005}]
   set moved 0
   foreach inst $registers {
     set name [$inst getName]
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} { incr sinks }
-    }
-    if {$sinks < 2} {
+    set found [advance_candidates $inst $leaves $radius $earliest $gain]
+    if {$found eq ""} {
       puts $out [format "%s: kept as the last sink of %s" $name [$net getName]]
       continue
     }
-    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    lassign $found count nets
     lassign [register_slacks $name] setup hold
-    set setup_floor [expr {min($setup, $setup_margin * 1e-9)}]
-    lassign [$inst getLocation] x y
-    set root [clock_root $net]
-    set candidates {}
-    foreach leaf $leaves {
-      lassign $leaf leaf_net leaf_x leaf_y leaf_arrival leaf_root leaf_inst
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$leaf_net eq $net || $leaf_root ne $root || $distance > [ord::microns_to_dbu $radius]} continue
-      if {$leaf_arrival > $arrival - 0.005} continue
-      if {$earliest ne "" && [inst_pin_arrival $leaf_inst X] < $earliest} continue
-      lappend candidates [list $distance $leaf_net]
-    }
+    if {$mode eq "hold"} { set setup_floor [expr {min($setup, $setup_margin * 1e-9)}] }
     set best ""
+    set best_setup $setup
     set best_hold $hold
     set best_met 0
     set tried 0
-    foreach candidate [lsort -integer -index 0 $candidates] {
-      set leaf_net [lindex $candidate 1]
-      if {[llength [$leaf_net getITerms]] >= 9} continue
-      if {$internal_max ne "" && [internal_register_loads $leaf_net] >= $internal_max} continue
+    foreach leaf_net $nets {
       incr tried
       $clock_pin disconnect
       $clock_pin connect $leaf_net
       lassign [register_slacks $name] new_setup new_hold
       $clock_pin disconnect
       $clock_pin connect $net
-      if {$new_setup < $setup_floor || $new_hold <= $hold + 0.002e-9} continue
-      set met [expr {$new_hold >= $hold_margin * 1e-9}]
-      # Nearest above the margin, else the most hold
-      if {($met && (!$best_met || $new_hold < $best_hold)) || (!$met && !$best_met && $new_hold > $best_hold)} {
+      if {$mode eq "setup"} {
+        set take [expr {$new_setup > $best_setup + 0.005e-9 && $new_hold >= min($hold, $hold_margin * 1e-9)}]
+        set met 0
+      } else {
+        if {$new_setup < $setup_floor || $new_hold <= $hold + 0.002e-9} continue
+        set met [expr {$new_hold >= $hold_margin * 1e-9}]
+        set take [expr {($met && (!$best_met || $new_hold < $best_hold)) || (!$met && !$best_met && $new_hold > $best_hold)}]
+      }
+      if {$take} {
         set best $leaf_net
-        set best_hold $new_hold
         set best_setup $new_setup
+        set best_hold $new_hold
         set best_met $met
       }
     }
-    if {$best eq ""} {
+    if {$best eq "" && $mode eq "setup"} {
+      puts $out [format "%s setup %.3f ns: kept on %s, %d of %d nets tried" $name [expr {$setup * 1e9}] [$net getName] \
+        $tried $count]
+      continue
+    } elseif {$best eq ""} {
       puts $out [format "%s hold %.3f ns, setup %.3f ns: kept on %s, %d of %d nets tried" $name [expr {$hold * 1e9}] \
-        [expr {$setup * 1e9}] [$net getName] $tried [llength $candidates]]
+        [expr {$setup * 1e9}] [$net getName] $tried $count]
       continue
     }
     $clock_pin disconnect
     $clock_pin connect $best
     lappend ::eco_rewired_nets $net $best
-    puts $out [format "%s hold %.3f to %.3f ns, setup %.3f to %.3f ns: %s to %s" $name [expr {$hold * 1e9}] \
-      [expr {$best_hold * 1e9}] [expr {$setup * 1e9}] [expr {$best_setup * 1e9}] [$net getName] [$best getName]]
+    if {$mode eq "setup"} {
+      puts $out [format "%s setup %.3f to %.3f ns, hold %.3f ns: %s to %s" $name [expr {$setup * 1e9}] \
+        [expr {$best_setup * 1e9}] [expr {$best_hold * 1e9}] [$net getName] [$best getName]]
+    } else {
+      puts $out [format "%s hold %.3f to %.3f ns, setup %.3f to %.3f ns: %s to %s" $name [expr {$hold * 1e9}] \
+        [expr {$best_hold * 1e9}] [expr {$setup * 1e9}] [expr {$best_setup * 1e9}] [$net getName] [$best getName]]
+    }
     incr moved
   }
-  close $out
-  puts "advance_hold_registers: $moved of [llength $registers] registers moved to an earlier net"
   return $moved
 }
 
@@ -1729,8 +1710,8 @@ proc trim_branches {clock tolerance report {names ""}} {
       if {[$iterm getIoType] ne "INPUT"} continue
       set leaf [$iterm getInst]
       # A register that an advance hung on the branch's own net counts as one of its registers: in q38 the hold advance
-      # of the second pass put u_binbuf.rounded_i[15]_reg on eco_branch_6's net, and the third pass stopped here
-      # ("invalid command name NULL", a register has no X pin)
+      # of the second pass put bin_valid_reg on clkbuf_6_30_0's net and u_binbuf.rounded_i[15]_reg on eco_branch_6's,
+      # and the third pass stopped here ("invalid command name NULL", a register has no X pin)
       set output [$leaf findITerm X]
       if {$output eq "NULL"} {
         lappend registers [$leaf getName]

@@ -591,6 +591,7 @@ run              pass 3 before    pass 4 before    final report
 ``q35``          -0.057 / -0.009  -0.060 / -0.005  -0.061 / -0.009
 ``q36``          -0.028 / -0.013  -0.125 / -0.008  -0.081 / -0.004
 ``q37``          -0.040 / -0.006  stopped          stopped
+``q38``          -0.045 / -0.017  stopped          stopped
 ===============  ===============  ===============  ===============
 
 ``q36``'s only setup miss at the end is ``up_out[22]`` (-0.081 ns, the buffer that drifted), and its hold misses are
@@ -598,6 +599,23 @@ run              pass 3 before    pass 4 before    final report
 that left setup under 0.1 ns. It moved 48 of the 81 own-slot output buffers in its second pass. ``q37`` was stopped in
 its third pass's reroute to start ``q38`` sooner: after its third pass's sizing the ECO read -0.012 ns of setup
 (``up_out[34]``) and ``own_dn[5]_reg/D`` at -0.006 ns with no room for a pad within 40 um.
+
+The port-budget script on ``q36``'s final extraction (``scripts/port_budgets.py --stage final``) reads 84 met, 4
+missed: the 150 own-slot port registers arrive 0.191 ns apart at slow (limit 0.3; ``q35``: 0.206), from 1.978 ns at
+``up_out[80]_reg`` to 2.169 ns at ``own_dn[58]_reg``, their mean 2.123 ns against 2.064 ns over all registers; the
+misses are ``up_out[22]``'s setup (-0.081 ns) and own-slot input hold at fast (-0.004 ns, 3 endpoints), each in both
+modes.
+
+``q38`` stopped at the start of its third pass with ``invalid command name "NULL"``: its second pass's hold advance
+had moved 17 of 39 registers, two of them onto nets of the balance's branches (``u_binbuf.rounded_i[15]_reg`` onto
+``eco_branch_6``'s, ``bin_valid_reg`` onto ``clkbuf_6_30_0``'s), and the branch trim took every load of a branch's net
+for a leaf buffer. Commit ``b6600ca`` counts such a register as one of the branch's registers. A replay of the third
+pass with that fix, from ``q38``'s second-pass checkpoint and its third extraction (a probe at 4 threads, stopped
+before the pass's reroute, since a session that resumes from a checkpoint cannot route: DRT-1010 above), ran through
+every edit: the hold advance moved 7 of 7 registers (``own_dn[25]_reg`` from -0.017 to +0.013 ns), and the pass left,
+as the ECO judged it before the reroute, setup at -0.017 ns and ``own_dn[5]_reg/D`` at -0.003 ns of hold with no room
+for a pad. ``bin_valid_reg``, the late end of every flat run since ``t17``, took ``clkbuf_6_30_0``'s clock in the
+second pass (hold -0.041 to +0.093 ns, setup 1.259 to 0.884 ns, as judged there). No run of ``b6600ca`` or of ``5c29a8f`` (the two clock advances in a shared form, whose replay of the same pass wrote the same reports) has been made.
 
 Flat timing of ``t19`` with ``q36`` (``t19``: release 1.0's routed top with the top ECO of ``15a421f`` on ``q36``'s
 views; ``runs/t19-q36-flat.txt``) reads **116 passed, 0 failed**: skew 0.555 ns at slow (limit 0.6) and 0.381 ns at

@@ -72,6 +72,7 @@ q35    beam_quad     final (flow)      -0.061    -0.37      -0.009  0         n/
 q35    beam_quad     sign-off          -0.062    -0.37      -0.009  0         0       1.53 mm2     ``q-clock-skew.rst``, ``q35-signoff.txt``
 q36    beam_quad     final (flow)      -0.081    -0.08      -0.004  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 q37    beam_quad     ECO pass 3        -0.040    -0.05      -0.006  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+q38    beam_quad     ECO pass 3        -0.045    -0.08      -0.017  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 t19    wheatear_mbg  final (flow)      +0.105    0          +0.025  0         n/r     9.00 mm2     ``q-clock-skew.rst``, ``t19-q36-flat.txt``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
@@ -176,7 +177,7 @@ timing of ``t17`` with ``q35`` reads 116 passed, 0 failed, with 0.526 ns of skew
 ``q36`` to ``q38`` repair the fifth form's own-slot ports (``15a421f``, ``ca3007c``, ``bbfa8e2``), each the partition's
 ECO at 8 threads on the routed database of release 1.0, built by ``make quad-gds quad-views`` in a clone whose build
 folder began as a copy of release 1.0's, so that the stage keys rerun the ECO and every stage after it. ``q36``'s row is
-the flow's final report; ``q37`` was stopped in its third pass's reroute to start ``q38`` sooner, and its row is the
-third pass's starting figures. ``t19`` is release 1.0's routed top in a scratch build with the top ECO of ``15a421f`` at
+the flow's final report; ``q37`` was stopped in its third pass's reroute to start ``q38`` sooner, and ``q38`` stopped
+with an error at the start of its third pass; the rows of both are their third pass's starting figures. ``t19`` is release 1.0's routed top in a scratch build with the top ECO of ``15a421f`` at
 7 threads on ``q36``'s views; its row is the flow's final report, and flat timing of ``t19`` with ``q36`` reads 116
 passed, 0 failed, with 0.555 ns of skew at slow (``t19-q36-flat.txt``).

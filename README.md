@@ -63,9 +63,11 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 
 Release 1.0 (commit `ebd3bc6`, section Release 1.0) is the signed-off build: both levels `SIGNOFF PASS` in one
 `make signoff` from an empty build folder. The flow at later commits carries the clock balance of this and the last
-landing in both levels' ECO, whose runs are not signed off (section Clock balance runs): `make` at this commit builds
-the fifth form of the balance, whose partition (run `q35`) fails sign-off on slack alone: own-slot output setup by 0.062 ns
-and input hold by 0.009 ns. Release 1.0 is rebuilt from its own commit.
+landing in both levels' ECO, whose runs are not signed off (section Clock balance runs). `make` at this commit builds the
+partition ECO of commit `5c29a8f`, of which no run has been made. The runs of its forerunners are `q36` (`15a421f`;
+final report: own-slot output setup -0.081 ns, input hold -0.004 ns), `q37` (`ca3007c`, stopped to start `q38`) and
+`q38` (`bbfa8e2`), which stopped with an error in its third pass. `5c29a8f` mends that error (`b6600ca`) and gives the
+two clock advances a shared form, which on a replay of `q38`'s third pass wrote the same reports. Release 1.0 is rebuilt from its own commit.
 
 Closed before this landing and unchanged:
 
@@ -81,13 +83,14 @@ Closed before this landing and unchanged:
 Open, each in `signoff/pending` with its figure:
 
 - **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. Flat timing of the top `t17` with
-  the partition `q35` passes every check, skew 0.526 ns at slow, but neither run is signed off: `q35` fails sign-off on its
-  own-slot ports (above), and `t17`'s ECO balanced its spine on `q34`'s views, not `q35`'s
-  ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)).
+  the partition `q35` passes every check, skew 0.526 ns at slow, and so does `t19` (the top balanced on `q36`'s views)
+  with `q36`, skew 0.555 ns; but no partition since release 1.0 meets its own-slot ports (above), so none of these runs
+  is signed off ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)).
 - **Own-slot port registers** arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`, the release's
   partition). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns. In `q35` they arrive 0.206 ns apart (flow
   extraction), their mean 0.057 ns after that of all registers, and the own-slot outputs miss setup by 0.062 ns and
-  the inputs hold by 0.009 ns.
+  the inputs hold by 0.009 ns; in `q36` 0.191 ns apart, with `up_out[22]` missing setup by 0.081 ns and three inputs
+  hold by 0.004 ns.
 - **The partition model's optimism** stays listed until a release is built with the new views (above).
 
 The project's own checks of release 1.0 (records in [runs/r1.0-own-checks.txt](runs/r1.0-own-checks.txt)):
@@ -109,7 +112,7 @@ The ECO of each level balances the clock on the routed extraction before it repa
 the partition, late leaves get a new branch fed from a nearer tree buffer through a delay cell, or their parent a new
 feed, early SRAM taps a delay cell, and own-slot output registers an earlier clock for their setup; in the top, the
 spine's delay chains are trimmed in place and the head's early SRAM taps get a delay cell. None of these runs was
-signed off except `q32` and `q35`, which failed; records in [runs/q-clock-skew.rst](runs/q-clock-skew.rst), rows in
+signed off except `q32` and `q35`, which failed, and `t19` (below); records in [runs/q-clock-skew.rst](runs/q-clock-skew.rst), rows in
 [runs/runs.rst](runs/runs.rst).
 
 | run | what | result |
@@ -131,15 +134,19 @@ signed off except `q32` and `q35`, which failed; records in [runs/q-clock-skew.r
 | `q37` | `ca3007c`: port buffers move in every repair pass; hold pads keep 0.05 ns of setup | stopped in its third pass to start `q38` sooner; -0.040 ns and -0.006 ns at that pass's start |
 | `t19` | release 1.0's routed top with the top ECO of `15a421f` on `q36`'s views | flow's final report setup +0.105 ns, hold +0.025 ns |
 | `t19` with `q36` | flat timing | **116 passed, 0 failed**: skew 0.555 ns at slow, 0.381 ns at fast, insertion 4.458 ns ([runs/t19-q36-flat.txt](runs/t19-q36-flat.txt)) |
+| `q38` | `bbfa8e2`: registers short of hold at their data inputs take an earlier clock of their own branch where setup keeps 0.1 ns | stopped with an error at the start of its third pass (the branch trim met a register on a branch's net; mended in `b6600ca`); -0.045 ns and -0.017 ns at that pass's start |
 
-So the fourth form took the skew from 0.830 to 0.637 ns, and the fifth to 0.526 ns. The fourth form's late end was of
+So the fourth form took the skew from 0.830 to 0.637 ns, and the fifth to 0.526 ns (0.555 ns with `t19` and `q36`). The fourth form's late end was of
 its own making: its feeds hung long wires on trunk buffers, and its advance hung registers on level-5 nets, which slowed
 every subtree below them, the west edge's port registers among them. With each feed behind a buffer of its own, that
-subtree is back where it was before the balance, and the port registers arrive as a group near the mean. What is left:
-the partition's own-slot outputs miss setup by up to 0.062 ns and its inputs hold by 0.009 ns, whose window is about
-0.13 ns wide; a register hung straight on a level-6 net, which the balance does not see, is the late end
-(`bin_valid_reg`); and the top must be balanced again on `q35`'s views. Then both levels go to sign-off, and a release is
-built from one commit.
+subtree is back where it was before the balance, and the port registers arrive as a group near the mean. After `q35`
+the own-slot misses had three causes: from `q30` on, the ECO's clock-only first pass returned before the step that moves
+the port buffers, so they never moved; setup sizing took back input buffers that the hold step had made weaker; and
+the advance judged only the six nearest clock nets. `q36` to `q38` mend these one at a time, with hold pads at a
+0.05 ns setup margin and an earlier clock for input registers whose rows hold no room for a pad. What is left: a run
+of `5c29a8f` (a replay of `q38`'s third pass with it, stopped before its reroute, left setup at -0.017 ns and one input
+at -0.003 ns of hold, as the ECO judged them), the top balanced on that partition's views, sign-off of both levels, and
+a release built from one commit.
 
 ## Release 1.0
 

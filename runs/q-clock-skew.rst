@@ -622,3 +622,13 @@ views; ``runs/t19-q36-flat.txt``) reads **116 passed, 0 failed**: skew 0.555 ns 
 fast, insertion 4.458 ns, every crossing and hold met. The ends are those of ``t17`` with ``q35``: ``u_quad0``'s
 ``u_dechirp.held_phase[7]_reg`` (3.902 ns) and ``u_quad1/bin_valid_reg`` (4.458 ns). ``t19``'s own final report reads
 setup +0.105 ns and hold +0.025 ns.
+
+Sign-off of ``t19`` with ``q36``'s GDS (``signoff run -j 6``, not recorded; ``runs/t19-q36-signoff.txt``) reads FAIL,
+27 passed: ``slack`` (setup +0.105 ns, hold +0.025 ns), ``clocks``, ``electrical``, ``ir``, ``routing``, ``gatesim``
+and ``mutants`` pass. The four failures each follow from ``q36`` having no passing sign-off of its own: ``levels`` says
+so; ``lvs`` can't judge inside ``beam_quad``; ``record`` reads 85.9 mW of power against 255.4 mW, about the four
+partitions' 42.35 mW each that release 1.0 counted; and ``drc`` reads the same 16,384 ``metal1_pin_Offgrid`` markers,
+from (6181.40, 1317.20) on, that ``t12``'s sign-off read on ``q20`` (record ``q-t-outline.rst``), and that did not appear in
+the sign-offs on a partition with a passing run of its own (``t14`` on ``q29``, release 1.0). The markers lie 1 nm off the grid (6181.399), across
+the four partitions' area; no instance of ``q36``'s or ``t19``'s DEF stands off the 5 nm grid. That is still not
+diagnosed.

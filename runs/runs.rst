@@ -74,6 +74,7 @@ q36    beam_quad     final (flow)      -0.081    -0.08      -0.004  0         n/
 q37    beam_quad     ECO pass 3        -0.040    -0.05      -0.006  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 q38    beam_quad     ECO pass 3        -0.045    -0.08      -0.017  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 t19    wheatear_mbg  final (flow)      +0.105    0          +0.025  0         n/r     9.00 mm2     ``q-clock-skew.rst``, ``t19-q36-flat.txt``
+t19    wheatear_mbg  sign-off on q36   +0.105    0          +0.025  0         16,384  9.00 mm2     ``q-clock-skew.rst``, ``t19-q36-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -180,4 +181,6 @@ folder began as a copy of release 1.0's, so that the stage keys rerun the ECO an
 the flow's final report; ``q37`` was stopped in its third pass's reroute to start ``q38`` sooner, and ``q38`` stopped
 with an error at the start of its third pass; the rows of both are their third pass's starting figures. ``t19`` is release 1.0's routed top in a scratch build with the top ECO of ``15a421f`` at
 7 threads on ``q36``'s views; its row is the flow's final report, and flat timing of ``t19`` with ``q36`` reads 116
-passed, 0 failed, with 0.555 ns of skew at slow (``t19-q36-flat.txt``).
+passed, 0 failed, with 0.555 ns of skew at slow (``t19-q36-flat.txt``). Its second row is its sign-off with ``q36``'s
+GDS, not recorded (``signoff run -j 6``): FAIL, 27 passed; ``drc``, ``lvs``, ``levels`` and ``record`` fail, each for
+want of a passing run of the partition's own (``t19-q36-signoff.txt``).

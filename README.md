@@ -133,6 +133,7 @@ signed off except `q32` and `q35`, which failed, and `t19` (below); records in [
 | `q36` | `15a421f`: port buffers move in the first pass that repairs timing (from `q30` to `q35` they never moved), setup sizing keeps 0.025 ns of hold through the sized cell, the advance judges every net in its radius | flow's final report setup -0.081 ns (`up_out[22]`, whose buffer drifted 111 um in the third pass), hold -0.004 ns (3 own-slot inputs) |
 | `q37` | `ca3007c`: port buffers move in every repair pass; hold pads keep 0.05 ns of setup | stopped in its third pass to start `q38` sooner; -0.040 ns and -0.006 ns at that pass's start |
 | `t19` | release 1.0's routed top with the top ECO of `15a421f` on `q36`'s views | flow's final report setup +0.105 ns, hold +0.025 ns |
+| `t19` sign-off | with `q36`'s GDS, `signoff run -j 6`, not recorded | FAIL, 27 passed: `slack`, `clocks`, `ir` and `mutants` pass; `drc` (16,384 Metal1 pin shapes 1 nm off grid in the partitions' area, as in `t12`), `lvs`, `levels` and `record` (power without the partitions') fail, each for want of a passing partition run ([runs/t19-q36-signoff.txt](runs/t19-q36-signoff.txt)) |
 | `t19` with `q36` | flat timing | **116 passed, 0 failed**: skew 0.555 ns at slow, 0.381 ns at fast, insertion 4.458 ns ([runs/t19-q36-flat.txt](runs/t19-q36-flat.txt)) |
 | `q38` | `bbfa8e2`: registers short of hold at their data inputs take an earlier clock of their own branch where setup keeps 0.1 ns | stopped with an error at the start of its third pass (the branch trim met a register on a branch's net; mended in `b6600ca`); -0.045 ns and -0.017 ns at that pass's start |
 

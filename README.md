@@ -112,7 +112,7 @@ The ECO of each level balances the clock on the routed extraction before it repa
 the partition, late leaves get a new branch fed from a nearer tree buffer through a delay cell, or their parent a new
 feed, early SRAM taps a delay cell, and own-slot output registers an earlier clock for their setup; in the top, the
 spine's delay chains are trimmed in place and the head's early SRAM taps get a delay cell. None of these runs was
-signed off except `q32` and `q35`, which failed, and `t19` (below); records in [runs/q-clock-skew.rst](runs/q-clock-skew.rst), rows in
+signed off except `q32`, `q35` and `t19`, which failed; records in [runs/q-clock-skew.rst](runs/q-clock-skew.rst), rows in
 [runs/runs.rst](runs/runs.rst).
 
 | run | what | result |

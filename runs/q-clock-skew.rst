@@ -630,5 +630,6 @@ so; ``lvs`` can't judge inside ``beam_quad``; ``record`` reads 85.9 mW of power 
 partitions' 42.35 mW each that release 1.0 counted; and ``drc`` reads the same 16,384 ``metal1_pin_Offgrid`` markers,
 from (6181.40, 1317.20) on, that ``t12``'s sign-off read on ``q20`` (record ``q-t-outline.rst``), and that did not appear in
 the sign-offs on a partition with a passing run of its own (``t14`` on ``q29``, release 1.0). The markers lie 1 nm off the grid (6181.399), across
-the four partitions' area; no instance of ``q36``'s or ``t19``'s DEF stands off the 5 nm grid. That is still not
-diagnosed.
+the four partitions' area; no instance of ``q36``'s or ``t19``'s DEF stands off the 5 nm grid, and the sign-off DRC of
+``q36``'s GDS alone (``signoff run --only drc -j 8``, not recorded) passes, 3 of 3 items. So the markers come from
+the top's check of a partition that has no passing run of its own; their cause is still not diagnosed.

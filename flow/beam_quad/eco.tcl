@@ -38,6 +38,12 @@ set eco_move_radius 40
 # in the flow (-0.031 ns at dn_out[106]) had room for a stronger buffer only 80 um away
 set eco_move_share 0.1
 set eco_move_radius_max 110
+# A cell sized up for setup takes only a place at which its nets' half perimeters grow by at most 10 um, since the
+# timer judges the sized cell on the wires of its old place: in run q39's third pass output923 (up_out[22]) went from
+# sg13g2_buf_2 to buf_4 at the nearest room, 40 um east, away from its pin, and its path from register to pin grew from
+# 151 to 231 um, which the fourth pass read as -0.076 ns at up_out[22] (q36: the same buffer, 111 um, -0.081 ns in the
+# final report). 10 um of Metal2 adds about 2 fF.
+set eco_sizing_wire_growth 10
 
 # Drivers still over 1.5 ns at slow, with no stronger cell in their family, get a buffer that drives their
 # net: sign-off of run q20 read 10 pins over the Liberty limit of 2.507 ns, all behind such drivers, which
@@ -73,6 +79,11 @@ set eco_advance_internal_max 3
 # pad within 40 um. A probe on q36's final database (2 threads) moved all three to a leaf 0.02 to 0.03 ns earlier: hold
 # +0.017 ns, setup 0.121 to 0.135 ns, judged without the new clock wires.
 set eco_advance_hold 1
+# A hold advance is taken only for a judged gain of 0.02 ns or more, since the new clock wire is judged in the next
+# pass alone: in run q39 the third pass's hold advances read 0.004 to 0.012 ns less hold at the fourth pass's start
+# than judged (own_dn[5], [25], [35], [54] and [66]), and the fourth pass moved own_dn[5]_reg for a judged gain of
+# 0.005 ns (-0.010 to -0.005 ns), after which the final report read -0.022 ns there
+set eco_advance_hold_gain 0.02
 
 # Own-slot output buffers move next to their registers, or between register and pin, where the rows have
 # room: in run q24 the registers stood within 83 um of their pins and the buffers up to 220 um away, and
@@ -107,6 +118,8 @@ set eco_hold_pad_setup_margin 0.05
 # A pad is kept only where the data pin's slew at slow stays within 0.42 ns, the flow's bar for SRAM inputs (run q28: a
 # dlygate4sd3_1 pad took an SRAM address pin to 0.941 ns at sign-off, against the SRAM's limit of 0.595 ns at slow)
 set eco_hold_pad_slew 0.42
+# A pad with no room beside its pin may stand halfway along a net of one driver and that pin (q39: own_dn[5]_reg/D)
+set eco_hold_pad_midway 1
 set eco_hold_pad_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Ahead of any pad, a buffer that drives the endpoint alone is swapped in place for a weaker buffer or a delay cell
 # of no greater width, in this order: 21 own-slot input registers of run q28 had no room beside them for a pad, and
@@ -119,7 +132,11 @@ set eco_hold_swap_setup_margin 0.05
 # A second pass judges the rerouted database on its own extraction, and a third the second's reroute: in run q28
 # own_dn[60]_reg/D read +0.003 ns of hold in the second pass and -0.009 ns at sign-off. The clock balance takes the
 # first pass on its own, so four passes give the timing repairs the three of q29.
-set eco_passes 4
+# From run q40 there are five: q39's fourth pass made 20 edits, which no pass judged on their routes, and the final
+# report read two of them worse than the pass had (up_out[23] from +0.065 to -0.02 ns of setup after output924 was
+# sized up 30 um away; own_dn[5] from -0.005 to -0.022 ns of hold after a clock advance). A pass with no edits ends the
+# ECO early.
+set eco_passes 5
 
 # Clock balance on the routed extraction (flat timing of t14 with q29: 0.933 ns of skew across the levels, limit 0.6).
 # The partition's registers arrived from 1.805 to 2.405 ns at slow on q29's final extraction (median 2.083): the 198

@@ -60,14 +60,65 @@ proc build_row_space {} {
   }
 }
 
+# The other ends of a cell's signal nets, as one list of {x y} points a net (instance origins and port boxes), for
+# net_growth; clock and supply nets, and nets of over 64 terminals, are left out, since one cell's move barely
+# changes their extent
+proc net_ends {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 64} continue
+    set points {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lappend points [[$other getInst] getLocation]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [$box xMin] [$box yMin]]
+    }
+    if {[llength $points]} { lappend nets $points }
+  }
+  return $nets
+}
+
+# How much the half perimeters of the nets that net_ends gave grow, in database units, with the cell's origin moved
+# from x0 y0 to x y
+proc net_growth {nets x0 y0 x y} {
+  set growth 0
+  foreach points $nets {
+    foreach {cx cy} [list $x0 $y0 $x $y] {
+      set xs [list $cx]
+      set ys [list $cy]
+      foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+      }
+      set half [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+        [tcl::mathfunc::min {*}$ys]}]
+      if {$cx == $x0 && $cy == $y0} { set before $half } else { set after $half }
+    }
+    if {$x == $x0 && $y == $y0} continue
+    incr growth [expr {$after - $before}]
+  }
+  return $growth
+}
+
 # The nearest origin, within the radius, at which the cell holds the master without overlap, as
-# {x y orient}, or "" where there is none
-proc place_in_row {inst master {radius ""}} {
+# {x y orient}, or "" where there is none. With a growth limit (um), only places at which the half perimeters of the
+# cell's signal nets grow by no more than the limit count.
+proc place_in_row {inst master {radius ""} {growth ""}} {
   if {$radius eq ""} { set radius [expr {[info exists ::eco_move_radius] ? $::eco_move_radius : 20.0}] }
   set box [$inst getBBox]
   set x0 [$box xMin]
   set y0 [$box yMin]
   set width [$master getWidth]
+  if {$growth ne ""} {
+    set nets [net_ends $inst]
+    set growth_limit [ord::microns_to_dbu $growth]
+    lassign [$inst getLocation] origin_x origin_y
+  }
   set reach [ord::microns_to_dbu $radius]
   set name [$inst getName]
   set best ""
@@ -94,7 +145,9 @@ proc place_in_row {inst master {radius ""}} {
           set x [expr {$start + (($x - $start) / $::eco_site_width) * $::eco_site_width}]
           if {$x < $left} { incr x $::eco_site_width }
           set distance [expr {abs($x - $x0) + $dy}]
-          if {$x + $width <= $right && $distance < $best_distance} {
+          if {$x + $width <= $right && $distance < $best_distance && ($growth eq "" || \
+              [net_growth $nets $origin_x $origin_y [expr {$origin_x + $x - $x0}] [expr {$origin_y + $y - $y0}]] \
+                <= $growth_limit)} {
             set best [list $x $y $orient]
             set best_distance $distance
           }
@@ -609,11 +662,14 @@ proc advance_hold_registers {hold_margin setup_margin radius report {floor ""}} 
 # Each register takes the candidate net that serves it best, judged on the timer's view without the new clock wire.
 # For setup (margins {hold_margin}): the most setup, where it gains over 0.005 ns and hold keeps the margin or what it
 # had. For hold (margins {hold_margin setup_margin}): where setup keeps its margin, or what it had if less, and hold
-# gains over 0.002 ns, the net that brings hold nearest above the margin, else the one with the most hold. Returns the
-# number of registers moved.
+# gains at least eco_advance_hold_gain (0.002 ns where unset), the net that brings hold nearest above the margin, else
+# the one with the most hold. Returns the number of registers moved.
 proc advance_each {registers leaves radius earliest mode margins out} {
   lassign $margins hold_margin setup_margin
   set gain [expr {$mode eq "setup" ? 0.03 : 0.005}]
+  # The judged hold gain that a hold advance needs (eco_advance_hold_gain, else 0.002 ns), since the new clock wire is
+  # judged only in the next pass
+  set hold_gain [expr {[info exists ::eco_advance_hold_gain] ? $::eco_advance_hold_gain : 0.002}]
   set moved 0
   foreach inst $registers {
     set name [$inst getName]
@@ -643,7 +699,7 @@ proc advance_each {registers leaves radius earliest mode margins out} {
         set take [expr {$new_setup > $best_setup + 0.005e-9 && $new_hold >= min($hold, $hold_margin * 1e-9)}]
         set met 0
       } else {
-        if {$new_setup < $setup_floor || $new_hold <= $hold + 0.002e-9} continue
+        if {$new_setup < $setup_floor || $new_hold < $hold + $hold_gain * 1e-9} continue
         set met [expr {$new_hold >= $hold_margin * 1e-9}]
         set take [expr {($met && (!$best_met || $new_hold < $best_hold)) || (!$met && !$best_met && $new_hold > $best_hold)}]
       }
@@ -897,6 +953,19 @@ proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} 
     # origin of u_binbuf.u_buf0.u_mem drove A_ADDR[6] at 0.941 ns of slew)
     set pin_box [$iterm getBBox]
     set spots [list [list [$pin_box xMin] [$pin_box yMin]]]
+    # On a net of one driver and this pin alone, a pad with no room beside the pin may stand halfway along the net,
+    # where it lengthens the wire little (eco_hold_pad_midway): the rows round own_dn[5]_reg/D of run q39 had no room
+    # within 40 um, and 15 um from the middle of its 97 um net from the input buffer there was room, about 9 um off the
+    # net's shortest path
+    if {[info exists ::eco_hold_pad_midway] && $::eco_hold_pad_midway && [llength [$net getBTerms]] == 0 && \
+        [llength [$net getITerms]] == 2} {
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || ![$other isOutputSignal]} continue
+        set other_box [$other getBBox]
+        lappend spots [list [expr {([$other_box xMin] + [$pin_box xMin]) / 2}] \
+          [expr {([$other_box yMin] + [$pin_box yMin]) / 2}]]
+      }
+    }
     set best ""
     set best_hold $hold
     set tried {}
@@ -1198,7 +1267,8 @@ proc size_setup_paths {margin rounds paths report {hold_margin ""}} {
         set stronger ""
       }
       if {$stronger eq ""} continue
-      set place [place_in_row $inst $stronger [move_radius $inst]]
+      set growth [expr {[info exists ::eco_sizing_wire_growth] ? $::eco_sizing_wire_growth : ""}]
+      set place [place_in_row $inst $stronger [move_radius $inst] $growth]
       if {$place eq ""} continue
       if {$hold_margin ne ""} { set own_hold [hold_through $inst] }
       set old_place [set_master_in_row $inst $stronger $place]

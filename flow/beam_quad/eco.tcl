@@ -118,8 +118,13 @@ set eco_hold_pad_setup_margin 0.05
 # A pad is kept only where the data pin's slew at slow stays within 0.42 ns, the flow's bar for SRAM inputs (run q28: a
 # dlygate4sd3_1 pad took an SRAM address pin to 0.941 ns at sign-off, against the SRAM's limit of 0.595 ns at slow)
 set eco_hold_pad_slew 0.42
-# A pad with no room beside its pin may stand halfway along a net of one driver and that pin (q39: own_dn[5]_reg/D)
-set eco_hold_pad_midway 1
+# A pad's new net is judged with the capacitance of a wire from the pad to its pin, at the kit's estimate for signal
+# wires (0.173 fF per um). Run q40 let a pad with no room beside its pin stand halfway along a net of one driver and
+# that pin, judged without that wire: its third pass put sg13g2_buf_1 pads 71 to 97 um from own-slot input pins at
+# 0.053 to 0.066 ns of setup, and the fourth pass read them at -0.07 to -0.01 ns. Pads stand beside their pins again,
+# and a probe on q39's final database with this estimate read a buf_1 pad at own_dn[5]_reg/D at 0.018 ns of setup where
+# the ECO without it had read 0.070 ns.
+set eco_pad_wire_cap 1.73e-4
 set eco_hold_pad_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Ahead of any pad, a buffer that drives the endpoint alone is swapped in place for a weaker buffer or a delay cell
 # of no greater width, in this order: 21 own-slot input registers of run q28 had no room beside them for a pad, and

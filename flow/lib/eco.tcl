@@ -953,19 +953,6 @@ proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} 
     # origin of u_binbuf.u_buf0.u_mem drove A_ADDR[6] at 0.941 ns of slew)
     set pin_box [$iterm getBBox]
     set spots [list [list [$pin_box xMin] [$pin_box yMin]]]
-    # On a net of one driver and this pin alone, a pad with no room beside the pin may stand halfway along the net,
-    # where it lengthens the wire little (eco_hold_pad_midway): the rows round own_dn[5]_reg/D of run q39 had no room
-    # within 40 um, and 15 um from the middle of its 97 um net from the input buffer there was room, about 9 um off the
-    # net's shortest path
-    if {[info exists ::eco_hold_pad_midway] && $::eco_hold_pad_midway && [llength [$net getBTerms]] == 0 && \
-        [llength [$net getITerms]] == 2} {
-      foreach other [$net getITerms] {
-        if {$other eq $iterm || ![$other isOutputSignal]} continue
-        set other_box [$other getBBox]
-        lappend spots [list [expr {([$other_box xMin] + [$pin_box xMin]) / 2}] \
-          [expr {([$other_box yMin] + [$pin_box yMin]) / 2}]]
-      }
-    }
     set best ""
     set best_hold $hold
     set tried {}
@@ -1024,6 +1011,7 @@ proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} 
       $iterm connect $driven
       [$pad findITerm A] connect $net
       [$pad findITerm X] connect $driven
+      pad_wire_load $pad $iterm $driven
       set new_setup [endpoint_slack $pin max]
       set new_hold [endpoint_slack $pin min]
       set new_slew [get_property $pin slew_max]
@@ -1068,6 +1056,7 @@ proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} 
     $iterm connect $driven
     [$pad findITerm A] connect $net
     [$pad findITerm X] connect $driven
+    pad_wire_load $pad $iterm $driven
     lappend ::eco_rewired_nets $net $driven
     puts $out [format "%s hold %.3f to %.3f ns, setup %.3f to %.3f ns: %s (%s)" $pin_name [expr {$hold * 1e9}] \
       [expr {$best_hold * 1e9}] [expr {$setup * 1e9}] [expr {$best_setup * 1e9}] [$master getName] [join $tried ", "]]
@@ -1076,6 +1065,19 @@ proc pad_hold_endpoints {margin setup_margin cells pass report {swap_cells {}}} 
   close $out
   puts "pad_hold_endpoints: $count of [llength $endpoints] endpoints padded"
   return $count
+}
+
+# A pad's new net has no wires until the pass's reroute, so the timer reads it with only its pin's load; with
+# eco_pad_wire_cap (pF per um) set, it takes the capacitance of a wire of the Manhattan distance from the pad to the
+# pin. In run q40's third pass, pads of sg13g2_buf_1 that stood 71 to 97 um from their pins, judged at 0.053 to 0.066 ns
+# of setup, read -0.07 to -0.01 ns at the next pass's start; a probe on that pass's database read 60 um of such a wire
+# (10.4 fF) as 0.072 ns of setup.
+proc pad_wire_load {pad iterm net} {
+  if {![info exists ::eco_pad_wire_cap]} return
+  lassign [$pad getLocation] px py
+  set box [$iterm getBBox]
+  set length [ord::dbu_to_microns [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]]
+  set_load [expr {$length * $::eco_pad_wire_cap}] [get_nets [$net getName]]
 }
 
 # The buffer (sg13g2_buf_*) that drives a data pin and nothing else, or ""

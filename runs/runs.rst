@@ -75,6 +75,12 @@ q37    beam_quad     ECO pass 3        -0.040    -0.05      -0.006  0         n/
 q38    beam_quad     ECO pass 3        -0.045    -0.08      -0.017  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 t19    wheatear_mbg  final (flow)      +0.105    0          +0.025  0         n/r     9.00 mm2     ``q-clock-skew.rst``, ``t19-q36-flat.txt``
 t19    wheatear_mbg  sign-off on q36   +0.105    0          +0.025  0         16,384  9.00 mm2     ``q-clock-skew.rst``, ``t19-q36-signoff.txt``
+q39    beam_quad     final (flow)      -0.018    -0.05      -0.022  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+q40    beam_quad     final (flow)      -0.072    -0.15      -0.008  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+q41    beam_quad     final (flow)      -0.030    -0.06      -0.007  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+x42    beam_quad     global route      -0.101    -0.99      +0.003  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+t20    wheatear_mbg  final (flow)      +0.083    0          +0.020  0         n/r     9.00 mm2     ``q-clock-skew.rst``, ``t20-q39-flat.txt``
+q41    beam_quad     sign-off          -0.030    -0.06      -0.007  0         0       1.53 mm2     ``q-clock-skew.rst``, ``q41-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -184,3 +190,19 @@ with an error at the start of its third pass; the rows of both are their third p
 passed, 0 failed, with 0.555 ns of skew at slow (``t19-q36-flat.txt``). Its second row is its sign-off with ``q36``'s
 GDS, not recorded (``signoff run -j 6``): FAIL, 27 passed; ``drc``, ``lvs``, ``levels`` and ``record`` fail, each for
 want of a passing run of the partition's own (``t19-q36-signoff.txt``).
+
+``q39`` to ``q41`` are the first runs on a new machine of the same kind (Debian 13, OpenROAD 26Q2, Yosys 0.69), which
+ran the partition's flow from synthesis to routing in 34 minutes. Each is ``make quad-gds quad-views`` at 8 threads in
+the main checkout, whose build folder began empty for ``q39`` (commit ``1f155b1``, synthesis to views); ``q40``
+(``93741c4``) and ``q41`` (``3374e1c``) reran the ECO and the stages after it. The partition's synthesis gave the
+release's 22,135 cells, and its routed database read the release's -1.113 ns before the ECO. Their rows are the flow's
+final report. ``x42`` is a probe in a scratch worktree at 7 threads: the clock-tree stage of ``3374e1c`` with the
+own-slot port buffers moved back between their pins and registers at its end, and the global-route stage after it,
+from the same placement; its row is the global-route stage's report.
+
+``t20`` is the top flow of ``1f155b1`` in a scratch worktree at 7 threads, built from floorplan to detailed route on
+timing views that ``q39``'s global-route database gave (``VIEW_STAGE=grt``), so that the top could start while the
+partition routed, then given its ECO and final stage on ``q39``'s final views. Its row is the flow's final report;
+flat timing of ``t20`` with ``q39`` reads 116 passed, 0 failed, with 0.490 ns of skew at slow (``t20-q39-flat.txt``).
+``q41``'s second row is its sign-off, not recorded (``signoff run -j 7``): FAIL, 29 passed, ``slack`` alone failing.
+

@@ -62,12 +62,14 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 ## Status
 
 Release 1.0 (commit `ebd3bc6`, section Release 1.0) is the signed-off build: both levels `SIGNOFF PASS` in one
-`make signoff` from an empty build folder. The flow at later commits carries the clock balance of this and the last
-landing in both levels' ECO, whose runs are not signed off (section Clock balance runs). `make` at this commit builds the
-partition ECO of commit `5c29a8f`, of which no run has been made. The runs of its forerunners are `q36` (`15a421f`;
-final report: own-slot output setup -0.081 ns, input hold -0.004 ns), `q37` (`ca3007c`, stopped to start `q38`) and
-`q38` (`bbfa8e2`), which stopped with an error in its third pass. `5c29a8f` mends that error (`b6600ca`) and gives the
-two clock advances a shared form, which on a replay of `q38`'s third pass wrote the same reports. Release 1.0 is rebuilt from its own commit.
+`make signoff` from an empty build folder. The flow at later commits carries the clock balance of the last landings in
+both levels' ECO, whose runs are not signed off (section Clock balance runs). This landing's runs were made on a new
+machine of the same kind, whose build folders began empty: it ran the partition from synthesis to routing in 34
+minutes, and reproduced the release's partition up to the ECO (22,135 cells, -1.113 ns on the routed database).
+`make` at this commit builds the partition ECO of `3374e1c`, run `q41`: its sign-off fails on `slack` alone (own-slot
+input setup -0.030 ns, output setup -0.002 ns, input hold -0.007 ns; 29 passed), so no top has been built on it, and no
+release since 1.0. The best flat timing so far is the top `t20` with the partition `q39`: 116 passed, 0 failed, skew
+0.490 ns at slow, on scratch runs that are not signed off.
 
 Closed before this landing and unchanged:
 
@@ -84,13 +86,16 @@ Open, each in `signoff/pending` with its figure:
 
 - **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. Flat timing of the top `t17` with
   the partition `q35` passes every check, skew 0.526 ns at slow, and so does `t19` (the top balanced on `q36`'s views)
-  with `q36`, skew 0.555 ns; but no partition since release 1.0 meets its own-slot ports (above), so none of these runs
-  is signed off ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)).
+  with `q36`, skew 0.555 ns, and `t20` (built and balanced on `q39`'s views) with `q39`, skew 0.490 ns; but no
+  partition since release 1.0 meets its own-slot ports (above), so none of these runs is signed off
+  ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)).
 - **Own-slot port registers** arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`, the release's
   partition). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns. In `q35` they arrive 0.206 ns apart (flow
   extraction), their mean 0.057 ns after that of all registers, and the own-slot outputs miss setup by 0.062 ns and
   the inputs hold by 0.009 ns; in `q36` 0.191 ns apart, with `up_out[22]` missing setup by 0.081 ns and three inputs
-  hold by 0.004 ns.
+  hold by 0.004 ns. In `q41` (sign-off's extraction) they arrive 0.193 ns apart, within the budgets' 0.3 ns, and the
+  port-budget script reads 82 met, 6 missed: own-slot input setup -0.030 ns, output setup -0.002 ns and input hold
+  -0.007 ns, each in both modes.
 - **The partition model's optimism** stays listed until a release is built with the new views (above).
 
 The project's own checks of release 1.0 (records in [runs/r1.0-own-checks.txt](runs/r1.0-own-checks.txt)):
@@ -136,18 +141,27 @@ signed off except `q32`, `q35` and `t19`, which failed; records in [runs/q-clock
 | `t19` sign-off | with `q36`'s GDS, `signoff run -j 6`, not recorded | FAIL, 27 passed: `slack`, `clocks`, `ir` and `mutants` pass; `drc` (16,384 Metal1 pin shapes 1 nm off grid in the partitions' area, as in `t12`), `lvs`, `levels` and `record` (power without the partitions') fail, each for want of a passing partition run ([runs/t19-q36-signoff.txt](runs/t19-q36-signoff.txt)) |
 | `t19` with `q36` | flat timing | **116 passed, 0 failed**: skew 0.555 ns at slow, 0.381 ns at fast, insertion 4.458 ns ([runs/t19-q36-flat.txt](runs/t19-q36-flat.txt)) |
 | `q38` | `bbfa8e2`: registers short of hold at their data inputs take an earlier clock of their own branch where setup keeps 0.1 ns | stopped with an error at the start of its third pass (the branch trim met a register on a branch's net; mended in `b6600ca`); -0.045 ns and -0.017 ns at that pass's start |
+| `q39` | `make` of `1f155b1` (ECO of `5c29a8f`) from an empty build folder on the new machine | flow's final report setup -0.018 ns (`up_out[34]`, `up_out[23]`), hold -0.022 ns (`own_dn[5]`): output buffers sized up 30 to 40 um away from their pins, and a clock advance judged at +0.005 ns of hold |
+| `t20` | the top flow of `1f155b1` to detailed route on `q39`'s global-route views, then its ECO on `q39`'s final views | flow's final report setup +0.083 ns, hold +0.020 ns |
+| `t20` with `q39` | flat timing | **116 passed, 0 failed**: skew 0.490 ns at slow, 0.281 ns at fast, insertion 4.493 ns ([runs/t20-q39-flat.txt](runs/t20-q39-flat.txt)) |
+| `q40` | `93741c4`: sizing lengthens a cell's nets by 10 um at most, hold advances need 0.02 ns, pads may stand halfway along their net, five passes | flow's final report setup -0.072 ns, hold -0.008 ns: the halfway pads, judged without their wires, missed setup after the reroute |
+| `q41` | `3374e1c`: pads beside their pins, judged with the wire to their pin | sign-off FAIL, 29 passed, slack alone: own-slot input setup -0.030 ns, output -0.002 ns, input hold -0.007 ns; `port_skew` 0.164 ns ([runs/q41-signoff.txt](runs/q41-signoff.txt)) |
+| `x42` | probe: own-slot port buffers moved back between pins and registers at the end of the clock-tree stage | global route setup -0.101 ns, hold +0.003 ns; the own-slot input nets 58 to 400 um (median 215 um, `q39` 288 um), since the global-route stage moves the buffers again |
 
-So the fourth form took the skew from 0.830 to 0.637 ns, and the fifth to 0.526 ns (0.555 ns with `t19` and `q36`). The fourth form's late end was of
-its own making: its feeds hung long wires on trunk buffers, and its advance hung registers on level-5 nets, which slowed
-every subtree below them, the west edge's port registers among them. With each feed behind a buffer of its own, that
-subtree is back where it was before the balance, and the port registers arrive as a group near the mean. After `q35`
-the own-slot misses had three causes: from `q30` on, the ECO's clock-only first pass returned before the step that moves
-the port buffers, so they never moved; setup sizing took back input buffers that the hold step had made weaker; and
-the advance judged only the six nearest clock nets. `q36` to `q38` mend these one at a time, with hold pads at a
-0.05 ns setup margin and an earlier clock for input registers whose rows hold no room for a pad. What is left: a run
-of `5c29a8f` (a replay of `q38`'s third pass with it, stopped before its reroute, left setup at -0.017 ns and one input
-at -0.003 ns of hold, as the ECO judged them), the top balanced on that partition's views, sign-off of both levels, and
-a release built from one commit.
+So the fourth form took the skew from 0.830 to 0.637 ns, and the fifth to 0.526 ns (0.490 ns with `t20` and `q39`).
+The fourth form's late end was of its own making: its feeds hung long wires on trunk buffers, and its advance hung
+registers on level-5 nets, which slowed every subtree below them, the west edge's port registers among them. With each
+feed behind a buffer of its own, that subtree is back where it was before the balance, and the port registers arrive
+as a group near the mean. What keeps the partition from sign-off since `q35` is its own-slot ports, missed by 0.002 to
+0.081 ns at the end of each run, one way or the other. `q36` to `q41` found and mended, one at a time, ECO edits that the
+ECO judged on the wires of the state before them: port buffers that never moved, sizing that moved cells away from
+their pins, clock advances for a few picoseconds of hold, and pads judged without their new wire. What is left is the
+own-slot inputs: their nets run 171 to 390 um from pin to input buffer to register (median 288 um, on `q39`'s global
+route), since the clock-tree and global-route stages move the input buffers a median 44 and 24 um away from where
+placement put them, and a hold swap of such a buffer reads 0.1 to 0.2 ns more setup after its reroute than the ECO
+judged (`q40`, `q41`). The next step lies before the ECO: the input buffers kept between their pins and registers
+through the clock-tree and global-route stages, then the top balanced on that partition's views, sign-off of both
+levels, and a release built from one commit.
 
 ## Release 1.0
 

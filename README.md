@@ -68,8 +68,8 @@ machine of the same kind, whose build folders began empty: it ran the partition 
 minutes, and reproduced the release's partition up to the ECO (22,135 cells, -1.113 ns on the routed database).
 `make` at this commit builds the partition ECO of `3374e1c`, run `q41`: its sign-off fails on `slack` alone (own-slot
 input setup -0.030 ns, output setup -0.002 ns, input hold -0.007 ns; 29 passed), so no top has been built on it, and no
-release since 1.0. The best flat timing so far is the top `t20` with the partition `q39`: 116 passed, 0 failed, skew
-0.490 ns at slow, on scratch runs that are not signed off.
+release since 1.0. The best flat timing so far is the top `t20` with the partition `q41`: 116 passed, 0 failed, skew
+0.486 ns at slow (0.490 ns with `q39`), on runs that are not signed off.
 
 Closed before this landing and unchanged:
 
@@ -86,8 +86,8 @@ Open, each in `signoff/pending` with its figure:
 
 - **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. Flat timing of the top `t17` with
   the partition `q35` passes every check, skew 0.526 ns at slow, and so does `t19` (the top balanced on `q36`'s views)
-  with `q36`, skew 0.555 ns, and `t20` (built and balanced on `q39`'s views) with `q39`, skew 0.490 ns; but no
-  partition since release 1.0 meets its own-slot ports (above), so none of these runs is signed off
+  with `q36`, skew 0.555 ns, and `t20` (built and balanced on `q39`'s views) with `q39` and with `q41`, skew 0.490 and
+  0.486 ns; but no partition since release 1.0 meets its own-slot ports (above), so none of these runs is signed off
   ([runs/q-clock-skew.rst](runs/q-clock-skew.rst)).
 - **Own-slot port registers** arrive 0.341 ns apart at slow against the port budgets' 0.3 ns (`q29`, the release's
   partition). Sign-off's `port_skew` (limit 0.5 ns) passes at 0.288 ns. In `q35` they arrive 0.206 ns apart (flow
@@ -144,6 +144,7 @@ signed off except `q32`, `q35` and `t19`, which failed; records in [runs/q-clock
 | `q39` | `make` of `1f155b1` (ECO of `5c29a8f`) from an empty build folder on the new machine | flow's final report setup -0.018 ns (`up_out[34]`, `up_out[23]`), hold -0.022 ns (`own_dn[5]`): output buffers sized up 30 to 40 um away from their pins, and a clock advance judged at +0.005 ns of hold |
 | `t20` | the top flow of `1f155b1` to detailed route on `q39`'s global-route views, then its ECO on `q39`'s final views | flow's final report setup +0.083 ns, hold +0.020 ns |
 | `t20` with `q39` | flat timing | **116 passed, 0 failed**: skew 0.490 ns at slow, 0.281 ns at fast, insertion 4.493 ns ([runs/t20-q39-flat.txt](runs/t20-q39-flat.txt)) |
+| `t20` with `q41` | flat timing, the partition that `make` builds at `3374e1c` | **116 passed, 0 failed**: skew 0.486 ns at slow, 0.278 ns at fast, insertion 4.489 ns ([runs/t20-q41-flat.txt](runs/t20-q41-flat.txt)) |
 | `q40` | `93741c4`: sizing lengthens a cell's nets by 10 um at most, hold advances need 0.02 ns, pads may stand halfway along their net, five passes | flow's final report setup -0.072 ns, hold -0.008 ns: the halfway pads, judged without their wires, missed setup after the reroute |
 | `q41` | `3374e1c`: pads beside their pins, judged with the wire to their pin | sign-off FAIL, 29 passed, slack alone: own-slot input setup -0.030 ns, output -0.002 ns, input hold -0.007 ns; `port_skew` 0.164 ns ([runs/q41-signoff.txt](runs/q41-signoff.txt)) |
 | `x42` | probe: own-slot port buffers moved back between pins and registers at the end of the clock-tree stage | global route setup -0.101 ns, hold +0.003 ns; the own-slot input nets 58 to 400 um (median 215 um, `q39` 288 um), since the global-route stage moves the buffers again |

@@ -224,7 +224,8 @@ each), and `runs/signoff.csv` now holds the release's figures. The partition's r
 | `python3 -m model.selfcheck` | checks the model against numpy and every case |
 
 `build/` is where every result goes; it is not part of the repository. A stage reruns only when the content of its inputs
-changes.
+changes. Leave the flow's files alone while a stage runs: OpenROAD reads a stage's script as it goes, and in run `q39`
+an edit to `flow/beam_quad/eco.tcl` during the ECO stopped the stage after its last pass with `invalid command name`.
 
 The project needs the machine's EDA tools where they are installed: Yosys (with `read_slang`), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit under `$PDK_ROOT`, the platform files of OpenROAD-flow-scripts

@@ -79,6 +79,9 @@ q39    beam_quad     final (flow)      -0.018    -0.05      -0.022  0         n/
 q40    beam_quad     final (flow)      -0.072    -0.15      -0.008  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 q41    beam_quad     final (flow)      -0.030    -0.06      -0.007  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 x42    beam_quad     global route      -0.101    -0.99      +0.003  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+x42    beam_quad     final (flow)      -0.018    -0.03      +0.001  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+x43    beam_quad     global route      -0.071    -0.30      +0.007  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+x43    beam_quad     ECO pass 3        -0.014    -0.01      -0.066  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 t20    wheatear_mbg  final (flow)      +0.083    0          +0.020  0         n/r     9.00 mm2     ``q-clock-skew.rst``, ``t20-q39-flat.txt``
 q41    beam_quad     sign-off          -0.030    -0.06      -0.007  0         0       1.53 mm2     ``q-clock-skew.rst``, ``q41-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
@@ -197,8 +200,10 @@ the main checkout, whose build folder began empty for ``q39`` (commit ``1f155b1`
 (``93741c4``) and ``q41`` (``3374e1c``) reran the ECO and the stages after it. The partition's synthesis gave the
 release's 22,135 cells, and its routed database read the release's -1.113 ns before the ECO. Their rows are the flow's
 final report. ``x42`` is a probe in a scratch worktree at 7 threads: the clock-tree stage of ``3374e1c`` with the
-own-slot port buffers moved back between their pins and registers at its end, and the global-route stage after it,
-from the same placement; its row is the global-route stage's report.
+own-slot port buffers moved back between their pins and registers at its end, and the stages after it, from the same
+placement; its rows are the global-route stage's report and the flow's final report. ``x43`` is the same with the move
+repeated after the global-route stage's repairs; its rows are the global-route stage's report and the start of its
+ECO's third pass.
 
 ``t20`` is the top flow of ``1f155b1`` in a scratch worktree at 7 threads, built from floorplan to detailed route on
 timing views that ``q39``'s global-route database gave (``VIEW_STAGE=grt``), so that the top could start while the

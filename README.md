@@ -147,7 +147,7 @@ signed off except `q32`, `q35` and `t19`, which failed; records in [runs/q-clock
 | `t20` with `q41` | flat timing, the partition that `make` builds at `3374e1c` | **116 passed, 0 failed**: skew 0.486 ns at slow, 0.278 ns at fast, insertion 4.489 ns ([runs/t20-q41-flat.txt](runs/t20-q41-flat.txt)) |
 | `q40` | `93741c4`: sizing lengthens a cell's nets by 10 um at most, hold advances need 0.02 ns, pads may stand halfway along their net, five passes | flow's final report setup -0.072 ns, hold -0.008 ns: the halfway pads, judged without their wires, missed setup after the reroute |
 | `q41` | `3374e1c`: pads beside their pins, judged with the wire to their pin | sign-off FAIL, 29 passed, slack alone: own-slot input setup -0.030 ns, output -0.002 ns, input hold -0.007 ns; `port_skew` 0.164 ns ([runs/q41-signoff.txt](runs/q41-signoff.txt)) |
-| `x42` | probe: own-slot port buffers moved back between pins and registers at the end of the clock-tree stage, then the ECO of `3374e1c` | global route setup -0.101 ns, hold +0.003 ns, the own-slot input nets median 215 um (`q39` 288 um); flow's final report setup -0.018 ns (`own_dn[46]`, `dn_in[41]` to `u_binbuf.rd_buffer_reg`), hold +0.001 ns, the worst setup within 0.004 ns from pass to pass after the second |
+| `x42` | probe: own-slot port buffers moved back between pins and registers at the end of the clock-tree stage, then the ECO of `3374e1c` | global route setup -0.101 ns, hold +0.003 ns, the own-slot input nets median 215 um (`q39` 288 um); flow's final report setup -0.018 ns (`own_dn[46]`, `dn_in[41]` to `u_binbuf.rd_buffer_reg`), hold +0.001 ns, the worst setup within 0.004 ns from pass to pass after the second; sign-off (not recorded) FAIL, 27 passed: setup -0.017 ns at `own_dn[46]` alone, hold and outputs met, and `record` (power 43.29 mW against the recorded 42.35 mW) ([runs/x42-signoff.txt](runs/x42-signoff.txt)) |
 | `x43` | probe: the same move repeated after the global-route stage's repairs | global route setup -0.071 ns, hold +0.007 ns, input nets median 177 um; the ECO's third pass started at hold -0.066 ns |
 
 So the fourth form took the skew from 0.830 to 0.637 ns, and the fifth to 0.526 ns (0.490 ns with `t20` and `q39`).
@@ -162,8 +162,8 @@ own-slot inputs: their nets run 171 to 390 um from pin to input buffer to regist
 route), since the clock-tree and global-route stages move the input buffers a median 44 and 24 um away from where
 placement put them, and a hold swap of such a buffer reads 0.1 to 0.2 ns more setup after its reroute than the ECO
 judged (`q40`, `q41`). The probe `x42` moved the port buffers back between their pins and registers at the end of the
-clock-tree stage: its ECO's figures then held steady from pass to pass, and its final report met hold and missed setup
-by 0.018 ns at two own-slot inputs, the nearest any run since release 1.0 has come. The next step: that move in the
+clock-tree stage: its ECO's figures then held steady from pass to pass, and its sign-off met hold and the outputs and
+missed setup by 0.017 ns at one own-slot input (two endpoints), the nearest any run since release 1.0 has come. The next step: that move in the
 flow, with the last own-slot setup misses fixed on the shorter nets, a `make` run and its sign-off, then the top on
 that partition's views, sign-off of both levels, and a release built from one commit.
 

@@ -82,7 +82,7 @@ x42    beam_quad     global route      -0.101    -0.99      +0.003  0         n/
 x42    beam_quad     final (flow)      -0.018    -0.03      +0.001  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 x42    beam_quad     sign-off          -0.017    -0.02      met     0         0       1.53 mm2     ``q-clock-skew.rst``, ``x42-signoff.txt``
 x43    beam_quad     global route      -0.071    -0.30      +0.007  0         n/r     1.53 mm2     ``q-clock-skew.rst``
-x43    beam_quad     ECO pass 3        -0.014    -0.01      -0.066  0         n/r     1.53 mm2     ``q-clock-skew.rst``
+x43    beam_quad     final (flow)      -0.133    -0.24      -0.058  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 t20    wheatear_mbg  final (flow)      +0.083    0          +0.020  0         n/r     9.00 mm2     ``q-clock-skew.rst``, ``t20-q39-flat.txt``
 q41    beam_quad     sign-off          -0.030    -0.06      -0.007  0         0       1.53 mm2     ``q-clock-skew.rst``, ``q41-signoff.txt``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
@@ -204,8 +204,8 @@ final report. ``x42`` is a probe in a scratch worktree at 7 threads: the clock-t
 own-slot port buffers moved back between their pins and registers at its end, and the stages after it, from the same
 placement; its rows are the global-route stage's report, the flow's final report, and its sign-off from that
 worktree, not recorded (``signoff run -j 8``: FAIL, 27 passed; ``slack`` and ``record`` fail). ``x43`` is the same with the move
-repeated after the global-route stage's repairs; its rows are the global-route stage's report and the start of its
-ECO's third pass.
+repeated after the global-route stage's repairs; its rows are the global-route stage's report and the flow's final
+report.
 
 ``t20`` is the top flow of ``1f155b1`` in a scratch worktree at 7 threads, built from floorplan to detailed route on
 timing views that ``q39``'s global-route database gave (``VIEW_STAGE=grt``), so that the top could start while the

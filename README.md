@@ -148,7 +148,7 @@ signed off except `q32`, `q35` and `t19`, which failed; records in [runs/q-clock
 | `q40` | `93741c4`: sizing lengthens a cell's nets by 10 um at most, hold advances need 0.02 ns, pads may stand halfway along their net, five passes | flow's final report setup -0.072 ns, hold -0.008 ns: the halfway pads, judged without their wires, missed setup after the reroute |
 | `q41` | `3374e1c`: pads beside their pins, judged with the wire to their pin | sign-off FAIL, 29 passed, slack alone: own-slot input setup -0.030 ns, output -0.002 ns, input hold -0.007 ns; `port_skew` 0.164 ns ([runs/q41-signoff.txt](runs/q41-signoff.txt)) |
 | `x42` | probe: own-slot port buffers moved back between pins and registers at the end of the clock-tree stage, then the ECO of `3374e1c` | global route setup -0.101 ns, hold +0.003 ns, the own-slot input nets median 215 um (`q39` 288 um); flow's final report setup -0.018 ns (`own_dn[46]`, `dn_in[41]` to `u_binbuf.rd_buffer_reg`), hold +0.001 ns, the worst setup within 0.004 ns from pass to pass after the second; sign-off (not recorded) FAIL, 27 passed: setup -0.017 ns at `own_dn[46]` alone, hold and outputs met, and `record` (power 43.29 mW against the recorded 42.35 mW) ([runs/x42-signoff.txt](runs/x42-signoff.txt)) |
-| `x43` | probe: the same move repeated after the global-route stage's repairs | global route setup -0.071 ns, hold +0.007 ns, input nets median 177 um; the ECO's third pass started at hold -0.066 ns |
+| `x43` | probe: the same move repeated after the global-route stage's repairs | global route setup -0.071 ns, hold +0.007 ns, input nets median 177 um; flow's final report setup -0.133 ns, hold -0.058 ns: the shorter nets took hold down further than the pads could bring back |
 
 So the fourth form took the skew from 0.830 to 0.637 ns, and the fifth to 0.526 ns (0.490 ns with `t20` and `q39`).
 The fourth form's late end was of its own making: its feeds hung long wires on trunk buffers, and its advance hung

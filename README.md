@@ -26,8 +26,8 @@ because the project's flat timing misses the clock skew across the head and all 
 0.6 ns), which sign-off does not measure across the levels. The own-slot port registers also spread 0.341 ns against
 the port budgets' 0.3 ns. Both items stand in `signoff/pending`, with the partition's timing model, whose input
 constraints read optimistic against flat timing. Since the release, flat timing passes all 116 checks on runs that
-are not signed off: the top `t17` with the partition `q35` at 0.526 ns of skew at slow, and `t19` with `q36` at 0.555 ns
-(section Clock balance runs).
+are not signed off: the top `t17` with the partition `q35` at 0.526 ns of skew at slow, `t19` with `q36` at 0.555 ns,
+and `t20` with `q41` at 0.486 ns (section Clock balance runs).
 
 The figures below come from release 1.0 (commit `ebd3bc6`), unless the row names another run. The partition of the
 release is byte-identical to run `q29` (final DEF and slow timing view), so the partition figures are `q29`'s; the top
@@ -50,7 +50,7 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition: 6, 6, 6, 6 |
 | concurrent four-copy packets combined | at least 30 | 30 | as above |
 | clock insertion across head and partitions | 5.1 ns | 4.555 ns at slow | release 1.0, flat timing |
-| clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast (best since: 0.526 ns at slow, `t17` with `q35`, flat timing 116 passed, 0 failed; not signed off) | release 1.0, flat timing |
+| clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast (best since: 0.486 ns at slow, `t20` with `q41`, flat timing 116 passed, 0 failed; not signed off) | release 1.0, flat timing |
 | crossings between the levels | met in all four positions | every crossing met, hold too; pass-through budget met in 24 of 24 (estimate) | release 1.0, flat timing |
 | static IR drop | 1.5% (18 mV) a level | partition 0.158%, top 0.141% | release 1.0, sign-off `ir` |
 | partition cells | 34,000 x 1.5 | 22,135 logic cells | release 1.0 synthesis |

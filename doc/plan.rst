@@ -164,28 +164,46 @@ keep to their schedule. Should it happen, the fill access is performed and the r
 Peak search
 -----------
 
-For each stream and window the peak search keeps up to four separate peaks, each a bin index and a magnitude
-``m = max(|qI|, |qQ|) + (min(|qI|, |qQ|) >> 1)``, which lies within 12% of the bin's magnitude. Bins are considered in the order the FFT produces them (output ``i`` carries bin ``bitrev7(i)``). A
-bin is ignored when ``m << e`` is below ``PEAK_MIN``. Otherwise, with entries 0 to 3, the first rule that applies is
-taken.
+For each stream and window the peak search keeps up to four separate peaks. A bin's magnitude is
+``m = max(|qI|, |qQ|) + (min(|qI|, |qQ|) >> 1)``, which lies within 12% of its true magnitude, and its level is
+``m << e``. Bins are considered in the order the FFT produces them (output ``i`` carries bin ``bitrev7(i)``). A bin is
+ignored when its level is below ``PEAK_MIN``. Each peak stands for a cluster: a circular span of bins, from a first bin
+``lo`` over ``len + 1`` bins (``len`` from 0 to 127), that holds the bins above the threshold it has taken in, and the
+peak is the bin index and ``m`` of the largest of them. A bin lies within two bins of a cluster when it is at most two
+bins before ``lo`` or at most ``len + 2`` bins after it, circularly. With entries 0 to 3, the first rule that applies
+to a bin above the threshold is taken.
 
-1. If a valid entry lies within one bin of the new bin (circular distance at most 1), the lowest-numbered such entry is
-   replaced by the new bin when the new ``m`` is larger, and kept otherwise.
-2. If an entry is empty, the lowest-numbered empty entry takes the new bin.
-3. If the new ``m`` is larger than the smallest ``m`` held, the lowest-numbered entry with that smallest ``m`` is replaced.
+1. If the bin lies within two bins of the cluster of one or more valid entries, it joins the lowest-numbered of them,
+   and the others are emptied. Counted from the new bin, each of these clusters starts at ``s`` (``s = -u`` for a bin
+   ``u`` bins after ``lo``, or ``s = 1`` or ``2`` for a bin that many bins before it) and ends at ``s + len``; the
+   joined cluster runs from the least of 0 and the starts to the greatest of 0 and the ends, and holds at most 128
+   bins. Its peak is the largest peak of these entries (the lowest-numbered entry's on a tie), replaced by the new bin
+   when the new ``m`` is larger.
+2. If an entry is empty, the lowest-numbered empty entry takes the new bin as a cluster of one bin.
+3. If the new ``m`` is larger than the smallest ``m`` held, the lowest-numbered entry with that smallest ``m`` is
+   replaced by a cluster of the new bin alone.
 
-A bin within one of a kept peak competes only with that peak, so two neighbouring bins of one packet (a tone half-way
-between bins) take one place, and four packets in one stream are all kept.
+So the bins of one tone that pass the threshold, which lie side by side around its peak, form one peak at any
+amplitude: the neighbours of a tone half-way between bins, 9.5 dB below its two largest bins, take no place of their
+own, and neither do its further side lobes. Two tones of one stream are kept apart when at least two bins below the
+threshold lie between their clusters, and four packets in one stream are then all kept.
 
 Preamble trackers
 -----------------
 
-Each stream has four trackers, each with a valid bit, a bin and a count. When the four peaks of window ``w`` are known, the
-trackers are updated in order 0 to 3. A valid tracker takes the lowest-numbered unused peak within one bin of its own bin,
-increments its count (saturating at 31) and keeps its bin; with no such peak it becomes invalid. Then every unused peak, in
-order 0 to 3, starts the lowest-numbered invalid tracker with count 1, and is dropped when none is free. A tracker whose
-count becomes equal to ``PRE_LEN`` raises its preamble flag, which marks a pending detection record (stream, tracker bin).
-The flag rises only once in a run of repeats. A ``PRE_LEN`` of 0 is treated as 1.
+Each stream has four trackers, each with a valid bit, a bin, a count and a level. A peak is like a tracker when the
+peak's level is at least a quarter of the tracker's level and at most four times it. The fragment of a neighbouring
+symbol that a window holds (section Arrival model) lies 24 dB or more below the symbol, so it is never like the
+symbol, while the windows of one symbol or of one preamble are. When the four peaks of window ``w`` are known, the
+trackers are updated in order 0 to 3. A valid tracker takes the lowest-numbered unused peak that lies within one bin of
+its own bin and is like it, increments its count (saturating at 31), keeps its bin and takes the peak's level; with no
+such peak it becomes invalid. Then every unused peak, in order 0 to 3, starts the lowest-numbered invalid tracker with
+count 1, its bin and its level, and is dropped when none is free. So a fragment neither counts as a preamble window nor
+continues a symbol's tracker as a repeat, and a symbol that follows its own weaker fragment starts a tracker of its own.
+A tracker whose count becomes equal to ``PRE_LEN`` raises its preamble flag, which marks a pending detection record
+(stream, tracker bin). The flag rises only once in a run of repeats. A ``PRE_LEN`` of 0 is treated as 1. With
+``PRE_LEN`` 1 every peak that starts a tracker is a detection, so a fragment that passes ``PEAK_MIN`` is one too;
+the arrival model's offsets need a ``PRE_LEN`` of at least 2.
 
 The update for window ``w`` completes, and the last bin word of window ``w`` is written, within 150 cycles after the
 partition receives the sample that produces the last bin (stream 7, sample 126 of window ``w+1``).
@@ -369,8 +387,9 @@ Arrival model
 
 The uplink is slot-synchronous. Each terminal sends ``PRE_LEN`` unmodulated up-chirps followed by ``PKT_LEN`` data
 symbols, and starts within 8 samples of a window boundary. A window then holds at least 120 of a symbol's 128 samples, and
-the fragment of the neighbouring symbol is about 24 dB down. The flag rises in the window of the last preamble symbol, so
-the first data symbol is in the next window. A time offset of ``d`` samples shifts every bin of the packet by ``d``, which
+the fragment of the neighbouring symbol is about 24 dB down. Such a fragment is never like the symbol's peak (section
+Preamble trackers), so the flag rises in the window of the last preamble symbol at any amplitude, and the first data
+symbol is in the next window. A time offset of ``d`` samples shifts every bin of the packet by ``d``, which
 the subtraction of the reference bin removes.
 
 Beyond 8 samples the fragment grows to ``20*log10(d/(128-d))`` dB: -9.5 dB at 32 samples and 0 dB at 64, where the two
@@ -394,7 +413,9 @@ side keeps its value through a core reset, so an acknowledge that was already on
 that it acknowledges.
 
 ``rst_cfg_n`` alone clears the register port's ``cfg_clk`` side, aborting any access in flight, and leaves the core
-running. A write aborted this way may or may not have taken effect.
+running. A write aborted this way may or may not have taken effect, but it takes effect whole or not at all and no
+other register changes: the held write bit, address and data are not reset, and change only when the port takes a new
+request, which it does only once the core can no longer capture the old one.
 
 Both resets must be held low for at least 4 ``cfg_clk`` cycles (200 ns), which covers the two-flop synchronizers in both
 domains and the core's drop of its acknowledge level. The table clear (128 cycles) ends long before the first record can

@@ -101,7 +101,7 @@ $(1)/$(2).odb: $(1)/$(2).key | $(1)/$(3).odb
 	$$(call logged,env LEVEL_DIR=$(1) QUAD_DIR=$(QUAD) $(OPENROAD) flow/$(4)/$(2).tcl,$(2))
 endef
 
-$(eval $(call routed_stage,$(QUAD),cts,place,beam_quad,flow/lib/cts.tcl))
+$(eval $(call routed_stage,$(QUAD),cts,place,beam_quad,flow/lib/cts.tcl flow/lib/eco.tcl))
 $(eval $(call routed_stage,$(QUAD),grt,cts,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(QUAD),route,grt,beam_quad,flow/lib/route.tcl))
 $(eval $(call routed_stage,$(QUAD),eco,route,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))

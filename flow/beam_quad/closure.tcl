@@ -10,6 +10,17 @@ set cts_obstruction_aware 1
 # 5.9 ns deep at run q17, and recovery missed by 0.344 ns
 set reset_tree_buffer sg13g2_buf_8
 set clock_aligned_ports [dict create clk_core $port_register_ports]
+# Own-slot port buffers go back between pin and register at the end of the clock-tree stage. Where the rows
+# have no room, a buffer trades places with a logic cell within 40 um of the register that has over 1 ns of
+# setup slack at slow, and that cell takes the nearest room within 110 um of its place: the rows within 100 um of
+# the own-slot registers held 171 logic gates and 55 fanout buffers in q24. The ECO moves the output buffers again.
+set port_buffer_ports $port_register_ports
+set eco_swap_slack 1.0
+set eco_swap_radius 110
+# A stronger cell, or a moved port buffer, is taken only where it fits within 40 um of its place: the worst
+# path of q20's routed database (u_trackers.pending[18]_reg to rec_bin[5]_reg, -1.11 ns) has six gates with room
+# only at 21 to 60 um, while the legalizer had moved the sized port registers of run q22 up to 245 um
+set eco_move_radius 40
 # Own-input registers short of this hold slack at global route get a small buffer ahead of their data pin
 set port_hold_margin 0.06
 set setup_margin 0.05

@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/cts.tcl
+source flow/lib/eco.tcl
 source flow/beam_quad/setup.tcl
 source flow/beam_quad/closure.tcl
 

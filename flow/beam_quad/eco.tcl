@@ -29,10 +29,6 @@ set eco_sizing_margin 0.1
 # for the setup margin above, and its final report read -0.009 ns of hold at own_dn[22]_reg/D
 set eco_sizing_hold_margin 0.025
 
-# A stronger cell is taken only where it fits within 40 um of its place: the worst path of q20's routed
-# database (u_trackers.pending[18]_reg to rec_bin[5]_reg, -1.11 ns) has six gates with room only at 21 to
-# 60 um, while the legalizer had moved the sized port registers of run q22 up to 245 um
-set eco_move_radius 40
 # A driver of a long net may move up to a tenth of the net's half perimeter, up to 110 um: the pass-through
 # input buffers of run q26 drive 1,050 um across the partition, and the three pass-through outputs that missed
 # in the flow (-0.031 ns at dn_out[106]) had room for a stronger buffer only 80 um away
@@ -89,11 +85,8 @@ set eco_advance_hold_gain 0.02
 # room: in run q24 the registers stood within 83 um of their pins and the buffers up to 220 um away, and
 # up_out[35] missed by 0.087 ns at sign-off with 290 um of wire. Run q26 removed the buffers instead, which met
 # the outputs, but sign-off wants a buffer between each port and its logic (port_buffers).
-# Where the rows have no room, the buffer trades places with a logic cell within 40 um of the register that
-# has over 1 ns of setup slack at slow, and that cell takes the nearest room within 110 um of its place: the
-# rows within 100 um of the own-slot registers held 171 logic gates and 55 fanout buffers in q24
-set eco_swap_slack 1.0
-set eco_swap_radius 110
+# Where the rows have no room, the buffer trades places with a logic cell (settings eco_swap_slack and
+# eco_swap_radius, with the clock-tree stage's)
 set eco_port_buffer_ports {}
 for {set bit 0} {$bit < 81} {incr bit} { lappend eco_port_buffer_ports "up_out\[$bit\]" }
 

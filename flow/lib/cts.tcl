@@ -97,6 +97,16 @@ proc clock_level {level_dir libs} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
   }
   detailed_placement
+
+  # Own-slot port buffers go back between pin and register before routing: in run q41 this stage had moved the
+  # input buffers a median 44 um, up to 121 um, from their placed spots, and the nets from pin to register ran
+  # 171 to 390 um, over which the ECO's hold swaps misjudged setup by 0.1 to 0.2 ns
+  global port_buffer_ports
+  if {[info exists port_buffer_ports]} {
+    build_row_space
+    move_port_buffers $port_buffer_ports $level_dir/reports/cts_port_buffers.txt
+    detailed_placement
+  }
   optimize_mirroring
   check_placement -verbose
   global_connect

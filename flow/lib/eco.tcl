@@ -745,10 +745,19 @@ proc internal_register_loads {net} {
   return [expr {$buffers ? $registers : 0}]
 }
 
-# Own-slot output buffers move next to the register that drives them, or between it and the pin, where the
-# rows have room: in run q24 the legalizer had put them up to 220 um from both (up_out[35]: register 74 um
-# from its pin, buffer 100 um east of it, 290 um of wire in all, -0.087 ns at sign-off). Sign-off wants a
-# buffer between each port and its logic, so the buffer stays (run q26 removed it and failed port_buffers).
+# The one cell that a net drives, or "" where it drives none or several
+proc sole_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+# Own-slot port buffers move next to the register that drives or takes their port, or between it and the pin,
+# where the rows have room: in run q24 the legalizer had put output buffers up to 220 um from both (up_out[35]:
+# register 74 um from its pin, buffer 100 um east of it, 290 um of wire in all, -0.087 ns at sign-off). Sign-off
+# wants a buffer between each port and its logic, so the buffer stays (run q26 removed it and failed port_buffers).
 # A move is kept where it shortens the wire from register to buffer to pin. Returns the number of moves.
 proc move_port_buffers {ports report} {
   set block [ord::get_db_block]
@@ -759,28 +768,44 @@ proc move_port_buffers {ports report} {
   foreach port $ports {
     set found [get_ports -quiet $port]
     if {$found eq ""} { error "move_port_buffers: no port $port" }
-    lappend order [list [endpoint_slack $found max] $port]
+    if {[get_property $found direction] eq "input"} {
+      lappend order [list [get_property $found slack_max] $port]
+    } else {
+      lappend order [list [endpoint_slack $found max] $port]
+    }
   }
   foreach entry [lsort -real -index 0 $order] {
     set port [lindex $entry 1]
     set bterm [$block findBTerm $port]
-    set net [$bterm getNet]
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lappend drivers $iterm }
-    }
-    set buffer [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : ""}]
-    if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      puts $out "$port: not driven by a buffer, kept"
-      continue
-    }
-    set register ""
-    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set register [$iterm getInst] }
-    }
-    if {$register eq ""} {
-      puts $out "$port: [$buffer getName] is not driven by a register, kept"
-      continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [sole_load [$bterm getNet]]
+      if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        puts $out "$port: not taken by a buffer alone, kept"
+        continue
+      }
+      set register [sole_load [[$buffer findITerm X] getNet]]
+      if {$register eq "" || ![[$register getMaster] isSequential]} {
+        puts $out "$port: [$buffer getName] does not drive a register alone, kept"
+        continue
+      }
+    } else {
+      set drivers {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+      }
+      set buffer [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : ""}]
+      if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        puts $out "$port: not driven by a buffer, kept"
+        continue
+      }
+      set register ""
+      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set register [$iterm getInst] }
+      }
+      if {$register eq ""} {
+        puts $out "$port: [$buffer getName] is not driven by a register, kept"
+        continue
+      }
     }
     set pin_box [$bterm getBBox]
     set pin [list [$pin_box xMin] [$pin_box yMin]]

@@ -13,7 +13,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import wheatear  # noqa: E402
-from wheatear import hexfile  # noqa: E402
+from wheatear import element, hexfile  # noqa: E402
 from wheatear.top import COUNTER_ADDR, REG_CAL, REG_PEAK_MIN, REG_PKT_LEN, REG_PRE_LEN  # noqa: E402
 
 N = 128
@@ -376,13 +376,24 @@ def edge_bins(seed=21, pre_len=1, pkt_len=3, peak_min=400, amplitude=100.0, crow
     # last symbol falls in a window without signal or noise, where every bin ties at zero.
     sc.silent_from = start + pre_len + pkt_len
     sc.windows = sc.silent_from + 1
-    sc.require = packets_complete
+    sc.require = crowd_replaced
     return sc
 
 
 def packets_complete(result):
     """Every packet of the case ends inside the modelled windows."""
     return all(p.words and p.words[-1] & 0x80 for p in result.packets)
+
+
+def crowd_replaced(result):
+    """Packets complete, and in windows 2 to 5 both crowded streams hold four peaks, one of them the last tone in
+    FFT order at bin 8, so five separate clusters met and the smallest peak was replaced."""
+    crowded = [element.stream_of(1, 3, 1), element.stream_of(1, 0, 1)]
+    for window in result.peaks[2:6]:
+        for g in crowded:
+            if None in window[g] or 8 not in [peak[0] for peak in window[g]]:
+                return False
+    return packets_complete(result)
 
 
 def offsets(seed=4):

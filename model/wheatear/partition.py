@@ -1,6 +1,7 @@
 """Partition datapath: dechirp, SDF FFT, block exponent, peak search, trackers."""
 
 import math
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -125,6 +126,26 @@ def quantize(bins, exps):
     return np.clip(rounded, -127, 127)
 
 
+@dataclass
+class Cluster:
+    """A peak and the span of length + 1 bins from lo that holds the bins it took in."""
+
+    lo: int
+    length: int
+    bin: int
+    m: int
+
+    def start_from(self, b):
+        """First bin of the cluster counted from bin b, or None when b is not within two bins of it."""
+        after = (b - self.lo) % N
+        if after <= self.length + 2:
+            return -after
+        before = (self.lo - b) % N
+        if before <= 2:
+            return before
+        return None
+
+
 def peak_search(q, e, peak_min):
     """Four separate peaks of one stream and window, as (bin, m) or None."""
     entries = [None] * 4
@@ -133,25 +154,38 @@ def peak_search(q, e, peak_min):
         m = metric(int(q[b, 0]), int(q[b, 1]))
         if (m << e) < peak_min:
             continue
-        near = [j for j, ent in enumerate(entries) if ent is not None and circular(ent[0], b) <= 1]
+
+        # Join every cluster within two bins
+        near = [j for j, ent in enumerate(entries) if ent is not None and ent.start_from(b) is not None]
         if near:
-            j = near[0]
-            if m > entries[j][1]:
-                entries[j] = (b, m)
+            starts = [entries[j].start_from(b) for j in near]
+            first = min([0] + starts)
+            last = max([0] + [s + entries[j].length for s, j in zip(starts, near)])
+            strongest = entries[max(near, key=lambda j: entries[j].m)]
+            peak = (b, m) if m > strongest.m else (strongest.bin, strongest.m)
+            for j in near:
+                entries[j] = None
+            entries[near[0]] = Cluster((b + first) % N, min(last - first, N - 1), *peak)
             continue
+
+        # New cluster of one bin
         empty = [j for j, ent in enumerate(entries) if ent is None]
         if empty:
-            entries[empty[0]] = (b, m)
+            entries[empty[0]] = Cluster(b, 0, b, m)
             continue
-        smallest = min(ent[1] for ent in entries)
+        smallest = min(ent.m for ent in entries)
         if m > smallest:
-            j = [j for j, ent in enumerate(entries) if ent[1] == smallest][0]
-            entries[j] = (b, m)
-    return entries
+            j = [j for j, ent in enumerate(entries) if ent.m == smallest][0]
+            entries[j] = Cluster(b, 0, b, m)
+    return [(ent.bin, ent.m) if ent else None for ent in entries]
 
 
 def circular(a, b):
     return min((a - b) % N, (b - a) % N)
+
+
+def alike(level, tracker_level):
+    return 4 * level >= tracker_level and level <= 4 * tracker_level
 
 
 class Trackers:
@@ -161,18 +195,23 @@ class Trackers:
         self.valid = [False] * 4
         self.bin = [0] * 4
         self.count = [0] * 4
+        self.level = [0] * 4
 
-    def update(self, peaks, pre_len):
+    def update(self, peaks, e, pre_len):
         """Returns the trackers whose preamble flag rises in this window."""
         target = max(pre_len, 1)
         used = [p is None for p in peaks]
+        levels = [p[1] << e if p else 0 for p in peaks]
         flags = []
         for t in range(4):
             if not self.valid[t]:
                 continue
-            match = [j for j in range(4) if not used[j] and circular(peaks[j][0], self.bin[t]) <= 1]
+            match = [j for j in range(4) if not used[j] and circular(peaks[j][0], self.bin[t]) <= 1
+                     and alike(levels[j], self.level[t])]
             if match:
-                used[match[0]] = True
+                j = match[0]
+                used[j] = True
+                self.level[t] = levels[j]
                 before = self.count[t]
                 self.count[t] = min(before + 1, 31)
                 if self.count[t] == target and before != target:
@@ -189,6 +228,7 @@ class Trackers:
             self.valid[t] = True
             self.bin[t] = peaks[j][0]
             self.count[t] = 1
+            self.level[t] = levels[j]
             if target == 1:
                 flags.append(t)
         return flags

@@ -76,9 +76,10 @@ def run(stim, regs, windows, lanes=2):
         window_records = [[] for _ in range(4)]
         window_peaks = []
         for g in range(32):
-            found = partition.peak_search(qbins[w, g], int(exps[w, g]), config.peak_min)
+            e = int(exps[w, g])
+            found = partition.peak_search(qbins[w, g], e, config.peak_min)
             window_peaks.append(found)
-            for t in trackers[g].update(found, config.pre_len):
+            for t in trackers[g].update(found, e, config.pre_len):
                 window_records[g // 8].append((g % 8, t, trackers[g].bin[t]))
         for q in range(4):
             window_records[q].sort()

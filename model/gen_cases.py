@@ -34,6 +34,7 @@ class Source:
     pre_len: int
     phase: float = 0.0
     report: bool = False
+    on_beam: bool = False
 
     @property
     def flag_window(self):
@@ -41,8 +42,11 @@ class Source:
 
     @property
     def cluster(self):
+        """Beams that carry a copy: beam (u, v) alone for a plane wave on its centre, else a 2x2 cluster."""
         u = int(math.floor(self.u)) % 4
         v = int(math.floor(self.v)) % 4
+        if self.on_beam:
+            return {(u, v)}
         return {(u, v), ((u + 1) % 4, v), (u, (v + 1) % 4), ((u + 1) % 4, (v + 1) % 4)}
 
     def baseband(self):
@@ -59,6 +63,21 @@ class Source:
     def steering(self):
         m, n = np.divmod(np.arange(16), 4)
         return np.exp(2j * math.pi * (self.u * m + self.v * n) / 4)
+
+
+@dataclass
+class ClusterSource(Source):
+    """A packet sent as one plane wave on each beam of the cluster from beam (u, v), at half the amplitude and
+    with a phase of its own, so that each of the four beams sees 8 times the amplitude."""
+
+    beam_phases: tuple = (0.0, 0.0, 0.0, 0.0)
+
+    def steering(self):
+        m, n = np.divmod(np.arange(16), 4)
+        total = np.zeros(16, dtype=complex)
+        for (u, v), phase in zip(sorted(self.cluster), self.beam_phases):
+            total += 0.5 * np.exp(1j * phase + 2j * math.pi * (u * m + v * n) / 4)
+        return total
 
 
 @dataclass
@@ -163,7 +182,7 @@ def match_packets(scenario, result):
             beams = {copy.beam for copy in packet.copies}
             overlap = len(beams & src.cluster)
             bin_error = min((packet.ref - src.freq + src.offset) % N, (src.freq - src.offset - packet.ref) % N)
-            if overlap >= 2 and bin_error <= 1 and (best is None or overlap > best[0]):
+            if overlap >= min(2, len(src.cluster)) and bin_error <= 1 and (best is None or overlap > best[0]):
                 best = (overlap, packet)
         pairs.append((src, best[1] if best else None))
     return pairs
@@ -452,9 +471,80 @@ def lost_beats(seed=6):
     return sc
 
 
+def spaced_data(rng, count, tone, spacing):
+    """Data symbols whose tones each lie at least `spacing` bins from the tone before them."""
+    data = []
+    while len(data) < count:
+        s = int(rng.integers(0, N))
+        if min((s - tone) % N, (tone - s) % N) >= spacing:
+            data.append(s)
+            tone = s
+    return data
+
+
+def contexts_alone(scenario):
+    """Every source opens one context, with one copy from each of its beams, and no copy is dropped."""
+    def check(result):
+        beams = [sorted(copy.beam for copy in packet.copies) if packet else None
+                 for _, packet in match_packets(scenario, result)]
+        return (result.counters["PKT_FORMED"] == len(scenario.sources) and result.counters["COPY_DROP"] == 0
+                and beams == [sorted(src.cluster) for src in scenario.sources])
+    return check
+
+
+def strong_early(seed=40, bins=(40, 110)):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("strong_early", seed, windows=10, pre_len=3, pkt_len=4, peak_min=1024,
+                  note="a full-scale packet on the centre of beam (1, 3) in channel 0 and one at element amplitude "
+                       "1319 on beam (0, 3) in channel 1, whole-bin tones, both starting 8 samples before window 3. "
+                       "The 8 samples of each symbol in the window before it pass PEAK_MIN, and they must neither "
+                       "count as a preamble window nor continue the tracker of the symbol before")
+    for channel, (u, v), amplitude, data, b in ((0, (1, 3), 2047.0, [61, 110, 122, 100], bins[0]),
+                                                 (1, (0, 3), 1319.0, [57, 21, 107, 28], bins[1])):
+        sc.sources.append(Source(channel, float(u), float(v), amplitude, float(b - 8), -8, 3, data, 3,
+                                 phase=float(rng.uniform(0, 2 * math.pi)), on_beam=True))
+    sc.require = contexts_alone(sc)
+    return sc
+
+
+def offset_tails(seed=41, bins=(50, 100)):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("offset_tails", seed, windows=12, pre_len=2, pkt_len=6, peak_min=1024,
+                  note="a packet at element amplitude 1582 on the centre of beam (2, 1) in channel 0, 8 samples late, "
+                       "and one on beam (3, 2) in channel 1, 8 samples early, whole-bin tones with every data symbol "
+                       "at least 4 bins from the symbol before it. The 8 samples of each symbol in the next or the "
+                       "previous window pass PEAK_MIN, and they must not continue that symbol's tracker or start "
+                       "one that repeats, so each packet opens one context")
+    for channel, (u, v), offset, b in ((0, (2, 1), 8, bins[0]), (1, (3, 2), -8, bins[1])):
+        data = spaced_data(rng, 6, 0, 4)
+        sc.sources.append(Source(channel, float(u), float(v), 1582.0, float(b + offset), offset, 3, data, 2,
+                                 phase=float(rng.uniform(0, 2 * math.pi)), on_beam=True))
+    sc.require = contexts_alone(sc)
+    return sc
+
+
+def wide_peaks(seed=42, tones=((0, (1, 1), 68.5, 250.0), (1, (2, 2), 26.5, 450.0))):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("wide_peaks", seed, windows=10, pre_len=3, pkt_len=4, peak_min=300, noise=0.0,
+                  note="a packet in cluster (1, 1) of channel 0 with its tone at bin 68.5 and element amplitude 250, "
+                       "and one in cluster (2, 2) of channel 1 at bin 26.5 and amplitude 450, each sent as a plane "
+                       "wave on every beam of its cluster with a phase of its own, without noise. Each copy's two "
+                       "largest bins reach 4.5 and 8.3 times PEAK_MIN, and the bins beside them pass it too (four "
+                       "and six bins in all), yet every packet must form one context with a copy from each of its "
+                       "four beams")
+    for channel, (u, v), freq, amplitude in tones:
+        data = spaced_data(rng, 4, 0, 4)
+        phases = tuple(float(p) for p in rng.uniform(0, 2 * math.pi, 4))
+        sc.sources.append(ClusterSource(channel, float(u), float(v), amplitude, freq, 0, 3, data, 3,
+                                        beam_phases=phases))
+    sc.require = contexts_alone(sc)
+    return sc
+
+
 SCENARIOS = {"single": single, "workload": workload, "fifo": fifo, "adjacency": adjacency, "offsets": offsets,
              "busy_beam": busy_beam, "lost_beats": lost_beats, "collisions": collisions,
-             "edge_bins": edge_bins}
+             "edge_bins": edge_bins, "strong_early": strong_early,
+             "offset_tails": offset_tails, "wide_peaks": wide_peaks}
 
 
 def peak_levels(scenario, result):
@@ -499,8 +589,8 @@ def describe(scenario, result):
             low = min(10 * math.log10(best / max(second, 1)) for best, second in packet.metrics)
             margin = low if margin is None else min(margin, low)
         beams = sorted(copy.beam for copy in packet.copies)
-        good += ok and len(packet.copies) == 4
-        if not ok or len(packet.copies) != 4:
+        good += ok and len(packet.copies) == len(src.cluster)
+        if not ok or len(packet.copies) != len(src.cluster):
             lines.append("  source ch%d (%.1f,%.1f) f=%.1f d=%d: ctx %d copies %s sent %s got %s" % (
                 src.channel, src.u, src.v, src.freq, src.offset, packet.context, beams, src.data, packet.symbols))
     weakest, strongest = peak_levels(scenario, result)
@@ -591,9 +681,10 @@ def main():
             print(line)
         wrong = [src for src, packet in match_packets(scenario, result)
                  if scenario.checked and not src.report
-                 and (packet is None or packet.symbols != src.data or len(packet.copies) != 4)]
+                 and (packet is None or packet.symbols != src.data or len(packet.copies) != len(src.cluster))]
         if wrong:
-            raise RuntimeError("%s: %d checked packets are not decoded with four copies" % (name, len(wrong)))
+            raise RuntimeError("%s: %d checked packets are not decoded with a copy from each of their beams" % (
+                name, len(wrong)))
         if scenario.require and not scenario.require(result):
             raise RuntimeError("%s: the scenario does not show what it is meant to show" % name)
         if args.dry:

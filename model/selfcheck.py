@@ -14,7 +14,8 @@ from wheatear import element, hexfile, partition  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["single", "workload", "fifo", "adjacency", "offsets", "busy_beam", "lost_beats", "full_scale"]
+CASE_NAMES = ["single", "workload", "fifo", "adjacency", "offsets", "busy_beam", "lost_beats", "full_scale",
+              "strong_early", "offset_tails", "wide_peaks"]
 FFT_TOLERANCE = 4.0
 
 

@@ -80,10 +80,7 @@
       "+test=traffic +case=busy_beam",
       "+test=traffic +case=lost_beats",
       "+test=traffic +case=collisions",
-      "+test=traffic +case=edge_bins",
-      "+test=traffic +case=strong_early",
-      "+test=traffic +case=offset_tails",
-      "+test=traffic +case=wide_peaks",
+      "+test=traffic +case=edge_bins+strong_early+offset_tails+wide_peaks",
       "+test=fifo_full +case=fifo",
       "+test=core_reset +case=single",
       "+test=cfg_reset +case=full_scale",

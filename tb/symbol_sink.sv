@@ -119,6 +119,8 @@ module symbol_sink (
   endtask
 
   task automatic load_case(input string folder);
+    truth_count = 0;
+    report_count = 0;
     load({folder, "/expect.hex"}, 0, expected_count);
     for (int i = 2; i <= expected_count; i++)
       if (window_of(expected[i]) < window_of(expected[i - 1]))

@@ -434,6 +434,18 @@ module wheatear_tb;
     check_counter_clear();
   endtask
 
+  // Cases joined by '+' run one after another, each from a reset of both domains
+  task automatic run_traffic(input string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        case_name = names.substr(first, i - 1);
+        first = i + 1;
+        run_case(0);
+      end
+  endtask
+
   task automatic run_fifo_full();
     longint stall_start;
     logic [31:0] dropped;
@@ -860,13 +872,16 @@ module wheatear_tb;
     limit_ns = 40.0 * WINDOW * period_ns;
     if (test_name == "workload" || test_name == "fifo_full")
       limit_ns = 80.0 * WINDOW * period_ns;
+    for (int i = 0; i < case_name.len(); i++)
+      if (case_name[i] == "+")
+        limit_ns += 40.0 * WINDOW * period_ns;
     fork
       watchdog(limit_ns);
     join_none
 
     case (test_name)
       "workload": run_case(1);
-      "traffic": run_case(0);
+      "traffic": run_traffic(case_name);
       "fifo_full": run_fifo_full();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();

@@ -121,11 +121,12 @@ Clocks
 clock           period       notes
 ==============  ===========  ======================================================================
 ``clk_core``    7.41 ns      setup uncertainty 0.22 ns, hold 0.05 ns, insertion delay at most 5.1 ns
-``cfg_clk``     50 ns        asynchronous to ``clk_core``, runs only the register port
+``cfg_clk``     50 ns        20 MHz at most, asynchronous to ``clk_core``, runs only the register port
 ==============  ===========  ======================================================================
 
 In scan shift (``scan_en`` and ``test_mode`` high) both clocks run at 25 MHz. ``test_mode`` bypasses the reset
-synchronizers and opens every clock gate.
+synchronizers and opens every clock gate. It is low in functional operation. With it high every clock gate is open and
+gated registers load on every edge, so the function is not defined.
 
 ``clk_core`` enters at the south-west pin. Inside the block a chain of ``sg13g2_buf_16`` repeaters runs east along the
 spine to a tap buffer at each partition's clock pin, and delay cells balance each tap plus the partition's mean
@@ -338,19 +339,22 @@ reset one cycle after the head. The head starts its time base only when all four
    * - ``rst_core_n``
      - ``clk_core`` at the head (``u_core_reset``) and in each partition (``u_reset_sync``), and two in series into
        ``cfg_clk`` (``u_core_reset_cfg``, then ``u_core_sync``) for the register port
-     - 4 ``cfg_clk`` cycles (200 ns)
+     - 4 ``cfg_clk`` cycles, and at least 200 ns
      - clears the datapath, contexts, counters and registers of the head and every partition, holds ``elem_ready``
        and ``sym_valid`` low, and clears ``reg_ack`` synchronously within 3 ``cfg_clk`` cycles
-     - the time base starts once all four partitions are ready, and a held register request is then served
+     - the time base starts once all four partitions are ready, and a ``reg_req`` still high is then served as a new
+       request, with ``reg_ack`` at most 14 ``cfg_clk`` cycles after the release
    * - ``rst_cfg_n``
      - ``cfg_clk`` at the head (``u_cfg_reset``)
-     - 4 ``cfg_clk`` cycles (200 ns)
+     - 4 ``cfg_clk`` cycles, and at least 200 ns
      - aborts a register access in flight with no acknowledge (a write may or may not have taken effect) and leaves the
        core running
-     - the register port takes a request again about 4 ``cfg_clk`` cycles later
+     - a ``reg_req`` still high is served as a new request, with ``reg_ack`` at most 14 ``cfg_clk`` cycles after the
+       release
 
 The minimum length covers the two-flop synchronizers in both domains and the register port's clear of ``reg_ack``. The
-register port sees a core reset only through its synchronizers, so ``cfg_clk`` must run during ``rst_core_n``. No order
+register port sees a core reset only through its synchronizers, so ``cfg_clk`` must run during ``rst_core_n``. It
+may stop between accesses, with ``reg_req`` and ``reg_ack`` low. No order
 is required between the two resets. At power-up both may be asserted together and released in either order, and the
 controller may raise ``reg_req`` at any time, because a request is held until the core and all four partitions are out
 of reset (Wheatear-MBG interface, section Register port). A core reset also ends every packet in flight and empties the

@@ -13,7 +13,7 @@ port              dir    width   function
 ================  =====  ======  ===========================================================================
 ``clk_core``      in     1       core clock, 135 MHz
 ``rst_core_n``    in     1       core reset, active low, asynchronous assert
-``cfg_clk``       in     1       register port clock, 20 MHz, asynchronous to ``clk_core``
+``cfg_clk``       in     1       register port clock, 20 MHz at most, asynchronous to ``clk_core``
 ``rst_cfg_n``     in     1       register port reset, active low, asynchronous assert
 ``elem_valid``    in     1       element beat valid
 ``elem_ready``    out    1       head takes a beat this cycle
@@ -29,10 +29,13 @@ port              dir    width   function
 ``reg_wdata``     in     32      write data
 ``reg_rdata``     out    32      read data, valid while ``reg_ack`` is high
 ``scan_en``       in     1       scan shift enable
-``test_mode``     in     1       test mode: reset synchronizers bypassed, clock gates open
+``test_mode``     in     1       test mode: reset synchronizers bypassed, clock gates open; low in functional use
 ``scan_in``       in     8       scan chain inputs
 ``scan_out``      out    8       scan chain outputs
 ================  =====  ======  ===========================================================================
+
+``test_mode`` is low in functional operation. With it high every clock gate is open and gated registers load on every
+edge, so the function is not defined.
 
 Element port
 ------------
@@ -50,7 +53,8 @@ A word is transferred in a cycle with ``sym_valid`` and ``sym_ready`` high. ``sy
 unchanged, until the word is taken. Words leave in the order they were written into the FIFO, at most one every two
 cycles. ``sym_valid`` is low during a
 core reset, and the FIFO is empty after it. ``sym_ready`` may be held low for any time; symbol words that find the FIFO
-(256 words) full are dropped and counted in ``SYM_DROP``. The word format is in the specification, section Symbol words and
+(256 words) full are dropped and counted in ``SYM_DROP`` (a word that arrives while 256 are stored is dropped even in a
+cycle in which the port hands one out). The word format is in the specification, section Symbol words and
 FIFO.
 
 Register port
@@ -75,15 +79,18 @@ is first sampled high, and falls at most 8 cycles after ``reg_req`` is first sam
    * - case
      - outcome
    * - request while the core or a partition is in reset
-     - no acknowledge until the head and all four partitions are out of reset; the request is then served
+     - no acknowledge until the head and all four partitions are out of reset; a ``reg_req`` still high then is served
+       as a new request, and ``reg_ack`` rises at most 14 ``cfg_clk`` cycles after the release of ``rst_core_n``
    * - core reset during an access
      - ``reg_ack`` stays or goes low, synchronous to ``cfg_clk``; the request is served again after the reset (writes and counter clears are idempotent)
    * - core reset after the acknowledge is on its way
      - the acknowledge may rise for one cycle; its read data are those of the access
    * - ``rst_cfg_n`` during an access
-     - the access is aborted with no acknowledge; a write may or may not have taken effect
+     - the access is aborted with no acknowledge; a write may or may not have taken effect; a ``reg_req`` still high
+       at the release is served as a new request, and ``reg_ack`` rises at most 14 ``cfg_clk`` cycles after it
    * - register write while traffic runs
-     - takes effect when the acknowledge is raised; see the register table
+     - takes effect in the head and in all four partitions after ``reg_req`` is first sampled high and before
+       ``reg_ack`` rises; see the register table
    * - counter write in the cycle of a counted event
      - the counter is cleared and that event is lost
    * - two requests on one address

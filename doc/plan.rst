@@ -201,9 +201,11 @@ such peak it becomes invalid. Then every unused peak, in order 0 to 3, starts th
 count 1, its bin and its level, and is dropped when none is free. So a fragment neither counts as a preamble window nor
 continues a symbol's tracker as a repeat, and a symbol that follows its own weaker fragment starts a tracker of its own.
 A tracker whose count becomes equal to ``PRE_LEN`` raises its preamble flag, which marks a pending detection record
-(stream, tracker bin). The flag rises only once in a run of repeats. A ``PRE_LEN`` of 0 is treated as 1. With
-``PRE_LEN`` 1 every peak that starts a tracker is a detection, so a fragment that passes ``PEAK_MIN`` is one too;
-the arrival model's offsets need a ``PRE_LEN`` of at least 2.
+(stream, tracker bin). The flag rises only once in a run of repeats while ``PRE_LEN`` stays the same. A write that
+sets ``PRE_LEN`` above a running tracker's count lets its flag rise when the count reaches the new value, even if it
+rose before in that run, and a write that sets it to the count or below raises no flag in that run. A ``PRE_LEN`` of 0
+is treated as 1. With ``PRE_LEN`` 1 every peak that starts a tracker is a detection, so a fragment that passes
+``PEAK_MIN`` is one too, and the arrival model's offsets need a ``PRE_LEN`` of at least 2.
 
 The update for window ``w`` completes, and the last bin word of window ``w`` is written, within 150 cycles after the
 partition receives the sample that produces the last bin (stream 7, sample 126 of window ``w+1``).
@@ -347,7 +349,8 @@ the pair formed in parallel. Each bin is shifted by the exponent of the word it 
 The neighbour of bin ``b`` lies in the next word (``d = +1``) or the previous one (``d = -1``), so the lane keeps the last
 word and word 0 of every copy and combines a word when its neighbour word has arrived. The word at the wrap (word 31 for
 ``d = +1``, word 0 for ``d = -1``) is combined while the next context reads its word 0, so no extra read is needed and a
-pass still takes one frame per word and copy. A pass takes the contexts that are active at cycle 256 of the window.
+pass still takes one frame per word and copy. A pass takes the contexts that are active at cycle 256 of the window. A
+context's word enters the FIFO at most 64 cycles after the last bin-read request of its pass.
 
 The symbol with index ``i`` is the last when ``i + 1`` is at least ``PKT_LEN`` (a ``PKT_LEN`` of 0 means 256). Its word is
 marked last, and the context is freed at the end of the head window of that pass, so a record handled later in the same
@@ -417,8 +420,8 @@ running. A write aborted this way may or may not have taken effect, but it takes
 other register changes: the held write bit, address and data are not reset, and change only when the port takes a new
 request, which it does only once the core can no longer capture the old one.
 
-Both resets must be held low for at least 4 ``cfg_clk`` cycles (200 ns), which covers the two-flop synchronizers in both
-domains and the core's drop of its acknowledge level. The table clear (128 cycles) ends long before the first record can
+Both resets must be held low for at least 4 ``cfg_clk`` cycles, and at least 200 ns, which covers the two-flop
+synchronizers in both domains and the core's drop of its acknowledge level. The table clear (128 cycles) ends long before the first record can
 arrive.
 
 Status counters

@@ -48,7 +48,7 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | beam samples into the slowest partition | at most 8 cycles | 8 | release 1.0, sign-off `bench` and `gatesim` |
 | lane multiply-accumulates | at most 1.0 cycle each | 1.0 | as above |
 | bin-read latency, every partition | at most 6 cycles, equal | 6 | as above, and on the netlists per partition: 6, 6, 6, 6 |
-| concurrent four-copy packets combined | at least 30 | 30 | as above |
+| concurrent four-copy packets combined | at least 30 | 30, the capacity of the two lanes (30 contexts of four copies each combined in the passes of one window); how often random draws of the workload decode every packet is in the integration notes, section Arrival model | as above |
 | clock insertion across head and partitions | 5.1 ns | 4.555 ns at slow | release 1.0, flat timing |
 | clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast (best since: 0.486 ns at slow, `t20` with `q41`, flat timing 116 passed, 0 failed; not signed off) | release 1.0, flat timing |
 | crossings between the levels | met in all four positions | every crossing met, hold too; pass-through budget met in 24 of 24 (estimate) | release 1.0, flat timing |

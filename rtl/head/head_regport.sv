@@ -1,8 +1,9 @@
 // Register port, cfg_clk side.
 // A request is captured with its write bit, address and data, which stay in these
-// flops for the whole handshake while the core reads them under the synchronized
-// request. The handshake state is the pair (req_level, reg_ack): idle, waiting for
-// the core, acknowledged, and waiting for the core to drop its acknowledge.
+// flops until the next request, through rst_cfg_n too, while the core reads them
+// under the synchronized request. The handshake state is the pair (req_level, reg_ack):
+// idle, waiting for the core, acknowledged, and waiting for the core to drop its
+// acknowledge.
 module head_regport (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -45,15 +46,16 @@ module head_regport (
     .q     (core_up)
   );
 
-  // A stale acknowledge from an aborted access must fall before the next request starts
+  // A stale acknowledge from an aborted access must fall before the next request starts.
+  // After either reset core_up stays low for two edges after the release, so ack_sync shows the
+  // core's level again before start can rise.
   assign start = core_up && reg_req && !req_level && !reg_ack && !ack_sync;
 
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      hold_write <= 1'b0;
-      hold_addr <= 8'd0;
-      hold_wdata <= 32'd0;
-    end else if (start) begin
+  // The held request has no reset. rst_cfg_n can fall while the core captures these flops, and a
+  // clear reaching each bit at its own time would hand the core a mix of two requests. They load
+  // only at start, which waits until the core can no longer capture the old request.
+  always_ff @(posedge cfg_clk) begin
+    if (start) begin
       hold_write <= reg_write;
       hold_addr <= reg_addr;
       hold_wdata <= reg_wdata;

@@ -104,6 +104,14 @@ module head_regfile (
     end
   end
 
+  // Held request steady while the core can capture it
+  // The core can capture the held request while it samples req_level high, holds the synchronized
+  // request, runs the access or holds its acknowledge, and one edge after, since the synchronizer's
+  // last sample of a falling request can resolve high. A clear by rst_cfg_n in that window fails too.
+  held_request_steady: assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(req_level || req_sync || busy || ack_level) || $past(req_level || req_sync || busy || ack_level, 2))
+    |-> $stable({hold_write, hold_addr, hold_wdata}));
+
   // Settings
   logic [4:0]  pre_len;
   logic [15:0] peak_min;

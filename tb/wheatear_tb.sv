@@ -159,6 +159,12 @@ module wheatear_tb;
     forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
   end
 
+  // Last clk_core edge, for resets placed against the core's capture
+  realtime last_core_edge = 0;
+
+  always @(posedge clk_core)
+    last_core_edge = $realtime;
+
   // Register map facts
   function automatic logic [31:0] reset_value(input logic [7:0] address);
     if (address == ID_ADDRESS)
@@ -663,6 +669,75 @@ module wheatear_tb;
     check_counters(0);
   endtask
 
+  // A write with rst_cfg_n asserted in cycle `edges` of the transfer at a random phase, or, for a core
+  // edge of at least 1, `offset_ns` from that clk_core edge after the cfg_clk edge at which the port
+  // takes the request. The write may take effect or not, and every other writable register keeps its
+  // value. Counters and unlisted addresses read zero here whatever is written to them.
+  task automatic aborted_write(input logic [7:0] address, input int edges, input int core_edge,
+                               input real offset_ns, inout int took_effect, inout int lost);
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    real delay_ns;
+    int status;
+    old_value = shadow[address];
+    value = ~old_value;
+    fork
+      master.access(1, address, value, data, status);
+      begin
+        if (core_edge == 0) begin
+          wait_cfg(edges);
+          #(random_phase_ns());
+        end else begin
+          wait_cfg(2);
+          delay_ns = last_core_edge + core_edge * period_ns + offset_ns - $realtime;
+          #(delay_ns > 0.0 ? delay_ns : 0.0);
+        end
+        pulse(CFG_ONLY, random_length_ns());
+      end
+    join
+    note_write(address, value, status == DONE);
+
+    for (int i = PRE_LEN; i < CAL0 + 32; i++)
+      if (write_mask(8'(i)) != 0)
+        check_register(8'(i));
+    if (shadow[address] == old_value)
+      lost++;
+    else
+      took_effect++;
+  endtask
+
+  // Writes aborted by rst_cfg_n, once every register holds a value of its own. CAL[3] and PEAK_MIN
+  // differ in one address bit, so a write that lands on the wrong address is seen.
+  task automatic aborted_writes();
+    logic [7:0] targets [5];
+    int took_effect;
+    int lost;
+    int point;
+    targets = '{CAL0 + 8'd3, PEAK_MIN, CAL0 + 8'd31, PKT_LEN, PRE_LEN};
+    took_effect = 0;
+    lost = 0;
+
+    // Each cfg_clk cycle from before the request to after the acknowledge
+    point = 0;
+    for (int edges = 0; edges < 12; edges++) begin
+      aborted_write(targets[point % 5], edges, 0, 0.0, took_effect, lost);
+      point++;
+    end
+
+    // Just before and just after each core edge around the capture
+    for (int core_edge = 1; core_edge <= 4; core_edge++)
+      for (int after = 0; after < 2; after++) begin
+        aborted_write(targets[point % 5], 0, core_edge,
+                      (after ? 1.0 : -1.0) * (0.05 + $urandom_range(950, 0) / 1000.0), took_effect, lost);
+        point++;
+      end
+
+    $display("aborted writes: %0d took effect, %0d did not", took_effect, lost);
+    if (took_effect == 0 || lost == 0)
+      fail("the sweep did not reach both outcomes of an aborted write");
+  endtask
+
   // Random accesses, checked against the register model
   task automatic random_traffic(input int count);
     logic [7:0] address;
@@ -840,6 +915,9 @@ module wheatear_tb;
     check_register(SNAP_ZERO);
     write_register(PRE_LEN, 32'h0000_0013);
     check_register(PRE_LEN);
+
+    aborted_writes();
+    master.expect_read(ID_ADDRESS, ID_VALUE);
   endtask
 
   // Watchdog and early stop

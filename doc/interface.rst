@@ -86,8 +86,9 @@ is first sampled high, and falls at most 8 cycles after ``reg_req`` is first sam
    * - core reset after the acknowledge is on its way
      - the acknowledge may rise for one cycle; its read data are those of the access
    * - ``rst_cfg_n`` during an access
-     - the access is aborted with no acknowledge; a write may or may not have taken effect; a ``reg_req`` still high
-       at the release is served as a new request, and ``reg_ack`` rises at most 14 ``cfg_clk`` cycles after it
+     - the access is aborted with no acknowledge; a write may or may not have taken effect, but it takes effect whole
+       or not at all, and no other register changes; a ``reg_req`` still high at the release is served as a new
+       request, and ``reg_ack`` rises at most 14 ``cfg_clk`` cycles after it
    * - register write while traffic runs
      - takes effect in the head and in all four partitions after ``reg_req`` is first sampled high and before
        ``reg_ack`` rises; see the register table

@@ -61,8 +61,10 @@ set_output_delay {*}$cfg_outside -max 20.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
 # Register port crossings. The request and acknowledge levels pass two-flop synchronizers, and the
-# address, write data and read data are held for the whole handshake and sampled under it, so every
-# path between the clocks is bounded to one core cycle instead of timed.
+# address, write data and read data are held for the whole handshake and sampled under it. The held
+# request has no reset and loads only when a new request starts, after the core has let go of the old
+# one, so rst_cfg_n never changes it under a capture. Every path between the clocks is therefore bounded
+# to one core cycle instead of timed.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk_core]
 # Same crossings as above, from the core side back to cfg_clk
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks cfg_clk]

@@ -47,7 +47,7 @@ reason = "the request and acknowledge levels of the register port's four-phase h
 scheme = "qualified"
 from = ["hold_addr[*]_reg", "hold_wdata[*]_reg", "hold_write_reg"]
 to = ["u_regfile.access_addr[*]_reg", "u_regfile.access_data[*]_reg", "u_regfile.access_write_reg"]
-reason = "cfg_clk holds the address, data and write flag from before it raises req_level until the acknowledge returns, and clk_core loads them only on the synchronized request"
+reason = "cfg_clk loads the address, data and write flag only as it raises req_level for a new request, and no reset clears them. A new request waits until the core has seen req_level low and dropped ack_level, and after either reset until core_up has been high for a cycle, by when the core has let go of the old request. So they never change while clk_core can load them on the synchronized request, an access aborted by rst_cfg_n included"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,7 +1,7 @@
 # wheatear_mbg constraints for the modes func and shift, and for the flow
 
-# The flow leaves scan_en free, so shift paths get hold repair too. test_mode is held at 0 in the flow,
-# because its paths exist only in test, where the shift mode times them at 40 ns.
+# The flow leaves scan_en free, so shift paths get hold repair too. test_mode is held at 0 in the flow
+# and in func, and at 1 in shift, so no mode times a path from test_mode itself.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 if {[info exists ::sdc_mode]} { set mode $::sdc_mode }
@@ -92,7 +92,8 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
-# test_mode is set before a test and held, so its reset and clock-gate paths get the whole cycle
+# test_mode is set before a test and held, and every mode fixes it by case analysis, so it only needs
+# an input delay to be constrained
 set_input_delay {*}$core_outside -max 0.0 [get_ports test_mode]
 set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
 

@@ -30,7 +30,7 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL holds the scan ports with outputs tied low"
 
 # Partition port budgets, derived in the floorplan document (section Port budgets). Own slot ports
-# keep 6.69 ns outside and pass-through ports 3.095 ns a side, so the looser figure binds every port.
+# keep 6.29 ns outside and pass-through ports 3.095 ns a side, so the looser figure binds every port.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -55,7 +55,8 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 18.88]
 
-# test_mode is set before a test and held, so its paths get the whole cycle
+# test_mode is set before a test and held, and every mode fixes it by case analysis, so no path from
+# it is timed and 0 outside is enough
 [[timing.port]]
 name = "test_mode"
 input_ns = [0.0, 0.0]

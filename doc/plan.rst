@@ -164,42 +164,43 @@ keep to their schedule. Should it happen, the fill access is performed and the r
 Peak search
 -----------
 
-For each stream and window the peak search keeps up to four separate peaks. A bin's magnitude is
-``m = max(|qI|, |qQ|) + (min(|qI|, |qQ|) >> 1)``, which lies within 12% of its true magnitude, and its level is
-``m << e``. Bins are considered in the order the FFT produces them (output ``i`` carries bin ``bitrev7(i)``). A bin is
-ignored when its level is below ``PEAK_MIN``. Each peak stands for a cluster: a circular span of bins, from a first bin
-``lo`` over ``len + 1`` bins (``len`` from 0 to 127), that holds the bins above the threshold it has taken in, and the
-peak is the bin index and ``m`` of the largest of them. A bin lies within two bins of a cluster when it is at most two
-bins before ``lo`` or at most ``len + 2`` bins after it, circularly. With entries 0 to 3, the first rule that applies
-to a bin above the threshold is taken.
+For each stream and window the peak search keeps up to four separate peaks, each a bin index and a magnitude
+``m = max(|qI|, |qQ|) + (min(|qI|, |qQ|) >> 1)``, which lies within 12% of the bin's magnitude. Bins are considered in
+the order the FFT produces them (output ``i`` carries bin ``bitrev7(i)``). A bin is ignored when its level ``m << e`` is
+below ``PEAK_MIN``. Otherwise, with entries 0 to 3, the first rule that applies is taken.
 
-1. If the bin lies within two bins of the cluster of one or more valid entries, it joins the lowest-numbered of them,
-   and the others are emptied. Counted from the new bin, each of these clusters starts at ``s`` (``s = -u`` for a bin
-   ``u`` bins after ``lo``, or ``s = 1`` or ``2`` for a bin that many bins before it) and ends at ``s + len``; the
-   joined cluster runs from the least of 0 and the starts to the greatest of 0 and the ends, and holds at most 128
-   bins. Its peak is the largest peak of these entries (the lowest-numbered entry's on a tie), replaced by the new bin
-   when the new ``m`` is larger.
-2. If an entry is empty, the lowest-numbered empty entry takes the new bin as a cluster of one bin.
-3. If the new ``m`` is larger than the smallest ``m`` held, the lowest-numbered entry with that smallest ``m`` is
-   replaced by a cluster of the new bin alone.
+1. If a valid entry lies within one bin of the new bin (circular distance at most 1), the lowest-numbered such entry is
+   replaced by the new bin when the new ``m`` is larger, and kept otherwise.
+2. If an entry is empty, the lowest-numbered empty entry takes the new bin.
+3. If the new ``m`` is larger than the smallest ``m`` held, the lowest-numbered entry with that smallest ``m`` is replaced.
 
-So the bins of one tone that pass the threshold, which lie side by side around its peak, form one peak at any
-amplitude: the neighbours of a tone half-way between bins, 9.5 dB below its two largest bins, take no place of their
-own, and neither do its further side lobes. Two tones of one stream are kept apart when at least two bins below the
-threshold lie between their clusters, and four packets in one stream are then all kept.
+When the window's last bin has been considered, a kept peak is taken for a side lobe of another kept peak and dropped
+when the other lies one bin away and is larger (or equal and in a lower-numbered entry), or lies ``d`` bins away, with
+``d`` from 2, is larger and is at least ``f`` times as large, where ``f`` is 2 for ``d`` of 2, 3 for 3, 4 for 4 to 7,
+8 for 8 to 15 and 16 from 16 bins. Every peak is judged against the four kept ones, and the remaining peaks go to the
+trackers.
+
+A tone's side lobes fall off faster than these factors grow: a tone half-way between bins ``r`` and ``r + 1`` gives
+bins ``r - 1`` and ``r + 2`` 9.5 dB below its two largest, and a symbol cut short by a time offset gives side lobes
+about 24 dB down. So the bins beside a tone never reach the trackers at any amplitude, and two neighbouring bins of one
+packet take one place. Two packets in one stream are both kept when the weaker lies within these factors of the
+stronger, and so are four.
 
 Preamble trackers
 -----------------
 
-Each stream has four trackers, each with a valid bit, a bin, a count and a level. A peak is like a tracker when the
-peak's level is at least a quarter of the tracker's level and at most four times it. The fragment of a neighbouring
-symbol that a window holds (section Arrival model) lies 24 dB or more below the symbol, so it is never like the
-symbol, while the windows of one symbol or of one preamble are. When the four peaks of window ``w`` are known, the
-trackers are updated in order 0 to 3. A valid tracker takes the lowest-numbered unused peak that lies within one bin of
-its own bin and is like it, increments its count (saturating at 31), keeps its bin and takes the peak's level; with no
-such peak it becomes invalid. Then every unused peak, in order 0 to 3, starts the lowest-numbered invalid tracker with
-count 1, its bin and its level, and is dropped when none is free. So a fragment neither counts as a preamble window nor
-continues a symbol's tracker as a repeat, and a symbol that follows its own weaker fragment starts a tracker of its own.
+Each stream has four trackers, each with a valid bit, a bin, a count and an order. A peak's order is its exponent
+``e`` plus the position of the highest set bit of its ``m`` (0 for an ``m`` of 0 or 1), which is the highest set bit of
+its level. A peak is like a tracker when their orders differ by at most 2, so a peak is always like a tracker whose
+last level was less than 4 times larger or smaller, and never like one 8 times larger or smaller. The fragment of a
+neighbouring symbol that a window holds (section Arrival model) lies about 24 dB below the symbol, so it is never like
+the symbol, while the windows of one symbol or of one preamble are. When the peaks of window ``w`` are known, the
+trackers are updated in order 0 to 3. A valid tracker takes the lowest-numbered unused peak that lies within one bin
+of its own bin and is like it, increments its count (saturating at 31), keeps its bin and takes the peak's order; with
+no such peak it becomes invalid. Then every unused peak, in order 0 to 3, starts the lowest-numbered invalid tracker
+with count 1, its bin and its order, and is dropped when none is free. So a fragment neither counts as a preamble
+window nor continues a symbol's tracker as a repeat, and a symbol that follows its own weaker fragment starts a
+tracker of its own.
 A tracker whose count becomes equal to ``PRE_LEN`` raises its preamble flag, which marks a pending detection record
 (stream, tracker bin). The flag rises only once in a run of repeats while ``PRE_LEN`` stays the same. A write that
 sets ``PRE_LEN`` above a running tracker's count lets its flag rise when the count reaches the new value, even if it

@@ -406,7 +406,7 @@ def packets_complete(result):
 
 def crowd_replaced(result):
     """Packets complete, and in windows 2 to 5 both crowded streams hold four peaks, one of them the last tone in
-    FFT order at bin 8, so five separate clusters met and the smallest peak was replaced."""
+    FFT order at bin 8, so five separate tones met and the smallest peak was replaced."""
     crowded = [element.stream_of(1, 3, 1), element.stream_of(1, 0, 1)]
     for window in result.peaks[2:6]:
         for g in crowded:

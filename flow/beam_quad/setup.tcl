@@ -6,7 +6,9 @@ set macros [list $sram_master]
 set sdc_file constraints/beam_quad.sdc
 
 # Floorplan
-set utilization 0.52
+# The specification starts at 52%. The side-lobe drop and the trackers' orders took the cells from 409,372 to
+# 430,875 um2, and at 52% the die would pass its goal, so we start at 53.5%, which keeps the outline of release 1.0.
+set utilization 0.535
 # Core height over width: the partition stands taller than wide, so that four in a row and the head make a
 # die of about 4.5:1 (specification, floorplan); the strips keep their logic columns of min_column
 set core_aspect 1.25

@@ -1,7 +1,6 @@
 """Partition datapath: dechirp, SDF FFT, block exponent, peak search, trackers."""
 
 import math
-from dataclasses import dataclass
 
 import numpy as np
 
@@ -126,66 +125,67 @@ def quantize(bins, exps):
     return np.clip(rounded, -127, 127)
 
 
-@dataclass
-class Cluster:
-    """A peak and the span of length + 1 bins from lo that holds the bins it took in."""
-
-    lo: int
-    length: int
-    bin: int
-    m: int
-
-    def start_from(self, b):
-        """First bin of the cluster counted from bin b, or None when b is not within two bins of it."""
-        after = (b - self.lo) % N
-        if after <= self.length + 2:
-            return -after
-        before = (self.lo - b) % N
-        if before <= 2:
-            return before
-        return None
-
-
 def peak_search(q, e, peak_min):
-    """Four separate peaks of one stream and window, as (bin, m) or None."""
+    """Four separate peaks of one stream and window, as (bin, m) or None, side lobes dropped."""
     entries = [None] * 4
     for i in range(N):
         b = BIT_ORDER[i]
         m = metric(int(q[b, 0]), int(q[b, 1]))
         if (m << e) < peak_min:
             continue
-
-        # Join every cluster within two bins
-        near = [j for j, ent in enumerate(entries) if ent is not None and ent.start_from(b) is not None]
+        near = [j for j, ent in enumerate(entries) if ent is not None and circular(ent[0], b) <= 1]
         if near:
-            starts = [entries[j].start_from(b) for j in near]
-            first = min([0] + starts)
-            last = max([0] + [s + entries[j].length for s, j in zip(starts, near)])
-            strongest = entries[max(near, key=lambda j: entries[j].m)]
-            peak = (b, m) if m > strongest.m else (strongest.bin, strongest.m)
-            for j in near:
-                entries[j] = None
-            entries[near[0]] = Cluster((b + first) % N, min(last - first, N - 1), *peak)
+            j = near[0]
+            if m > entries[j][1]:
+                entries[j] = (b, m)
             continue
-
-        # New cluster of one bin
         empty = [j for j, ent in enumerate(entries) if ent is None]
         if empty:
-            entries[empty[0]] = Cluster(b, 0, b, m)
+            entries[empty[0]] = (b, m)
             continue
-        smallest = min(ent.m for ent in entries)
+        smallest = min(ent[1] for ent in entries)
         if m > smallest:
-            j = [j for j, ent in enumerate(entries) if ent.m == smallest][0]
-            entries[j] = Cluster(b, 0, b, m)
-    return [(ent.bin, ent.m) if ent else None for ent in entries]
+            j = [j for j, ent in enumerate(entries) if ent[1] == smallest][0]
+            entries[j] = (b, m)
+    return [None if side_lobe(entries, j) else ent for j, ent in enumerate(entries)]
+
+
+def lobe_factor(distance):
+    """How many times larger a peak this far away must be to take another for its side lobe."""
+    if distance >= 16:
+        return 16
+    if distance >= 8:
+        return 8
+    if distance >= 4:
+        return 4
+    if distance == 3:
+        return 3
+    return 2
+
+
+def side_lobe(entries, j):
+    """Entry j lies beside a larger kept peak: within one bin, or lobe_factor times smaller."""
+    if entries[j] is None:
+        return False
+    b, m = entries[j]
+    for k, other in enumerate(entries):
+        if k == j or other is None:
+            continue
+        distance = circular(b, other[0])
+        if distance == 1 and (other[1] > m or (other[1] == m and k < j)):
+            return True
+        if distance >= 2 and other[1] > m and other[1] >= lobe_factor(distance) * m:
+            return True
+    return False
 
 
 def circular(a, b):
     return min((a - b) % N, (b - a) % N)
 
 
-def alike(level, tracker_level):
-    return 4 * level >= tracker_level and level <= 4 * tracker_level
+def order(m, e):
+    """Position of the highest set bit of the level m << e, counting an m of 0 as 1."""
+    return e + max(m.bit_length() - 1, 0)
 
 
 class Trackers:
@@ -195,23 +195,23 @@ class Trackers:
         self.valid = [False] * 4
         self.bin = [0] * 4
         self.count = [0] * 4
-        self.level = [0] * 4
+        self.order = [0] * 4
 
     def update(self, peaks, e, pre_len):
         """Returns the trackers whose preamble flag rises in this window."""
         target = max(pre_len, 1)
         used = [p is None for p in peaks]
-        levels = [p[1] << e if p else 0 for p in peaks]
+        orders = [order(p[1], e) if p else 0 for p in peaks]
         flags = []
         for t in range(4):
             if not self.valid[t]:
                 continue
             match = [j for j in range(4) if not used[j] and circular(peaks[j][0], self.bin[t]) <= 1
-                     and alike(levels[j], self.level[t])]
+                     and abs(orders[j] - self.order[t]) <= 2]
             if match:
                 j = match[0]
                 used[j] = True
-                self.level[t] = levels[j]
+                self.order[t] = orders[j]
                 before = self.count[t]
                 self.count[t] = min(before + 1, 31)
                 if self.count[t] == target and before != target:
@@ -228,7 +228,7 @@ class Trackers:
             self.valid[t] = True
             self.bin[t] = peaks[j][0]
             self.count[t] = 1
-            self.level[t] = levels[j]
+            self.order[t] = orders[j]
             if target == 1:
                 flags.append(t)
         return flags

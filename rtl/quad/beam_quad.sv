@@ -167,6 +167,8 @@ module beam_quad
   logic [7:0]      final_select;
   logic [3:0]      final_peak_valid;
   logic [3:0][6:0] final_peak_bin;
+  logic [3:0][7:0] final_peak_mag;
+  logic [3:0]      final_exp;
 
   quad_peaks u_peaks (
     .clk              (clk_core),
@@ -183,7 +185,9 @@ module beam_quad
     .final_valid      (final_valid),
     .final_select     (final_select),
     .final_peak_valid (final_peak_valid),
-    .final_peak_bin   (final_peak_bin)
+    .final_peak_bin   (final_peak_bin),
+    .final_peak_mag   (final_peak_mag),
+    .final_exp        (final_exp)
   );
 
   quad_trackers u_trackers (
@@ -195,6 +199,8 @@ module beam_quad
     .final_select     (final_select),
     .final_peak_valid (final_peak_valid),
     .final_peak_bin   (final_peak_bin),
+    .final_peak_mag   (final_peak_mag),
+    .final_exp        (final_exp),
     .rec_grant        (own_dn[DN_REC_GRANT]),
     .rec_valid        (rec_valid),
     .rec_stream       (rec_stream),

@@ -2,7 +2,8 @@
 // Every stream keeps up to four separate peaks per window. A bin above the threshold competes first with a kept peak
 // within one bin of it, then takes an empty entry, and otherwise displaces the smallest peak. The entries of one stream
 // are updated by a single-cycle read-modify-write, which lets bins of one stream arrive in consecutive cycles. With the
-// last bin of a window the final peaks go to the trackers and the entries of that stream are emptied.
+// last bin of a window the final peaks go to the trackers, with their magnitudes and the window's exponent, and the
+// entries of that stream are emptied.
 module quad_peaks
   import wheatear_pkg::*;
 (
@@ -20,7 +21,9 @@ module quad_peaks
   output logic            final_valid,
   output logic [7:0]      final_select,
   output logic [3:0]      final_peak_valid,
-  output logic [3:0][6:0] final_peak_bin
+  output logic [3:0][6:0] final_peak_bin,
+  output logic [3:0][7:0] final_peak_mag,
+  output logic [3:0]      final_exp
 );
 
   function automatic logic [3:0] lowest_of_four(input logic [3:0] bits);
@@ -83,6 +86,7 @@ module quad_peaks
   logic [6:0] candidate_bin_up;
   logic [6:0] candidate_bin_down;
   logic [7:0] candidate_mag;
+  logic [3:0] candidate_exp;
   logic       candidate_pass;
   logic       candidate_last;
 
@@ -94,6 +98,7 @@ module quad_peaks
       candidate_bin_up <= 7'd0;
       candidate_bin_down <= 7'd0;
       candidate_mag <= 8'd0;
+      candidate_exp <= 4'd0;
       candidate_pass <= 1'b0;
       candidate_last <= 1'b0;
     end else begin
@@ -103,6 +108,7 @@ module quad_peaks
       candidate_bin_up <= measured_bin + 7'd1;
       candidate_bin_down <= measured_bin - 7'd1;
       candidate_mag <= measured_mag;
+      candidate_exp <= measured_exp;
       candidate_pass <= level >= {7'd0, peak_min};
       candidate_last <= measured_last;
     end
@@ -223,11 +229,15 @@ module quad_peaks
       final_select <= 8'd0;
       final_peak_valid <= 4'b0;
       final_peak_bin <= '0;
+      final_peak_mag <= '0;
+      final_exp <= 4'd0;
     end else begin
       final_valid <= candidate_valid && candidate_last;
       final_select <= candidate_select;
       final_peak_valid <= next_valid;
       final_peak_bin <= next_bin;
+      final_peak_mag <= next_mag;
+      final_exp <= candidate_exp;
     end
   end
 

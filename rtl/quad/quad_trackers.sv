@@ -1,8 +1,9 @@
 // Preamble trackers and record sender
 // Every stream has four trackers that follow its peaks from window to window. When the final peaks of a stream arrive,
-// its trackers are matched, continued and restarted in three pipeline stages, and a tracker whose count reaches PRE_LEN
-// marks a pending record. A grant is answered two cycles after it leaves the input register with the lowest pending
-// record by stream and tracker, or with no record when none is pending.
+// we drop those that lie beside a larger one as its side lobes, and the trackers are matched, continued and restarted
+// in three pipeline stages. A tracker continues only on a peak of like order (level within about a factor of four),
+// and one whose count reaches PRE_LEN marks a pending record. A grant is answered two cycles after it leaves the input
+// register with the lowest pending record by stream and tracker, or with no record when none is pending.
 module quad_trackers
   import wheatear_pkg::*;
 (
@@ -14,6 +15,8 @@ module quad_trackers
   input  logic [7:0]      final_select,
   input  logic [3:0]      final_peak_valid,
   input  logic [3:0][6:0] final_peak_bin,
+  input  logic [3:0][7:0] final_peak_mag,
+  input  logic [3:0]      final_exp,
   input  logic            rec_grant,
   output logic            rec_valid,
   output logic [2:0]      rec_stream,
@@ -48,13 +51,14 @@ module quad_trackers
   logic [STREAMS-1:0][3:0]      tracker_valid;
   logic [STREAMS-1:0][3:0][6:0] tracker_bin;
   logic [STREAMS-1:0][3:0][4:0] tracker_count;
-  logic [STREAMS-1:0][3:0][6:0] record_bin;
+  logic [STREAMS-1:0][3:0][4:0] tracker_order;
   logic [STREAMS-1:0][3:0]      pending;
 
   // Match stage
   logic [3:0]      current_valid;
   logic [3:0][6:0] current_bin;
   logic [3:0][4:0] current_count;
+  logic [3:0][4:0] current_order;
   logic [3:0][6:0] peak_up;
   logic [3:0][6:0] peak_down;
   logic [15:0]     near;
@@ -63,23 +67,86 @@ module quad_trackers
     current_valid = 4'b0;
     current_bin = '0;
     current_count = '0;
+    current_order = '0;
     for (int s = 0; s < STREAMS; s++) begin
       if (final_select[s]) begin
         current_valid = current_valid | tracker_valid[s];
         current_bin = current_bin | tracker_bin[s];
         current_count = current_count | tracker_count[s];
+        current_order = current_order | tracker_order[s];
       end
     end
   end
 
+  // Side lobes
+  // Of two peaks, the smaller goes when they are neighbours, or d bins apart and the larger is at least 2, 3, 4, 8 or
+  // 16 times larger for d from 2, 3, 4, 8 or 16. Equal neighbours keep the lower-numbered entry.
+  logic [3:0] side_lobe;
+
   always_comb begin
+    logic [6:0]  difference;
+    logic [6:0]  distance;
+    logic        first_larger;
+    logic        second_larger;
+    logic [7:0]  smaller;
+    logic [7:0]  larger;
+    logic [9:0]  triple;
+    logic [11:0] scaled;
+    logic        lobe;
+    side_lobe = 4'b0;
+    for (int p = 0; p < 3; p++) begin
+      for (int q = p + 1; q < 4; q++) begin
+        difference = final_peak_bin[p] - final_peak_bin[q];
+        distance = difference[6] ? 7'd0 - difference : difference;
+        first_larger = final_peak_mag[p] > final_peak_mag[q];
+        second_larger = final_peak_mag[q] > final_peak_mag[p];
+        smaller = first_larger ? final_peak_mag[q] : final_peak_mag[p];
+        larger = first_larger ? final_peak_mag[p] : final_peak_mag[q];
+        triple = {1'b0, smaller, 1'b0} + {2'b0, smaller};
+        if (distance >= 7'd16) begin
+          scaled = {smaller, 4'b0};
+        end else if (distance >= 7'd8) begin
+          scaled = {1'b0, smaller, 3'b0};
+        end else if (distance >= 7'd4) begin
+          scaled = {2'b0, smaller, 2'b0};
+        end else if (distance == 7'd3) begin
+          scaled = {2'b0, triple};
+        end else begin
+          scaled = {3'b0, smaller, 1'b0};
+        end
+        lobe = final_peak_valid[p] && final_peak_valid[q] && (distance == 7'd1 || {4'b0, larger} >= scaled);
+        if (lobe && second_larger) begin
+          side_lobe[p] = 1'b1;
+        end
+        if (lobe && (first_larger || (distance == 7'd1 && !second_larger))) begin
+          side_lobe[q] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Orders and neighbours
+  // A peak's order is the highest set bit of its level m << e, and a tracker takes only a peak of like order, within 2.
+  logic [3:0]      peak_kept;
+  logic [3:0][4:0] peak_order;
+  logic [15:0]     like;
+
+  always_comb begin
+    peak_kept = final_peak_valid & ~side_lobe;
     for (int p = 0; p < 4; p++) begin
+      peak_order[p] = {1'b0, final_exp};
+      for (int k = 1; k < 8; k++) begin
+        if (final_peak_mag[p][k]) begin
+          peak_order[p] = {1'b0, final_exp} + 5'(k);
+        end
+      end
       peak_up[p] = final_peak_bin[p] + 7'd1;
       peak_down[p] = final_peak_bin[p] - 7'd1;
     end
     for (int t = 0; t < 4; t++) begin
       for (int p = 0; p < 4; p++) begin
-        near[4*t+p] = current_valid[t] && final_peak_valid[p]
+        like[4*t+p] = 6'({1'b0, current_order[t]} - {1'b0, peak_order[p]} + 6'd2) <= 6'd4;
+        near[4*t+p] = current_valid[t] && peak_kept[p] && like[4*t+p]
                    && (current_bin[t] == final_peak_bin[p] || current_bin[t] == peak_up[p]
                        || current_bin[t] == peak_down[p]);
       end
@@ -90,6 +157,7 @@ module quad_trackers
   logic [7:0]      match_select;
   logic [3:0]      match_peak_valid;
   logic [3:0][6:0] match_peak_bin;
+  logic [3:0][4:0] match_peak_order;
   logic [3:0][6:0] match_bin;
   logic [3:0][4:0] match_count;
   logic [3:0][3:0] match_near;
@@ -100,14 +168,16 @@ module quad_trackers
       match_select <= 8'd0;
       match_peak_valid <= 4'b0;
       match_peak_bin <= '0;
+      match_peak_order <= '0;
       match_bin <= '0;
       match_count <= '0;
       match_near <= '0;
     end else begin
       match_valid <= final_valid;
       match_select <= final_select;
-      match_peak_valid <= final_peak_valid;
+      match_peak_valid <= peak_kept;
       match_peak_bin <= final_peak_bin;
+      match_peak_order <= peak_order;
       match_bin <= current_bin;
       match_count <= current_count;
       match_near <= near;
@@ -119,15 +189,22 @@ module quad_trackers
   logic [3:0]      kept;
   logic [3:0]      used;
   logic [3:0][4:0] count_up;
+  logic [3:0][4:0] kept_order;
   logic [3:0]      repeat_flag;
 
   always_comb begin
     logic [3:0] pick;
     used = 4'b0;
+    kept_order = '0;
     for (int t = 0; t < 4; t++) begin
       pick = lowest_of_four(match_near[t] & ~used);
       kept[t] = |pick;
       used = used | pick;
+      for (int p = 0; p < 4; p++) begin
+        if (pick[p]) begin
+          kept_order[t] = match_peak_order[p];
+        end
+      end
       count_up[t] = match_count[t] == 5'd31 ? 5'd31 : match_count[t] + 5'd1;
       repeat_flag[t] = match_count[t] != 5'd31 && count_up[t] == pre_len;
     end
@@ -137,8 +214,10 @@ module quad_trackers
   logic [7:0]      continue_select;
   logic [3:0]      continue_peak_free;
   logic [3:0][6:0] continue_peak_bin;
+  logic [3:0][4:0] continue_peak_order;
   logic [3:0][6:0] continue_bin;
   logic [3:0][4:0] continue_count;
+  logic [3:0][4:0] continue_order;
   logic [3:0]      continue_kept;
   logic [3:0]      continue_flag;
   logic            continue_single;
@@ -149,8 +228,10 @@ module quad_trackers
       continue_select <= 8'd0;
       continue_peak_free <= 4'b0;
       continue_peak_bin <= '0;
+      continue_peak_order <= '0;
       continue_bin <= '0;
       continue_count <= '0;
+      continue_order <= '0;
       continue_kept <= 4'b0;
       continue_flag <= 4'b0;
       continue_single <= 1'b0;
@@ -161,8 +242,10 @@ module quad_trackers
       continue_select <= match_select;
       continue_peak_free <= match_peak_valid & ~used;
       continue_peak_bin <= match_peak_bin;
+      continue_peak_order <= match_peak_order;
       continue_bin <= match_bin;
       continue_count <= count_up;
+      continue_order <= kept_order;
       continue_kept <= kept;
       continue_flag <= kept & repeat_flag;
       continue_single <= pre_len <= 5'd1;
@@ -174,6 +257,7 @@ module quad_trackers
   logic [3:0]      next_valid;
   logic [3:0][6:0] next_bin;
   logic [3:0][4:0] next_count;
+  logic [3:0][4:0] next_order;
   logic [3:0]      flag;
 
   always_comb begin
@@ -182,11 +266,13 @@ module quad_trackers
     free = ~continue_kept;
     started = 4'b0;
     next_bin = continue_bin;
+    next_order = continue_order;
     for (int p = 0; p < 4; p++) begin
       take = continue_peak_free[p] ? lowest_of_four(free) : 4'b0;
       for (int t = 0; t < 4; t++) begin
         if (take[t]) begin
           next_bin[t] = continue_peak_bin[p];
+          next_order[t] = continue_peak_order[p];
         end
       end
       started = started | take;
@@ -199,13 +285,13 @@ module quad_trackers
     end
   end
 
-  // Tracker and record storage, one clock gate per stream
+  // Tracker storage, one clock gate per stream
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     logic            gated_clk;
     logic [3:0]      stored_valid;
     logic [3:0][6:0] stored_bin;
     logic [3:0][4:0] stored_count;
-    logic [3:0][6:0] stored_record;
+    logic [3:0][4:0] stored_order;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -220,26 +306,25 @@ module quad_trackers
         stored_valid <= 4'b0;
         stored_bin <= '0;
         stored_count <= '0;
-        stored_record <= '0;
+        stored_order <= '0;
       end else begin
         stored_valid <= next_valid;
         stored_bin <= next_bin;
         stored_count <= next_count;
-        for (int t = 0; t < 4; t++) begin
-          if (flag[t]) begin
-            stored_record[t] <= next_bin[t];
-          end
-        end
+        stored_order <= next_order;
       end
     end
 
     assign tracker_valid[s] = stored_valid;
     assign tracker_bin[s] = stored_bin;
     assign tracker_count[s] = stored_count;
-    assign record_bin[s] = stored_record;
+    assign tracker_order[s] = stored_order;
   end
 
   // Record choice
+  // A record takes its tracker's bin when it leaves. Every record leaves within 4096 cycles of its update (one grant
+  // per 128 cycles, 32 records at most), before the stream's next update a window later, so that is still the bin at
+  // the time its flag rose.
   logic [7:0]      stream_pending;
   logic [7:0]      stream_pick;
   logic [3:0]      pick_pending;
@@ -259,7 +344,7 @@ module quad_trackers
     for (int s = 0; s < STREAMS; s++) begin
       if (stream_pick[s]) begin
         pick_pending = pick_pending | pending[s];
-        pick_records = pick_records | record_bin[s];
+        pick_records = pick_records | tracker_bin[s];
         pick_stream = pick_stream | 3'(s);
       end
     end
@@ -291,6 +376,7 @@ module quad_trackers
     if (!rst_n) begin
       pending <= '0;
     end else begin
+      assert (!(continue_valid && |(continue_select & stream_pending)));
       pending <= pending_set | (pending & ~pending_clear);
     end
   end

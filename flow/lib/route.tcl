@@ -69,9 +69,12 @@ proc global_route_level {level_dir libs} {
   # repair hold to a smaller margin than after the tree
   if {![info exists grt_hold_margin]} { set grt_hold_margin $hold_margin }
   repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 30
-  # The resizer leaves some own-input registers short of hold, since their setup window is narrow
+  # The resizer leaves some own-input registers short of hold, since their setup window is narrow. The buffers are
+  # placed through the detailed placer, which must have been run in this session: without it, insert_buffer stopped
+  # OpenROAD with a floating-point exception in Opendp::pointOffMacro (run q42)
   global port_hold_margin port_register_ports
   if {[info exists port_hold_margin]} {
+    detailed_placement
     repair_input_hold [get_ports $port_register_ports] $port_hold_margin 0.15 sg13g2_buf_2 3
   }
   detailed_placement

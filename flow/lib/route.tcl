@@ -27,6 +27,11 @@ proc global_route_level {level_dir libs} {
   }
   set_route_adjustments
 
+  # Buffers inserted in this stage are placed through the detailed placer, which must have run in the session first:
+  # without it, the port registers' clock delays stopped OpenROAD with a floating-point exception in
+  # Opendp::pointOffMacro (run q42). The placement from the clock-tree stage is legal, so this moves nothing.
+  detailed_placement
+
   # The clock nets' non-default rules can stop the incremental routes of repair with GRT-0183
   global clock_ndr
   if {[info exists clock_ndr] && !$clock_ndr} {
@@ -69,12 +74,9 @@ proc global_route_level {level_dir libs} {
   # repair hold to a smaller margin than after the tree
   if {![info exists grt_hold_margin]} { set grt_hold_margin $hold_margin }
   repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 30
-  # The resizer leaves some own-input registers short of hold, since their setup window is narrow. The buffers are
-  # placed through the detailed placer, which must have been run in this session: without it, insert_buffer stopped
-  # OpenROAD with a floating-point exception in Opendp::pointOffMacro (run q42)
+  # The resizer leaves some own-input registers short of hold, since their setup window is narrow
   global port_hold_margin port_register_ports
   if {[info exists port_hold_margin]} {
-    detailed_placement
     repair_input_hold [get_ports $port_register_ports] $port_hold_margin 0.15 sg13g2_buf_2 3
   }
   detailed_placement

@@ -85,6 +85,12 @@ x43    beam_quad     global route      -0.071    -0.30      +0.007  0         n/
 x43    beam_quad     final (flow)      -0.133    -0.24      -0.058  0         n/r     1.53 mm2     ``q-clock-skew.rst``
 t20    wheatear_mbg  final (flow)      +0.083    0          +0.020  0         n/r     9.00 mm2     ``q-clock-skew.rst``, ``t20-q39-flat.txt``
 q41    beam_quad     sign-off          -0.030    -0.06      -0.007  0         0       1.53 mm2     ``q-clock-skew.rst``, ``q41-signoff.txt``
+q42    beam_quad     clock tree        +0.011    0          -0.054  n/r       n/r     1.52 mm2     ``q-detection.rst``
+q42    beam_quad     global route      -0.315    -45.2      +0.011  0         n/r     1.52 mm2     ``q-detection.rst``
+q42    beam_quad     detailed route    -0.902    -61.8      -0.019  0         0       1.52 mm2     ``q-detection.rst``
+q42    beam_quad     ECO, pass 3       -0.416    -16.4      -0.044  >0        n/r     1.52 mm2     ``q-detection.rst``
+t21    wheatear_mbg  global route      -0.144    -0.35      +0.034  0         n/r     8.99 mm2     ``q-detection.rst``
+t21    wheatear_mbg  detailed route    n/r       n/r        n/r     0         0       8.99 mm2     ``q-detection.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -212,4 +218,12 @@ timing views that ``q39``'s global-route database gave (``VIEW_STAGE=grt``), so 
 partition routed, then given its ECO and final stage on ``q39``'s final views. Its row is the flow's final report;
 flat timing of ``t20`` with ``q39`` reads 116 passed, 0 failed, with 0.490 ns of skew at slow (``t20-q39-flat.txt``).
 ``q41``'s second row is its sign-off, not recorded (``signoff run -j 7``): FAIL, 29 passed, ``slack`` alone failing.
+
+``q42`` is the partition of commit ``c81da2b`` (the side-lobe drop and the trackers' orders), ``make quad-gds
+quad-views`` at 8 threads in the main checkout from an empty build folder. Its global-route stage stopped twice with a
+floating-point exception in ``Opendp::pointOffMacro``, inside ``insert_buffer``, until the stage ran the detailed placer
+first (``49a0bed``, then ``0491dbe``); the rows are of the third start. Its ECO stopped in the antenna round of its third
+pass with ``DRT-0352``; the ECO row is that pass's starting figures, with the congested gcell of its global route.
+``t21`` is this commit's top flow in a scratch worktree at 7 threads, from synthesis to detailed route, on timing views
+and an abstract that ``q42``'s global-route database gave (``VIEW_STAGE=grt``); it has no ECO.
 

@@ -18,6 +18,12 @@ green, trackers red, bin buffer purple, edge registers olive).
 
 ## Targets and results
 
+**The RTL at this commit is not signed off at either level.** Since release 1.0 the partition's peak search drops the
+side lobes of a tone, its trackers no longer count the fragment of a neighbouring symbol, and the register port keeps a
+held request whole through `rst_cfg_n` (section Status). The partition of this RTL has been laid out to detailed
+routing (run `q42`), but its ECO stopped in its third pass, so neither level has been signed off again. The figures
+below are release 1.0's, of the RTL before that change, unless the row names another run.
+
 **Release 1.0 gives `SIGNOFF PASS` at both levels.** One `make signoff` of commit `ebd3bc6`, in a fresh clone with an
 empty build folder, built both levels from RTL and signed them off: the partition `beam_quad` with 30 checks passed,
 the top `wheatear_mbg` with 31, `levels` among them ([runs/r1.0-beam_quad-signoff.txt](runs/r1.0-beam_quad-signoff.txt),
@@ -39,7 +45,8 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | target | limit | measured | run |
 |---|---|---|---|
 | aspect of the assembly | about 4.5:1 | 4.53:1 (6385.92 x 1409.94 um) | release 1.0, sign-off `goals` and floorplan check |
-| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um) | release 1.0, sign-off `goals` |
+| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um); this RTL 1,523,851 um2 (1104.48 x 1379.70 um) | release 1.0, sign-off `goals`; `q42` floorplan |
+| partition starting utilization | 52% | 51.99%; this RTL 53.49%, so that the die stays within its goal: **missed** | release 1.0 and `q42`, level statistics and placement report |
 | partition routing layers | Metal2 to Metal5 | met | release 1.0, sign-off `routing` |
 | clock, partition | 7.41 ns at slow | setup +0.022 ns (own-slot input), outputs +0.027 ns, hold +0.007 ns at fast | release 1.0 (as `q29`), sign-off `slack` |
 | clock, top | 7.41 ns at slow | setup +0.061 ns (combining lane 1), hold +0.019 ns at fast, every port met | release 1.0, sign-off `slack` |
@@ -53,7 +60,7 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast (best since: 0.486 ns at slow, `t20` with `q41`, flat timing 116 passed, 0 failed; not signed off) | release 1.0, flat timing |
 | crossings between the levels | met in all four positions | every crossing met, hold too; pass-through budget met in 24 of 24 (estimate) | release 1.0, flat timing |
 | static IR drop | 1.5% (18 mV) a level | partition 0.158%, top 0.141% | release 1.0, sign-off `ir` |
-| partition cells | 34,000 x 1.5 | 22,135 logic cells | release 1.0 synthesis |
+| partition cells | 34,000 x 1.5 | 22,135 logic cells; this RTL 23,842 | release 1.0 synthesis; `q42` synthesis |
 | head cells | 110,000 | 54,967 logic cells at synthesis; 54,958 in sign-off `size`, buffers and ties aside | release 1.0, sign-off `size` |
 | DRC, LVS, antennas | no marker, no open or short | pass at both levels | release 1.0, sign-off |
 | power at the workload | (reported) | partition 42.35 mW; assembly 255.36 mW | release 1.0, sign-off `power` |
@@ -61,15 +68,39 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 
 ## Status
 
-Release 1.0 (commit `ebd3bc6`, section Release 1.0) is the signed-off build: both levels `SIGNOFF PASS` in one
-`make signoff` from an empty build folder. The flow at later commits carries the clock balance of the last landings in
-both levels' ECO, whose runs are not signed off (section Clock balance runs). This landing's runs were made on a new
-machine of the same kind, whose build folders began empty: it ran the partition from synthesis to routing in 34
-minutes, and reproduced the release's partition up to the ECO (22,135 cells, -1.113 ns on the routed database).
-`make` at this commit builds the partition ECO of `3374e1c`, run `q41`: its sign-off fails on `slack` alone (own-slot
-input setup -0.030 ns, output setup -0.002 ns, input hold -0.007 ns; 29 passed), so no top has been built on it, and no
-release since 1.0. The best flat timing so far is the top `t20` with the partition `q41`: 116 passed, 0 failed, skew
-0.486 ns at slow (0.490 ns with `q39`), on runs that are not signed off.
+Release 1.0 (commit `ebd3bc6`, section Release 1.0) is the last signed-off build, of the RTL before the changes
+below. This landing changes the RTL, so both levels must be laid out and signed off again, and that is not done.
+
+Changed in this landing (record [runs/q-detection.rst](runs/q-detection.rst)):
+
+- **Peak search and trackers** (`c81da2b`). A strong packet that started up to 8 samples early was detected a window
+  early, or opened extra contexts, because the 8-sample fragment of a symbol passed `PEAK_MIN` and counted as a
+  preamble window or a repeat; and a packet with a tone half-way between bins came out as two or three contexts,
+  because the bins beside the tone became peaks of their own. When a stream's window ends, a peak beside a larger one
+  is now dropped as its side lobe, and a tracker continues only on a peak whose level lies within about a factor of
+  four of its last one (Wheatear-MBG design, sections Peak search and Preamble trackers). The records read their bins
+  from their trackers, which saved 224 flops. The partition still grew from 409,372 to 430,875 um2 of cells, so its
+  floorplan starts at 53.5% against the specification's 52%, which keeps release 1.0's outline and die area goal.
+- **Register port** (`9abc432` to `6b98656`). `rst_cfg_n` as the core captured a write could let it write a mix of the
+  request and the reset values into another register. The held request now has no reset and changes only when a new
+  request starts, after the core has let go of the old one; an assertion holds it steady while the core can capture
+  it, and the `registers` run aborts writes with `rst_cfg_n` in every cycle of a transfer.
+- **Tests**: the cases `strong_early`, `offset_tails` and `wide_peaks` (one bench run with `edge_bins`), each of which
+  failed on the old RTL, and the register sweep. The bench passes 12 of 12 runs.
+- **Documents**: the specification gaps at the ports and registers are filled (interface and integration notes).
+- **Flow**: the clock-tree stage moves the own-slot port buffers back between their pins and registers (the move of
+  probe `x42`), and the global-route stage runs the detailed placer before it inserts any buffer, since
+  `insert_buffer` otherwise stopped OpenROAD with a floating-point exception in `Opendp::pointOffMacro` (`q42`).
+
+Layout of this RTL so far (rows in [runs/runs.rst](runs/runs.rst)): the partition `q42` (`make quad-gds quad-views`
+at 8 threads, from an empty build folder) read setup +0.026 ns at placement, -0.315 ns at global route and -0.902 ns on
+its routed database with no DRC marker. Its ECO brought setup to -0.416 ns and hold to -0.044 ns in two passes, and
+stopped in the antenna round of its third pass with `DRT-0352` (input route guides are congested): a net of the ECO
+passed a gcell with no vertical capacity, which neither the congestion relief nor 100 rounds of global routing
+cleared. The worst path after the second pass runs from the final peaks across a strip to the trackers' match
+registers through the side-lobe judgement. The top `t21`, a scratch build of this commit's top flow at 7 threads on
+`q42`'s global-route views, routed with no DRC marker (global route setup -0.144 ns, hold +0.034 ns) and has no ECO.
+So `make` at this commit stops in the partition's ECO, and no level of this RTL has a final database or a sign-off.
 
 Closed before this landing and unchanged:
 
@@ -82,7 +113,16 @@ Closed before this landing and unchanged:
   0.147 ns of flat timing ([runs/handoff-check-slews.txt](runs/handoff-check-slews.txt)). Release 1.0's views predate
   this, and no top has been signed off on the new views yet. Each corner's view is written in a session of its own.
 
-Open, each in `signoff/pending` with its figure:
+Open, and not in `signoff/pending` since no sign-off has run on this RTL:
+
+- **Layout and sign-off of this RTL**: `q42`'s ECO stopped with `DRT-0352` in its third pass (above), and the top
+  needs the partition's final views. Next: clear the ECO's congested gcell, or judge the side lobes a cycle earlier so
+  that the trackers' match path needs fewer repairs, then `make signoff`.
+- **Partition starting utilization**: 53.5% against the specification's 52%, for the cells of the side-lobe drop and
+  the trackers' orders; at 52% the die would be about 1,568,000 um2 (scaled from the floorplan of `q42`) against its goal of
+  1,530,000 um2.
+
+Open from release 1.0, each in `signoff/pending` with its figure:
 
 - **Clock skew across the levels**: 0.914 ns at slow in release 1.0, limit 0.6 ns. Flat timing of the top `t17` with
   the partition `q35` passes every check, skew 0.526 ns at slow, and so does `t19` (the top balanced on `q36`'s views)
@@ -163,9 +203,7 @@ route), since the clock-tree and global-route stages move the input buffers a me
 placement put them, and a hold swap of such a buffer reads 0.1 to 0.2 ns more setup after its reroute than the ECO
 judged (`q40`, `q41`). The probe `x42` moved the port buffers back between their pins and registers at the end of the
 clock-tree stage: its ECO's figures then held steady from pass to pass, and its sign-off met hold and the outputs and
-missed setup by 0.017 ns at one own-slot input (two endpoints), the nearest any run since release 1.0 has come. The next step: that move in the
-flow, with the last own-slot setup misses fixed on the shorter nets, a `make` run and its sign-off, then the top on
-that partition's views, sign-off of both levels, and a release built from one commit.
+missed setup by 0.017 ns at one own-slot input (two endpoints), the nearest any run since release 1.0 has come. That move is now part of the flow's clock-tree stage; the runs of the new RTL are in section Status.
 
 ## Release 1.0
 

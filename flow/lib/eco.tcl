@@ -1359,7 +1359,7 @@ proc reroute_changed_cells {level_dir before} {
   foreach {layer share} $::route_adjustments {
     set_global_routing_layer_adjustment $layer 0.0
   }
-  # Where the global route leaves congestion, the nets of the cells near each congested gcell lose their
+  # Where the global route leaves congestion, the nets of the cells within 10 um of each congested gcell lose their
   # wires too and are routed again with it: run q35's third pass stopped with one track over on Metal5 in one gcell
   # after 100 rounds on 112 nets (GRT-0116), where a sized register's net met routed nets that held every other track.
   # Once is all: a second global route in the session writes the first one's gcells to its report again, though its
@@ -1369,10 +1369,8 @@ proc reroute_changed_cells {level_dir before} {
   file delete -force $report
   global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report -verbose
   set boxes [congestion_boxes $report]
-  # The reach is 30 um: at 10 um, run q42's third pass left one gcell beside a strip's west end over after 100 rounds,
-  # with a vertical capacity of 0, and its antenna round's detailed route refused the guides (DRT-0352)
   if {[llength $boxes]} {
-    relieve_congestion $boxes 30.0
+    relieve_congestion $boxes 10.0
     global_route -congestion_iterations 100 -allow_congestion -verbose
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

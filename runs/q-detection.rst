@@ -90,13 +90,23 @@ The ECO stopped in the antenna round of its third pass::
 The pass's global route had left one gcell over, at (108.0, 374.4) to (115.2, 381.6) um with a vertical capacity of 0,
 on ``net2764``, a fanout net whose pins lie at x = 137 to 172 um and y = 313 to 454 um (on the second pass's database). The
 congestion relief took the wires off 229 nets around it, and 100 rounds left the gcell over. The first detailed route
-of the pass accepted the guides, the antenna round's did not. No fix has been tried.
+of the pass accepted the guides, the antenna round's did not.
+
+A second start of the ECO (``4b7fb5a``) took the relief's reach from 10 to 30 um. The databases of the clock-tree,
+global-route and routing stages were kept from the first start, since the change touches only the ECO's relief,
+which those stages do not call; passes 1 and 2 then repeated the first start's figures exactly. In pass 3 the relief
+took the wires off 1,043 nets, and the global route still left three gcells one track over, below the strip
+``u_binbuf.u_buf0`` (x = 50 to 108 um, y = 367 to 374 um). The detailed route read 300 violations at its 8th
+iteration and 298 at its 9th, 20 minutes later, and the run was stopped there. The reach went back to 10 um
+(``21258ed``), so ``make`` at this commit stops in the ECO's third pass with ``DRT-0352``, as the first start did.
 
 On the second pass's database with the third pass's extraction, the worst setup path runs from the final peaks'
 registers to ``u_trackers.match_peak_valid[3]_reg`` (-0.10 ns on the nominal extraction), through the side-lobe
 judgement and three detour buffers that cross a strip (1.5 ns of the path). A stage of its own for the judgement, ahead
-of the match, adds 61 flops, which takes the floorplan to 54%; it passes the bench and was started as a probe (``q43``),
-which had not reached its ECO when this record was written.
+of the match, adds 61 flops, which takes the floorplan to 54%; it passes the bench, and the probe ``q43`` (a scratch
+worktree at 7 threads) laid it out. At 54% the outline shrank to 1102.56 x 1375.92 um, and the global route read setup
+-1.178 ns and a TNS of -670 ns, all at the peak search's entries (``u_peaks.g_stream[7].stored_bin[10]_reg``), whose
+single-cycle update ``q42`` met to -0.315 ns there. The probe was stopped, and the stage is not in the RTL.
 
 The top ``t21`` is the top flow of ``0491dbe`` in a scratch worktree at 7 threads, on an abstract and timing views of
 ``q42``'s global-route database, so that it could start while the partition routed. It reached detailed routing with no

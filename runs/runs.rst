@@ -89,6 +89,7 @@ q42    beam_quad     clock tree        +0.011    0          -0.054  n/r       n/
 q42    beam_quad     global route      -0.315    -45.2      +0.011  0         n/r     1.52 mm2     ``q-detection.rst``
 q42    beam_quad     detailed route    -0.902    -61.8      -0.019  0         0       1.52 mm2     ``q-detection.rst``
 q42    beam_quad     ECO, pass 3       -0.416    -16.4      -0.044  >0        n/r     1.52 mm2     ``q-detection.rst``
+q43    beam_quad     global route      -1.178    -670       -0.050  0         n/r     1.52 mm2     ``q-detection.rst``
 t21    wheatear_mbg  global route      -0.144    -0.35      +0.034  0         n/r     8.99 mm2     ``q-detection.rst``
 t21    wheatear_mbg  detailed route    n/r       n/r        n/r     0         0       8.99 mm2     ``q-detection.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
@@ -223,7 +224,10 @@ flat timing of ``t20`` with ``q39`` reads 116 passed, 0 failed, with 0.490 ns of
 quad-views`` at 8 threads in the main checkout from an empty build folder. Its global-route stage stopped twice with a
 floating-point exception in ``Opendp::pointOffMacro``, inside ``insert_buffer``, until the stage ran the detailed placer
 first (``49a0bed``, then ``0491dbe``); the rows are of the third start. Its ECO stopped in the antenna round of its third
-pass with ``DRT-0352``; the ECO row is that pass's starting figures, with the congested gcell of its global route.
+pass with ``DRT-0352``; the ECO row is that pass's starting figures, with the congested gcell of its global route. A
+second start of the ECO with a wider congestion relief (``4b7fb5a``) repeated passes 1 and 2 and was stopped in its
+third pass's detailed route, at 298 violations in the 9th iteration. ``q43`` was a probe of the trackers with a stage
+of their own for the side lobes, at 54% (global route setup -1.178 ns at the peak search's entries), stopped there.
 ``t21`` is this commit's top flow in a scratch worktree at 7 threads, from synthesis to detailed route, on timing views
 and an abstract that ``q42``'s global-route database gave (``VIEW_STAGE=grt``); it has no ECO.
 

@@ -97,7 +97,9 @@ at 8 threads, from an empty build folder) read setup +0.026 ns at placement, -0.
 its routed database with no DRC marker. Its ECO brought setup to -0.416 ns and hold to -0.044 ns in two passes, and
 stopped in the antenna round of its third pass with `DRT-0352` (input route guides are congested): a net of the ECO
 passed a gcell with no vertical capacity, which neither the congestion relief nor 100 rounds of global routing
-cleared. The worst path after the second pass runs from the final peaks across a strip to the trackers' match
+cleared. A second start with the relief widened from 10 to 30 um left three gcells over beside the same strip end,
+and its detailed route was still at 298 violations after nine iterations when it was stopped; the relief is back at
+10 um. The worst path after the second pass runs from the final peaks across a strip to the trackers' match
 registers through the side-lobe judgement. The top `t21`, a scratch build of this commit's top flow at 7 threads on
 `q42`'s global-route views, routed with no DRC marker (global route setup -0.144 ns, hold +0.034 ns) and has no ECO.
 So `make` at this commit stops in the partition's ECO, and no level of this RTL has a final database or a sign-off.
@@ -116,8 +118,10 @@ Closed before this landing and unchanged:
 Open, and not in `signoff/pending` since no sign-off has run on this RTL:
 
 - **Layout and sign-off of this RTL**: `q42`'s ECO stopped with `DRT-0352` in its third pass (above), and the top
-  needs the partition's final views. Next: clear the ECO's congested gcell, or judge the side lobes a cycle earlier so
-  that the trackers' match path needs fewer repairs, then `make signoff`.
+  needs the partition's final views. The congestion lies west of the strip `u_binbuf.u_buf0`, and the trackers'
+  match path crosses a strip through detour buffers. Next: an ECO whose antenna round does not depend on the congested guides, or placement
+  that keeps the peak search and the trackers on one side of the strip, then `make signoff`. A stage of its own for
+  the side lobes (probe `q43`) needed 54% and read worse at global route, so it is not in the RTL.
 - **Partition starting utilization**: 53.5% against the specification's 52%, for the cells of the side-lobe drop and
   the trackers' orders; at 52% the die would be about 1,568,000 um2 (scaled from the floorplan of `q42`) against its goal of
   1,530,000 um2.

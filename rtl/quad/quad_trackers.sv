@@ -127,6 +127,8 @@ module quad_trackers
 
   // Orders and neighbours
   // A peak's order is the highest set bit of its level m << e, and a tracker takes only a peak of like order, within 2.
+  // The neighbour flags leave out the side-lobe judgement, which is registered on its own as match_peak_valid and
+  // applied in the continue stage, so that the two comparisons run side by side in the match stage.
   logic [3:0]      peak_kept;
   logic [3:0][4:0] peak_order;
   logic [15:0]     like;
@@ -146,7 +148,7 @@ module quad_trackers
     for (int t = 0; t < 4; t++) begin
       for (int p = 0; p < 4; p++) begin
         like[4*t+p] = 6'({1'b0, current_order[t]} - {1'b0, peak_order[p]} + 6'd2) <= 6'd4;
-        near[4*t+p] = current_valid[t] && peak_kept[p] && like[4*t+p]
+        near[4*t+p] = current_valid[t] && like[4*t+p]
                    && (current_bin[t] == final_peak_bin[p] || current_bin[t] == peak_up[p]
                        || current_bin[t] == peak_down[p]);
       end
@@ -197,7 +199,7 @@ module quad_trackers
     used = 4'b0;
     kept_order = '0;
     for (int t = 0; t < 4; t++) begin
-      pick = lowest_of_four(match_near[t] & ~used);
+      pick = lowest_of_four(match_near[t] & match_peak_valid & ~used);
       kept[t] = |pick;
       used = used | pick;
       for (int p = 0; p < 4; p++) begin

@@ -129,9 +129,42 @@ proc repair_routed_antennas {level_dir antenna_rounds} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
+    release_congested_guides
     detailed_route -output_drc $level_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
   }
   check_antennas -report_file $level_dir/reports/route_antenna.txt
+}
+
+# The detailed router refuses every guide that the global router marked congested (DRT-0352), while a guide over by
+# a track in a gcell is a task that it can take on. The ECO's incremental global routes, and the antenna repair's,
+# end with such gcells west of the strip u_buf0's end (run q42: one gcell of no spare vertical track, after 100 rounds
+# and the congestion relief), so each net with a congested guide gets its guides again, unmarked, and the detailed
+# router's own count of violations judges the result. Returns the number of guides unmarked.
+proc release_congested_guides {} {
+  set released 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    set congested 0
+    foreach guide $guides {
+      if {[$guide isCongested]} { incr congested }
+    }
+    if {!$congested} continue
+    set kept [lmap guide $guides {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] [$guide isJumper]
+    }]
+    $net clearGuides
+    foreach entry $kept {
+      lassign $entry layer via_layer box to_term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
+    incr released $congested
+    incr nets
+  }
+  puts "release_congested_guides: $released congested guides on $nets nets unmarked"
+  return $released
 }
 
 # Each register that takes an input port, and misses hold by the margin while keeping the given setup

@@ -234,6 +234,12 @@ proc eco_level {level_dir libs} {
       write_eco_checkpoint $level_dir $pass
       if {$edits == 0} break
     }
+    # Antennas are repaired once, after the last pass: each round places diodes, legalizes and routes again, and in
+    # run q42's second pass the antenna round's detailed route (1,784 violations at its first iteration, 0 at its
+    # eighth) took as many iterations as the pass's own reroute, while a net that a later pass routes again needs its
+    # check again anyway
+    global antenna_rounds
+    repair_routed_antennas $level_dir $antenna_rounds
   }
 
   # With repair off the database passes on as it stands
@@ -1376,9 +1382,8 @@ proc reroute_changed_cells {level_dir before} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
+  release_congested_guides
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  global antenna_rounds
-  repair_routed_antennas $level_dir $antenna_rounds
 }
 
 # The congested gcells of a global route's report, in microns; none where it has none or is missing

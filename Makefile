@@ -3,12 +3,18 @@
 BUILD_DIR ?= build
 RTL_DIR ?= rtl
 
-# Runs repeat only at one thread count, so it is fixed here
+# Runs repeat only at one thread count, so each level's is fixed here: the partition's layout of this RTL was made at
+# 7 (run q44), the top's at 8. THREADS serves the other sessions (views, timing checks).
 THREADS := 8
+QUAD_THREADS := 7
+TOP_THREADS := 8
 export THREADS
 
 YOSYS := TMPDIR=/tmp yosys
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
+openroad_at = env THREADS=$(1) openroad -no_init -threads $(1) -exit
+OPENROAD := $(call openroad_at,$(THREADS))
+QUAD_OPENROAD := $(call openroad_at,$(QUAD_THREADS))
+TOP_OPENROAD := $(call openroad_at,$(TOP_THREADS))
 KLAYOUT := klayout -zz
 STAMP := python3 scripts/stamp.py
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -81,13 +87,13 @@ $(QUAD)/floorplan.key: $(QUAD)/synth.key FORCE
 	  flow/beam_quad/pdn.tcl constraints/beam_quad.sdc)
 
 $(QUAD)/floorplan.odb: $(QUAD)/floorplan.key | $(QUAD)/synth.v
-	$(call logged,env LEVEL_DIR=$(QUAD) $(OPENROAD) flow/beam_quad/floorplan.tcl,floorplan)
+	$(call logged,env LEVEL_DIR=$(QUAD) $(QUAD_OPENROAD) flow/beam_quad/floorplan.tcl,floorplan)
 
 $(QUAD)/place.key: $(QUAD)/floorplan.key FORCE
 	$(call stage_key,,$(QUAD)/floorplan.key flow/beam_quad/place.tcl scripts/layout_image.py)
 
 $(QUAD)/place.odb: $(QUAD)/place.key | $(QUAD)/floorplan.odb
-	$(call logged,env LEVEL_DIR=$(QUAD) $(OPENROAD) flow/beam_quad/place.tcl,place)
+	$(call logged,env LEVEL_DIR=$(QUAD) $(QUAD_OPENROAD) flow/beam_quad/place.tcl,place)
 	$(call logged,$(KLAYOUT) -r scripts/layout_image.py -rd layout=$(QUAD)/place.def -rd width=800 \
 	  -rd png=$(QUAD)/reports/place.png \
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(QUAD_SRAM).lef",image)
@@ -98,7 +104,7 @@ $(1)/$(2).key: $(1)/$(3).key FORCE
 	$$(call stage_key,,$(1)/$(3).key flow/$(4)/$(2).tcl flow/$(4)/closure.tcl $(5))
 
 $(1)/$(2).odb: $(1)/$(2).key | $(1)/$(3).odb
-	$$(call logged,env LEVEL_DIR=$(1) QUAD_DIR=$(QUAD) $(OPENROAD) flow/$(4)/$(2).tcl,$(2))
+	$$(call logged,env LEVEL_DIR=$(1) QUAD_DIR=$(QUAD) $(if $(filter $(QUAD),$(1)),$(QUAD_OPENROAD),$(TOP_OPENROAD)) flow/$(4)/$(2).tcl,$(2))
 endef
 
 $(eval $(call routed_stage,$(QUAD),cts,place,beam_quad,flow/lib/cts.tcl flow/lib/eco.tcl))
@@ -152,13 +158,13 @@ $(TOP)/floorplan.key: $(TOP)/synth.key $(QUAD)/views.key FORCE
 	  flow/wheatear_mbg/floorplan.tcl flow/wheatear_mbg/pdn.tcl constraints/wheatear_mbg.sdc)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.key | $(TOP)/synth.v $(QUAD)/views.done
-	$(call logged,env LEVEL_DIR=$(TOP) QUAD_DIR=$(QUAD) $(OPENROAD) flow/wheatear_mbg/floorplan.tcl,floorplan)
+	$(call logged,env LEVEL_DIR=$(TOP) QUAD_DIR=$(QUAD) $(TOP_OPENROAD) flow/wheatear_mbg/floorplan.tcl,floorplan)
 
 $(TOP)/place.key: $(TOP)/floorplan.key FORCE
 	$(call stage_key,,$(TOP)/floorplan.key flow/wheatear_mbg/place.tcl scripts/layout_image.py)
 
 $(TOP)/place.odb: $(TOP)/place.key | $(TOP)/floorplan.odb
-	$(call logged,env LEVEL_DIR=$(TOP) QUAD_DIR=$(QUAD) $(OPENROAD) flow/wheatear_mbg/place.tcl,place)
+	$(call logged,env LEVEL_DIR=$(TOP) QUAD_DIR=$(QUAD) $(TOP_OPENROAD) flow/wheatear_mbg/place.tcl,place)
 	$(call logged,$(KLAYOUT) -r scripts/layout_image.py -rd layout=$(TOP)/place.def -rd width=1600 \
 	  -rd png=$(TOP)/reports/place.png \
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(TOP_SRAM).lef $(QUAD)/views/beam_quad.lef",image)

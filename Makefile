@@ -4,10 +4,10 @@ BUILD_DIR ?= build
 RTL_DIR ?= rtl
 
 # Runs repeat only at one thread count, so each level's is fixed here: the partition's layout of this RTL was made at
-# 7 (run q44), the top's at 8. THREADS serves the other sessions (views, timing checks).
+# 7 (run q44), the top's at 10. THREADS serves the other sessions (views, timing checks).
 THREADS := 8
 QUAD_THREADS := 7
-TOP_THREADS := 8
+TOP_THREADS := 10
 export THREADS
 
 YOSYS := TMPDIR=/tmp yosys

@@ -497,11 +497,14 @@ proc move_slow_clock_pins {limit report} {
     set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
     if {$slew eq "" || $slew <= $limit} continue
 
-    # The nearest buffer on the same net that drives a clock net
+    # The nearest buffer on the same net that drives a clock net. The net's own driver is no such buffer: taken for one,
+    # it "moved" a pin to the net that it was on, which only sent the net to be routed again (run q44: 79 of 81 moves in
+    # the second pass, and all 215 in passes 3 to 5)
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 0
     foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
       set load [$iterm getInst]
       if {$load eq $inst || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
       set output [[$load findITerm X] getNet]

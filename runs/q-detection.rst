@@ -112,3 +112,93 @@ The top ``t21`` is the top flow of ``0491dbe`` in a scratch worktree at 7 thread
 ``q42``'s global-route database, so that it could start while the partition routed. It reached detailed routing with no
 DRC marker (placement setup -0.166 ns, global route -0.144 ns and hold +0.034 ns) and has no ECO, since ``q42`` has no
 final views. Neither level of the new RTL has been signed off.
+
+Second layout: the match stage split, the ECO completed (``q44``)
+=================================================================
+
+On ``q42``'s second pass the worst path ran from the final peaks through the side-lobe judgement into the neighbour
+flags of the match stage. The match stage now registers the neighbour flags without the judgement, and the continue
+stage takes a tracker's peak only where the registered kept flag is set as well (``86989b4``). A neighbour flag set for
+a peak that the judgement drops is thereby masked one cycle later, so the trackers take the same peaks as before; the
+bench passes 12 of 12 runs on it. No flop was added.
+
+The DRT-0352 stop of ``q42`` came from guides that the global router marks congested: the detailed router refuses them
+outright. Before each antenna round's and each ECO pass's detailed route, every net with such a guide now gets its
+guides again, unmarked (``773327a``); the detailed router's own violation count then judges the result. And the ECO
+repairs antennas once, after its last pass (``2af6cb0``), since each antenna round costs a detailed route of its own.
+
+``q44`` is ``make quad-gds quad-views`` of that RTL and flow, at 7 threads from an empty build folder; its worktree's
+place stage still held an option for register groups, unset, which the landing leaves out (probe ``q45`` below).
+
+=================  ==========  =========  ==========  ==========================================================
+stage              setup (ns)  TNS (ns)   hold (ns)   note
+=================  ==========  =========  ==========  ==========================================================
+synthesis          n/r         n/r        n/r         23,980 logic cells; die 1105.44 x 1379.70 um (1,525,176 um2)
+placement          -0.014      -0.01      n/r         starting utilization 53.50%
+clock tree         +0.032      0          -0.046
+global route       -0.356      -16.2      +0.008      no overflow; worst at ``u_peaks`` entries
+detailed route     -0.843      -27.2      -0.077      no DRC marker; worst ``u_trackers.match_near[10]``
+ECO, pass 2 start  -0.840      -30.9      -0.097      after the clock balance
+ECO, pass 3 start  -0.284      -4.3       -0.041      worst at ``u_peaks`` entries
+ECO, pass 4 start  -0.650      -53.8      -0.042      worst at the trackers' state, all eight streams
+ECO, pass 5 start  -0.809      -71.4      -0.043      the same
+final (flow)       -0.118      -0.67      -0.104      after pass 5's edits and the antenna round
+=================  ==========  =========  ==========  ==========================================================
+
+The ECO ran to its end for the first time on this RTL. Its antenna round, after the fifth pass, met the case of
+``q42`` (24 nets over the ratio): ``release_congested_guides: 810 congested guides on 24 nets unmarked``, and the
+detailed route that followed went from 2,210 violations to none, with 0 nets over the ratio in the second round. The
+passes did not converge. The fourth and fifth passes began with their worst paths in the trackers' update, which writes
+every stream's state from one set of gates (at the fifth pass's start a ``sg13g2_a22oi_1`` drove 8 register inputs at
+0.92 ns of slew, after a ``sg13g2_nor3_2`` at 1.59 ns), on nets that the third and fourth passes had sized or routed
+again; and the fifth pass's own edits were judged by no later pass.
+
+Sign-off of ``q44`` (``signoff run signoff/beam_quad.toml -j 6``, from the worktree, so the ``lock`` check found no lock
+to compare; not recorded) gave ``SIGNOFF FAIL``, 26 checks passed, DRC, LVS, antennas, IR drop, the bench, gate-level
+simulation and mutants among them (excerpt in ``q44-signoff.txt``; the final stage's picture is
+``q44-beam_quad_final.png``). Three checks failed: ``record``, whose figures are release 1.0's (this RTL has 24,436
+cells at sign-off against 22,135, and 43.91 mW against 42.35 mW), and these two:
+
+- ``slack``: setup -0.118 ns at ``u_peaks.g_stream[7].stored_bin[19]`` (8 endpoints), own-slot output setup
+  -0.049 ns at ``up_out[191]`` (3 endpoints), hold -0.104 ns at fast at the scan input of
+  ``u_peaks.g_stream[4].stored_bin[25]`` (50 endpoints).
+- ``clocks``: 73 register clock pins over 150 ps at typical, the worst 370 ps, all but a few on the gated clocks of the
+  peak search's streams. Each stream's entries are spread over the peak search's whole area, which lies on both sides of
+  the strip ``u_binbuf.u_buf0``, and the clock-tree stage put some leaf buffers on the other side of the strip from
+  their registers. The worst leaf, ``clknet_4_10__leaf_u_peaks.g_stream[5].gated_clk``, has its buffer at
+  y = 355 um, below the strip (y = 375.8 to 494.6 um), and its four registers at y = 503 to 590 um above it, at x =
+  478 to 498 um, mid-strip; since every net between two bands passes an end of a strip, its route is long, and the
+  final antenna round hung 21 diodes on it. At the second pass's start, before the diodes, the pins that the ECO's clock-pin move took up read 0.172 to
+  0.378 ns of slew at slow.
+
+The ECO's clock-pin move did nothing useful in ``q44``: 79 of its 81 moves in the second pass, and all of its 69, 73
+and 73 in passes 3 to 5, took a pin to the net that it was on, since the net's own driver counted as a nearer buffer,
+and each such move only sent the net to be routed again. The move now skips the driver.
+
+Probes of the same RTL, each from the floorplan in a scratch worktree at 4 or 7 threads:
+
+=====  ===========================================================  ==========================================
+run    change                                                       result
+=====  ===========================================================  ==========================================
+q45    the registers of the peak search, final peaks and trackers   placement -6.88 ns before repair, -2.579 ns
+       kept in the middle band by a placement region                after; stopped
+q46    placement density 0.70 (flow: 0.60)                          placement +0.005 ns, clock tree -0.496 ns;
+                                                                    global route stopped with 1,467 overflows
+q47    placement density 0.66                                       placement -0.248 ns, clock tree -0.959 ns;
+                                                                    global route stopped with 6,226 overflows
+q48    ``q44``'s ECO without the congestion relief                  pass 3 started at -0.284 ns and -4.312 ns
+                                                                    TNS, as ``q44``'s did; stopped
+=====  ===========================================================  ==========================================
+
+In ``q45`` the placer kept every other cell out of the region, and held the grouped registers at its edges, nearest
+their logic outside it (the picture showed the middle band empty but for its borders), so the option went. In ``q46``
+the peak search gathered below the strip ``u_buf0`` (555 of its 586 named cells at placement, against 395 in ``q44``'s
+global route), but the
+trackers stayed in the west column from y = 100 to 800 um, as in ``q42`` and ``q44``. ``q48`` shows that the
+relief's reroute of 754 nets in the second pass came back with the same timing, so the relief did not cause the later
+passes' losses.
+
+What remains for the partition of this RTL: its peak search and trackers straddle the strip ``u_buf0``, so the peak
+search's entries, its gated clock leaves and the trackers' state nets all cross or round it. The next step is a
+placement that keeps the peak search whole on one side of the strip, with its logic and not only its registers, and an
+ECO whose clock-pin moves are judged with their wires.

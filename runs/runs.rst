@@ -92,6 +92,15 @@ q42    beam_quad     ECO, pass 3       -0.416    -16.4      -0.044  >0        n/
 q43    beam_quad     global route      -1.178    -670       -0.050  0         n/r     1.52 mm2     ``q-detection.rst``
 t21    wheatear_mbg  global route      -0.144    -0.35      +0.034  0         n/r     8.99 mm2     ``q-detection.rst``
 t21    wheatear_mbg  detailed route    n/r       n/r        n/r     0         0       8.99 mm2     ``q-detection.rst``
+q44    beam_quad     clock tree        +0.032    0          -0.046  n/r       n/r     1.53 mm2     ``q-detection.rst``
+q44    beam_quad     global route      -0.356    -16.2      +0.008  0         n/r     1.53 mm2     ``q-detection.rst``
+q44    beam_quad     detailed route    -0.843    -27.2      -0.077  0         0       1.53 mm2     ``q-detection.rst``
+q44    beam_quad     final (flow)      -0.118    -0.67      -0.104  0         n/r     1.53 mm2     ``q-detection.rst``
+q44    beam_quad     sign-off          -0.118    -0.55      -0.104  0         0       1.53 mm2     ``q-detection.rst``
+q45    beam_quad     placement         -2.579    -1,523     n/r     n/r       n/r     1.53 mm2     ``q-detection.rst``
+q46    beam_quad     global route      n/r       n/r        n/r     1,467     n/r     1.53 mm2     ``q-detection.rst``
+q47    beam_quad     global route      n/r       n/r        n/r     6,226     n/r     1.53 mm2     ``q-detection.rst``
+q48    beam_quad     ECO, pass 3       -0.284    -4.3       -0.041  n/r       n/r     1.53 mm2     ``q-detection.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -230,4 +239,12 @@ third pass's detailed route, at 298 violations in the 9th iteration. ``q43`` was
 of their own for the side lobes, at 54% (global route setup -1.178 ns at the peak search's entries), stopped there.
 ``t21`` is this commit's top flow in a scratch worktree at 7 threads, from synthesis to detailed route, on timing views
 and an abstract that ``q42``'s global-route database gave (``VIEW_STAGE=grt``); it has no ECO.
+
+``q44`` is ``make quad-gds quad-views`` of the match stage split (``86989b4``) with the guide release and the single
+antenna repair of the ECO, at 7 threads from an empty build folder; its ECO ran all five passes. Its sign-off row is
+``signoff run -j 6``, not recorded: FAIL, 26 passed, on ``slack``, ``clocks`` (73 register clock pins over 150 ps at
+typical) and ``record`` (release 1.0's figures) (``q44-signoff.txt``); its TNS there is the sum of the setup misses at slow in mode ``func``. ``q45`` to ``q47`` were
+probes of the same RTL from the floorplan (a placement region for the peak search's and trackers' registers, placement
+densities of 0.70 and 0.66), each stopped; ``q48`` ran ``q44``'s ECO without the congestion relief and began its third
+pass exactly where ``q44``'s did, so it was stopped.
 

@@ -20,9 +20,10 @@ green, trackers red, bin buffer purple, edge registers olive).
 
 **The RTL at this commit is not signed off at either level.** Since release 1.0 the partition's peak search drops the
 side lobes of a tone, its trackers no longer count the fragment of a neighbouring symbol, and the register port keeps a
-held request whole through `rst_cfg_n` (section Status). The partition of this RTL has been laid out to detailed
-routing (run `q42`), but its ECO stopped in its third pass, so neither level has been signed off again. The figures
-below are release 1.0's, of the RTL before that change, unless the row names another run.
+held request whole through `rst_cfg_n` (section Status). The partition of this RTL has been laid out to its final
+database and views (run `q44`), and its sign-off fails on setup and hold slack and on the peak search's clock-pin slew;
+the top of this RTL has not been built on final views. The figures below are release 1.0's, of the RTL before that
+change, unless the row names another run.
 
 **Release 1.0 gives `SIGNOFF PASS` at both levels.** One `make signoff` of commit `ebd3bc6`, in a fresh clone with an
 empty build folder, built both levels from RTL and signed them off: the partition `beam_quad` with 30 checks passed,
@@ -45,8 +46,8 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | target | limit | measured | run |
 |---|---|---|---|
 | aspect of the assembly | about 4.5:1 | 4.53:1 (6385.92 x 1409.94 um) | release 1.0, sign-off `goals` and floorplan check |
-| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um); this RTL 1,523,851 um2 (1104.48 x 1379.70 um) | release 1.0, sign-off `goals`; `q42` floorplan |
-| partition starting utilization | 52% | 51.99%; this RTL 53.49%, so that the die stays within its goal: **missed** | release 1.0 and `q42`, level statistics and placement report |
+| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um); this RTL 1,525,176 um2 (1105.44 x 1379.70 um) | release 1.0, sign-off `goals`; `q44` floorplan |
+| partition starting utilization | 52% | 51.99%; this RTL 53.50%, so that the die stays within its goal: **missed** | release 1.0 and `q44`, level statistics and floorplan report |
 | partition routing layers | Metal2 to Metal5 | met | release 1.0, sign-off `routing` |
 | clock, partition | 7.41 ns at slow | setup +0.022 ns (own-slot input), outputs +0.027 ns, hold +0.007 ns at fast | release 1.0 (as `q29`), sign-off `slack` |
 | clock, top | 7.41 ns at slow | setup +0.061 ns (combining lane 1), hold +0.019 ns at fast, every port met | release 1.0, sign-off `slack` |
@@ -60,7 +61,7 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast (best since: 0.486 ns at slow, `t20` with `q41`, flat timing 116 passed, 0 failed; not signed off) | release 1.0, flat timing |
 | crossings between the levels | met in all four positions | every crossing met, hold too; pass-through budget met in 24 of 24 (estimate) | release 1.0, flat timing |
 | static IR drop | 1.5% (18 mV) a level | partition 0.158%, top 0.141% | release 1.0, sign-off `ir` |
-| partition cells | 34,000 x 1.5 | 22,135 logic cells; this RTL 23,842 | release 1.0 synthesis; `q42` synthesis |
+| partition cells | 34,000 x 1.5 | 22,135 logic cells; this RTL 23,980 | release 1.0 synthesis; `q44` synthesis |
 | head cells | 110,000 | 54,967 logic cells at synthesis; 54,958 in sign-off `size`, buffers and ties aside | release 1.0, sign-off `size` |
 | DRC, LVS, antennas | no marker, no open or short | pass at both levels | release 1.0, sign-off |
 | power at the workload | (reported) | partition 42.35 mW; assembly 255.36 mW | release 1.0, sign-off `power` |
@@ -92,17 +93,34 @@ Changed in this landing (record [runs/q-detection.rst](runs/q-detection.rst)):
   probe `x42`), and the global-route stage runs the detailed placer before it inserts any buffer, since
   `insert_buffer` otherwise stopped OpenROAD with a floating-point exception in `Opendp::pointOffMacro` (`q42`).
 
-Layout of this RTL so far (rows in [runs/runs.rst](runs/runs.rst)): the partition `q42` (`make quad-gds quad-views`
-at 8 threads, from an empty build folder) read setup +0.026 ns at placement, -0.315 ns at global route and -0.902 ns on
-its routed database with no DRC marker. Its ECO brought setup to -0.416 ns and hold to -0.044 ns in two passes, and
-stopped in the antenna round of its third pass with `DRT-0352` (input route guides are congested): a net of the ECO
-passed a gcell with no vertical capacity, which neither the congestion relief nor 100 rounds of global routing
-cleared. A second start with the relief widened from 10 to 30 um left three gcells over beside the same strip end,
-and its detailed route was still at 298 violations after nine iterations when it was stopped; the relief is back at
-10 um. The worst path after the second pass runs from the final peaks across a strip to the trackers' match
-registers through the side-lobe judgement. The top `t21`, a scratch build of this commit's top flow at 7 threads on
-`q42`'s global-route views, routed with no DRC marker (global route setup -0.144 ns, hold +0.034 ns) and has no ECO.
-So `make` at this commit stops in the partition's ECO, and no level of this RTL has a final database or a sign-off.
+Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-detection.rst](runs/q-detection.rst)):
+
+- `q42` (`c81da2b`, 8 threads): setup -0.902 ns on the routed database, with the worst path from the final peaks
+  through the side-lobe judgement into the trackers' neighbour flags. Its ECO stopped in its third pass's antenna round
+  with `DRT-0352`, since the detailed router refuses every guide that the global router marks congested.
+- Since then (`86989b4` to `7cdcb2f`): the match stage registers the neighbour flags apart from the side-lobe
+  judgement, which the continue stage applies one cycle later, with no flop added (bench 12 of 12); nets with congested
+  guides get their guides again, unmarked, before each antenna round's and ECO pass's detailed route; the ECO repairs
+  antennas once, after its last pass; and its clock-pin move no longer takes a net's own driver for a nearer buffer.
+  Each level has its own thread count in the Makefile: 7 for the partition, 10 for the top.
+- `q44` (`make quad-gds quad-views` at 7 threads, from an empty build folder, the flow of this landing but for the
+  clock-pin move): setup -0.356 ns at global route, -0.843 ns routed with no DRC marker, and the ECO ran all five
+  passes for the first time (its antenna round unmarked 810 congested guides on 24 nets and routed clean). The flow's
+  final report reads setup -0.118 ns and hold -0.104 ns.
+- Sign-off of `q44` (`signoff run -j 6`, not recorded): `SIGNOFF FAIL`, 26 checks passed (DRC, LVS, antennas, IR
+  drop, bench, gate-level simulation and mutants among them). It fails on `slack` (setup -0.118 ns at the peak
+  search's entries, own-slot output setup -0.049 ns, hold -0.104 ns at a scan input of the peak search), on `clocks`
+  (73 register clock pins over 150 ps at typical, the worst 370 ps, on the peak search's gated clocks), and on `record`,
+  whose figures are release 1.0's ([runs/q44-signoff.txt](runs/q44-signoff.txt); picture
+  [runs/q44-beam_quad_final.png](runs/q44-beam_quad_final.png), the final stage's image). The peak search and the trackers straddle the strip
+  `u_binbuf.u_buf0`: each stream's entries, and so its gated clock's leaves, lie on both sides of it, and some leaf
+  buffers stand across the strip from their registers.
+- Probes of the same RTL, each stopped: a placement region for those registers (`q45`) left its registers at the
+  region's edges and every other cell outside it; placement densities of 0.70 and 0.66 (`q46`, `q47`) overflowed the
+  global route; `q44`'s ECO without its congestion relief (`q48`) began its third pass exactly where `q44`'s did.
+
+So `make` at this commit builds the partition to its views, and neither level of this RTL is signed off. The top
+`t21` (a scratch build on `q42`'s global-route views) is the only top of this RTL so far.
 
 Closed before this landing and unchanged:
 
@@ -115,15 +133,15 @@ Closed before this landing and unchanged:
   0.147 ns of flat timing ([runs/handoff-check-slews.txt](runs/handoff-check-slews.txt)). Release 1.0's views predate
   this, and no top has been signed off on the new views yet. Each corner's view is written in a session of its own.
 
-Open, and not in `signoff/pending` since no sign-off has run on this RTL:
+Open, and not in `signoff/pending`, since no build of this RTL is a release:
 
-- **Layout and sign-off of this RTL**: `q42`'s ECO stopped with `DRT-0352` in its third pass (above), and the top
-  needs the partition's final views. The congestion lies west of the strip `u_binbuf.u_buf0`, and the trackers'
-  match path crosses a strip through detour buffers. Next: an ECO whose antenna round does not depend on the congested guides, or placement
-  that keeps the peak search and the trackers on one side of the strip, then `make signoff`. A stage of its own for
-  the side lobes (probe `q43`) needed 54% and read worse at global route, so it is not in the RTL.
+- **Layout and sign-off of this RTL**: the partition `q44` fails sign-off on slack and on the peak search's clock-pin
+  slew (above), and the top needs a partition's final views. Next: a placement that keeps the peak search whole, logic
+  and registers, on one side of the strip `u_binbuf.u_buf0` (a region of its registers alone failed in `q45`), leaf
+  buffers of its gated clocks on their registers' side, then `make signoff`. A stage of its own for the side lobes
+  (probe `q43`) needed 54% and read worse at global route, so it is not in the RTL.
 - **Partition starting utilization**: 53.5% against the specification's 52%, for the cells of the side-lobe drop and
-  the trackers' orders; at 52% the die would be about 1,568,000 um2 (scaled from the floorplan of `q42`) against its goal of
+  the trackers' orders; at 52% the die would be about 1,569,000 um2 (scaled from the floorplan of `q44`) against its goal of
   1,530,000 um2.
 
 Open from release 1.0, each in `signoff/pending` with its figure:

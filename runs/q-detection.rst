@@ -198,7 +198,24 @@ trackers stayed in the west column from y = 100 to 800 um, as in ``q42`` and ``q
 relief's reroute of 754 nets in the second pass came back with the same timing, so the relief did not cause the later
 passes' losses.
 
+Two more probes looked at the clock leaves and at the peak search as one group, each in a scratch worktree:
+
+- ``q49`` kept the peak search whole in a box of band A (x = 350 to 850 um, y = 150 to 350 um): its 586 named cells
+  and the 77 final-peak registers, and every logic cell whose outputs drive only that group, taken in repeatedly
+  (1,490 cells more, 55,145 um2 in all, 55% of the box). Placement read -0.654 ns after repair (before it, -2.12 ns at
+  the trackers' match stage and -1.75 ns at the peak search's entries) and the clock tree -2.686 ns; it was stopped
+  in global route.
+- ``q50`` moved, right after the tree was built, each clock buffer that drives only registers and stands more than
+  60 um from the middle of their extent to the register nearest that middle (85 buffers, 49 of them leaves of the
+  peak search's gated clocks, which ``q44`` had put at y = 336 to 367 um, below the strip, for registers centred at
+  y = 527 to 580 um, above it). Clock tree +0.041 ns and hold -0.038 ns; global route -0.563 ns (TNS -78.0 ns, hold
+  +0.020 ns); routed -0.444 ns (TNS -44.5 ns, hold -0.031 ns) with no DRC marker. On the routed extraction 16 register
+  clock pins read over 0.17 ns of slew at slow, against 88 in ``q44``, the worst 0.358 ns against 0.378 ns; those left
+  are leaves whose own registers lie on both sides of the strip, and registers on level-6 nets. Its ECO was started
+  at the end of this landing and has no result here.
+
 What remains for the partition of this RTL: its peak search and trackers straddle the strip ``u_buf0``, so the peak
-search's entries, its gated clock leaves and the trackers' state nets all cross or round it. The next step is a
-placement that keeps the peak search whole on one side of the strip, with its logic and not only its registers, and an
-ECO whose clock-pin moves are judged with their wires.
+search's entries, its gated clock leaves and the trackers' state nets all cross or round it. Keeping the peak search
+whole in a box (``q49``) cost more at placement than it could save; moving the leaf clock buffers to their registers
+(``q50``) took most of the slow clock pins away and left setup better and TNS worse on the routed database. Next:
+``q50``'s ECO and sign-off, then the leaves whose own registers lie on both sides of the strip.

@@ -101,6 +101,9 @@ q45    beam_quad     placement         -2.579    -1,523     n/r     n/r       n/
 q46    beam_quad     global route      n/r       n/r        n/r     1,467     n/r     1.53 mm2     ``q-detection.rst``
 q47    beam_quad     global route      n/r       n/r        n/r     6,226     n/r     1.53 mm2     ``q-detection.rst``
 q48    beam_quad     ECO, pass 3       -0.284    -4.3       -0.041  n/r       n/r     1.53 mm2     ``q-detection.rst``
+q49    beam_quad     clock tree        -2.686    n/r        n/r     n/r       n/r     1.53 mm2     ``q-detection.rst``
+q50    beam_quad     global route      -0.563    -78.0      +0.020  0         n/r     1.53 mm2     ``q-detection.rst``
+q50    beam_quad     detailed route    -0.444    -44.5      -0.031  0         0       1.53 mm2     ``q-detection.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -246,5 +249,7 @@ antenna repair of the ECO, at 7 threads from an empty build folder; its ECO ran 
 typical) and ``record`` (release 1.0's figures) (``q44-signoff.txt``); its TNS there is the sum of the setup misses at slow in mode ``func``. ``q45`` to ``q47`` were
 probes of the same RTL from the floorplan (a placement region for the peak search's and trackers' registers, placement
 densities of 0.70 and 0.66), each stopped; ``q48`` ran ``q44``'s ECO without the congestion relief and began its third
-pass exactly where ``q44``'s did, so it was stopped.
+pass exactly where ``q44``'s did, so it was stopped. ``q49`` (the peak search kept whole in a box) and ``q50`` (leaf
+clock buffers moved to their registers after the tree was built) were probes from ``q44``'s placement or floorplan;
+``q49`` was stopped in global route.
 

@@ -136,10 +136,13 @@ Closed before this landing and unchanged:
 Open, and not in `signoff/pending`, since no build of this RTL is a release:
 
 - **Layout and sign-off of this RTL**: the partition `q44` fails sign-off on slack and on the peak search's clock-pin
-  slew (above), and the top needs a partition's final views. Next: a placement that keeps the peak search whole, logic
-  and registers, on one side of the strip `u_binbuf.u_buf0` (a region of its registers alone failed in `q45`), leaf
-  buffers of its gated clocks on their registers' side, then `make signoff`. A stage of its own for the side lobes
-  (probe `q43`) needed 54% and read worse at global route, so it is not in the RTL.
+  slew (above), and the top needs a partition's final views. The probe `q50` (scratch worktree, not in the flow) moved
+  85 leaf clock buffers to their registers right after the tree was built: on its routed extraction 16 register clock
+  pins read over 0.17 ns of slew at slow, against 88 in `q44`, and setup -0.444 ns against -0.843 ns (TNS -44.5 ns
+  against -27.2 ns); its ECO has no result yet. Keeping the peak search whole in a placement box (`q49`, `q45`) read
+  worse at placement. Next: `q50`'s ECO and sign-off, the leaves whose own registers lie on both sides of the strip
+  `u_binbuf.u_buf0`, then `make signoff`. A stage of its own for the side lobes (probe `q43`) needed 54% and read worse
+  at global route, so it is not in the RTL.
 - **Partition starting utilization**: 53.5% against the specification's 52%, for the cells of the side-lobe drop and
   the trackers' orders; at 52% the die would be about 1,569,000 um2 (scaled from the floorplan of `q44`) against its goal of
   1,530,000 um2.

@@ -6,6 +6,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_obstruction_aware 1
+# Leaf buffers more than 60 um from the middle of their registers go to those registers. The tree had put
+# the peak search's leaf buffers below the bin-buffer SRAM for registers above it (run q44: 73 clock pins
+# over the slew limit), and the move took the routed slow clock pins over 0.17 ns from 88 to 16 (run q50).
+set cts_leaf_reach 60.0
 # The reset's fanout tree gets buffers of this strength: built of small ones, it was nine levels and
 # 5.9 ns deep at run q17, and recovery missed by 0.344 ns
 set reset_tree_buffer sg13g2_buf_8

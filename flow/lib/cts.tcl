@@ -32,6 +32,10 @@ proc clock_level {level_dir libs} {
     -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets {*}$obstruction
   # The tree builder gives some roots more loads than the kit's fanout limit allows
   split_clock_fanout 8 sg13g2_buf_16
+  global cts_leaf_reach
+  if {[info exists cts_leaf_reach]} {
+    move_leaf_buffers $cts_leaf_reach $level_dir/reports/cts_leaf_moves.txt
+  }
   detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -487,4 +491,51 @@ proc spine_taps {} {
     }
   }
   return $taps
+}
+
+# A clock buffer that drives only registers (a leaf) and stands more than `reach` um from the middle of their extent goes
+# to the register nearest that middle, and the legalizer then gives it the nearest free place. Returns the number moved.
+proc move_leaf_buffers {reach report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lappend loads [$iterm getInst]
+    }
+    if {![llength $loads]} continue
+    set leaf 1
+    foreach load $loads {
+      if {![[$load getMaster] isSequential]} { set leaf 0; break }
+    }
+    if {!$leaf} continue
+    set xs [lmap load $loads { lindex [$load getLocation] 0 }]
+    set ys [lmap load $loads { lindex [$load getLocation] 1 }]
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$inst getLocation] bx by
+    set distance [ord::dbu_to_microns [expr {abs($bx - $cx) + abs($by - $cy)}]]
+    if {$distance <= $reach} continue
+    set best ""
+    set best_distance 0
+    foreach load $loads {
+      lassign [$load getLocation] lx ly
+      set d [expr {abs($lx - $cx) + abs($ly - $cy)}]
+      if {$best eq "" || $d < $best_distance} { set best $load; set best_distance $d }
+    }
+    lassign [$best getLocation] nx ny
+    $inst setLocation $nx $ny
+    puts $out [format "%s: %.1f um from its %d registers' middle, to %s" [$inst getName] $distance [llength $loads] \
+      [$best getName]]
+    incr moved
+  }
+  close $out
+  puts "move_leaf_buffers: $moved leaf buffers moved"
+  return $moved
 }

@@ -51,7 +51,8 @@ Symbol port
 
 A word is transferred in a cycle with ``sym_valid`` and ``sym_ready`` high. ``sym_valid`` stays high, with ``sym_data``
 unchanged, until the word is taken. Words leave in the order they were written into the FIFO, at most one every two
-cycles. ``sym_valid`` is low during a
+cycles. While ``sym_ready`` is high, a word is offered at most 4 cycles after it enters the FIFO or after the word
+ahead of it is taken, whichever is later (``LANES + 2`` cycles for another number of lanes). ``sym_valid`` is low during a
 core reset, and the FIFO is empty after it. ``sym_ready`` may be held low for any time; symbol words that find the FIFO
 (256 words) full are dropped and counted in ``SYM_DROP`` (a word that arrives while 256 are stored is dropped even in a
 cycle in which the port hands one out). The word format is in the specification, section Symbol words and

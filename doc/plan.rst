@@ -351,7 +351,7 @@ The neighbour of bin ``b`` lies in the next word (``d = +1``) or the previous on
 word and word 0 of every copy and combines a word when its neighbour word has arrived. The word at the wrap (word 31 for
 ``d = +1``, word 0 for ``d = -1``) is combined while the next context reads its word 0, so no extra read is needed and a
 pass still takes one frame per word and copy. A pass takes the contexts that are active at cycle 256 of the window. A
-context's word enters the FIFO at most 64 cycles after the last bin-read request of its pass.
+context's word enters the FIFO at most 64 cycles after the context's own last bin-read request in the pass.
 
 The symbol with index ``i`` is the last when ``i + 1`` is at least ``PKT_LEN`` (a ``PKT_LEN`` of 0 means 256). Its word is
 marked last, and the context is freed at the end of the head window of that pass, so a record handled later in the same

@@ -26,7 +26,8 @@ First review
        preamble in a busy beam wins the single peak only by chance.
      - high
      - Four separate peaks per stream and window, four trackers per stream, a record only when a flag rises.
-     - ``test=workload case=workload`` (``FIGURE packets_combined``), ``test=traffic case=busy_beam``
+     - ``test=workload case=workload`` (``FIGURE packets_combined``), ``test=traffic case=busy_beam``, and the case
+       ``side_lobes`` of the traffic run with ``edge_bins``
    * - R2
      - Common windows split unaligned symbols. A packet 64 samples into a window gives two equal peaks per window, so
        about half of its symbols are wrong.

@@ -14,6 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import wheatear  # noqa: E402
 from wheatear import element, hexfile  # noqa: E402
+from wheatear.fixed import metric  # noqa: E402
+from wheatear.partition import circular  # noqa: E402
 from wheatear.top import COUNTER_ADDR, REG_CAL, REG_PEAK_MIN, REG_PKT_LEN, REG_PRE_LEN  # noqa: E402
 
 N = 128
@@ -96,6 +98,7 @@ class Scenario:
     require: object = None
     checked: bool = True
     silent_from: int = 0
+    from_sources: bool = False
 
 
 def cal_errors(rng):
@@ -209,19 +212,72 @@ def sort_words(words):
     return sorted(words, key=lambda w: ((w >> 24) & 0x7F, w))
 
 
+def sent_words(scenario, lanes=2):
+    """Symbol words of every source, formed from its own data. Each source has a copy in every beam of its cluster
+    and opens the lowest context that is free when its records arrive."""
+    windows = [src.flag_window for src in scenario.sources]
+    if len(set(windows)) != len(windows):
+        raise ValueError("%s: two sources end their preambles in one window" % scenario.name)
+    free_from = [0] * (15 * lanes)
+    words = []
+    for src in sorted(scenario.sources, key=lambda s: s.flag_window):
+        if len(src.data) != scenario.pkt_len:
+            raise ValueError("%s: a source does not send PKT_LEN symbols" % scenario.name)
+        context = [x for x, window in enumerate(free_from) if window <= src.flag_window + 2][0]
+        free_from[context] = src.flag_window + scenario.pkt_len + 3
+        for index, symbol in enumerate(src.data):
+            words.append(symbol
+                         | int(index + 1 == scenario.pkt_len) << 7
+                         | context << 8
+                         | (len(src.cluster) - 1) << 14
+                         | index << 16
+                         | (src.flag_window + 1 + index) % 128 << 24
+                         | src.channel << 31)
+    return sort_words(words)
+
+
+def sent_counters(scenario, result, words):
+    """Counters when every source forms one packet. SNAP_ZERO is the element receiver's."""
+    counters = dict(result.counters, PKT_FORMED=len(scenario.sources), PKT_DROP=0, COPY_DROP=0, TABLE_FULL=0,
+                    SYM_DROP=0, SYM_COUNT=len(words))
+    quads = {u for src in scenario.sources for u, _ in src.cluster}
+    for q in range(4):
+        counters["BINLAT%d" % q] = 6 if q in quads else 0
+    return counters
+
+
+def model_differences(scenario, result):
+    """Where the model's words and counters differ from those of the sources."""
+    words = sent_words(scenario)
+    counters = sent_counters(scenario, result, words)
+    produced = sort_words([word for _, word in result.words])
+    lines = []
+    if produced != words:
+        lines.append("model gives %d words, %d of the %d sent" % (len(produced), len(set(produced) & set(words)),
+                                                                   len(words)))
+    for name, value in counters.items():
+        if result.counters[name] != value:
+            lines.append("model counts %s %d, the sources give %d" % (name, result.counters[name], value))
+    return lines
+
+
 def case_files(scenario, stim, regs, result):
     expect = sort_words([word for _, word in result.words])
     truth = []
     report = []
-    for src, packet in match_packets(scenario, result) if scenario.checked else []:
+    counts = result.counters
+    if scenario.from_sources:
+        expect = truth = sent_words(scenario)
+        counts = sent_counters(scenario, result, expect)
+    for src, packet in match_packets(scenario, result) if scenario.checked and not scenario.from_sources else []:
         if packet is None:
             raise RuntimeError("%s: a source formed no packet" % scenario.name)
         if src.report:
             report += truth_words(src, packet)
         else:
             truth += truth_words(src, packet)
-    counters = [COUNTER_ADDR[name] << 32 | result.counters[name] for name in COUNTER_ADDR]
-    counters += [(0x18 + q) << 32 | result.counters["BINLAT%d" % q] for q in range(4)]
+    counters = [COUNTER_ADDR[name] << 32 | counts[name] for name in COUNTER_ADDR]
+    counters += [(0x18 + q) << 32 | counts["BINLAT%d" % q] for q in range(4)]
     files = {
         "stim": stim,
         "regs": [addr << 32 | data for addr, data in regs],
@@ -541,10 +597,52 @@ def wide_peaks(seed=42, tones=((0, (1, 1), 68.5, 250.0), (1, (2, 2), 26.5, 450.0
     return sc
 
 
+def side_lobes(seed=43, strong=400.0, weak=36.0):
+    rng = np.random.default_rng(seed)
+    sc = Scenario("side_lobes", seed, windows=10, pre_len=2, pkt_len=3, peak_min=150, noise=0.0, from_sources=True,
+                  note="a packet in cluster (0, 1) of channel 0 with its tone at bin 7.5 and element amplitude 400, "
+                       "and one in the same cluster at bin 71 and amplitude 36, each sent as a plane wave on every "
+                       "beam of the cluster with a phase of its own, without noise. The second packet's preamble falls "
+                       "in the data windows 5 and 6 of the first, whose tones at bins 120.5 and 95.5 lie 49.5 and 24.5 "
+                       "bins away, and its data follow in windows 7 to 9. In each beam its peak bin lies 6.4 to 8.8 "
+                       "times below the first packet's largest bin, and six to eight bins of the first packet are "
+                       "larger than it, yet each packet must form one context with a copy from each of its four beams "
+                       "and every symbol right. The expected words, PKT_FORMED and SYM_COUNT follow from the packets' "
+                       "data, not from the model")
+    for freq, amplitude, start, data in ((7.5, strong, 2, [40, 113, 88]), (71.0, weak, 5, [20, 60, 100])):
+        phases = tuple(float(p) for p in rng.uniform(0, 2 * math.pi, 4))
+        sc.sources.append(ClusterSource(0, 0.0, 1.0, amplitude, freq, 0, start, data, 2, beam_phases=phases))
+    sc.require = among_side_lobes(sc)
+    return sc
+
+
+def among_side_lobes(scenario):
+    """In each preamble window of the second source and each of its beams, the first source's tone lies 20 or more
+    bins away, its largest bin is 6 to 9 times the second's peak bin, and at least four bins besides its two largest
+    are larger than that peak."""
+    strong, weak = scenario.sources
+    peak_bin = int(weak.freq)
+
+    def check(result):
+        for window in range(weak.start, weak.flag_window + 1):
+            tone = strong.freq + strong.data[window - strong.flag_window - 1]
+            if min((tone - peak_bin) % N, (peak_bin - tone) % N) < 20:
+                return False
+            for u, v in weak.cluster:
+                g = element.stream_of(u, v, weak.channel)
+                levels = sorted((metric(*(int(x) for x in result.qbins[window, g, b])) for b in range(N)
+                                 if circular(b, peak_bin) > 1), reverse=True)
+                peak = metric(*(int(x) for x in result.qbins[window, g, peak_bin]))
+                if not 6 * peak <= levels[0] <= 9 * peak or levels[5] <= peak:
+                    return False
+        return True
+    return check
+
+
 SCENARIOS = {"single": single, "workload": workload, "fifo": fifo, "adjacency": adjacency, "offsets": offsets,
              "busy_beam": busy_beam, "lost_beats": lost_beats, "collisions": collisions,
              "edge_bins": edge_bins, "strong_early": strong_early,
-             "offset_tails": offset_tails, "wide_peaks": wide_peaks}
+             "offset_tails": offset_tails, "wide_peaks": wide_peaks, "side_lobes": side_lobes}
 
 
 def peak_levels(scenario, result):
@@ -670,6 +768,7 @@ def main():
     args = parser.parse_args()
     names = args.cases or list(SCENARIOS)
     lines = {}
+    disagreeing = []
     for name in names:
         scenario = SCENARIOS[name]()
         stim, regs, result, clipped = build(scenario)
@@ -682,7 +781,15 @@ def main():
         wrong = [src for src, packet in match_packets(scenario, result)
                  if scenario.checked and not src.report
                  and (packet is None or packet.symbols != src.data or len(packet.copies) != len(src.cluster))]
-        if wrong:
+        # A case whose words come from its sources is written even where the model differs, so that the
+        # self-check shows the difference
+        if scenario.from_sources:
+            differences = model_differences(scenario, result)
+            for line in differences:
+                print("  " + line)
+            if differences:
+                disagreeing.append(name)
+        elif wrong:
             raise RuntimeError("%s: %d checked packets are not decoded with a copy from each of their beams" % (
                 name, len(wrong)))
         if scenario.require and not scenario.require(result):
@@ -710,7 +817,11 @@ def main():
                     "self-check must reject. It holds truth.hex alone and is no bench case. Generated by "
                     "gen_cases.py.\n")
             f.writelines(kept)
+    if disagreeing:
+        print("the model differs from the sources in %s" % ", ".join(disagreeing))
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -87,7 +87,10 @@ Changed in this landing (record [runs/q-detection.rst](runs/q-detection.rst)):
   request starts, after the core has let go of the old one; an assertion holds it steady while the core can capture
   it, and the `registers` run aborts writes with `rst_cfg_n` in every cycle of a transfer.
 - **Tests**: the cases `strong_early`, `offset_tails` and `wide_peaks` (one bench run with `edge_bins`), each of which
-  failed on the old RTL, and the register sweep. The bench passes 12 of 12 runs.
+  failed on the old RTL, and the register sweep. The same run holds `side_lobes`, a packet 6.4 to 8.8 times below a
+  half-bin packet in its four beams with its preamble in that packet's data windows. It fails on this RTL and model,
+  whose peak search lets the stronger packet's side lobes take the places of the weaker packet's peak, so the bench
+  passes 11 of 12 runs and the model self-check fails on that case.
 - **Documents**: the specification gaps at the ports and registers are filled (interface and integration notes).
 - **Flow**: the clock-tree stage moves the own-slot port buffers back between their pins and registers (the move of
   probe `x42`), and the global-route stage runs the detailed placer before it inserts any buffer, since

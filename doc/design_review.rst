@@ -144,7 +144,8 @@ Second review
      - The four largest bins can belong to two packets with half-bin tones, so two other packets in the stream are never
        tracked.
      - high
-     - Four separate peaks: a bin within one of a kept peak competes only with that peak.
+     - Four separate peaks: only a local maximum of the window's magnitudes becomes a peak, so a half-bin tone takes
+       one place and its side lobes none.
      - ``test=traffic case=adjacency`` (four half-bin packets in one stream)
    * - S5
      - Nothing ended a packet, so contexts and lane slots were never freed.

@@ -405,7 +405,7 @@ wrong. Beyond 8 samples the fragment grows to 20 log10(d / (128 - d)) dB, which 
      - at most one packet in each 2x2 beam cluster of a channel, powers within 3 dB, offsets within 8 samples
      - 30 is the capacity of the two lanes, 30 contexts of four copies each combined in the passes of one window, not
        a figure for every such workload. Of 40 random draws of it in the reference model (36 packets each,
-       ``PEAK_MIN`` 345), 33 decode every packet with four copies (Reference model, section Margins)
+       ``PEAK_MIN`` 345), 31 decode every packet with four copies (Reference model, section Margins)
 
 The windows are counted from the block's own time base, which starts in the first cycle after the core leaves reset
 and sees all four partitions ready. A snapshot offered from the first frame lands in the next slot (Wheatear-MBG

@@ -150,7 +150,9 @@ Two 256x64 SRAMs hold the bins of the last two windows. Window ``w`` is written 
 Four consecutive FFT outputs of a stream fill one word, since outputs ``4j' + r`` carry bins ``bitrev5(j') + 32*bitrev2(r)``.
 The exponent of each stream and buffer is kept in flops beside the buffer and replaced when bin 0 of its window is
 written. A word is filled by reading it and writing it back with one more bin, so it is complete only after its fourth
-bin.
+bin. For each odd bin the neighbours that the peak search judges are read back from the buffer being filled (section
+Peak search), in cycles that the fill leaves free (the spectrum path timing document, section Bin buffer fill and
+reads).
 
 Read port
 ---------
@@ -158,33 +160,43 @@ Read port
 A read request names a stream, a buffer and a word. It is answered with the word and the exponent of that stream and buffer
 in the up bundle. A request loaded into the west input register at clock edge ``n`` is answered from the west output
 register after edge ``n+3``, so that the requester sees the data 6 cycles after it issued the request (section Bin
-reads). A read never meets a fill access of the same SRAM when the lanes
-keep to their schedule. Should it happen, the fill access is performed and the read data are not specified.
+reads). A read never meets a fill access or a neighbour read of the same SRAM when the lanes keep to their schedule.
+Should it happen, the fill access or neighbour read is performed and the read data are not specified.
 
 Peak search
 -----------
 
-For each stream and window the peak search keeps up to four separate peaks, each a bin index and a magnitude
-``m = max(|qI|, |qQ|) + (min(|qI|, |qQ|) >> 1)``, which lies within 12% of the bin's magnitude. Bins are considered in
-the order the FFT produces them (output ``i`` carries bin ``bitrev7(i)``). A bin is ignored when its level ``m << e`` is
-below ``PEAK_MIN``. Otherwise, with entries 0 to 3, the first rule that applies is taken.
+For each stream and window the peak search keeps up to four peaks, each a bin index and a magnitude
+``m = max(|qI|, |qQ|) + (min(|qI|, |qQ|) >> 1)``, which lies within 12% of the bin's magnitude. Only a local maximum
+of the window's magnitudes can become a peak. Bin ``b`` is a candidate when its level ``m << e`` is at least
+``PEAK_MIN``, its ``m`` is larger than that of bin ``b - 1`` and at least that of bin ``b + 1`` (bins modulo 128). Of
+two equal neighbours above their surroundings only the lower one is a candidate (bin 127 of the pair 127 and 0), so
+two candidates are never neighbours.
 
-1. If a valid entry lies within one bin of the new bin (circular distance at most 1), the lowest-numbered such entry is
-   replaced by the new bin when the new ``m`` is larger, and kept otherwise.
-2. If an entry is empty, the lowest-numbered empty entry takes the new bin.
-3. If the new ``m`` is larger than the smallest ``m`` held, the lowest-numbered entry with that smallest ``m`` is replaced.
+The FFT gives the even bins of a window first (output ``i`` carries bin ``bitrev7(i)``), so the bins are judged while
+the odd ones arrive, and their neighbours are read back from the bin buffer. Bins ``4k + 1`` arrive in outputs 64 to
+95 and are judged alone. A bin ``4k + 3`` arrives in outputs 96 to 127, after bins ``4k + 1`` and ``4k + 5``, and
+bins ``4k + 2``, ``4k + 3`` and ``4k + 4`` are judged in that order when it arrives. In this order each candidate
+takes the lowest-numbered empty entry of entries 0 to 3, or else, when its ``m`` is larger than the smallest ``m``
+held, replaces the lowest-numbered entry with that smallest ``m``. For example, a window whose candidates are bins 8
+(``m`` 45), 16 (124), 80 (116), 48 (40) and 112 (126) takes them in that order, and bin 112 replaces bin 48 in entry 3.
 
-When the window's last bin has been considered, a kept peak is taken for a side lobe of another kept peak and dropped
-when the other lies one bin away and is larger (or equal and in a lower-numbered entry), or lies ``d`` bins away, with
-``d`` from 2, is larger and is at least ``f`` times as large, where ``f`` is 2 for ``d`` of 2, 3 for 3, 4 for 4 to 7,
-8 for 8 to 15 and 16 from 16 bins. Every peak is judged against the four kept ones, and the remaining peaks go to the
-trackers.
+When the window's last bin has been judged, a kept peak is taken for a side lobe of another kept peak and dropped
+when the other lies ``d`` bins away (2 or more, since peaks are never neighbours), is larger and is at least ``f``
+times as large, where ``f`` is 2 for ``d`` of 2, 3 for 3, 4 for 4 to 7, 8 for 8 to 15 and 16 from 16 bins. Every peak is judged against the four kept ones, and the
+remaining peaks go to the trackers.
 
-A tone's side lobes fall off faster than these factors grow: a tone half-way between bins ``r`` and ``r + 1`` gives
-bins ``r - 1`` and ``r + 2`` 9.5 dB below its two largest, and a symbol cut short by a time offset gives side lobes
-about 24 dB down. So the bins beside a tone never reach the trackers at any amplitude, and two neighbouring bins of one
-packet take one place. Two packets in one stream are both kept when the weaker lies within these factors of the
-stronger, and so are four.
+A tone's side lobes fall off on both sides of its peak, so they are no candidates at any level and take no place. A
+tone half-way between bins ``r`` and ``r + 1`` gives one candidate, the larger of its two bins, and bins ``r - 1`` and
+``r + 2``, 9.5 dB lower, give none. A symbol cut short by a time offset has side lobes with a ripple of local maxima,
+mostly below 1/16 of its peak, and the judgement after the window drops those that lie beyond these factors. Rounding
+of ``m`` can also make a bump on a far side lobe, or on the floor between two tones, a local maximum. In the reference
+model such a bump next to a lone tone has an ``m`` of at most 8, which is below 1/5 of a peak of 40 or more, and one
+between tones less than 12 bins apart reaches 11. Without noise, two packets in one stream are both kept when the
+weaker lies within these factors of the stronger, with ``d`` taken between the nearest bins of their tones (the bin of
+a tone on a bin centre, the two bins beside a tone between bins), and this holds at time offsets up to 8 samples too.
+Four packets are kept when, in addition, their tones lie at least 12 bins apart, none is cut short and each peak has
+an ``m`` above 8. Otherwise a bump or a ripple can take the place of the weakest.
 
 Preamble trackers
 -----------------

@@ -125,28 +125,31 @@ def quantize(bins, exps):
     return np.clip(rounded, -127, 127)
 
 
+def judged_at(o):
+    """Bins judged when odd bin o arrives, in this order. Bins 4k + 1 arrive before every bin 4k + 3, so a bin 4k + 3
+    is the later odd neighbour of bins 4k + 2 and 4k + 4 and judges them with itself."""
+    if o % 4 == 1:
+        return [o]
+    return [o - 1, o, (o + 1) % N]
+
+
 def peak_search(q, e, peak_min):
-    """Four separate peaks of one stream and window, as (bin, m) or None, side lobes dropped."""
+    """Up to four local maxima of one stream and window, as (bin, m) or None, side lobes dropped."""
+    mags = [metric(int(q[b, 0]), int(q[b, 1])) for b in range(N)]
     entries = [None] * 4
-    for i in range(N):
-        b = BIT_ORDER[i]
-        m = metric(int(q[b, 0]), int(q[b, 1]))
-        if (m << e) < peak_min:
-            continue
-        near = [j for j, ent in enumerate(entries) if ent is not None and circular(ent[0], b) <= 1]
-        if near:
-            j = near[0]
-            if m > entries[j][1]:
+    for i in range(N // 2, N):
+        for b in judged_at(BIT_ORDER[i]):
+            m = mags[b]
+            if (m << e) < peak_min or m <= mags[(b - 1) % N] or m < mags[(b + 1) % N]:
+                continue
+            empty = [j for j, ent in enumerate(entries) if ent is None]
+            if empty:
+                entries[empty[0]] = (b, m)
+                continue
+            smallest = min(ent[1] for ent in entries)
+            if m > smallest:
+                j = [j for j, ent in enumerate(entries) if ent[1] == smallest][0]
                 entries[j] = (b, m)
-            continue
-        empty = [j for j, ent in enumerate(entries) if ent is None]
-        if empty:
-            entries[empty[0]] = (b, m)
-            continue
-        smallest = min(ent[1] for ent in entries)
-        if m > smallest:
-            j = [j for j, ent in enumerate(entries) if ent[1] == smallest][0]
-            entries[j] = (b, m)
     return [None if side_lobe(entries, j) else ent for j, ent in enumerate(entries)]
 
 

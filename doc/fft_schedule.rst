@@ -24,11 +24,17 @@ butterfly of stage ``s``                                 ``11 + 3*(s-1)``
 FFT output (``fft_valid``)                              30
 bin at the peak search (``bin_valid``)                  32
 bin pair written into its buffer word                   33
+neighbour reads of an odd bin ``o``                     30, 32, 34 and 35
+bins ``o - 1``, ``o`` and ``o + 1`` judged              35, 37 and 38
+final peaks at the trackers (``final_valid``)           39
+tracker update written                                  41
 ======================================================  =====================
 
 The latency from a sample to the bin that leaves with it is therefore exactly 32 cycles. The last
 bin of window ``w`` leaves with sample 126 of window ``w+1`` of stream 7, so its bin word is
-complete 33 cycles after that sample arrives.
+complete 33 cycles after that sample arrives, and the trackers hold the update of window ``w``
+from cycle 42. That is 108 cycles inside the 150 that the specification allows (section Preamble
+trackers).
 
 Every register that holds a sample or a stage result loads once per sample and then holds for
 8 cycles. A later step reads it at any point of those 8 cycles, which is what lets the stages
@@ -98,9 +104,19 @@ of the merged word two cycles later, both in buffer ``w mod 2`` of the bin's win
 three bin pairs of the word keep what the buffer held, so a word is complete only after its fourth
 bin. The exponent of the stream and buffer is written with bin 0 of the window.
 
+For an odd bin ``o`` the neighbours that the peak search judges (specification, section Peak
+search) are read from the same buffer in the cycles that the merge leaves free. Counted from
+``fft_valid``, these are bins ``o - 2`` in cycle 0, ``o - 1`` in cycle 2, ``o + 1`` in cycle 4
+and ``o + 2`` in cycle 5, where a bin ``4k + 1`` skips the reads of cycles 0 and 5. The merge
+takes the SRAM in cycles 1 and 3 only, and the neighbouring outputs of other streams keep to
+their own 8 cycles, so no two accesses meet. An immediate assertion in ``quad_binbuf`` checks in
+every cycle that no neighbour read meets a merge access. Each bin pair stands in the read-data
+register two cycles after its read. The pair of ``o - 1`` stays there for a second cycle, since
+the merge's write in cycle 3 does not load the register, and the peak search uses it in both.
+
 A read request loaded into the west input register at edge ``n`` drives the SRAM select and
 address directly, the SRAM samples it at edge ``n+1`` and the read-data register beside the SRAM
 loads at edge ``n+2``. ``rd_data_valid``, ``rd_data`` and ``rd_exp`` are then valid for one cycle.
-A fill access to the same SRAM in the same cycle takes the SRAM. The read then returns data that
-are not specified, which the specification allows, since the lanes only read the buffer that is
-not being filled.
+A fill access or a neighbour read to the same SRAM in the same cycle takes the SRAM. The read
+then returns data that are not specified, which the specification allows, since the lanes only
+read the buffer that is not being filled.

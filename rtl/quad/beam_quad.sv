@@ -134,6 +134,8 @@ module beam_quad
   logic [7:0] bin_q;
   logic [3:0] bin_exp;
   logic       bin_last;
+  logic [7:0] near_i;
+  logic [7:0] near_q;
 
   quad_binbuf u_binbuf (
     .clk           (clk_core),
@@ -153,6 +155,8 @@ module beam_quad
     .bin_q         (bin_q),
     .bin_exp       (bin_exp),
     .bin_last      (bin_last),
+    .near_i        (near_i),
+    .near_q        (near_q),
     .rd_valid      (own_dn[DN_RD_VALID]),
     .rd_stream     (own_dn[DN_RD_STREAM +: 3]),
     .rd_buffer     (own_dn[DN_RD_BUFFER]),
@@ -182,6 +186,8 @@ module beam_quad
     .bin_q            (bin_q),
     .bin_exp          (bin_exp),
     .bin_last         (bin_last),
+    .near_i           (near_i),
+    .near_q           (near_q),
     .final_valid      (final_valid),
     .final_select     (final_select),
     .final_peak_valid (final_peak_valid),

@@ -1,7 +1,9 @@
 // Quantizer and bin buffer of the partition. Each FFT output is rounded to 8 bits under the
 // block exponent of its window and sent to the peak search. Its 16-bit bin pair is merged into
 // its buffer word by a read and a write of the buffer being filled, so no word is assembled in
-// flops. Read requests are served from the other buffer with a fixed latency of two edges.
+// flops. For an odd bin we also read its neighbours back from that buffer in the cycles that the
+// merge leaves free, for the peak search. Read requests are served from the other buffer with a
+// fixed latency of two edges.
 module quad_binbuf (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,6 +22,8 @@ module quad_binbuf (
   output logic [7:0]  bin_q,
   output logic [3:0]  bin_exp,
   output logic        bin_last,
+  output logic [7:0]  near_i,
+  output logic [7:0]  near_q,
   input  logic        rd_valid,
   input  logic [2:0]  rd_stream,
   input  logic        rd_buffer,
@@ -30,13 +34,13 @@ module quad_binbuf (
 );
 
   // Step sequence after an FFT output, which is held for 8 cycles
-  logic [3:1] step;
+  logic [5:1] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
-      step <= {step[2:1], fft_valid};
+      step <= {step[4:1], fft_valid};
     end
   end
 
@@ -115,6 +119,7 @@ module quad_binbuf (
   logic [1:0]  lane;
   logic        fill_read;
   logic        fill_write;
+  logic [63:0] filling_word;
   logic [63:0] fill_word;
   logic [63:0] read_word [2];
 
@@ -124,10 +129,12 @@ module quad_binbuf (
   assign fill_read = step[1];
   assign fill_write = step[3];
 
+  assign filling_word = read_word[fft_window];
+
   // The pair goes in through a constant select per lane. Yosys turns a variable select on the
   // left into a part-select with a negative index, which Verilator reads as index 0.
   always_comb begin
-    fill_word = read_word[fft_window];
+    fill_word = filling_word;
     for (int l = 0; l < 4; l++) begin
       if (lane == 2'(l)) begin
         fill_word[16 * l +: 16] = {quantized_q, quantized_i};
@@ -150,9 +157,37 @@ module quad_binbuf (
     end
   end
 
-  // Buffer SRAMs. A fill access takes the SRAM over a read request in the same cycle, and
-  // that read returns data that are not specified. The lanes never read the buffer being filled.
+  // Neighbour reads of an odd bin o, all inside the 8 cycles that its output is held: bins o - 1
+  // and o + 1, and for a bin 4k + 3 also bins o - 2 and o + 2
+  logic       near_read;
+  logic [6:0] near_bin;
+  logic [7:0] near_address;
+
+  always_comb begin
+    near_read = 1'b0;
+    near_bin = {word_position[6:1] + 6'd1, 1'b1};
+    if (fft_valid) begin
+      near_read = word_position[1];
+      near_bin = {word_position[6:1] - 6'd1, 1'b1};
+    end else if (step[2]) begin
+      near_read = 1'b1;
+      near_bin = {word_position[6:1], 1'b0};
+    end else if (step[4]) begin
+      near_read = 1'b1;
+      near_bin = {word_position[6:1] + 6'd1, 1'b0};
+    end else if (step[5]) begin
+      near_read = word_position[1];
+    end
+    near_read = near_read && word_position[0];
+  end
+
+  assign near_address = {fft_stream, near_bin[4:0]};
+
+  // Buffer SRAMs. A fill access or a neighbour read takes the SRAM over a read request in the
+  // same cycle, and that read returns data that are not specified. The lanes never read the
+  // buffer being filled.
   logic [1:0]  fill_here;
+  logic [1:0]  near_here;
   logic [1:0]  select;
   logic [1:0]  write;
   logic [7:0]  address [2];
@@ -162,9 +197,10 @@ module quad_binbuf (
 
   for (genvar b = 0; b < 2; b++) begin : g_access
     assign fill_here[b] = (fill_read || fill_write) && fft_window == 1'(b);
-    assign select[b] = fill_here[b] || (rd_valid && rd_buffer == 1'(b));
+    assign near_here[b] = near_read && fft_window == 1'(b);
+    assign select[b] = fill_here[b] || near_here[b] || (rd_valid && rd_buffer == 1'(b));
     assign write[b] = fill_write && fft_window == 1'(b);
-    assign address[b] = fill_here[b] ? fill_address : {rd_stream, rd_word};
+    assign address[b] = fill_here[b] ? fill_address : near_here[b] ? near_address : {rd_stream, rd_word};
   end
 
   sram_256x64 u_buf0 (
@@ -231,6 +267,31 @@ module quad_binbuf (
 
   assign read_word[0] = read0_word;
   assign read_word[1] = read1_word;
+
+  // Neighbour bin pair, from two cycles after its read (0, 2, 4 and 5 cycles after bin_valid)
+  // until the read-data register loads again. The lane holds with the register, because the peak
+  // search takes bin o - 1 in both cycles that it stands there.
+  logic [1:0]  near_lane [2];
+  logic [15:0] near_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_lane[0] <= 2'd0;
+      near_lane[1] <= 2'd0;
+    end else begin
+      if (near_read) begin
+        near_lane[0] <= near_bin[6:5];
+      end
+      near_lane[1] <= near_lane[0];
+
+      // The neighbour reads keep to the cycles that the merge leaves free
+      assert (!(near_read && (fill_read || fill_write)));
+    end
+  end
+
+  assign near_pair = filling_word[16 * near_lane[1] +: 16];
+  assign near_i = near_pair[7:0];
+  assign near_q = near_pair[15:8];
 
   // Read port answer
   logic       request_valid;

@@ -1,9 +1,9 @@
 // Peak search over the bin stream
-// Every stream keeps up to four separate peaks per window. A bin above the threshold competes first with a kept peak
-// within one bin of it, then takes an empty entry, and otherwise displaces the smallest peak. The entries of one stream
-// are updated by a single-cycle read-modify-write, which lets bins of one stream arrive in consecutive cycles. With the
-// last bin of a window the final peaks go to the trackers, with their magnitudes and the window's exponent, and the
-// entries of that stream are emptied.
+// A bin becomes a peak only when it is a local maximum of its window's magnitudes, so the falling side lobes of a tone
+// never take a place. The FFT gives a window's even bins first, so we judge every bin while the odd ones arrive, with
+// the neighbours that the bin buffer reads back: bin 4k + 1 alone, and bin 4k + 3 together with bins 4k + 2 and 4k + 4.
+// The stream's four entries are copied into a working set before the judged bins enter it, and after the window's
+// last bin the working set holds the final peaks for the trackers.
 module quad_peaks
   import wheatear_pkg::*;
 (
@@ -18,6 +18,8 @@ module quad_peaks
   input  logic [7:0]      bin_q,
   input  logic [3:0]      bin_exp,
   input  logic            bin_last,
+  input  logic [7:0]      near_i,
+  input  logic [7:0]      near_q,
   output logic            final_valid,
   output logic [7:0]      final_select,
   output logic [3:0]      final_peak_valid,
@@ -38,159 +40,137 @@ module quad_peaks
     return found;
   endfunction
 
-  // Magnitude
-  logic [6:0] abs_i;
-  logic [6:0] abs_q;
-  logic [6:0] larger;
-  logic [5:0] smaller_half;
+  function automatic logic [7:0] magnitude(input logic [7:0] part_i, input logic [7:0] part_q);
+    logic [6:0] abs_i;
+    logic [6:0] abs_q;
+    abs_i = part_i[7] ? ~part_i[6:0] + 7'd1 : part_i[6:0];
+    abs_q = part_q[7] ? ~part_q[6:0] + 7'd1 : part_q[6:0];
+    if (abs_i > abs_q) begin
+      return {1'b0, abs_i} + {2'b0, abs_q[6:1]};
+    end
+    return {1'b0, abs_q} + {2'b0, abs_i[6:1]};
+  endfunction
 
-  assign abs_i = bin_i[7] ? ~bin_i[6:0] + 7'd1 : bin_i[6:0];
-  assign abs_q = bin_q[7] ? ~bin_q[6:0] + 7'd1 : bin_q[6:0];
-  assign larger = abs_i > abs_q ? abs_i : abs_q;
-  assign smaller_half = abs_i > abs_q ? abs_q[6:1] : abs_i[6:1];
-
-  logic       measured_valid;
-  logic [2:0] measured_stream;
-  logic [6:0] measured_bin;
-  logic [7:0] measured_mag;
-  logic [3:0] measured_exp;
-  logic       measured_last;
+  // Odd bin
+  // The bin stream holds each bin for 8 cycles, so these registers hold it until the next bin arrives.
+  logic       odd_valid;
+  logic       odd_wide;
+  logic [2:0] odd_stream;
+  logic [6:0] odd_bin;
+  logic [7:0] odd_mag;
+  logic [3:0] odd_exp;
+  logic       odd_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      measured_valid <= 1'b0;
-      measured_stream <= 3'd0;
-      measured_bin <= 7'd0;
-      measured_mag <= 8'd0;
-      measured_exp <= 4'd0;
-      measured_last <= 1'b0;
+      odd_valid <= 1'b0;
+      odd_wide <= 1'b0;
+      odd_stream <= 3'd0;
+      odd_bin <= 7'd0;
+      odd_mag <= 8'd0;
+      odd_exp <= 4'd0;
+      odd_last <= 1'b0;
     end else begin
       assert (!(bin_valid && (bin_i == 8'h80 || bin_q == 8'h80)));
-      measured_valid <= bin_valid;
-      measured_stream <= bin_stream;
-      measured_bin <= bin_index;
-      measured_mag <= {1'b0, larger} + {2'b0, smaller_half};
-      measured_exp <= bin_exp;
-      measured_last <= bin_last;
+      odd_valid <= bin_valid && bin_index[0];
+      odd_wide <= bin_index[1];
+      odd_stream <= bin_stream;
+      odd_bin <= bin_index;
+      odd_mag <= magnitude(bin_i, bin_q);
+      odd_exp <= bin_exp;
+      odd_last <= bin_last;
     end
   end
 
-  // Threshold and neighbour bins
-  logic [22:0] level;
+  // Threshold in steps of m
+  // A level m << e reaches PEAK_MIN exactly when m reaches PEAK_MIN / 2^e rounded up.
+  logic [16:0] rounded_min;
+  logic [16:0] scaled_min;
+  logic [8:0]  threshold;
 
-  assign level = {15'd0, measured_mag} << measured_exp;
-
-  logic       candidate_valid;
-  logic [7:0] candidate_select;
-  logic [6:0] candidate_bin;
-  logic [6:0] candidate_bin_up;
-  logic [6:0] candidate_bin_down;
-  logic [7:0] candidate_mag;
-  logic [3:0] candidate_exp;
-  logic       candidate_pass;
-  logic       candidate_last;
+  assign rounded_min = {1'b0, peak_min} + ((17'd1 << odd_exp) - 17'd1);
+  assign scaled_min = rounded_min >> odd_exp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      candidate_valid <= 1'b0;
-      candidate_select <= 8'd0;
-      candidate_bin <= 7'd0;
-      candidate_bin_up <= 7'd0;
-      candidate_bin_down <= 7'd0;
-      candidate_mag <= 8'd0;
-      candidate_exp <= 4'd0;
-      candidate_pass <= 1'b0;
-      candidate_last <= 1'b0;
+      threshold <= 9'd0;
     end else begin
-      candidate_valid <= measured_valid;
-      candidate_select <= 8'd1 << measured_stream;
-      candidate_bin <= measured_bin;
-      candidate_bin_up <= measured_bin + 7'd1;
-      candidate_bin_down <= measured_bin - 7'd1;
-      candidate_mag <= measured_mag;
-      candidate_exp <= measured_exp;
-      candidate_pass <= level >= {7'd0, peak_min};
-      candidate_last <= measured_last;
+      threshold <= |scaled_min[16:8] ? 9'h100 : {1'b0, scaled_min[7:0]};
     end
   end
 
-  // Current entries of the candidate's stream
-  // The stream is carried one-hot from here on, because it selects and enables 64 flops per stream.
+  // Steps after an odd bin, counted from its bin_valid
+  logic [6:2] step;
+  logic       write_back;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      write_back <= 1'b0;
+    end else begin
+      step <= {step[5:2], odd_valid};
+      write_back <= step[6];
+    end
+  end
+
+  // Neighbour magnitudes
+  // The bin buffer returns bins o - 2, o - 1, o + 1 and o + 2 of odd bin o in the cycle of bin_valid and 2, 4 and 5
+  // cycles after it. A free-running shift register keeps them long enough for each judgement.
+  logic [2:0][7:0] near_mag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_mag <= '0;
+    end else begin
+      near_mag <= {near_mag[1:0], magnitude(near_i, near_q)};
+    end
+  end
+
+  // Judgement
+  // Bin o - 1 is judged in step 3, o in step 5 and o + 1 in step 6, each from its own and both neighbour magnitudes.
+  // Of two equal neighbours above their surroundings only the lower bin is a peak.
+  logic [7:0] left_mag;
+  logic [7:0] centre_mag;
+  logic [7:0] right_mag;
+  logic [6:0] centre_bin;
+  logic       judged;
+
+  always_comb begin
+    left_mag = near_mag[2];
+    centre_mag = near_mag[0];
+    right_mag = odd_mag;
+    centre_bin = {odd_bin[6:1], 1'b0};
+    judged = step[3] && odd_wide;
+    if (step[5]) begin
+      left_mag = near_mag[1];
+      centre_mag = odd_mag;
+      right_mag = near_mag[0];
+      centre_bin = odd_bin;
+      judged = 1'b1;
+    end else if (step[6]) begin
+      left_mag = odd_mag;
+      centre_mag = near_mag[1];
+      right_mag = near_mag[0];
+      centre_bin = {odd_bin[6:1] + 6'd1, 1'b0};
+      judged = odd_wide;
+    end
+  end
+
+  logic candidate;
+
+  assign candidate = judged && centre_mag > left_mag && centre_mag >= right_mag && {1'b0, centre_mag} >= threshold;
+
+  // Entries of each stream, one clock gate per stream
   logic [STREAMS-1:0][3:0]      peak_valid;
   logic [STREAMS-1:0][3:0][6:0] peak_bin;
   logic [STREAMS-1:0][3:0][7:0] peak_mag;
-  logic [3:0]                   entry_valid;
-  logic [3:0][6:0]              entry_bin;
-  logic [3:0][7:0]              entry_mag;
+  logic [3:0]                   work_valid;
+  logic [3:0][6:0]              work_bin;
+  logic [3:0][7:0]              work_mag;
+  logic [7:0]                   work_select;
+  logic [3:0]                   work_exp;
+  logic                         work_last;
 
-  always_comb begin
-    entry_valid = 4'b0;
-    entry_bin = '0;
-    entry_mag = '0;
-    for (int s = 0; s < STREAMS; s++) begin
-      if (candidate_select[s]) begin
-        entry_valid = entry_valid | peak_valid[s];
-        entry_bin = entry_bin | peak_bin[s];
-        entry_mag = entry_mag | peak_mag[s];
-      end
-    end
-  end
-
-  // Rule inputs
-  logic [3:0] near;
-  logic [3:0] beaten;
-  logic [3:0] smallest;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      near[k] = entry_valid[k]
-              && (entry_bin[k] == candidate_bin || entry_bin[k] == candidate_bin_up
-                  || entry_bin[k] == candidate_bin_down);
-      beaten[k] = candidate_mag > entry_mag[k];
-      smallest[k] = 1'b1;
-      for (int j = 0; j < 4; j++) begin
-        if (j < k && entry_mag[k] >= entry_mag[j]) begin
-          smallest[k] = 1'b0;
-        end
-        if (j > k && entry_mag[k] > entry_mag[j]) begin
-          smallest[k] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // Rule order: neighbour, empty entry, smallest entry
-  logic [3:0] target;
-  logic       replace;
-  logic [3:0] write;
-
-  always_comb begin
-    if (|near) begin
-      target = lowest_of_four(near);
-      replace = |(target & beaten);
-    end else if (!(&entry_valid)) begin
-      target = lowest_of_four(~entry_valid);
-      replace = 1'b1;
-    end else begin
-      target = smallest;
-      replace = |(target & beaten);
-    end
-    write = candidate_pass && replace ? target : 4'b0;
-  end
-
-  logic [3:0]      next_valid;
-  logic [3:0][6:0] next_bin;
-  logic [3:0][7:0] next_mag;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      next_valid[k] = entry_valid[k] || write[k];
-      next_bin[k] = write[k] ? candidate_bin : entry_bin[k];
-      next_mag[k] = write[k] ? candidate_mag : entry_mag[k];
-    end
-  end
-
-  // Entries, one clock gate per stream
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     logic            gated_clk;
     logic [3:0]      stored_valid;
@@ -200,7 +180,7 @@ module quad_peaks
     clock_gate u_gate (
       .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (candidate_valid && candidate_select[s]),
+      .enable      (write_back && work_select[s]),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
     );
@@ -211,9 +191,9 @@ module quad_peaks
         stored_bin <= '0;
         stored_mag <= '0;
       end else begin
-        stored_valid <= candidate_last ? 4'b0 : next_valid;
-        stored_bin <= next_bin;
-        stored_mag <= next_mag;
+        stored_valid <= work_valid;
+        stored_bin <= work_bin;
+        stored_mag <= work_mag;
       end
     end
 
@@ -222,23 +202,86 @@ module quad_peaks
     assign peak_mag[s] = stored_mag;
   end
 
+  // Entry choice: the lowest empty entry, else the lowest smallest one when the candidate is larger
+  logic       full;
+  logic [3:0] smallest;
+  logic [3:0] target;
+  logic [3:0] write;
+
+  always_comb begin
+    full = &work_valid;
+    for (int k = 0; k < 4; k++) begin
+      smallest[k] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < k && work_mag[k] >= work_mag[j]) begin
+          smallest[k] = 1'b0;
+        end
+        if (j > k && work_mag[k] > work_mag[j]) begin
+          smallest[k] = 1'b0;
+        end
+      end
+    end
+    target = full ? smallest : lowest_of_four(~work_valid);
+    write = 4'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (target[k] && candidate && (!full || centre_mag > work_mag[k])) begin
+        write[k] = 1'b1;
+      end
+    end
+  end
+
+  // Working set
+  // It loads the stream's entries in step 2, or none for the window's first odd bin, takes the candidates of steps 3,
+  // 5 and 6, and is written back in the next cycle, when it also holds the final peaks of a window.
+  logic work_clk;
+
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (step[2] || step[3] || step[5] || step[6]),
+    .test_enable (test_mode),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_valid <= 4'b0;
+      work_bin <= '0;
+      work_mag <= '0;
+      work_select <= 8'd0;
+      work_exp <= 4'd0;
+      work_last <= 1'b0;
+    end else if (step[2]) begin
+      work_valid <= odd_bin == 7'd1 ? 4'b0 : peak_valid[odd_stream];
+      work_bin <= peak_bin[odd_stream];
+      work_mag <= peak_mag[odd_stream];
+      work_select <= 8'd1 << odd_stream;
+      work_exp <= odd_exp;
+      work_last <= odd_last;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (write[k]) begin
+          work_valid[k] <= 1'b1;
+          work_bin[k] <= centre_bin;
+          work_mag[k] <= centre_mag;
+        end
+      end
+    end
+  end
+
   // Hand-off of a finished window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       final_valid <= 1'b0;
-      final_select <= 8'd0;
-      final_peak_valid <= 4'b0;
-      final_peak_bin <= '0;
-      final_peak_mag <= '0;
-      final_exp <= 4'd0;
     end else begin
-      final_valid <= candidate_valid && candidate_last;
-      final_select <= candidate_select;
-      final_peak_valid <= next_valid;
-      final_peak_bin <= next_bin;
-      final_peak_mag <= next_mag;
-      final_exp <= candidate_exp;
+      final_valid <= step[6] && work_last;
     end
   end
+
+  assign final_select = work_select;
+  assign final_peak_valid = work_valid;
+  assign final_peak_bin = work_bin;
+  assign final_peak_mag = work_mag;
+  assign final_exp = work_exp;
 
 endmodule

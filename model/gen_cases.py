@@ -377,7 +377,7 @@ def fifo(amplitude=110.0, spread_db=3.0, pre_len=3, pkt_len=11, peak_min=345, se
     return sc
 
 
-def adjacency(seed=10):
+def adjacency(seed=12):
     rng = np.random.default_rng(seed)
     sc = Scenario("adjacency", seed, windows=9, pre_len=3, pkt_len=4, peak_min=384,
                   note="clusters that wrap across beams 3 and 0 of a row and of a column with half-bin tones "

@@ -26,14 +26,15 @@ bin at the peak search (``bin_valid``)                  32
 bin pair written into its buffer word                   33
 neighbour reads of an odd bin ``o``                     30, 32, 34 and 35
 bins ``o - 1``, ``o`` and ``o + 1`` judged              35, 37 and 38
-final peaks at the trackers (``final_valid``)           39
-tracker update written                                  41
+side lobes among the final peaks dropped                39
+final peaks at the trackers (``final_valid``)           40
+tracker update written                                  42
 ======================================================  =====================
 
 The latency from a sample to the bin that leaves with it is therefore exactly 32 cycles. The last
 bin of window ``w`` leaves with sample 126 of window ``w+1`` of stream 7, so its bin word is
 complete 33 cycles after that sample arrives, and the trackers hold the update of window ``w``
-from cycle 42. That is 108 cycles inside the 150 that the specification allows (section Preamble
+from cycle 43. That is 107 cycles inside the 150 that the specification allows (section Preamble
 trackers).
 
 Every register that holds a sample or a stage result loads once per sample and then holds for

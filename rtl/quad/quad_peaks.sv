@@ -2,8 +2,8 @@
 // A bin becomes a peak only when it is a local maximum of its window's magnitudes, so the falling side lobes of a tone
 // never take a place. The FFT gives a window's even bins first, so we judge every bin while the odd ones arrive, with
 // the neighbours that the bin buffer reads back: bin 4k + 1 alone, and bin 4k + 3 together with bins 4k + 2 and 4k + 4.
-// The stream's four entries are copied into a working set before the judged bins enter it, and after the window's
-// last bin the working set holds the final peaks for the trackers.
+// The stream's four entries are copied into a working set before the judged bins enter it. After the window's last
+// bin the working set holds the final peaks, and one cycle later the side lobes among them are dropped.
 module quad_peaks
   import wheatear_pkg::*;
 (
@@ -269,17 +269,70 @@ module quad_peaks
     end
   end
 
+  // Side lobes
+  // Of two peaks, the smaller goes when they are neighbours, or d bins apart and the larger is at least 2, 3, 4, 8 or
+  // 16 times larger for d from 2, 3, 4, 8 or 16. Equal neighbours keep the lower-numbered entry.
+  logic [3:0] side_lobe;
+
+  always_comb begin
+    logic [6:0]  difference;
+    logic [6:0]  distance;
+    logic        first_larger;
+    logic        second_larger;
+    logic [7:0]  smaller;
+    logic [7:0]  larger;
+    logic [9:0]  triple;
+    logic [11:0] scaled;
+    logic        lobe;
+    side_lobe = 4'b0;
+    for (int p = 0; p < 3; p++) begin
+      for (int q = p + 1; q < 4; q++) begin
+        difference = work_bin[p] - work_bin[q];
+        distance = difference[6] ? 7'd0 - difference : difference;
+        first_larger = work_mag[p] > work_mag[q];
+        second_larger = work_mag[q] > work_mag[p];
+        smaller = first_larger ? work_mag[q] : work_mag[p];
+        larger = first_larger ? work_mag[p] : work_mag[q];
+        triple = {1'b0, smaller, 1'b0} + {2'b0, smaller};
+        if (distance >= 7'd16) begin
+          scaled = {smaller, 4'b0};
+        end else if (distance >= 7'd8) begin
+          scaled = {1'b0, smaller, 3'b0};
+        end else if (distance >= 7'd4) begin
+          scaled = {2'b0, smaller, 2'b0};
+        end else if (distance == 7'd3) begin
+          scaled = {2'b0, triple};
+        end else begin
+          scaled = {3'b0, smaller, 1'b0};
+        end
+        lobe = work_valid[p] && work_valid[q] && (distance == 7'd1 || {4'b0, larger} >= scaled);
+        if (lobe && second_larger) begin
+          side_lobe[p] = 1'b1;
+        end
+        if (lobe && (first_larger || (distance == 7'd1 && !second_larger))) begin
+          side_lobe[q] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Hand-off of a finished window
+  // The judgement takes the cycle after the last candidate and ends in flops of its own, since the working set lies
+  // among the entries and the trackers' match stage lies far off. The working set holds until the next odd bin's
+  // step 2, two cycles after final_valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       final_valid <= 1'b0;
+      final_peak_valid <= 4'b0;
     end else begin
-      final_valid <= step[6] && work_last;
+      final_valid <= write_back && work_last;
+      if (write_back) begin
+        final_peak_valid <= work_valid & ~side_lobe;
+      end
     end
   end
 
   assign final_select = work_select;
-  assign final_peak_valid = work_valid;
   assign final_peak_bin = work_bin;
   assign final_peak_mag = work_mag;
   assign final_exp = work_exp;

@@ -1,8 +1,7 @@
 // Preamble trackers and record sender
 // Every stream has four trackers that follow its peaks from window to window. When the final peaks of a stream arrive,
-// we drop those that lie beside a larger one as its side lobes, and the trackers are matched, continued and restarted
-// in three pipeline stages. A tracker continues only on a peak of like order (level within about a factor of four),
-// and one whose count reaches PRE_LEN marks a pending record. A grant is answered two cycles after it leaves the input
+// the trackers are matched, continued and restarted in three pipeline stages. A tracker continues only on a peak of
+// like order (level within about a factor of four), and one whose count reaches PRE_LEN marks a pending record. A grant is answered two cycles after it leaves the input
 // register with the lowest pending record by stream and tracker, or with no record when none is pending.
 module quad_trackers
   import wheatear_pkg::*;
@@ -78,63 +77,13 @@ module quad_trackers
     end
   end
 
-  // Side lobes
-  // Of two peaks, the smaller goes when they are neighbours, or d bins apart and the larger is at least 2, 3, 4, 8 or
-  // 16 times larger for d from 2, 3, 4, 8 or 16. Equal neighbours keep the lower-numbered entry.
-  logic [3:0] side_lobe;
-
-  always_comb begin
-    logic [6:0]  difference;
-    logic [6:0]  distance;
-    logic        first_larger;
-    logic        second_larger;
-    logic [7:0]  smaller;
-    logic [7:0]  larger;
-    logic [9:0]  triple;
-    logic [11:0] scaled;
-    logic        lobe;
-    side_lobe = 4'b0;
-    for (int p = 0; p < 3; p++) begin
-      for (int q = p + 1; q < 4; q++) begin
-        difference = final_peak_bin[p] - final_peak_bin[q];
-        distance = difference[6] ? 7'd0 - difference : difference;
-        first_larger = final_peak_mag[p] > final_peak_mag[q];
-        second_larger = final_peak_mag[q] > final_peak_mag[p];
-        smaller = first_larger ? final_peak_mag[q] : final_peak_mag[p];
-        larger = first_larger ? final_peak_mag[p] : final_peak_mag[q];
-        triple = {1'b0, smaller, 1'b0} + {2'b0, smaller};
-        if (distance >= 7'd16) begin
-          scaled = {smaller, 4'b0};
-        end else if (distance >= 7'd8) begin
-          scaled = {1'b0, smaller, 3'b0};
-        end else if (distance >= 7'd4) begin
-          scaled = {2'b0, smaller, 2'b0};
-        end else if (distance == 7'd3) begin
-          scaled = {2'b0, triple};
-        end else begin
-          scaled = {3'b0, smaller, 1'b0};
-        end
-        lobe = final_peak_valid[p] && final_peak_valid[q] && (distance == 7'd1 || {4'b0, larger} >= scaled);
-        if (lobe && second_larger) begin
-          side_lobe[p] = 1'b1;
-        end
-        if (lobe && (first_larger || (distance == 7'd1 && !second_larger))) begin
-          side_lobe[q] = 1'b1;
-        end
-      end
-    end
-  end
-
   // Orders and neighbours
   // A peak's order is the highest set bit of its level m << e, and a tracker takes only a peak of like order, within 2.
-  // The neighbour flags leave out the side-lobe judgement, which is registered on its own as match_peak_valid and
-  // applied in the continue stage, so that the two comparisons run side by side in the match stage.
-  logic [3:0]      peak_kept;
+  // The peak search has already dropped the side lobes from final_peak_valid, which the continue stage applies.
   logic [3:0][4:0] peak_order;
   logic [15:0]     like;
 
   always_comb begin
-    peak_kept = final_peak_valid & ~side_lobe;
     for (int p = 0; p < 4; p++) begin
       peak_order[p] = {1'b0, final_exp};
       for (int k = 1; k < 8; k++) begin
@@ -177,7 +126,7 @@ module quad_trackers
     end else begin
       match_valid <= final_valid;
       match_select <= final_select;
-      match_peak_valid <= peak_kept;
+      match_peak_valid <= final_peak_valid;
       match_peak_bin <= final_peak_bin;
       match_peak_order <= peak_order;
       match_bin <= current_bin;

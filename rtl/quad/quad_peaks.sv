@@ -52,33 +52,18 @@ module quad_peaks
   endfunction
 
   // Odd bin
-  // The bin stream holds each bin for 8 cycles, so these registers hold it until the next bin arrives.
+  // The bin stream holds each bin for 8 cycles, which covers every step below, so only its magnitude is registered.
   logic       odd_valid;
-  logic       odd_wide;
-  logic [2:0] odd_stream;
-  logic [6:0] odd_bin;
   logic [7:0] odd_mag;
-  logic [3:0] odd_exp;
-  logic       odd_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       odd_valid <= 1'b0;
-      odd_wide <= 1'b0;
-      odd_stream <= 3'd0;
-      odd_bin <= 7'd0;
       odd_mag <= 8'd0;
-      odd_exp <= 4'd0;
-      odd_last <= 1'b0;
     end else begin
       assert (!(bin_valid && (bin_i == 8'h80 || bin_q == 8'h80)));
       odd_valid <= bin_valid && bin_index[0];
-      odd_wide <= bin_index[1];
-      odd_stream <= bin_stream;
-      odd_bin <= bin_index;
       odd_mag <= magnitude(bin_i, bin_q);
-      odd_exp <= bin_exp;
-      odd_last <= bin_last;
     end
   end
 
@@ -88,8 +73,8 @@ module quad_peaks
   logic [16:0] scaled_min;
   logic [8:0]  threshold;
 
-  assign rounded_min = {1'b0, peak_min} + ((17'd1 << odd_exp) - 17'd1);
-  assign scaled_min = rounded_min >> odd_exp;
+  assign rounded_min = {1'b0, peak_min} + ((17'd1 << bin_exp) - 17'd1);
+  assign scaled_min = rounded_min >> bin_exp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,20 +124,20 @@ module quad_peaks
     left_mag = near_mag[2];
     centre_mag = near_mag[0];
     right_mag = odd_mag;
-    centre_bin = {odd_bin[6:1], 1'b0};
-    judged = step[3] && odd_wide;
+    centre_bin = {bin_index[6:1], 1'b0};
+    judged = step[3] && bin_index[1];
     if (step[5]) begin
       left_mag = near_mag[1];
       centre_mag = odd_mag;
       right_mag = near_mag[0];
-      centre_bin = odd_bin;
+      centre_bin = bin_index;
       judged = 1'b1;
     end else if (step[6]) begin
       left_mag = odd_mag;
       centre_mag = near_mag[1];
       right_mag = near_mag[0];
-      centre_bin = {odd_bin[6:1] + 6'd1, 1'b0};
-      judged = odd_wide;
+      centre_bin = {bin_index[6:1] + 6'd1, 1'b0};
+      judged = bin_index[1];
     end
   end
 
@@ -252,12 +237,12 @@ module quad_peaks
       work_exp <= 4'd0;
       work_last <= 1'b0;
     end else if (step[2]) begin
-      work_valid <= odd_bin == 7'd1 ? 4'b0 : peak_valid[odd_stream];
-      work_bin <= peak_bin[odd_stream];
-      work_mag <= peak_mag[odd_stream];
-      work_select <= 8'd1 << odd_stream;
-      work_exp <= odd_exp;
-      work_last <= odd_last;
+      work_valid <= bin_index == 7'd1 ? 4'b0 : peak_valid[bin_stream];
+      work_bin <= peak_bin[bin_stream];
+      work_mag <= peak_mag[bin_stream];
+      work_select <= 8'd1 << bin_stream;
+      work_exp <= bin_exp;
+      work_last <= bin_last;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (write[k]) begin

@@ -39,12 +39,13 @@ set macro_input_slew 0.42
 set hold_margin 0.08
 
 # Routing stays on Metal2 to Metal5, as the specification's limits ask. Every net between two bands passes a
-# strip's end, where only Metal2 and Metal4 run upright, so Metal2 keeps 70% of its tracks and Metal4 95%.
+# strip's end, where only Metal2 and Metal4 run upright, so Metal2 keeps 75% of its tracks and Metal4 95%.
 # With Metal2 at 35% and a region adjustment over each column, the routes of this outline did not converge
 # (run q19: 956 vertical overflows after 250 rounds). A region adjustment takes its share off on top of the
-# layer's, so the column settings had cut the columns' tracks further; without them and with these shares,
-# the same clock-tree database routed with no overflow (record of the taller outline).
-set route_adjustments {Metal2 0.3 Metal3 0.5 Metal4 0.05 Metal5 0.15}
+# layer's, so the column settings had cut the columns' tracks further. At 30% the local-maximum peak search
+# overflowed by one or two tracks a cell in the west column beside u_binbuf.u_buf0, and 14 nets then went
+# over the strip (run q53: 253 overflows); at 25% it routed with none (q54, q58a).
+set route_adjustments {Metal2 0.25 Metal3 0.5 Metal4 0.05 Metal5 0.15}
 set antenna_margin 20
 
 # Rounds of antenna repair on the routed wires, each followed by a detailed route

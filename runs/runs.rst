@@ -104,6 +104,17 @@ q48    beam_quad     ECO, pass 3       -0.284    -4.3       -0.041  n/r       n/
 q49    beam_quad     clock tree        -2.686    n/r        n/r     n/r       n/r     1.53 mm2     ``q-detection.rst``
 q50    beam_quad     global route      -0.563    -78.0      +0.020  0         n/r     1.53 mm2     ``q-detection.rst``
 q50    beam_quad     detailed route    -0.444    -44.5      -0.031  0         0       1.53 mm2     ``q-detection.rst``
+q51    beam_quad     ECO, pass 5       -0.288    -4.5       -0.036  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
+q52    beam_quad     ECO, pass 4       -0.268    -6.0       -0.069  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
+q53    beam_quad     global route      n/r       n/r        n/r     253       n/r     1.53 mm2     ``q-local-maxima.rst``
+q54    beam_quad     global route      -1.972    -36.0      -0.134  0         n/r     1.53 mm2     ``q-local-maxima.rst``
+q55    beam_quad     global route      -1.582    -88.8      -0.021  0         n/r     1.53 mm2     ``q-local-maxima.rst``
+q56    beam_quad     global route      -0.160    -3.8       n/r     n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
+q57    beam_quad     global route      n/r       n/r        n/r     n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
+q58a   beam_quad     global route      -0.423    -20.4      -0.021  0         n/r     1.53 mm2     ``q-local-maxima.rst``
+q58b   beam_quad     clock tree        -0.076    -0.10      -0.002  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
+q59    beam_quad     global route      -0.423    -20.4      -0.021  0         n/r     1.53 mm2     ``q-local-maxima.rst``
+q59    beam_quad     detailed route    -0.954    -53.3      -0.031  0         0       1.53 mm2     ``q-local-maxima.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -252,4 +263,14 @@ densities of 0.70 and 0.66), each stopped; ``q48`` ran ``q44``'s ECO without the
 pass exactly where ``q44``'s did, so it was stopped. ``q49`` (the peak search kept whole in a box) and ``q50`` (leaf
 clock buffers moved to their registers after the tree was built) were probes from ``q44``'s placement or floorplan;
 ``q49`` was stopped in global route.
+
+``q51`` reran ``q44``'s ECO in the main checkout at ``577bd98`` (the clock-pin move mended), on ``q44``'s databases up to
+detailed route; the end of that session stopped it in its fifth pass, whose start the row gives. ``q52`` ran the
+clock-tree stage's leaf-buffer move with the earlier RTL from ``q44``'s placement and was stopped in its ECO's fourth
+pass to give ``q59`` the cores. ``q53`` to ``q59`` are the RTL of the local-maximum peak search: ``q53`` the flow from
+an empty folder, whose global route overflowed; ``q54`` and ``q55`` that clock tree routed with Metal2 at 75% and 80%
+of its tracks; ``q56`` and ``q57`` the second global placement (Metal2 at 75% and 70%), whose rows give repair's end,
+since the incremental route after repair overflowed in both; ``q58a`` and ``q58b`` the RTL of ``a524b15`` from
+synthesis without and with the second placement, at 4 threads, ``q58b`` overflowing after repair as well; ``q59`` is
+``make quad-gds quad-views`` of ``4bbe5a8`` at 7 threads from an empty build folder.
 

@@ -1,0 +1,92 @@
+=====================================================================
+beam_quad: the local-maximum peak search laid out (q52 to q59)
+=====================================================================
+
+The peak search now takes a bin for a peak only when it is a local maximum of its window's magnitudes (Wheatear-MBG
+design, section Peak search). The neighbours come from the bin buffer being filled, read back in the free cycles of
+each odd bin's frame, and a working set of the stream's entries takes the judged bins before it is written back. The
+RTL (``b76e2f3``) adds no storage: 24,079 logic cells at synthesis against 23,980, and the floorplan sized the die at
+1,528,690 um2 against the goal of 1,530,000 um2. The bench passed 12 of 12 runs with the new case ``side_lobes``.
+
+Global route overflowed
+=======================
+
+``q53`` is ``make quad-gds quad-views`` of that RTL at 7 threads from an empty build folder. Placement read -0.012 ns
+and the clock tree -0.195 ns, but global routing gave up after 62 extra rounds::
+
+    Metal2          207595         91429           44.04%             0 /  2 / 65
+    Metal4          291134         51124           17.56%             0 /  2 / 168
+    Total           977208        347954           35.61%             2 /  4 / 253
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 253, 62 lay in the west logic column next to the strip ``u_binbuf.u_buf0``, most of them upright at
+x = 0 to 158 um and y = 460 to 496 um, where every global-route cell was over its 24 upright tracks by one or two.
+The other 191 were 14 nets that found no room there and went straight over the strip, where no track is free: five
+clock nets, five nets whose far detour buffer the repair had taken out, the enables of two clock gates and two more. The number of nets
+that cross the strip did not grow (84 with both ends inside the strip's span, against 122 in ``q44``), but more of the
+peak search and the trackers sat above the strip (334 and 771 named cells in band M and its west column, against 207
+and 562).
+
+From ``q53``'s clock-tree database, with Metal2 keeping 75% or 80% of its tracks instead of 70%:
+
+=====  ===================  ========  =========  ======  ========
+run    Metal2 kept          WNS (ns)  TNS (ns)   hold    overflow
+=====  ===================  ========  =========  ======  ========
+q53    70%                  n/r       n/r        n/r     253
+q54    75%                  -1.972    -36.0      -0.134  0
+q55    80%                  -1.582    -88.8      -0.021  0
+=====  ===================  ========  =========  ======  ========
+
+The overflow was gone, but both read far worse than the clock tree. The worst path started at the working set,
+which now drove ``final_*``, took a strip detour of 1.47 ns round the west end of ``u_buf0`` and ran through the side-lobe
+comparisons to ``u_trackers.match_peak_valid``::
+
+    0.32    4.12 ^ detour188_near2362/X (sg13g2_buf_4)
+    1.47    5.58 ^ detour188_far2361/X (sg13g2_buf_4)
+    ...
+    0.27   11.22 ^ _26388_/Y (sg13g2_nor2_2)
+          -1.97   slack (VIOLATED)
+
+The working set lies among the eight streams' entries, above the strip, while the trackers' match stage lies below it.
+The second global placement that sees the strip detours (``q56`` at 75%, ``q57`` at 70%, both from the floorplan)
+routed with no overflow at first, and repair took the same path from -1.282 to -0.160 ns, but its 347 buffers and 749
+upsized cells overflowed the incremental route that follows repair in both runs.
+
+Fix
+===
+
+- The side lobes among a window's final peaks are judged in a step of their own in the peak search, in the cycle
+  after the last candidate, and end in four flops beside the working set (``8e1bc5c``). ``final_valid`` comes one cycle
+  later, and the trackers' update holds from cycle 43 after the last sample, 107 cycles inside the specification's 150.
+- That put the die 18 um2 over its goal (1,530,018 um2 for 434,289 um2 of cells). The odd bin's index, stream,
+  exponent and last flag are now read from the bin stream, which holds them for 8 cycles, so 16 flops go
+  (``a524b15``): 433,039 um2 of cells and a die of 1,527,825 um2.
+- Metal2 keeps 75% of its tracks in the partition's global route (``4bbe5a8``).
+
+``q58a`` ran that RTL from synthesis with 75% at 4 threads, and ``q58b`` the same with the second global placement:
+
+=====  ====================  ==============  ==============  ========================================
+run    second placement      clock tree      global route    overflow
+=====  ====================  ==============  ==============  ========================================
+q58a   off                   -0.167 / -1.70  -0.423 / -20.4  0
+q58b   on                    -0.076 / -0.10  n/r             0 at first, overflow after repair
+=====  ====================  ==============  ==============  ========================================
+
+Setup WNS and TNS in ns. ``q58a``'s worst paths at global route are the FFT's SRAM select into its operand registers
+(-0.42 ns) and ``scan_en`` into the peak search's entries (-0.37 ns). The second placement stays off.
+
+The flow of the earlier RTL
+===========================
+
+``q52`` ran the leaf-buffer move of the clock-tree stage (``9fdead0``) with the earlier RTL, from ``q44``'s placement,
+to see the move through an ECO. Its clock tree, global route and routed database are ``q50``'s, as they must be
+(-0.444 ns and TNS -44.5 ns routed). The ECO's third pass started at -0.124 ns (TNS -1.68 ns, hold -0.026 ns), against
+-0.284 ns in ``q44`` and ``q51``.
+
+``q51`` had rerun ``q44``'s ECO at ``577bd98``, with the clock-pin move that no longer takes a net's own driver, on
+``q44``'s databases up to detailed route. Its second pass made 586 edits against 665, and its third started where
+``q44``'s did (-0.284 ns). Its fourth and fifth passes started at -0.202 and -0.288 ns (TNS -3.97 and -4.49 ns, hold
+-0.033 and -0.036 ns), against -0.650 and -0.809 ns in ``q44``. The end of that session stopped it in its fifth
+pass. ``q52``'s fourth pass started at -0.268 ns (TNS -5.97 ns, hold -0.069 ns), so its ECO, too, read worse after its
+third pass; it was stopped there to give ``q59`` the cores.
+

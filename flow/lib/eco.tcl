@@ -558,7 +558,10 @@ proc advance_port_registers {margin hold_margin radius report {floor ""}} {
       lassign [sta::sta_to_db_pin $pin] iterm
       if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
+      # The scan lockup latches lie on the paths to scan_out and have no CLK pin (run q59's second pass stopped on
+      # scan_lockup_2 and 3, sg13g2_dllrq_1)
       if {![[$inst getMaster] isSequential]} continue
+      if {[$inst findITerm CLK] eq "NULL"} break
       if {[lsearch -exact $registers $inst] < 0} { lappend registers $inst }
       break
     }

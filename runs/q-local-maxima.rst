@@ -75,6 +75,37 @@ q58b   on                    -0.076 / -0.10  n/r             0 at first, overflo
 Setup WNS and TNS in ns. ``q58a``'s worst paths at global route are the FFT's SRAM select into its operand registers
 (-0.42 ns) and ``scan_en`` into the peak search's entries (-0.37 ns). The second placement stays off.
 
+``q59`` is ``make quad-gds quad-views`` of ``4bbe5a8`` at 7 threads from an empty build folder. Its stages up to global
+route came out as ``q58a``'s, and its placement is in ``q59-beam_quad_place.png`` (the flow's placement image: SRAM
+strips purple, cells green). The logic crowds the west column and the west half of each band, near the bundle pins,
+while the east half of band S, between the two lower strips, stays nearly empty.
+
+=================  ========  =========  ========  =========================================
+stage              WNS (ns)  TNS (ns)   hold      notes
+=================  ========  =========  ========  =========================================
+placement          +0.010    0          -0.703    hold repaired in the next stage
+clock tree         -0.167    -1.70      -0.068    108 leaf buffers moved
+global route       -0.423    -20.4      -0.021    no overflow
+detailed route     -0.954    -53.3      -0.031    no DRC marker
+ECO, pass 2 start  -0.964    -50.9      -0.155    after the clock balance
+=================  ========  =========  ========  =========================================
+
+The worst routed paths::
+
+    u_peaks.step[5]_reg -> final_peak_mag[26]_reg     -0.95 ns  judgement, entry choice, a 0.82 ns hold pad
+    final_select[1]_reg -> u_trackers.match_near[6]    -0.78 ns  the trackers' stream select and bin compare
+    u_peaks.write_back_reg -> g_stream[4] clock gate   -0.74 ns  o21ai_1 driving 0.25 pF at 3.79 ns of slew
+
+Its ECO stopped in the second pass::
+
+    move_slow_clock_pins: 0 clock pins moved
+    Error: eco.tcl, 175 invalid command name "NULL"
+
+The port-register advance took every sequential cell that launches a path to an output within its margin, and two of
+them were the scan lockup latches ``scan_lockup_2`` and ``scan_lockup_3`` (``sg13g2_dllrq_1``), which have no
+``CLK`` pin. It now passes over such a path (``93ffa0a``), as the hold advance already did, and the ECO was started
+again from the routed database; it was still running when this record was written.
+
 The flow of the earlier RTL
 ===========================
 

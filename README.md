@@ -18,12 +18,13 @@ green, trackers red, bin buffer purple, edge registers olive).
 
 ## Targets and results
 
-**The RTL at this commit is not signed off at either level.** Since release 1.0 the partition's peak search drops the
-side lobes of a tone, its trackers no longer count the fragment of a neighbouring symbol, and the register port keeps a
-held request whole through `rst_cfg_n` (section Status). The partition of this RTL has been laid out to its final
-database and views (run `q44`), and its sign-off fails on setup and hold slack and on the peak search's clock-pin slew;
-the top of this RTL has not been built on final views. The figures below are release 1.0's, of the RTL before that
-change, unless the row names another run.
+**The RTL at this commit is not signed off at either level.** Since release 1.0 the partition's peak search keeps
+only the local maxima of a window's magnitudes and drops the side lobes among its final peaks, its trackers no longer
+count the fragment of a neighbouring symbol, and the register port keeps a held request whole through `rst_cfg_n`
+(section Status). The partition of this RTL has been laid out to its routed database (run `q59`), and its ECO was
+still running at this landing, so it has no final database, views or sign-off yet; the top of this RTL has been
+built only on views of that routed partition before its ECO, with placement-wire delays (`t22`, to detailed route). The figures below are release 1.0's, of the
+RTL before that change, unless the row names another run.
 
 **Release 1.0 gives `SIGNOFF PASS` at both levels.** One `make signoff` of commit `ebd3bc6`, in a fresh clone with an
 empty build folder, built both levels from RTL and signed them off: the partition `beam_quad` with 30 checks passed,
@@ -46,8 +47,8 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | target | limit | measured | run |
 |---|---|---|---|
 | aspect of the assembly | about 4.5:1 | 4.53:1 (6385.92 x 1409.94 um) | release 1.0, sign-off `goals` and floorplan check |
-| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um); this RTL 1,525,176 um2 (1105.44 x 1379.70 um) | release 1.0, sign-off `goals`; `q44` floorplan |
-| partition starting utilization | 52% | 51.99%; this RTL 53.50%, so that the die stays within its goal: **missed** | release 1.0 and `q44`, level statistics and floorplan report |
+| partition die area | at most 1,530,000 um2 | 1,525,838 um2 (1105.92 x 1379.70 um); this RTL 1,527,825 um2 (1107.36 x 1379.70 um) | release 1.0, sign-off `goals`; `q59` floorplan |
+| partition starting utilization | 52% | 51.99%; this RTL 53.49%, so that the die stays within its goal: **missed** | release 1.0 and `q59`, level statistics and floorplan report |
 | partition routing layers | Metal2 to Metal5 | met | release 1.0, sign-off `routing` |
 | clock, partition | 7.41 ns at slow | setup +0.022 ns (own-slot input), outputs +0.027 ns, hold +0.007 ns at fast | release 1.0 (as `q29`), sign-off `slack` |
 | clock, top | 7.41 ns at slow | setup +0.061 ns (combining lane 1), hold +0.019 ns at fast, every port met | release 1.0, sign-off `slack` |
@@ -61,7 +62,7 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 | clock skew across head and partitions | 0.6 ns | 0.914 ns at slow: **missed**; 0.541 ns at fast (best since: 0.486 ns at slow, `t20` with `q41`, flat timing 116 passed, 0 failed; not signed off) | release 1.0, flat timing |
 | crossings between the levels | met in all four positions | every crossing met, hold too; pass-through budget met in 24 of 24 (estimate) | release 1.0, flat timing |
 | static IR drop | 1.5% (18 mV) a level | partition 0.158%, top 0.141% | release 1.0, sign-off `ir` |
-| partition cells | 34,000 x 1.5 | 22,135 logic cells; this RTL 23,980 | release 1.0 synthesis; `q44` synthesis |
+| partition cells | 34,000 x 1.5 | 22,135 logic cells; this RTL 24,095 | release 1.0 synthesis; `q59` synthesis |
 | head cells | 110,000 | 54,967 logic cells at synthesis; 54,958 in sign-off `size`, buffers and ties aside | release 1.0, sign-off `size` |
 | DRC, LVS, antennas | no marker, no open or short | pass at both levels | release 1.0, sign-off |
 | power at the workload | (reported) | partition 42.35 mW; assembly 255.36 mW | release 1.0, sign-off `power` |
@@ -70,60 +71,52 @@ is a new build of the flow, not `t14`. Details are in [runs](runs/runs.rst), rec
 ## Status
 
 Release 1.0 (commit `ebd3bc6`, section Release 1.0) is the last signed-off build, of the RTL before the changes
-below. This landing changes the RTL, so both levels must be laid out and signed off again, and that is not done.
+below. Both levels of this RTL must be laid out and signed off again, and that is not done.
 
-Changed in this landing (record [runs/q-detection.rst](runs/q-detection.rst)):
+Changed since release 1.0 (records [runs/q-detection.rst](runs/q-detection.rst) and
+[runs/q-local-maxima.rst](runs/q-local-maxima.rst)):
 
-- **Peak search and trackers** (`c81da2b`). A strong packet that started up to 8 samples early was detected a window
-  early, or opened extra contexts, because the 8-sample fragment of a symbol passed `PEAK_MIN` and counted as a
-  preamble window or a repeat; and a packet with a tone half-way between bins came out as two or three contexts,
-  because the bins beside the tone became peaks of their own. When a stream's window ends, a peak beside a larger one
-  is now dropped as its side lobe, and a tracker continues only on a peak whose level lies within about a factor of
-  four of its last one (Wheatear-MBG design, sections Peak search and Preamble trackers). The records read their bins
-  from their trackers, which saved 224 flops. The partition still grew from 409,372 to 430,875 um2 of cells, so its
-  floorplan starts at 53.5% against the specification's 52%, which keeps release 1.0's outline and die area goal.
+- **Peak search** (`f04d236`, `b76e2f3`, `8e1bc5c`, `a524b15`). A bin becomes a peak only when it is a local maximum of
+  its window's magnitudes (Wheatear-MBG design, section Peak search), so the side lobes of a tone take no place in
+  whatever order the bins arrive, and a packet 6 to 9 times below a half-bin packet in its beams is kept. The
+  neighbours are read back from the bin buffer being filled, in the free cycles of each odd bin's frame. The side
+  lobes among a window's final peaks are judged in a step of their own, and the trackers' update holds from cycle 43
+  after the last sample, 107 cycles inside the specification's 150. Before that, the side-lobe drop and the trackers'
+  like-order rule (`c81da2b`) had mended the early and double detections of strong packets.
 - **Register port** (`9abc432` to `6b98656`). `rst_cfg_n` as the core captured a write could let it write a mix of the
   request and the reset values into another register. The held request now has no reset and changes only when a new
   request starts, after the core has let go of the old one; an assertion holds it steady while the core can capture
   it, and the `registers` run aborts writes with `rst_cfg_n` in every cycle of a transfer.
-- **Tests**: the cases `strong_early`, `offset_tails` and `wide_peaks` (one bench run with `edge_bins`), each of which
-  failed on the old RTL, and the register sweep. The same run holds `side_lobes`, a packet 6.4 to 8.8 times below a
-  half-bin packet in its four beams with its preamble in that packet's data windows. It fails on this RTL and model,
-  whose peak search lets the stronger packet's side lobes take the places of the weaker packet's peak, so the bench
-  passes 11 of 12 runs and the model self-check fails on that case.
-- **Documents**: the specification gaps at the ports and registers are filled (interface and integration notes).
-- **Flow**: the clock-tree stage moves the own-slot port buffers back between their pins and registers (the move of
-  probe `x42`), and the global-route stage runs the detailed placer before it inserts any buffer, since
-  `insert_buffer` otherwise stopped OpenROAD with a floating-point exception in `Opendp::pointOffMacro` (`q42`).
+- **Tests**: the cases `strong_early`, `offset_tails`, `wide_peaks` and `side_lobes` (one bench run with
+  `edge_bins`), each of which failed on the RTL before its change, and the register sweep. The case `adjacency` is
+  generated at seed 12, where both channels still record copies at bins 127 and 0. The bench passes 12 of 12 runs and
+  the model self-check every case.
+- **Documents**: the specification's peak search, bin buffer and spectrum timing describe the local maxima; the
+  symbol port offers a word within 4 cycles of its entry into the FIFO, and a context's word enters the FIFO within
+  64 cycles of the context's own last bin-read request (`12ec0f3`).
+- **Flow**: the clock-tree stage moves a leaf buffer more than 60 um from the middle of its registers to them
+  (`9fdead0`), Metal2 keeps 75% of its tracks in the partition's global route (`4bbe5a8`), and the ECO's port-register
+  advance passes over the scan lockup latches (`93ffa0a`).
 
-Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-detection.rst](runs/q-detection.rst)):
+Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local-maxima.rst](runs/q-local-maxima.rst)):
 
-- `q42` (`c81da2b`, 8 threads): setup -0.902 ns on the routed database, with the worst path from the final peaks
-  through the side-lobe judgement into the trackers' neighbour flags. Its ECO stopped in its third pass's antenna round
-  with `DRT-0352`, since the detailed router refuses every guide that the global router marks congested.
-- Since then (`86989b4` to `7cdcb2f`): the match stage registers the neighbour flags apart from the side-lobe
-  judgement, which the continue stage applies one cycle later, with no flop added (bench 12 of 12); nets with congested
-  guides get their guides again, unmarked, before each antenna round's and ECO pass's detailed route; the ECO repairs
-  antennas once, after its last pass; and its clock-pin move no longer takes a net's own driver for a nearer buffer.
-  Each level has its own thread count in the Makefile: 7 for the partition, 10 for the top.
-- `q44` (`make quad-gds quad-views` at 7 threads, from an empty build folder, the flow of this landing but for the
-  clock-pin move): setup -0.356 ns at global route, -0.843 ns routed with no DRC marker, and the ECO ran all five
-  passes for the first time (its antenna round unmarked 810 congested guides on 24 nets and routed clean). The flow's
-  final report reads setup -0.118 ns and hold -0.104 ns.
-- Sign-off of `q44` (`signoff run -j 6`, not recorded): `SIGNOFF FAIL`, 26 checks passed (DRC, LVS, antennas, IR
-  drop, bench, gate-level simulation and mutants among them). It fails on `slack` (setup -0.118 ns at the peak
-  search's entries, own-slot output setup -0.049 ns, hold -0.104 ns at a scan input of the peak search), on `clocks`
-  (73 register clock pins over 150 ps at typical, the worst 370 ps, on the peak search's gated clocks), and on `record`,
-  whose figures are release 1.0's ([runs/q44-signoff.txt](runs/q44-signoff.txt); picture
-  [runs/q44-beam_quad_final.png](runs/q44-beam_quad_final.png), the final stage's image). The peak search and the trackers straddle the strip
-  `u_binbuf.u_buf0`: each stream's entries, and so its gated clock's leaves, lie on both sides of it, and some leaf
-  buffers stand across the strip from their registers.
-- Probes of the same RTL, each stopped: a placement region for those registers (`q45`) left its registers at the
-  region's edges and every other cell outside it; placement densities of 0.70 and 0.66 (`q46`, `q47`) overflowed the
-  global route; `q44`'s ECO without its congestion relief (`q48`) began its third pass exactly where `q44`'s did.
+- `q53` (`b76e2f3`, 7 threads, from an empty build folder): global route overflowed (253) in the west column beside
+  the strip `u_binbuf.u_buf0`, and at 75% of Metal2 (`q54`) it routed but read -1.972 ns, from the working set through
+  a strip detour and the side-lobe comparisons into the trackers. That path led to the side-lobe step above.
+- `q59` (`make quad-gds quad-views` of `4bbe5a8` at 7 threads, from an empty build folder): 24,095 logic cells, die
+  1,527,825 um2 at 53.49%; clock tree -0.167 ns (108 leaf buffers moved); global route -0.423 ns, TNS -20.4 ns, hold
+  -0.021 ns, no overflow; routed -0.954 ns, TNS -53.3 ns, hold -0.031 ns, no DRC marker (placement picture
+  [runs/q59-beam_quad_place.png](runs/q59-beam_quad_place.png)). Its worst routed paths are the
+  peak search's judgement into the working set (-0.95 ns, through a hold pad of 0.82 ns), the trackers' stream select
+  into their neighbour flags (-0.78 ns) and the enable of a stream's clock gate (-0.74 ns, an `o21ai_1` at 3.79 ns of
+  slew). Its ECO stopped in the second pass on a scan lockup latch; after `93ffa0a` it was started again from the
+  routed database and was still running at this landing.
+- `t22` (scratch worktree, not `make`): the top flow of `4bbe5a8` to detailed route on views that `q59`'s routed
+  database gave on placement wires; global route -0.255 ns, TNS -0.62 ns, hold met, no overflow.
+- The ECO of the earlier RTL with the leaf move (`q52`) started its third pass at -0.124 ns, against -0.284 ns in
+  `q44`, and its fourth at -0.268 ns; it was stopped there.
 
-So `make` at this commit builds the partition to its views, and neither level of this RTL is signed off. The top
-`t21` (a scratch build on `q42`'s global-route views) is the only top of this RTL so far.
+So `make` at this commit builds the partition to its views, and neither level of this RTL is signed off.
 
 Closed before this landing and unchanged:
 
@@ -138,17 +131,13 @@ Closed before this landing and unchanged:
 
 Open, and not in `signoff/pending`, since no build of this RTL is a release:
 
-- **Layout and sign-off of this RTL**: the partition `q44` fails sign-off on slack and on the peak search's clock-pin
-  slew (above), and the top needs a partition's final views. The probe `q50` (scratch worktree, not in the flow) moved
-  85 leaf clock buffers to their registers right after the tree was built: on its routed extraction 16 register clock
-  pins read over 0.17 ns of slew at slow, against 88 in `q44`, and setup -0.444 ns against -0.843 ns (TNS -44.5 ns
-  against -27.2 ns); its ECO has no result yet. Keeping the peak search whole in a placement box (`q49`, `q45`) read
-  worse at placement. Next: `q50`'s ECO and sign-off, the leaves whose own registers lie on both sides of the strip
-  `u_binbuf.u_buf0`, then `make signoff`. A stage of its own for the side lobes (probe `q43`) needed 54% and read worse
-  at global route, so it is not in the RTL.
-- **Partition starting utilization**: 53.5% against the specification's 52%, for the cells of the side-lobe drop and
-  the trackers' orders; at 52% the die would be about 1,569,000 um2 (scaled from the floorplan of `q44`) against its goal of
-  1,530,000 um2.
+- **Layout and sign-off of this RTL**: `q59`'s ECO to its end, its final views, the top on those views and `make
+  signoff` of both levels. The paths above are the ECO's work; the earlier RTL's partition `q44` failed sign-off on
+  slack and on the peak search's clock-pin slew, which the leaf move addresses (`q50`: 16 slow clock pins on the
+  routed extraction against 88), and no sign-off has read a partition with the move yet.
+- **Partition starting utilization**: 53.49% against the specification's 52%, for the cells of the side-lobe drop and
+  the trackers' orders; at 52% the die would be about 1,569,000 um2 (scaled from the floorplan of `q44`) against its
+  goal of 1,530,000 um2.
 
 Open from release 1.0, each in `signoff/pending` with its figure:
 

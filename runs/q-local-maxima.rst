@@ -121,3 +121,31 @@ to see the move through an ECO. Its clock tree, global route and routed database
 pass. ``q52``'s fourth pass started at -0.268 ns (TNS -5.97 ns, hold -0.069 ns), so its ECO, too, read worse after its
 third pass; it was stopped there to give ``q59`` the cores.
 
+The top
+=======
+
+``t22`` is the top flow of ``4bbe5a8`` in a scratch worktree at 8 threads, from synthesis to detailed route, on
+views that ``q59``'s routed database gave before its ECO (``VIEW_STAGE=route``, so on placement wires), since no
+final partition views exist yet. Die 6390.24 x 1409.94 um (4.53:1). Placement -0.074 ns, clock tree -0.239 ns, global
+route -0.255 ns (TNS -0.62 ns, hold met, no overflow), and detailed route with no DRC marker after its antenna
+rounds. The first report of its ECO, which was then stopped, reads -0.815 ns (TNS -3.95 ns, hold -0.117 ns), worst
+at the combining lanes' operand registers (``u_combiner.g_lane[1].u_lane.operand_vq[4]_reg``, -0.82 ns), where
+release 1.0's top ECO ended at +0.061 ns.
+
+Function checks
+===============
+
+Sign-off's function checks of the partition at ``c65d6ea`` (``signoff run signoff/beam_quad.toml --only
+bench,coverage,mutants -j 4``, not recorded)::
+
+    PASS  coverage     45 of 45 items passed, 81 s
+    PASS  bench        15 of 15 items passed, 83 s
+    PASS  mutants      2 of 2 items passed, 484 s
+        note: survivor 97 (control): rtl/quad/quad_binbuf.sv:201: 'fill_here[b] || near_here[b]' stuck at 1 ...
+        note: survivor 105 (control): rtl/quad/quad_binbuf.sv:201: u_binbuf.near_here[0] stuck at 1 ...
+
+That is 29 of 30 mutants and 16 of 20 in control, as in release 1.0. Survivors 26, 94 and 107 were there before.
+Survivors 97 and 105 hold a bin-buffer SRAM selected in cycles where neither the fill nor a neighbour read asks for
+it. Such a read loads the read-data register at a time that no fill, neighbour judgement or read answer uses, as
+far as the bench shows. No test kills them, and that they change no output is not proved.
+

@@ -115,6 +115,8 @@ q58a   beam_quad     global route      -0.423    -20.4      -0.021  0         n/
 q58b   beam_quad     clock tree        -0.076    -0.10      -0.002  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
 q59    beam_quad     global route      -0.423    -20.4      -0.021  0         n/r     1.53 mm2     ``q-local-maxima.rst``
 q59    beam_quad     detailed route    -0.954    -53.3      -0.031  0         0       1.53 mm2     ``q-local-maxima.rst``
+t22    wheatear_mbg  global route      -0.255    -0.62      +0.000  0         n/r     9.01 mm2     ``q-local-maxima.rst``
+t22    wheatear_mbg  detailed route    -0.815    -3.95      -0.117  0         0       9.01 mm2     ``q-local-maxima.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -272,5 +274,7 @@ an empty folder, whose global route overflowed; ``q54`` and ``q55`` that clock t
 of its tracks; ``q56`` and ``q57`` the second global placement (Metal2 at 75% and 70%), whose rows give repair's end,
 since the incremental route after repair overflowed in both; ``q58a`` and ``q58b`` the RTL of ``a524b15`` from
 synthesis without and with the second placement, at 4 threads, ``q58b`` overflowing after repair as well; ``q59`` is
-``make quad-gds quad-views`` of ``4bbe5a8`` at 7 threads from an empty build folder.
+``make quad-gds quad-views`` of ``4bbe5a8`` at 7 threads from an empty build folder. ``t22`` is the top flow of
+``4bbe5a8`` in a scratch worktree at 8 threads, from synthesis to detailed route, on views that ``q59``'s routed
+database gave on placement wires; its routed row is the first report of its ECO, which was then stopped.
 

@@ -90,7 +90,11 @@ Changed since release 1.0 (records [runs/q-detection.rst](runs/q-detection.rst) 
 - **Tests**: the cases `strong_early`, `offset_tails`, `wide_peaks` and `side_lobes` (one bench run with
   `edge_bins`), each of which failed on the RTL before its change, and the register sweep. The case `adjacency` is
   generated at seed 12, where both channels still record copies at bins 127 and 0. The bench passes 12 of 12 runs and
-  the model self-check every case.
+  the model self-check every case. Sign-off's function checks of the partition at `c65d6ea` (`signoff run --only
+  bench,coverage,mutants`, not recorded) pass: bench 15 of 15 items, coverage 45 of 45, and mutants 29 of 30 and 16 of
+  20 in control, as in release 1.0. Two of the five survivors are new: the bin-buffer SRAM select stuck at 1 for the
+  neighbour reads (`quad_binbuf.sv`, the select of `u_buf0` and `u_buf1`). They add SRAM reads whose data no step
+  uses, as far as the bench can see, and no test kills them; that they change no output is not proved.
 - **Documents**: the specification's peak search, bin buffer and spectrum timing describe the local maxima; the
   symbol port offers a word within 4 cycles of its entry into the FIFO, and a context's word enters the FIFO within
   64 cycles of the context's own last bin-read request (`12ec0f3`).
@@ -112,7 +116,9 @@ Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local
   slew). Its ECO stopped in the second pass on a scan lockup latch; after `93ffa0a` it was started again from the
   routed database and was still running at this landing.
 - `t22` (scratch worktree, not `make`): the top flow of `4bbe5a8` to detailed route on views that `q59`'s routed
-  database gave on placement wires; global route -0.255 ns, TNS -0.62 ns, hold met, no overflow.
+  database gave on placement wires; global route -0.255 ns, TNS -0.62 ns, hold met, no overflow; routed with no DRC
+  marker, and the first report of its ECO, which was then stopped, read -0.815 ns (TNS -3.95 ns, hold -0.117 ns) at
+  the combining lanes.
 - The ECO of the earlier RTL with the leaf move (`q52`) started its third pass at -0.124 ns, against -0.284 ns in
   `q44`, and its fourth at -0.268 ns; it was stopped there.
 

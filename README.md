@@ -122,7 +122,8 @@ Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local
 - The ECO of the earlier RTL with the leaf move (`q52`) started its third pass at -0.124 ns, against -0.284 ns in
   `q44`, and its fourth at -0.268 ns; it was stopped there.
 
-So `make` at this commit builds the partition to its views, and neither level of this RTL is signed off.
+So `make` of this RTL reaches the partition's routed database, its ECO had not run to its end at this landing, and
+neither level of this RTL is signed off.
 
 Closed before this landing and unchanged:
 

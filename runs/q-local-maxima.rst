@@ -149,3 +149,17 @@ Survivors 97 and 105 hold a bin-buffer SRAM selected in cycles where neither the
 it. Such a read loads the read-data register at a time that no fill, neighbour judgement or read answer uses, as
 far as the bench shows. No test kills them, and that they change no output is not proved.
 
+The same checks of the top at ``c65d6ea`` (``signoff run signoff/wheatear_mbg.toml --only bench,coverage,mutants
+-j 6``, not recorded) pass as well: bench 16 of 16 items, coverage 46 of 46, and mutants 26 of 30 and 17 of 20 in
+control, against 29 of 30 and 16 of 20 in release 1.0 (the mutants are drawn afresh for each RTL). Four of the
+survivors lie in logic that a test should reach and none does yet::
+
+    survivor 0 (all): rtl/head/head_lane.sv:492: u_combiner.g_lane[1].u_lane.copy_last[52] inverted ...
+    survivor 1 (all): rtl/quad/quad_peaks.sv:281: bit 4 of '{1'b0, smaller, 1'b0} + {2'b0, smaller}' stuck at 1 ...
+    survivor 8 (all): rtl/quad/quad_trackers.sv:255: u_quad3.u_trackers.g_stream[5].stored_order[16] stuck at 1 ...
+    survivor 9 (all): rtl/head/head_weight_fetch.sv:152: u_combiner.g_lane[1].u_lane.stream[102] stuck at 1 ...
+
+Survivor 1 is the side-lobe factor of 3 for two peaks 3 bins apart whose smaller ``m`` is 5 or less, which no case
+holds; survivor 8 a tracker order bit of one tracker in one stream of one partition. These four, with the control
+survivors 92, 98 and 106, want new cases or checks, and they are listed as open.
+

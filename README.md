@@ -94,7 +94,10 @@ Changed since release 1.0 (records [runs/q-detection.rst](runs/q-detection.rst) 
   bench,coverage,mutants`, not recorded) pass: bench 15 of 15 items, coverage 45 of 45, and mutants 29 of 30 and 16 of
   20 in control, as in release 1.0. Two of the five survivors are new: the bin-buffer SRAM select stuck at 1 for the
   neighbour reads (`quad_binbuf.sv`, the select of `u_buf0` and `u_buf1`). They add SRAM reads whose data no step
-  uses, as far as the bench can see, and no test kills them; that they change no output is not proved.
+  uses, as far as the bench can see, and no test kills them; that they change no output is not proved. The same
+  checks of the top pass too, with mutants at 26 of 30 and 17 of 20 (release 1.0: 29 of 30 and 16 of 20), and four
+  of its survivors want tests that no case gives yet, among them the side-lobe factor of 3 at small magnitudes
+  (record [runs/q-local-maxima.rst](runs/q-local-maxima.rst)).
 - **Documents**: the specification's peak search, bin buffer and spectrum timing describe the local maxima; the
   symbol port offers a word within 4 cycles of its entry into the FIFO, and a context's word enters the FIFO within
   64 cycles of the context's own last bin-read request (`12ec0f3`).

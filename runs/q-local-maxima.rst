@@ -151,7 +151,7 @@ far as the bench shows. No test kills them, and that they change no output is no
 
 The same checks of the top at ``c65d6ea`` (``signoff run signoff/wheatear_mbg.toml --only bench,coverage,mutants
 -j 6``, not recorded) pass as well: bench 16 of 16 items, coverage 46 of 46, and mutants 26 of 30 and 17 of 20 in
-control, against 29 of 30 and 16 of 20 in release 1.0 (the mutants are drawn afresh for each RTL). Four of the
+control, against 29 of 30 and 16 of 20 in release 1.0, whose draw of mutants differs. Four of the
 survivors lie in logic that a test should reach and none does yet::
 
     survivor 0 (all): rtl/head/head_lane.sv:492: u_combiner.g_lane[1].u_lane.copy_last[52] inverted ...

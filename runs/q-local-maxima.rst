@@ -104,7 +104,12 @@ Its ECO stopped in the second pass::
 The port-register advance took every sequential cell that launches a path to an output within its margin, and two of
 them were the scan lockup latches ``scan_lockup_2`` and ``scan_lockup_3`` (``sg13g2_dllrq_1``), which have no
 ``CLK`` pin. It now passes over such a path (``93ffa0a``), as the hold advance already did, and the ECO was started
-again from the routed database; it was still running when this record was written.
+again from the routed database. Its second pass made 538 edits (29 port buffers moved, 90 slow drivers sized up, 61
+slow nets buffered, 27 registers advanced to earlier leaves, 291 cells sized up on setup paths and 32 hold endpoints
+padded), and the detailed
+route of those edits began at 12,927 violations. After 14 iterations it stood at 97, the last two of them taking 8
+and 18 minutes on one thread, and it was still in that route when this record was written, so the ECO has no
+figure after its second pass's start.
 
 The flow of the earlier RTL
 ===========================

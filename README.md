@@ -117,7 +117,8 @@ Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local
   peak search's judgement into the working set (-0.95 ns, through a hold pad of 0.82 ns), the trackers' stream select
   into their neighbour flags (-0.78 ns) and the enable of a stream's clock gate (-0.74 ns, an `o21ai_1` at 3.79 ns of
   slew). Its ECO stopped in the second pass on a scan lockup latch; after `93ffa0a` it was started again from the
-  routed database and was still running at this landing.
+  routed database. Its second pass made 538 edits, whose detailed route began at 12,927 violations and stood at 97
+  after 14 iterations, the last taking 18 minutes; it was still in that route at this landing.
 - `t22` (scratch worktree, not `make`): the top flow of `4bbe5a8` to detailed route on views that `q59`'s routed
   database gave on placement wires; global route -0.255 ns, TNS -0.62 ns, hold met, no overflow; routed with no DRC
   marker, and the first report of its ECO, which was then stopped, read -0.815 ns (TNS -3.95 ns, hold -0.117 ns) at

@@ -115,6 +115,7 @@ q58a   beam_quad     global route      -0.423    -20.4      -0.021  0         n/
 q58b   beam_quad     clock tree        -0.076    -0.10      -0.002  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
 q59    beam_quad     global route      -0.423    -20.4      -0.021  0         n/r     1.53 mm2     ``q-local-maxima.rst``
 q59    beam_quad     detailed route    -0.954    -53.3      -0.031  0         0       1.53 mm2     ``q-local-maxima.rst``
+q59    beam_quad     ECO, pass 2       -0.964    -50.9      -0.155  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
 t22    wheatear_mbg  global route      -0.255    -0.62      +0.000  0         n/r     9.01 mm2     ``q-local-maxima.rst``
 t22    wheatear_mbg  detailed route    -0.815    -3.95      -0.117  0         0       9.01 mm2     ``q-local-maxima.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================

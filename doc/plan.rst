@@ -194,9 +194,11 @@ of ``m`` can also make a bump on a far side lobe, or on the floor between two to
 model such a bump next to a lone tone has an ``m`` of at most 8, which is below 1/5 of a peak of 40 or more, and one
 between tones less than 12 bins apart reaches 11. Without noise, two packets in one stream are both kept when the
 weaker lies within these factors of the stronger, with ``d`` taken between the nearest bins of their tones (the bin of
-a tone on a bin centre, the two bins beside a tone between bins), and this holds at time offsets up to 8 samples too.
-Four packets are kept when, in addition, their tones lie at least 12 bins apart, none is cut short and each peak has
-an ``m`` above 8. Otherwise a bump or a ripple can take the place of the weakest.
+a tone on a bin centre, the two bins beside a tone between bins). At time offsets up to 8 samples this holds when the
+weaker is also within a factor of 6 of the stronger and at least 20 bins from the stronger's tones in the windows next
+to it, because the few samples of the stronger's neighbouring symbol that a window holds leave local maxima of up to
+about 1/10 of its peak. Four packets are kept when, in addition, their tones lie at least 12 bins apart, none is cut
+short and each peak has an ``m`` above 8. Otherwise a bump or a ripple can take the place of the weakest.
 
 Preamble trackers
 -----------------
@@ -361,9 +363,11 @@ the pair formed in parallel. Each bin is shifted by the exponent of the word it 
 
 The neighbour of bin ``b`` lies in the next word (``d = +1``) or the previous one (``d = -1``), so the lane keeps the last
 word and word 0 of every copy and combines a word when its neighbour word has arrived. The word at the wrap (word 31 for
-``d = +1``, word 0 for ``d = -1``) is combined while the next context reads its word 0, so no extra read is needed and a
-pass still takes one frame per word and copy. A pass takes the contexts that are active at cycle 256 of the window. A
-context's word enters the FIFO at most 64 cycles after the context's own last bin-read request in the pass.
+``d = +1``, word 0 for ``d = -1``) is combined in the word-0 frames of the next context, which last as many frames as the
+larger copy count of the two, so no extra read is needed. A pass takes one frame per word and copy, plus one frame for
+each copy by which a context has fewer copies than the context before it. A pass takes the contexts that are active at
+cycle 256 of the window. A context's word enters the FIFO at most 64 cycles after the context's own last bin-read
+request in the pass.
 
 The symbol with index ``i`` is the last when ``i + 1`` is at least ``PKT_LEN`` (a ``PKT_LEN`` of 0 means 256). Its word is
 marked last, and the context is freed at the end of the head window of that pass, so a record handled later in the same

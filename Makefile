@@ -32,7 +32,7 @@ TOP_RTL := $(QUAD_RTL) $(sort $(wildcard $(RTL_DIR)/head/*.sv))
 FLOW_LIB := $(filter-out flow/lib/cts.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/lib/blocks.tcl flow/lib/final.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 SYNTH_FLOW := flow/synth.tcl flow/synth.abc flow/lib/kit.tcl scripts/cell_count.py
 
-.PHONY: all quad quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-eco quad-final quad-gds quad-views
+.PHONY: all quad quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-eco quad-fix quad-final quad-gds quad-views
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds check-floorplan FORCE
 all: top
 
@@ -44,6 +44,7 @@ quad-cts: $(QUAD)/cts.odb
 quad-grt: $(QUAD)/grt.odb
 quad-route: $(QUAD)/route.odb
 quad-eco: $(QUAD)/eco.odb
+quad-fix: $(QUAD)/fix.odb
 quad-final: $(QUAD)/final.odb
 quad-gds: $(QUAD)/final.gds
 quad-views: $(QUAD)/views.done
@@ -111,7 +112,8 @@ $(eval $(call routed_stage,$(QUAD),cts,place,beam_quad,flow/lib/cts.tcl flow/lib
 $(eval $(call routed_stage,$(QUAD),grt,cts,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(QUAD),route,grt,beam_quad,flow/lib/route.tcl))
 $(eval $(call routed_stage,$(QUAD),eco,route,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))
-$(eval $(call routed_stage,$(QUAD),final,eco,beam_quad,flow/lib/route.tcl flow/lib/final.tcl))
+$(eval $(call routed_stage,$(QUAD),fix,eco,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))
+$(eval $(call routed_stage,$(QUAD),final,fix,beam_quad,flow/lib/route.tcl flow/lib/final.tcl))
 
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -9,8 +9,8 @@ proc instance_places {} {
   return $places
 }
 
-# Wires of every net on a new, moved or resized cell go, so the router connects them again
-proc destroy_changed_wires {before} {
+# The signal and clock nets on a new, moved or resized cell, and those that an edit rewired, as a dict by name
+proc changed_nets {before} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -25,6 +25,12 @@ proc destroy_changed_wires {before} {
   if {[info exists ::eco_rewired_nets]} {
     foreach net $::eco_rewired_nets { dict set nets [$net getName] $net }
   }
+  return $nets
+}
+
+# Wires of every net on a new, moved or resized cell go, so the router connects them again
+proc destroy_changed_wires {before} {
+  set nets [changed_nets $before]
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -425,6 +431,18 @@ proc eco_pass {level_dir pass} {
   return $changed
 }
 
+# The buffer takes over the net that the output iterm drove, and the output drives the buffer through a new net of
+# the given name; both nets are booked for the reroute
+proc buffer_driven_net {iterm buffer name} {
+  set net [$iterm getNet]
+  set driven [odb::dbNet_create [ord::get_db_block] $name]
+  $iterm disconnect
+  $iterm connect $driven
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm X] connect $net
+  lappend ::eco_rewired_nets $net $driven
+}
+
 # A driver whose output slew at slow stays over the limit after sizing, on a signal net, gets a buffer
 # beside it that drives the whole net: its family has no stronger cell (run q20: o21ai_1 across 700 um
 # of strips at 3.3 ns, against the Liberty limit of 2.507 ns). So does a driver of strength 1 or 2,
@@ -469,12 +487,7 @@ proc buffer_slow_nets {limit master_name pass report {cap_limit ""}} {
     $buffer setLocation $x $y
     $buffer setOrient [$inst getOrient]
     $buffer setPlacementStatus PLACED
-    set driven [odb::dbNet_create $block eco_slew_net_${pass}_$count]
-    $iterm disconnect
-    $iterm connect $driven
-    [$buffer findITerm A] connect $driven
-    [$buffer findITerm X] connect $net
-    lappend ::eco_rewired_nets $net $driven
+    buffer_driven_net $iterm $buffer eco_slew_net_${pass}_$count
     puts $out [format "%s/%s %s slew %s ns, %.1f fF: %s drives %s" [$inst getName] [[$iterm getMTerm] getName] \
       [[$inst getMaster] getName] [expr {$slew eq "" ? "?" : [format %.3f $slew]}] [expr {$cap * 1e15}] $name \
       [$net getName]]
@@ -1370,7 +1383,7 @@ proc reroute_changed_cells {level_dir before} {
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
   if {[info exists ::eco_full_reroute] && $::eco_full_reroute} {
-    reroute_all $level_dir
+    reroute_all $level_dir $before
     return
   }
   destroy_changed_wires $before
@@ -1408,13 +1421,41 @@ proc reroute_changed_cells {level_dir before} {
 # Every net loses its wires and is routed again as in the flow's own stages, with the flow's layer adjustments: the
 # incremental global route of q60a's to q65's passes overflowed over the SRAMs and in the west column, against routed
 # nets that hold their tracks, while probe p5 routed the database of q60a's second pass whole with no overflow
-proc reroute_all {level_dir} {
+# With eco_keep_clock_wires set, a clock net keeps its wires unless a cell on it changed (before: the places of
+# instance_places at the pass's start): in probe p7 the whole reroute of run q66's fifth pass moved the registers'
+# clock arrivals by +0.13 ns on average (-0.29 to +0.36 ns), so that the own-slot inputs, timed from the register
+# nearest the mean arrival, went from -0.055 ns to -0.15 ns of setup and internal hold to -0.065 ns
+# A clock net at a port or a macro pin is routed again too: its wires join those pins off the grid, and the detailed
+# router refused them once read back from a stage's database (probe p8, the first pass of the partition's fix stage
+# on q66's database: DRT-1010, non-orthogonal wires on Metal3 at the SRAM clock taps
+# sram_clock_tap_u_fft_u_delay0_u_mem_clock and sram_clock_tap_u_fft_u_delay1_u_mem_clock)
+proc clock_net_at_fixed_pin {net} {
+  if {[llength [$net getBTerms]] > 0} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
+proc reroute_all {level_dir {before ""}} {
+  set keep_clocks [expr {[info exists ::eco_keep_clock_wires] && $::eco_keep_clock_wires}]
+  if {$keep_clocks && $before eq ""} { error "reroute_all: eco_keep_clock_wires needs the pass's starting places" }
+  set changed [expr {$keep_clocks ? [changed_nets $before] : {}}]
   set destroyed 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+    if {$wire eq "NULL"} continue
+    if {$keep_clocks && [$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]] &&
+        ![clock_net_at_fixed_pin $net]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
+  if {$keep_clocks} { puts "reroute_all: $kept clock nets keep their wires" }
   puts "reroute_all: $destroyed nets lose their wires"
   set_route_adjustments
   global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $level_dir/reports/eco_congestion.rpt \

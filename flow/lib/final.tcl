@@ -2,8 +2,9 @@
 
 # The ECO routes some nets again, so the final database is extracted anew. Extraction of a routed database read
 # back gave the same timing as the routing session's (run q20: -1.113 ns and -9.763 ns at slow both ways).
-proc final_level {level_dir libs} {
-  read_level_state $level_dir eco $libs
+# The final stage reads the database of the stage given, the ECO's where none is
+proc final_level {level_dir libs {stage eco}} {
+  read_level_state $level_dir $stage $libs
   write_db $level_dir/final.odb
   write_def $level_dir/final.def
   write_verilog $level_dir/final.v

@@ -1,0 +1,129 @@
+# beam_quad: the last repair passes, on the ECO's routed database, with repeaters on long pass-through nets
+
+source flow/lib/common.tcl
+source flow/lib/route.tcl
+source flow/lib/cts.tcl
+source flow/lib/eco.tcl
+source flow/lib/final.tcl
+source flow/beam_quad/setup.tcl
+source flow/beam_quad/closure.tcl
+
+# The ECO's own settings: its script without the last line, which runs the ECO
+set script [open flow/beam_quad/eco.tcl]
+set text [read $script]
+close $script
+if {![regsub {\neco_level [^\n]*\n*$} $text "\n" text]} { error "fix: flow/beam_quad/eco.tcl does not end in eco_level" }
+eval $text
+
+# Passes of this stage, numbered on from the ECO's so that the cells and reports they add keep names of their own.
+# Each judges the database on its own extraction, repairs it as an ECO pass does and routes the whole partition again.
+# From the second pass on, a clock net keeps its wires unless a cell on it changed (eco_keep_clock_wires in
+# flow/lib/eco.tcl, reroute_all). The first pass routes the clock nets again as well, since the wires read back from
+# the ECO's database do not serve: kept there, in probe p8 on q66's database, the detailed route went from 52,998 to
+# 37,717 violations in three iterations, where the ECO's own passes went from 18,195 to 6,892, and stopped with broken
+# connections on 20 clock nets (DRT-0206, checkConnectivity), clknet_0_clk_core among them.
+# Three passes: the second judges the first's repeaters on their routes, and the third the second's edits.
+set fix_passes {6 7 8}
+
+# A pass-through net whose path falls short of the sizing margin at slow, and whose pins lie more than 400 um apart,
+# gets a repeater halfway between its two buffers. The pass-through budget is 1.0 ns from pin to pin; in probe p7 (the
+# fifth pass of run q66's ECO, from its fourth pass's checkpoint) dn_in[194] to dn_out[125] missed it by 0.145 ns: its
+# input buffer (sg13g2_buf_4) drove 0.395 pF over 1,240 um from the west edge to the east edge, 0.412 ns, the wire
+# took 0.324 ns and the output buffer 0.345 ns at an input slew of 0.846 ns. The ECO's sizing cannot shorten the wire.
+# Split in two, each half has about a quarter of the wire's delay and half its load (an estimate, since a new net
+# has no extraction until the next pass).
+set fix_repeater_cell sg13g2_buf_8
+set fix_repeater_length 400
+set fix_repeater_radius 150
+
+# The nearest row place to the point x y (database units) at which the master fits, within the radius (um), as
+# {x y orient}, or "". The instance stands at the point while its place is sought, off the rows.
+proc row_place_near {inst master x y radius} {
+  $inst setLocation $x $y
+  return [place_in_row $inst $master $radius]
+}
+
+# Repeaters halfway along the pass-through nets that are short of the margin (ns). Returns the number of repeaters.
+proc repeat_through_nets {margin master_name length radius pass report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "repeat_through_nets: no master $master_name" }
+  set reach [ord::microns_to_dbu $length]
+  set out [open $report w]
+  set count 0
+  foreach driver [$block getInsts] {
+    if {![string match through_in_* [$driver getName]]} continue
+    set output [$driver findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {[llength $loads] != 1} continue
+    set load [[lindex $loads 0] getInst]
+    # A net that already ends in a repeater is left as it is
+    if {[string match eco_repeater_* [$load getName]]} continue
+    lassign [$driver getLocation] x0 y0
+    lassign [$load getLocation] x1 y1
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$span <= $reach} continue
+    set pin [get_pins -quiet [$driver getName]/X]
+    if {$pin eq ""} { error "repeat_through_nets: the timer has no pin [$driver getName]/X" }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || ![string is double $slack]} {
+      error "repeat_through_nets: no setup slack at [$driver getName]/X"
+    }
+    if {$slack >= $margin} continue
+
+    set name eco_repeater_${pass}_$count
+    set repeater [odb::dbInst_create $block $master $name]
+    set place [row_place_near $repeater $master [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $radius]
+    if {$place eq ""} {
+      odb::dbInst_destroy $repeater
+      puts $out [format "%s: slack %.3f ns, %.0f um, no room within %s um of its middle" [$net getName] $slack \
+        [ord::dbu_to_microns $span] $radius]
+      continue
+    }
+    lassign $place x y orient
+    $repeater setOrient $orient
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set box [$repeater getBBox]
+    dict lappend ::eco_row_cells [$box yMin] [list [$box xMin] [$box xMax] $name]
+    buffer_driven_net $output $repeater eco_repeater_net_${pass}_$count
+    puts $out [format "%s: slack %.3f ns, %.0f um from %s to %s: %s at %.1f %.1f" [$net getName] $slack \
+      [ord::dbu_to_microns $span] [$driver getName] [$load getName] $name [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y]]
+    incr count
+  }
+  close $out
+  puts "repeat_through_nets: $count repeaters"
+  return $count
+}
+
+proc fix_level {level_dir libs} {
+  global fix_passes fix_repeater_cell fix_repeater_length fix_repeater_radius eco_sizing_margin antenna_rounds
+  read_level_state $level_dir eco $libs
+  foreach pass $fix_passes {
+    set ::eco_keep_clock_wires [expr {$pass != [lindex $fix_passes 0]}]
+    extract_level $level_dir fix_pass$pass
+    write_timing_report $level_dir/reports/fix_pass${pass}_before.txt
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+      > $level_dir/reports/fix_pass${pass}_paths.txt
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
+      > $level_dir/reports/fix_pass${pass}_hold_paths.txt
+    remove_fillers
+    build_row_space
+    set before [instance_places]
+    set repeaters [repeat_through_nets $eco_sizing_margin $fix_repeater_cell $fix_repeater_length \
+      $fix_repeater_radius $pass $level_dir/reports/fix_repeaters_$pass.txt]
+    set edits [eco_pass $level_dir $pass]
+    # A pass whose other steps changed nothing leaves its repeaters unrouted
+    if {$edits == 0 && $repeaters > 0} { reroute_all $level_dir $before }
+    if {$edits + $repeaters == 0} break
+  }
+  extract_level $level_dir fix_end
+  write_timing_report $level_dir/reports/fix_end.txt
+  repair_routed_antennas $level_dir $antenna_rounds
+  write_stage $level_dir fix
+}
+
+fix_level $::env(LEVEL_DIR) $macros

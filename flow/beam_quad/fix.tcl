@@ -16,14 +16,20 @@ if {![regsub {\neco_level [^\n]*\n*$} $text "\n" text]} { error "fix: flow/beam_
 eval $text
 
 # Passes of this stage, numbered on from the ECO's so that the cells and reports they add keep names of their own.
-# Each judges the database on its own extraction, repairs it as an ECO pass does and routes the whole partition again.
-# From the second pass on, a clock net keeps its wires unless a cell on it changed (eco_keep_clock_wires in
+# Each judges the database on its own extraction and repairs it as an ECO pass does. In a pass that routes the whole
+# partition again, from the second pass on, a clock net keeps its wires unless a cell on it changed (eco_keep_clock_wires in
 # flow/lib/eco.tcl, reroute_all). The first pass routes the clock nets again as well, since the wires read back from
 # the ECO's database do not serve: kept there, in probe p8 on q66's database, the detailed route went from 52,998 to
 # 37,717 violations in three iterations, where the ECO's own passes went from 18,195 to 6,892, and stopped with broken
 # connections on 20 clock nets (DRT-0206, checkConnectivity), clknet_0_clk_core among them.
-# Three passes: the second judges the first's repeaters on their routes, and the third the second's edits.
-set fix_passes {6 7 8}
+# Only the first pass routes the whole partition: the later ones route the nets that they changed and keep the others'
+# wires (eco_full_reroute 0, the ECO's incremental route with its marker rounds). In p8 the whole reroute of the second
+# pass, with the clock nets kept, took the partition from -0.086 ns as judged (TNS -0.33 ns, hold met) to -0.285 ns
+# (TNS -4.21 ns) at the third pass's start, worst at final_peak_valid[0]_reg/D and own_dn[56]_reg/D, so the routes of
+# unchanged nets are kept once the edits are few (326 in p8's first pass, 45 in its second).
+# Four passes: the second judges the first's repeaters on their routes, and each later one the edits before it.
+set fix_passes {6 7 8 9}
+set fix_full_passes 1
 
 # A pass-through net whose path falls short of the sizing margin at slow, and whose pins lie more than 400 um apart,
 # gets a repeater halfway between its two buffers. The pass-through budget is 1.0 ns from pin to pin; in probe p7 (the
@@ -89,6 +95,9 @@ proc repeat_through_nets {margin master_name length radius pass report} {
     set box [$repeater getBBox]
     dict lappend ::eco_row_cells [$box yMin] [list [$box xMin] [$box xMax] $name]
     buffer_driven_net $output $repeater eco_repeater_net_${pass}_$count
+    # The old wires ran past the repeater's pins; a pass that routes only changed nets routes the net again
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     puts $out [format "%s: slack %.3f ns, %.0f um from %s to %s: %s at %.1f %.1f" [$net getName] $slack \
       [ord::dbu_to_microns $span] [$driver getName] [$load getName] $name [ord::dbu_to_microns $x] \
       [ord::dbu_to_microns $y]]
@@ -102,8 +111,11 @@ proc repeat_through_nets {margin master_name length radius pass report} {
 proc fix_level {level_dir libs} {
   global fix_passes fix_repeater_cell fix_repeater_length fix_repeater_radius eco_sizing_margin antenna_rounds
   read_level_state $level_dir eco $libs
+  set index 0
   foreach pass $fix_passes {
-    set ::eco_keep_clock_wires [expr {$pass != [lindex $fix_passes 0]}]
+    set ::eco_full_reroute [expr {$index < $::fix_full_passes}]
+    set ::eco_keep_clock_wires [expr {$index > 0}]
+    incr index
     extract_level $level_dir fix_pass$pass
     write_timing_report $level_dir/reports/fix_pass${pass}_before.txt
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
@@ -117,7 +129,7 @@ proc fix_level {level_dir libs} {
       $fix_repeater_radius $pass $level_dir/reports/fix_repeaters_$pass.txt]
     set edits [eco_pass $level_dir $pass]
     # A pass whose other steps changed nothing leaves its repeaters unrouted
-    if {$edits == 0 && $repeaters > 0} { reroute_all $level_dir $before }
+    if {$edits == 0 && $repeaters > 0} { reroute_changed_cells $level_dir $before }
     if {$edits + $repeaters == 0} break
   }
   extract_level $level_dir fix_end

@@ -41,6 +41,7 @@ set fix_full_passes 1
 set fix_repeater_cell sg13g2_buf_8
 set fix_repeater_length 400
 set fix_repeater_radius 150
+set fix_diode_masters [list [[ord::get_db] findMaster sg13g2_antennanp]]
 
 # The nearest row place to the point x y (database units) at which the master fits, within the radius (um), as
 # {x y orient}, or "". The instance stands at the point while its place is sought, off the rows.
@@ -62,7 +63,13 @@ proc repeat_through_nets {margin master_name length radius pass report} {
     set output [$driver findITerm X]
     set net [$output getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
-    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    # Antenna diodes on the net are no loads here: they stay on the net that the repeater drives (in q68 two hung on the
+    # worst pass-through net, dn_in[202] to dn_out[133], at -0.22 ns, which therefore got no repeater)
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output || [[$iterm getInst] getMaster] in $::fix_diode_masters} continue
+      lappend loads $iterm
+    }
     if {[llength $loads] != 1} continue
     set load [[lindex $loads 0] getInst]
     # A net that already ends in a repeater is left as it is

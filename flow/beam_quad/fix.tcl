@@ -115,8 +115,70 @@ proc repeat_through_nets {margin master_name length radius pass report} {
   return $count
 }
 
+# An endpoint short of the sizing margin at slow whose hold at fast has room for it loses one hold buffer on its path,
+# the one nearest to it: the flow's input hold buffers (repair_input_hold, input_hold_*) were sized on global-route
+# estimates, and the ECO's pads (eco_hold_*) on earlier routes. On q68's ECO database (probe on the fix stage's first
+# extraction) own_dn[56], [55], [65], [50], [24], [22] and [68] missed setup by 0.11 to 0.20 ns at slow with 0.11 to
+# 0.12 ns of hold at fast, and own_dn[56]'s path held two such buffers (input_hold_1_567541, sg13g2_buf_2, and
+# input_hold_2_167570, sg13g2_buf_4) at 0.051 and 0.048 ns at fast, about 0.15 ns each at slow. A buffer goes only where
+# the endpoint's hold is at least the floor plus fix_unpad_delay, a buffer's delay at fast with room to spare, so that
+# hold keeps the floor. Returns the number of buffers taken out.
+set fix_unpad_delay 0.08
+proc unpad_setup_endpoints {margin hold_floor report} {
+  # The paths are read first and the slacks after, since a path of the timer does not outlive a new search
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    set pad ""
+    foreach pin [[$path_end path] pins] {
+      lassign [sta::sta_to_db_pin $pin] iterm
+      if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(input_hold|eco_hold)_} [$inst getName]] || [$inst findITerm A] eq "NULL"} continue
+      if {[llength [[$iterm getNet] getBTerms]] > 0} continue
+      set pad [$inst getName]
+    }
+    if {$pad ne ""} { lappend found [get_full_name [$path_end pin]] $pad }
+  }
+  set chosen {}
+  foreach {name pad} $found {
+    set endpoint [get_pins $name]
+    set hold [get_property $endpoint slack_min]
+    set setup [get_property $endpoint slack_max]
+    if {$hold eq "" || $setup eq "" || $hold < $hold_floor + $::fix_unpad_delay || [dict exists $chosen $pad]} continue
+    dict set chosen $pad [list $name $setup $hold]
+  }
+
+  set block [ord::get_db_block]
+  set out [open $report w]
+  dict for {pad_name entry} $chosen {
+    lassign $entry name setup hold
+    set pad [$block findInst $pad_name]
+    set master [[$pad getMaster] getName]
+    set in_net [[$pad findITerm A] getNet]
+    set out_net [[$pad findITerm X] getNet]
+    foreach load [$out_net getITerms] {
+      if {[$load getInst] eq $pad} continue
+      $load disconnect
+      $load connect $in_net
+    }
+    [$pad findITerm A] disconnect
+    [$pad findITerm X] disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $out_net
+    set wire [$in_net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set endpoint [get_pins $name]
+    puts $out [format "%s setup %.3f ns, hold %.3f ns: %s (%s) out; then setup %.3f ns, hold %.3f ns, unrouted" $name \
+      $setup $hold $pad_name $master [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+  }
+  close $out
+  puts "unpad_setup_endpoints: [dict size $chosen] hold buffers out"
+  return [dict size $chosen]
+}
+
 proc fix_level {level_dir libs} {
   global fix_passes fix_repeater_cell fix_repeater_length fix_repeater_radius eco_sizing_margin antenna_rounds
+  global eco_hold_pad_margin
   read_level_state $level_dir eco $libs
   set index 0
   foreach pass $fix_passes {
@@ -132,12 +194,14 @@ proc fix_level {level_dir libs} {
     remove_fillers
     build_row_space
     set before [instance_places]
-    set repeaters [repeat_through_nets $eco_sizing_margin $fix_repeater_cell $fix_repeater_length \
+    set own_edits [repeat_through_nets $eco_sizing_margin $fix_repeater_cell $fix_repeater_length \
       $fix_repeater_radius $pass $level_dir/reports/fix_repeaters_$pass.txt]
+    incr own_edits [unpad_setup_endpoints $eco_sizing_margin $eco_hold_pad_margin \
+      $level_dir/reports/fix_unpadded_$pass.txt]
     set edits [eco_pass $level_dir $pass]
-    # A pass whose other steps changed nothing leaves its repeaters unrouted
-    if {$edits == 0 && $repeaters > 0} { reroute_changed_cells $level_dir $before }
-    if {$edits + $repeaters == 0} break
+    # A pass whose other steps changed nothing leaves its repeaters and unpadded nets unrouted
+    if {$edits == 0 && $own_edits > 0} { reroute_changed_cells $level_dir $before }
+    if {$edits + $own_edits == 0} break
   }
   extract_level $level_dir fix_end
   write_timing_report $level_dir/reports/fix_end.txt

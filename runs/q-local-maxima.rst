@@ -203,6 +203,79 @@ ns for the same database without those edits (``p5``). So a pass judged on one s
 next, and whether the passes reach met timing is not shown yet. Both runs were stopped by this landing, ``q66`` in its
 third pass's reroute and ``p6`` in its fourth's.
 
+The ECO's own passes do not converge: ``q67`` (``make quad-gds quad-views`` of ``f1e6c9d`` on ``q59``'s stages up to
+detailed route) repeats ``q66``'s first four passes figure for figure, and its fifth started at -0.184 ns (TNS -5.08
+ns, hold -0.070 ns) after the fourth's 69 edits. Probe ``p7`` ran the fourth and fifth passes on ``q66``'s third
+checkpoint, whose wires a whole reroute does not need: its fifth pass started at -0.145 ns (TNS -1.11 ns, hold -0.032
+ns) and ended at -0.274 ns (TNS -4.69 ns, hold -0.065 ns). Its paths gave two causes.
+
+* The whole reroute also routes the clock nets again. Between the start and the end of ``p7``'s fifth pass the clock
+  arrivals of 3,828 register clock pins moved by +0.13 ns on average, from -0.29 to +0.36 ns. The own-slot inputs,
+  timed from the register nearest the mean arrival, went from -0.055 ns to -0.15 ns at ``own_dn[56]_reg/D``, and
+  internal paths missed hold by up to 0.065 ns (``u_fft`` stage registers).
+* At that pass's start the worst paths were pass-through nets, ``dn_in[194]`` to ``dn_out[125]`` at -0.145 ns: its input
+  buffer (``sg13g2_buf_4``) drove 0.395 pF over 1,240 um from the west edge to the east edge (0.412 ns), the wire took
+  0.324 ns and the output buffer 0.345 ns at an input slew of 0.846 ns, against a budget of 1.0 ns from pin to pin.
+  Sizing does not shorten such a wire, and ``through_in_dn_in_194_1178`` was not sized in that pass.
+
+The fix stage (``9542888``, ``e0839b8``) follows the ECO. Each pass first puts an ``sg13g2_buf_8`` halfway along every
+pass-through net whose pins lie over 400 um apart and whose slack is short of the sizing margin (within 150 um of the
+middle; at 50 um 13 of 38 such nets found no room), then runs an ECO pass. Probe ``p8`` ran it on ``p7``'s fifth-pass
+database:
+
+* Kept in a pass that started from the ECO's database on disk, the clock wires failed: DRT-1010 at two SRAM clock taps,
+  then, with those taps routed again, 52,998 and 37,717 violations in the first iterations (the ECO's own passes:
+  18,195 and 7,355) and broken connections on 20 clock nets (DRT-0206). So the stage's first pass routes the clock
+  nets again too.
+* The first pass placed 32 repeaters and made 326 other edits; after its whole reroute the second pass started at
+  -0.086 ns (TNS -0.33 ns), with hold met (+0.006 ns), where ``p7`` had ended at -0.274 ns.
+* The second pass (45 edits) kept the clock nets' wires in its whole reroute, which went from 5,707 violations to 0, and
+  the third pass started at -0.285 ns (TNS -4.21 ns, hold +0.016 ns), worst at ``final_peak_valid[0]_reg/D`` and at the
+  own-slot inputs (``own_dn[56]_reg/D`` -0.17 ns). A whole reroute of the signal nets alone moves the critical paths by
+  0.2 ns as well.
+
+So from ``e0839b8`` only the fix stage's first pass routes the whole partition; its later three route the nets that
+they change and keep the others' wires, with the ECO's marker rounds. The setup sizing of ``p8``'s second pass ended at
+-0.086 ns judged: it does not shorten ``own_dn[56]``'s path (an input buffer and two hold buffers from earlier
+passes), and none of the passes retimes the own-slot input registers.
+
+``q68`` is ``make quad-gds quad-views`` of ``e0839b8`` on ``q67``'s stages up to the ECO (7 threads, scratch worktree).
+Its first fix pass (31 repeaters, 224 other edits, whole reroute) gave -0.222 ns (TNS -1.26 ns, hold +0.010 ns) at the
+second pass's start. The later passes routed only their nets: the second (25 repeaters, 23 edits, 48 nets routed
+again) went from 920 violations to 0, and the third started at -0.141 ns (TNS -0.65 ns, hold +0.018 ns), so the
+incremental route no longer moved the critical paths by 0.2 ns. The third and fourth passes gained nothing more, and the
+final report reads -0.141 ns (TNS -0.61 ns, hold +0.014 ns). Two faults of the stage showed in it:
+
+* The worst path, ``dn_in[202]`` to ``dn_out[133]`` (-0.141 ns), got no repeater, because two antenna diodes of the
+  ECO's antenna rounds hang on its net and the stage counted them as loads (mended in ``6810a99``).
+* The own-slot inputs missed setup by up to 0.10 ns at slow with 0.11 to 0.12 ns of hold at fast, behind input hold
+  buffers that the flow had put in on global-route estimates (``own_dn[56]``: two, 0.051 and 0.048 ns at fast). No step
+  of the ECO takes a pad out, so ``115f920`` takes out the one nearest such an endpoint where hold keeps the pad margin
+  plus 0.08 ns. A dry run on ``q67``'s ECO database took out 18, and the timer, without wires for the joined nets, read
+  those endpoints at -0.078 to +0.091 ns of setup and +0.042 to +0.075 ns of hold.
+
+Sign-off of ``q68`` (``signoff run signoff/beam_quad.toml -j 6``, not recorded; excerpt in ``q68-signoff.txt``) passes
+26 checks, ``drc``, ``lvs``, ``antenna``, ``ir``, ``gatesim`` and ``mutants`` among them, and fails three:
+
+* ``slack``: setup -0.083 ns at ``own_dn[56]_reg/D`` (15 endpoints, 0.365 ns in all) and output setup -0.141 ns at
+  ``dn_out[133]``, in both modes at slow. Hold is met.
+* ``clocks``: 14 register clock pins over 150 ps at typical, worst ``u_peaks.g_stream[6].stored_bin[0]_reg/CLK`` at
+  278.8 ps. A probe of ``q68``'s final database read 29 clock pins over 0.14 ns at slow, 21 of them on the level-4
+  leaves of the peak search's gated clocks (``clknet_4_12_0`` to ``clknet_4_15_0`` of ``u_peaks.g_stream[N].gated_clk``,
+  4 to 7 pins each, up to 0.346 ns). Its cause is not found yet: the ECO's clock-pin move acts on the register
+  tree's leaves, and why these leaves are slow with so few pins was not read.
+* ``record``: the figures differ from release 1.0's record, as the new RTL's must (cell area 604,210 um2, power 44.97 mW,
+  24,551 cells at synthesis).
+
+``q70`` is the fix stage of ``115f920`` on the same ECO database. Its passes started at -0.200 ns (TNS -4.05 ns, hold
+-0.076 ns), then -0.069 ns (TNS -0.42 ns, hold -0.068 ns), -0.245 ns (TNS -0.78 ns, hold -0.054 ns) and -0.062 ns (TNS
+-0.28 ns, hold -0.051 ns). Setup came closer than in ``q68``, but hold now misses: the first pass took the buffers out at
+a judged +0.04 ns of hold or more, and the second pass read hold at -0.068 ns, against +0.010 ns in ``q68``. Its worst
+hold endpoints at that start, ``own_dn[59]``, ``[65]``, ``[51]``, ``[43]`` and ``[22]`` and ``u_dechirp.smp_valid_reg``
+(-0.07 to -0.05 ns), are among those that lost a buffer, and the dry run had judged them at +0.042 to +0.063 ns: the
+estimate without wires was about 0.1 ns too high, so ``fix_unpad_delay`` (0.08 ns) leaves too little room. Its last pass's
+route stood at 4 markers in its marker rounds when this landing stopped it.
+
 ``q61`` tried a partial placement blockage (cells at most 30% of the area) over the west column beside ``u_buf0``, from
 the floorplan. Placement read -0.149 ns and the clock tree -0.641 ns (TNS -16.1 ns), and global route stopped with an
 overflow of 447, over the strip ``u_buf0`` itself and beside it (x 350 to 600 um, y 350 to 500 um), so it is not kept.

@@ -130,6 +130,18 @@ p5     beam_quad     detailed route    -0.107    -0.93      -0.077  0         0 
 p6     beam_quad     ECO, pass 4       -0.229    -1.34      -0.064  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 q66    beam_quad     ECO, pass 2       -0.881    -49.8      -0.179  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 q66    beam_quad     ECO, pass 3       -0.337    -1.35      -0.028  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q66    beam_quad     ECO, pass 4       -0.134    -0.73      -0.032  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+p7     beam_quad     ECO, pass 5       -0.145    -1.11      -0.032  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+p7     beam_quad     ECO, end          -0.274    -4.69      -0.065  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+p8     beam_quad     fix, pass 7       -0.086    -0.33      +0.006  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+p8     beam_quad     fix, pass 8       -0.285    -4.21      +0.016  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q67    beam_quad     ECO, pass 5       -0.184    -5.08      -0.070  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q68    beam_quad     fix, pass 7       -0.222    -1.26      +0.010  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q68    beam_quad     fix, pass 8       -0.141    -0.65      +0.018  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q68    beam_quad     final             -0.141    -0.61      +0.014  n/r       0       1.53 mm2     ``q68-signoff.txt``
+q70    beam_quad     fix, pass 7       -0.069    -0.42      -0.068  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q70    beam_quad     fix, pass 8       -0.245    -0.78      -0.054  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q70    beam_quad     fix, pass 9       -0.062    -0.28      -0.051  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -295,5 +307,13 @@ reroute; each ECO row gives the start of the pass and the markers left by the pa
 partial placement blockage beside ``u_buf0``, from the floorplan; its overflow is that of its global route, which
 stopped. ``q62`` (a start from ``q60a``'s third checkpoint) reached no figure. ``q63`` is the ECO of ``053d139``. ``t23`` is ``t22``'s ECO and final stage at ``053d139``, on the same views. ``q64`` is the ECO of ``0fe604a``;
 ``p5`` is ``q60a``'s second pass routed again whole, ``p6`` the passes from the third on of ``750396f`` on ``q60a``'s
-second checkpoint, and ``q66`` the ECO of ``750396f``.
+second checkpoint, and ``q66`` the ECO of ``750396f``. ``p7`` ran that ECO's fourth and fifth passes on ``q66``'s
+third checkpoint; its end row is the extraction after the fifth pass, before the antenna rounds. ``p8`` is the fix stage
+of ``9542888`` on ``p7``'s fifth-pass database (its row names the pass whose start it gives), stopped in its third pass.
+``q67`` is ``make quad-gds quad-views`` of ``f1e6c9d`` on ``q59``'s stages up to detailed route; its passes 1 to 4
+equal ``q66``'s figure for figure, and it was stopped after its ECO stage, whose database the fix stage reads.
+``q68`` and ``q70`` are ``make quad-gds quad-views`` of ``e0839b8`` and ``115f920`` on ``q67``'s stages up to the ECO, at
+7 threads in scratch worktrees; ``q68``'s final row is its final stage's report, and its sign-off (``signoff run -j 6``,
+not recorded) fails on ``slack``, ``clocks`` and ``record``. ``q70`` was stopped by this landing in its last pass's
+marker rounds.
 

@@ -21,9 +21,10 @@ green, trackers red, bin buffer purple, edge registers olive).
 **The RTL at this commit is not signed off at either level.** Since release 1.0 the partition's peak search keeps
 only the local maxima of a window's magnitudes and drops the side lobes among its final peaks, its trackers no longer
 count the fragment of a neighbouring symbol, and the register port keeps a held request whole through `rst_cfg_n`
-(section Status). The partition of this RTL has been laid out to its routed database (run `q59`), and no ECO of it
-has reached its end, so it has no final database, views or sign-off yet; the top of this RTL has been built only on
-views of that routed partition before its ECO, with placement-wire delays (`t22`, and its ECO `t23`). The figures
+(section Status). The partition of this RTL has been laid out to its end once (run `q68`: the routed database of
+`q59`, the ECO of `q67` and the fix stage of `e0839b8`), and its sign-off fails on `slack` (-0.141 ns), `clocks` and
+`record` ([runs/q68-signoff.txt](runs/q68-signoff.txt)); the top of this RTL has been built only on views of `q59`'s
+routed partition before its ECO, with placement-wire delays (`t22`, and its ECO `t23`). The figures
 below are release 1.0's, of the RTL before that change, unless the row names another run.
 
 **Release 1.0 gives `SIGNOFF PASS` at both levels.** One `make signoff` of commit `ebd3bc6`, in a fresh clone with an
@@ -101,6 +102,9 @@ Changed since release 1.0 (records [runs/q-detection.rst](runs/q-detection.rst) 
   control survivors 92, 98 and 106 change no port in any bench run (an output hash over every run was equal), and
   the testbench notes give the reason for each; only 98's was checked by a proof, in a scratch model of the fetcher,
   not in the repository.
+- **Documents** (`a668cd4`): the specification's pass of a combining lane gives one frame more for each copy by which a
+  context has fewer copies than the one before it, and the claim for two packets in one stream at a time offset is
+  narrowed to a weaker packet within a factor of 6 and at least 20 bins from the stronger's neighbouring tones.
 - **Documents**: the specification's peak search, bin buffer and spectrum timing describe the local maxima; the
   symbol port offers a word within 4 cycles of its entry into the FIFO, and a context's word enters the FIFO within
   64 cycles of the context's own last bin-read request (`12ec0f3`).
@@ -111,6 +115,11 @@ Changed since release 1.0 (records [runs/q-detection.rst](runs/q-detection.rst) 
   the nets at any markers left again from a new global route (`053d139`), and its congestion relief takes the nets
   that cross a congested gcell over an SRAM (`0fe604a`). From `750396f` each pass of the partition's ECO routes the
   whole partition again instead. The top's ECO passes over a cell off the rows (`053d139`).
+- **Flow, the partition's fix stage** (`9542888`, `e0839b8`, `6810a99`, `115f920`; `flow/beam_quad/fix.tcl`, between the
+  ECO and the final stage): four more repair passes with the ECO's settings. Each first puts a repeater halfway along
+  every pass-through net over 400 um whose slack is short of the margin, and takes out the hold buffer nearest any
+  endpoint short of setup whose hold has room, then runs an ECO pass. The first pass routes the whole partition again,
+  clock nets included; the later ones route only the nets that they changed. The ECO stage itself is unchanged.
 
 Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local-maxima.rst](runs/q-local-maxima.rst)):
 
@@ -145,8 +154,26 @@ Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local
 - The ECO of the earlier RTL with the leaf move (`q52`) started its third pass at -0.124 ns, against -0.284 ns in
   `q44`, and its fourth at -0.268 ns; it was stopped there.
 
-So `make` of this RTL reaches the partition's routed database, no ECO of it had run to its end at this landing, and
-neither level of this RTL is signed off.
+- ECO to its end and fix stage (record [runs/q-local-maxima.rst](runs/q-local-maxima.rst), section The ECO's reroute,
+  from "The ECO's own passes do not converge"). `q67` (`make` of `f1e6c9d` on `q59`'s stages, 7 threads) repeats
+  `q66`'s passes 1 to 4 exactly, and its fifth starts at -0.184 ns (TNS -5.08 ns, hold -0.070 ns): the ECO does not
+  converge. Probe `p7` showed two causes: each whole reroute also reroutes the clock nets, which moved the register
+  clock arrivals by +0.13 ns on average (-0.29 to +0.36 ns), and the worst paths were pass-through nets of 1,240 um
+  that sizing cannot shorten. Probe `p8` showed that a whole reroute of the signal nets alone still moves the
+  critical paths by 0.2 ns (-0.086 to -0.285 ns), while `q68`'s incremental passes moved them by less than 0.1 ns.
+- `q68` (`make quad-gds quad-views` of `e0839b8` on `q67`'s ECO, 7 threads, scratch worktree): final report -0.141 ns
+  (TNS -0.61 ns, hold +0.014 ns). Its sign-off (not recorded) passes 26 checks, `drc`, `lvs`, `antenna`, `ir`,
+  `gatesim` and `mutants` among them, and fails `slack` (own-slot input setup -0.083 ns at `own_dn[56]`, output setup
+  -0.141 ns at `dn_out[133]`, whose net's antenna diodes kept it from a repeater), `clocks` (14 pins over 150 ps at
+  typical, worst 278.8 ps, on the level-4 leaves of the peak search's gated clocks; cause not found) and `record`
+  (figures of the new RTL against release 1.0's). Its routed layout, with the four SRAM strips, is in
+  [runs/q68-beam_quad_final.png](runs/q68-beam_quad_final.png) (the flow's final picture).
+- `q70` (the fix stage of `115f920`, with the diode mend and the hold-buffer removal): its fourth pass started at -0.062
+  ns (TNS -0.28 ns) but hold -0.051 ns, at the own-slot inputs that lost a buffer, whose hold the timer had judged about
+  0.1 ns too high without wires. This landing stopped it in its last pass's route.
+
+So the partition of this RTL has a complete layout (`q68`) whose sign-off fails, and neither level of this RTL is
+signed off.
 
 Closed before this landing and unchanged:
 
@@ -161,10 +188,13 @@ Closed before this landing and unchanged:
 
 Open, and not in `signoff/pending`, since no build of this RTL is a release:
 
-- **Layout and sign-off of this RTL**: an ECO of `q59` to its end (`q66` or its successor), its final views, the top
-  on those views and `make signoff` of both levels. The paths above are the ECO's work; the earlier RTL's partition
-  `q44` failed sign-off on slack and on the peak search's clock-pin slew, which the leaf move addresses (`q50`: 16
-  slow clock pins on the routed extraction against 88), and no sign-off has read a partition with the move yet.
+- **The fix stage's last misses** (section Status): the hold-buffer removal needs a margin that allows for the wire
+  that it adds, or a judgement on routed wires (`q70`); the slow clock pins on the peak search's gated-clock leaves
+  (`q68`, `clocks`) have no mend yet; and the ECO stage still routes the clock nets again in every pass.
+- **Layout and sign-off of this RTL**: a partition that passes sign-off (`q68` fails on `slack` and `clocks`), the top
+  on its final views and `make signoff` of both levels. The earlier RTL's partition `q44` failed sign-off on the peak
+  search's clock-pin slew too; the leaf move of the clock-tree stage (`q50`: 16 slow clock pins on the routed
+  extraction against 88) did not keep `q68` from 14 such pins at sign-off.
 - **Partition starting utilization**: 53.49% against the specification's 52%, for the cells of the side-lobe drop and
   the trackers' orders; at 52% the die would be about 1,569,000 um2 (scaled from the floorplan of `q44`) against its
   goal of 1,530,000 um2.

@@ -115,6 +115,121 @@ proc repeat_through_nets {margin master_name length radius pass report} {
   return $count
 }
 
+# A clock-tree leaf net with a register more than fix_split_length from its driver is split: the registers fall in two
+# groups (two-means on their places, from the two farthest apart), the group nearer the driver keeps it, and the other
+# gets a buffer of the driver's master at its centre, fed from the driver's own input net, so that it stays at the
+# same depth of the tree. In q68's sign-off 14 register clock pins were over the 150 ps typical slew limit, up to
+# 278.8 ps at u_peaks.g_stream[6].stored_bin[0]_reg/CLK; in probe cnet2 on q70's final database the peak search's
+# gated-clock leaves (clknet_4_*_u_peaks.g_stream[N].gated_clk, sg13g2_buf_16, 4 to 8 loads) whose pins were over
+# 0.14 ns at slow spanned 270 to 500 um (for example clknet_4_12_0_u_peaks.g_stream[2].gated_clk from 429, 193 to
+# stored_valid[0]_reg at 430, 521), since each stream's stored_mag, stored_bin and stored_valid registers lie apart.
+# A parent net that would exceed the fanout of 8 is left alone. Only a pass that routes the clock nets again splits.
+# Returns the number of buffers.
+set fix_split_length 200
+set fix_split_radius 100
+proc split_clock_leaves {length radius pass report} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $length]
+  set out [open $report w]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} continue
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] in $::fix_diode_masters} continue
+      if {![[[$iterm getInst] getMaster] isSequential]} { set leaf 0; break }
+      lappend loads $iterm
+    }
+    if {!$leaf || [llength $loads] < 2} continue
+    set places {}
+    set far 0
+    lassign [$driver getLocation] dx dy
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend places [list $x $y]
+      if {abs($x - $dx) + abs($y - $dy) > $reach} { set far 1 }
+    }
+    if {!$far} continue
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL" || [net_loads $parent] >= 8} {
+      puts $out "[$net getName]: parent net full or missing, left alone"
+      continue
+    }
+    # Two-means from the two registers farthest apart
+    set best -1
+    foreach a $places {
+      foreach b $places {
+        set d [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        if {$d > $best} { set best $d; set centres [list $a $b] }
+      }
+    }
+    for {set round 0} {$round < 6} {incr round} {
+      set groups [list {} {}]
+      set index 0
+      foreach place $places {
+        set d0 [expr {abs([lindex $place 0] - [lindex $centres 0 0]) + abs([lindex $place 1] - [lindex $centres 0 1])}]
+        set d1 [expr {abs([lindex $place 0] - [lindex $centres 1 0]) + abs([lindex $place 1] - [lindex $centres 1 1])}]
+        lset groups [expr {$d1 < $d0}] [concat [lindex $groups [expr {$d1 < $d0}]] $index]
+        incr index
+      }
+      set centres {}
+      foreach group $groups {
+        set sx 0; set sy 0
+        foreach i $group { incr sx [lindex $places $i 0]; incr sy [lindex $places $i 1] }
+        set n [expr {max(1, [llength $group])}]
+        lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      }
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} continue
+    set d0 [expr {abs([lindex $centres 0 0] - $dx) + abs([lindex $centres 0 1] - $dy)}]
+    set d1 [expr {abs([lindex $centres 1 0] - $dx) + abs([lindex $centres 1 1] - $dy)}]
+    set moved [expr {$d1 > $d0 ? 1 : 0}]
+    lassign [lindex $centres $moved] cx cy
+
+    set master [$driver getMaster]
+    set name eco_clksplit_${pass}_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set place [row_place_near $buffer $master $cx $cy $radius]
+    if {$place eq ""} {
+      odb::dbInst_destroy $buffer
+      puts $out "[$net getName]: no room within $radius um of [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]"
+      continue
+    }
+    lassign $place x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set box [$buffer getBBox]
+    dict lappend ::eco_row_cells [$box yMin] [list [$box xMin] [$box xMax] $name]
+    set driven [odb::dbNet_create $block ${name}_clock]
+    $driven setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $driven
+    set names {}
+    foreach i [lindex $groups $moved] {
+      set iterm [lindex $loads $i]
+      $iterm disconnect
+      $iterm connect $driven
+      lappend names [[$iterm getInst] getName]
+    }
+    lappend ::eco_rewired_nets $net $driven $parent
+    foreach changed [list $net $parent] {
+      set wire [$changed getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts $out [format "%s (%s at %.1f %.1f): %s at %.1f %.1f drives %s" [$net getName] [$driver getName] \
+      [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy] $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [join $names " "]]
+    incr count
+  }
+  close $out
+  puts "split_clock_leaves: $count buffers"
+  return $count
+}
+
 # An endpoint short of the sizing margin at slow whose hold at fast has room for it loses one hold buffer on its path,
 # the one nearest to it: the flow's input hold buffers (repair_input_hold, input_hold_*) were sized on global-route
 # estimates, and the ECO's pads (eco_hold_*) on earlier routes. On q68's ECO database (probe on the fix stage's first
@@ -196,8 +311,16 @@ proc fix_level {level_dir libs} {
     set before [instance_places]
     set own_edits [repeat_through_nets $eco_sizing_margin $fix_repeater_cell $fix_repeater_length \
       $fix_repeater_radius $pass $level_dir/reports/fix_repeaters_$pass.txt]
-    incr own_edits [unpad_setup_endpoints $eco_sizing_margin $eco_hold_pad_margin \
-      $level_dir/reports/fix_unpadded_$pass.txt]
+    # The registers' clock arrivals move when the clock nets are routed again, by +0.13 ns on average in probe p7, so a
+    # hold buffer comes out only in a pass that keeps the clock wires: in q70 the first pass took out 18 on its
+    # estimate, and its whole reroute then left own_dn[59], [65] and [43] 0.04 to 0.05 ns short of hold at fast
+    if {$::eco_full_reroute} {
+      incr own_edits [split_clock_leaves $::fix_split_length $::fix_split_radius $pass \
+        $level_dir/reports/fix_clock_splits_$pass.txt]
+    } else {
+      incr own_edits [unpad_setup_endpoints $eco_sizing_margin $eco_hold_pad_margin \
+        $level_dir/reports/fix_unpadded_$pass.txt]
+    }
     set edits [eco_pass $level_dir $pass]
     # A pass whose other steps changed nothing leaves its repeaters and unpadded nets unrouted
     if {$edits == 0 && $own_edits > 0} { reroute_changed_cells $level_dir $before }

@@ -262,19 +262,40 @@ Sign-off of ``q68`` (``signoff run signoff/beam_quad.toml -j 6``, not recorded; 
 * ``clocks``: 14 register clock pins over 150 ps at typical, worst ``u_peaks.g_stream[6].stored_bin[0]_reg/CLK`` at
   278.8 ps. A probe of ``q68``'s final database read 29 clock pins over 0.14 ns at slow, 21 of them on the level-4
   leaves of the peak search's gated clocks (``clknet_4_12_0`` to ``clknet_4_15_0`` of ``u_peaks.g_stream[N].gated_clk``,
-  4 to 7 pins each, up to 0.346 ns). Its cause is not found yet: the ECO's clock-pin move acts on the register
-  tree's leaves, and why these leaves are slow with so few pins was not read.
+  4 to 7 pins each, up to 0.346 ns). Probe ``cnet2`` on ``q70``'s final database read the cause: each of those
+  leaves (an ``sg13g2_buf_16``) drives registers 270 to 500 um apart, since one stream's ``stored_mag``,
+  ``stored_bin`` and ``stored_valid`` registers lie apart; ``clknet_4_12_0_u_peaks.g_stream[2].gated_clk``, for
+  example, runs from its buffer at 429, 193 um to ``stored_valid[0]_reg`` at 430, 521 um.
 * ``record``: the figures differ from release 1.0's record, as the new RTL's must (cell area 604,210 um2, power 44.97 mW,
   24,551 cells at synthesis).
 
 ``q70`` is the fix stage of ``115f920`` on the same ECO database. Its passes started at -0.200 ns (TNS -4.05 ns, hold
 -0.076 ns), then -0.069 ns (TNS -0.42 ns, hold -0.068 ns), -0.245 ns (TNS -0.78 ns, hold -0.054 ns) and -0.062 ns (TNS
--0.28 ns, hold -0.051 ns). Setup came closer than in ``q68``, but hold now misses: the first pass took the buffers out at
-a judged +0.04 ns of hold or more, and the second pass read hold at -0.068 ns, against +0.010 ns in ``q68``. Its worst
-hold endpoints at that start, ``own_dn[59]``, ``[65]``, ``[51]``, ``[43]`` and ``[22]`` and ``u_dechirp.smp_valid_reg``
-(-0.07 to -0.05 ns), are among those that lost a buffer, and the dry run had judged them at +0.042 to +0.063 ns: the
-estimate without wires was about 0.1 ns too high, so ``fix_unpad_delay`` (0.08 ns) leaves too little room. Its last pass's
-route stood at 4 markers in its marker rounds when this landing stopped it.
+-0.28 ns, hold -0.051 ns). Setup came closer than in ``q68``, but hold now misses: the first pass took the buffers out at a judged +0.04 ns of hold
+or more, and the second pass read hold at -0.068 ns, against +0.010 ns in ``q68``. Its worst hold endpoints at that
+start, ``own_dn[59]``, ``[65]``, ``[51]``, ``[43]`` and ``[22]`` and ``u_dechirp.smp_valid_reg`` (-0.07 to -0.05 ns),
+are among those that lost a buffer, and the dry run had judged them at +0.042 to +0.063 ns. The first pass judged them
+before its whole reroute, which routes the clock nets again and moves the registers' clock arrivals (by +0.13 ns on
+average in ``p7``); in the final report the launch reference of ``own_dn[59]``'s input delay reads 0.94 ns at fast and
+the register's clock 1.13 ns. Its final stage reported -0.057 ns (TNS -0.28 ns) and hold -0.051 ns (TNS -0.67 ns).
+
+``q71`` is ``make quad-gds quad-views`` of ``9221d24`` on ``q67``'s stages up to the ECO (7 threads, scratch
+worktree). Its first pass split 21 clock-tree leaves (20 of the peak search's streams, one of ``u_work_gate``) and put
+31 repeaters on pass-through nets; its later passes took out no hold buffer, since no endpoint short of setup had the
+room. The passes started at -0.200 ns (TNS -4.05 ns, hold -0.076 ns), -0.118 ns (TNS -0.68 ns, hold -0.114 ns, at the
+scan inputs of ``u_peaks.g_stream[6]``), -0.305 ns (TNS -1.18 ns, hold +0.017 ns) and -0.450 ns (TNS -1.80 ns, hold
+-0.006 ns); the final report read -0.423 ns (TNS -1.79 ns) and hold -0.048 ns. The third pass's route, for 23 edits,
+began at 5,749 violations against 262 in ``q70``'s. ``signoff run signoff/beam_quad.toml --only clocks,slack -j 6``
+(not a sign-off, not recorded; excerpt in ``q71-signoff-clocks-slack.txt``) on its final database:
+
+* ``clocks``: 2 clock pins over 150 ps at typical, against 14 in ``q68``, the worst ``final_peak_mag[28]_reg/CLK`` at
+  237.97 ps, on a leaf of ``u_peaks.u_work_gate`` that the split left whole.
+* ``slack``: output setup -0.423 ns from ``dn_in[199]`` to ``dn_out[130]`` (3 endpoints), setup -0.153 ns into
+  ``final_peak_valid[3]_reg/D`` (10 endpoints), own-slot input setup -0.060 ns at ``own_dn[56]`` (shift mode) and hold
+  -0.048 ns into ``final_peak_mag[29]_reg/D`` (2 endpoints). The pass-through path runs through a repeater of the
+  second pass, ``eco_repeater_7_6``, which the ECO's sizing had made an ``sg13g2_buf_16``: the input buffer
+  (``sg13g2_buf_4``) drives 421 fF to it at a slew of 0.634 ns, and the repeater then takes 0.786 ns. A repeater added
+  in a pass that routes only its own nets is worse than none on that net; in ``q70`` the same step gave no such path.
 
 ``q61`` tried a partial placement blockage (cells at most 30% of the area) over the west column beside ``u_buf0``, from
 the floorplan. Placement read -0.149 ns and the clock tree -0.641 ns (TNS -16.1 ns), and global route stopped with an

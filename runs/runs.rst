@@ -142,6 +142,11 @@ q68    beam_quad     final             -0.141    -0.61      +0.014  n/r       0 
 q70    beam_quad     fix, pass 7       -0.069    -0.42      -0.068  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 q70    beam_quad     fix, pass 8       -0.245    -0.78      -0.054  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 q70    beam_quad     fix, pass 9       -0.062    -0.28      -0.051  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q70    beam_quad     final             -0.057    -0.28      -0.051  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q71    beam_quad     fix, pass 7       -0.118    -0.68      -0.114  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q71    beam_quad     fix, pass 8       -0.305    -1.18      +0.017  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q71    beam_quad     fix, pass 9       -0.450    -1.80      -0.006  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q71    beam_quad     final             -0.423    -1.79      -0.048  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -314,6 +319,7 @@ of ``9542888`` on ``p7``'s fifth-pass database (its row names the pass whose sta
 equal ``q66``'s figure for figure, and it was stopped after its ECO stage, whose database the fix stage reads.
 ``q68`` and ``q70`` are ``make quad-gds quad-views`` of ``e0839b8`` and ``115f920`` on ``q67``'s stages up to the ECO, at
 7 threads in scratch worktrees; ``q68``'s final row is its final stage's report, and its sign-off (``signoff run -j 6``,
-not recorded) fails on ``slack``, ``clocks`` and ``record``. ``q70`` was stopped by this landing in its last pass's
-marker rounds.
+not recorded) fails on ``slack``, ``clocks`` and ``record``. ``q70``'s final row is its final stage's report; it was
+not signed off. ``q71`` is ``make quad-gds quad-views`` of ``9221d24`` on the same stages (7 threads, scratch worktree);
+``q72``, the same with a fifth fix pass, repeated it pass for pass and was stopped in its third pass.
 

@@ -21,9 +21,10 @@ green, trackers red, bin buffer purple, edge registers olive).
 **The RTL at this commit is not signed off at either level.** Since release 1.0 the partition's peak search keeps
 only the local maxima of a window's magnitudes and drops the side lobes among its final peaks, its trackers no longer
 count the fragment of a neighbouring symbol, and the register port keeps a held request whole through `rst_cfg_n`
-(section Status). The partition of this RTL has been laid out to its end once (run `q68`: the routed database of
-`q59`, the ECO of `q67` and the fix stage of `e0839b8`), and its sign-off fails on `slack` (-0.141 ns), `clocks` and
-`record` ([runs/q68-signoff.txt](runs/q68-signoff.txt)); the top of this RTL has been built only on views of `q59`'s
+(section Status). The partition of this RTL has been laid out to its end three times, each from the routed database of
+`q59` and the ECO of `q67`: `q68` (fix stage of `e0839b8`), whose sign-off fails on `slack` (-0.141 ns), `clocks` and
+`record` ([runs/q68-signoff.txt](runs/q68-signoff.txt)), `q70` (`115f920`, final report -0.057 ns, hold -0.051 ns) and
+`q71` (`9221d24`, final report -0.423 ns, hold -0.048 ns; 2 slow clock pins against 14); the top of this RTL has been built only on views of `q59`'s
 routed partition before its ECO, with placement-wire delays (`t22`, and its ECO `t23`). The figures
 below are release 1.0's, of the RTL before that change, unless the row names another run.
 
@@ -119,7 +120,10 @@ Changed since release 1.0 (records [runs/q-detection.rst](runs/q-detection.rst) 
   ECO and the final stage): four more repair passes with the ECO's settings. Each first puts a repeater halfway along
   every pass-through net over 400 um whose slack is short of the margin, and takes out the hold buffer nearest any
   endpoint short of setup whose hold has room, then runs an ECO pass. The first pass routes the whole partition again,
-  clock nets included; the later ones route only the nets that they changed. The ECO stage itself is unchanged.
+  clock nets included; the later ones route only the nets that they changed. The ECO stage itself is unchanged. From
+  `9221d24` the first pass also splits each clock-tree leaf that drives a register more than 200 um away (a second
+  buffer of the same cell, fed from the leaf's own input, for the farther group of its registers), and the hold
+  buffers come out only in the later passes, whose routes keep the clock wires.
 
 Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local-maxima.rst](runs/q-local-maxima.rst)):
 
@@ -169,11 +173,23 @@ Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local
   (figures of the new RTL against release 1.0's). Its routed layout, with the four SRAM strips, is in
   [runs/q68-beam_quad_final.png](runs/q68-beam_quad_final.png) (the flow's final picture).
 - `q70` (the fix stage of `115f920`, with the diode mend and the hold-buffer removal): its fourth pass started at -0.062
-  ns (TNS -0.28 ns) but hold -0.051 ns, at the own-slot inputs that lost a buffer, whose hold the timer had judged about
-  0.1 ns too high without wires. This landing stopped it in its last pass's route.
+  ns (TNS -0.28 ns) but hold -0.051 ns, at the own-slot inputs that lost a buffer; the first pass judged them before
+  its whole reroute moved the registers' clock arrivals. Its final report: -0.057 ns (TNS -0.28 ns), hold -0.051 ns
+  (TNS -0.67 ns); it was not signed off. Probe `cnet2` on its final database found the slow clock pins' cause: the
+  peak search's gated-clock leaves drive registers 270 to 500 um apart.
 
-So the partition of this RTL has a complete layout (`q68`) whose sign-off fails, and neither level of this RTL is
-signed off.
+- `q71` (`make quad-gds quad-views` of `9221d24` on `q67`'s ECO, 7 threads, scratch worktree): 21 clock leaves split
+  and 31 repeaters in the first pass; passes started at -0.200, -0.118, -0.305 and -0.450 ns; final report -0.423 ns
+  (TNS -1.79 ns), hold -0.048 ns. `signoff run --only clocks,slack` on it (not a sign-off, not recorded;
+  [runs/q71-signoff-clocks-slack.txt](runs/q71-signoff-clocks-slack.txt)): 2 clock pins
+  over 150 ps at typical (worst 237.97 ps on a leaf of `u_peaks.u_work_gate` that was not split), against 14 in `q68`;
+  output setup -0.423 ns from `dn_in[199]` to `dn_out[130]`, through a repeater added in the second pass and sized up
+  to `sg13g2_buf_16` by the ECO, which loads the `sg13g2_buf_4` input buffer with 421 fF; setup -0.153 ns into
+  `final_peak_valid[3]`, own-slot setup -0.060 ns and hold -0.048 ns. The third pass's route, for 23 edits, began at
+  5,749 violations against 262 in `q70`'s, and the passes after the second made timing worse, not better.
+
+So the partition of this RTL has complete layouts (`q68`, `q70`, `q71`), none of which passes sign-off, and neither
+level of this RTL is signed off.
 
 Closed before this landing and unchanged:
 
@@ -188,9 +204,11 @@ Closed before this landing and unchanged:
 
 Open, and not in `signoff/pending`, since no build of this RTL is a release:
 
-- **The fix stage's last misses** (section Status): the hold-buffer removal needs a margin that allows for the wire
-  that it adds, or a judgement on routed wires (`q70`); the slow clock pins on the peak search's gated-clock leaves
-  (`q68`, `clocks`) have no mend yet; and the ECO stage still routes the clock nets again in every pass.
+- **The fix stage's last misses** (section Status): repeaters added in a pass that routes only its own nets, and their
+  sizing, can load a weak pass-through input buffer (`q71`, `dn_out[130]`); the later passes do not converge (`q71`
+  read -0.118, -0.305 and -0.450 ns at their starts); the leaf split leaves 2 slow clock pins on `u_work_gate`; hold
+  buffers judged before a whole reroute left hold short (`q70`); and the ECO stage still routes the clock nets again
+  in every pass.
 - **Layout and sign-off of this RTL**: a partition that passes sign-off (`q68` fails on `slack` and `clocks`), the top
   on its final views and `make signoff` of both levels. The earlier RTL's partition `q44` failed sign-off on the peak
   search's clock-pin slew too; the leaf move of the clock-tree stage (`q50`: 16 slow clock pins on the routed

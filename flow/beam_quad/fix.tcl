@@ -123,7 +123,9 @@ proc repeat_through_nets {margin master_name length radius pass report} {
 # gated-clock leaves (clknet_4_*_u_peaks.g_stream[N].gated_clk, sg13g2_buf_16, 4 to 8 loads) whose pins were over
 # 0.14 ns at slow spanned 270 to 500 um (for example clknet_4_12_0_u_peaks.g_stream[2].gated_clk from 429, 193 to
 # stored_valid[0]_reg at 430, 521), since each stream's stored_mag, stored_bin and stored_valid registers lie apart.
-# A parent net that would exceed the fanout of 8 is left alone. Only a pass that routes the clock nets again splits.
+# In q71 the leaf clknet_4_13_0_u_peaks.u_work_gate.gated_clk was not split, since it also drives a dummy load
+# (clkload242), and its final_peak_mag[28]_reg/CLK, 230 um from the driver, read 237.97 ps at typical in sign-off's
+# clocks check. A parent net that would exceed the fanout of 8 is left alone. Only a pass that routes the clock nets again splits.
 # Returns the number of buffers.
 set fix_split_length 200
 set fix_split_radius 100
@@ -140,6 +142,8 @@ proc split_clock_leaves {length radius pass report} {
     set leaf 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] in $::fix_diode_masters} continue
+      # The tree builder's dummy loads (clkload*, an inverter whose output drives nothing) stay with the driver
+      if {[string match clkload* [[$iterm getInst] getName]]} continue
       if {![[[$iterm getInst] getMaster] isSequential]} { set leaf 0; break }
       lappend loads $iterm
     }

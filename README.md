@@ -207,7 +207,7 @@ Open, and not in `signoff/pending`, since no build of this RTL is a release:
 - **The fix stage's last misses** (section Status): repeaters added in a pass that routes only its own nets, and their
   sizing, can load a weak pass-through input buffer (`q71`, `dn_out[130]`); the later passes do not converge (`q71`
   read -0.118, -0.305 and -0.450 ns at their starts); the leaf split passed over leaves with a tree dummy load, which
-  left 2 slow clock pins on `u_work_gate` (from `f_NEXT` it takes them too: 26 splits in a dry run on `q67`'s ECO
+  left 2 slow clock pins on `u_work_gate` (from `28632b8` it takes them too: 26 splits in a dry run on `q67`'s ECO
   database against 21, not yet run through the stage); hold
   buffers judged before a whole reroute left hold short (`q70`); and the ECO stage still routes the clock nets again
   in every pass.

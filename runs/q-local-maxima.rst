@@ -297,6 +297,24 @@ began at 5,749 violations against 262 in ``q70``'s. ``signoff run signoff/beam_q
   (``sg13g2_buf_4``) drives 421 fF to it at a slew of 0.634 ns, and the repeater then takes 0.786 ns. A repeater added
   in a pass that routes only its own nets is worse than none on that net; in ``q70`` the same step gave no such path.
 
+``q73`` is ``make quad-gds quad-views`` of ``646729a`` on the same stages, with the dummy-load leaves split too (26
+leaves). Its passes started at -0.200, -0.083 (TNS -0.47 ns, hold -0.049 ns), -0.281 and -0.281 ns; the final report
+read -0.264 ns (TNS -0.49 ns) and hold -0.019 ns. ``signoff run --only clocks,slack -j 4`` (not a sign-off, not
+recorded; excerpt in ``q73-signoff-clocks-slack.txt``):
+
+* ``clocks``: 1 pin over 150 ps at typical, ``u_peaks.g_stream[5].stored_mag[28]_reg/CLK`` at 221.17 ps.
+* ``slack``: output setup -0.264 ns from ``dn_in[189]`` to ``dn_out[120]`` (the only output miss), setup -0.015 ns
+  into ``final_peak_mag[18]_reg/D`` (2 endpoints), own-slot setup -0.011 ns in shift mode and hold -0.012 ns at
+  ``own_dn[63]`` (11 endpoints, 0.058 ns in all). The output path has the pattern of ``q71``'s: the first pass's
+  repeater ``eco_repeater_6_10``, sized to ``sg13g2_buf_16``, loads the ``sg13g2_buf_4`` input buffer with 344 fF and
+  takes 0.765 ns with its input wire. The input buffer is not resized with it.
+
+``q74`` (the same with repeaters only in the first pass, an edit in its scratch worktree) started its third and fourth
+passes at -0.163 ns and -0.435 ns (TNS -1.85 ns), the latter worst into ``final_peak_valid[0]``, ``[3]`` and ``[2]`` and at
+``dn_out[120]``; it was stopped
+in its last pass. So the later passes move timing by up to 0.35 ns either way with or without the repeaters that they
+add.
+
 ``q61`` tried a partial placement blockage (cells at most 30% of the area) over the west column beside ``u_buf0``, from
 the floorplan. Placement read -0.149 ns and the clock tree -0.641 ns (TNS -16.1 ns), and global route stopped with an
 overflow of 447, over the strip ``u_buf0`` itself and beside it (x 350 to 600 um, y 350 to 500 um), so it is not kept.

@@ -147,6 +147,11 @@ q71    beam_quad     fix, pass 7       -0.118    -0.68      -0.114  n/r       0 
 q71    beam_quad     fix, pass 8       -0.305    -1.18      +0.017  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 q71    beam_quad     fix, pass 9       -0.450    -1.80      -0.006  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 q71    beam_quad     final             -0.423    -1.79      -0.048  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q73    beam_quad     fix, pass 7       -0.083    -0.47      -0.049  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q73    beam_quad     fix, pass 8       -0.281    -0.58      -0.020  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q73    beam_quad     final             -0.264    -0.49      -0.019  n/r       0       1.53 mm2     ``q73-signoff-clocks-slack.txt``
+q74    beam_quad     fix, pass 8       -0.163    -0.74      -0.021  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q74    beam_quad     fix, pass 9       -0.435    -1.85      -0.025  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -321,5 +326,7 @@ equal ``q66``'s figure for figure, and it was stopped after its ECO stage, whose
 7 threads in scratch worktrees; ``q68``'s final row is its final stage's report, and its sign-off (``signoff run -j 6``,
 not recorded) fails on ``slack``, ``clocks`` and ``record``. ``q70``'s final row is its final stage's report; it was
 not signed off. ``q71`` is ``make quad-gds quad-views`` of ``9221d24`` on the same stages (7 threads, scratch worktree);
-``q72``, the same with a fifth fix pass, repeated it pass for pass and was stopped in its third pass.
+``q72``, the same with a fifth fix pass, repeated it pass for pass and was stopped in its third pass. ``q73`` is the
+same of ``646729a``, and ``q74`` that with repeaters only in the first fix pass (an edit in its scratch worktree, not
+committed); both share ``q73``'s pass 7 start, and ``q74`` was stopped in its last pass.
 

@@ -21,10 +21,11 @@ green, trackers red, bin buffer purple, edge registers olive).
 **The RTL at this commit is not signed off at either level.** Since release 1.0 the partition's peak search keeps
 only the local maxima of a window's magnitudes and drops the side lobes among its final peaks, its trackers no longer
 count the fragment of a neighbouring symbol, and the register port keeps a held request whole through `rst_cfg_n`
-(section Status). The partition of this RTL has been laid out to its end three times, each from the routed database of
+(section Status). The partition of this RTL has been laid out to its end four times, each from the routed database of
 `q59` and the ECO of `q67`: `q68` (fix stage of `e0839b8`), whose sign-off fails on `slack` (-0.141 ns), `clocks` and
-`record` ([runs/q68-signoff.txt](runs/q68-signoff.txt)), `q70` (`115f920`, final report -0.057 ns, hold -0.051 ns) and
-`q71` (`9221d24`, final report -0.423 ns, hold -0.048 ns; 2 slow clock pins against 14); the top of this RTL has been built only on views of `q59`'s
+`record` ([runs/q68-signoff.txt](runs/q68-signoff.txt)), `q70` (`115f920`, final report -0.057 ns, hold -0.051 ns),
+`q71` (`9221d24`, final report -0.423 ns, hold -0.048 ns; 2 slow clock pins against 14), and `q73` (`646729a`,
+final report -0.264 ns, hold -0.019 ns; 1 slow clock pin); the top of this RTL has been built only on views of `q59`'s
 routed partition before its ECO, with placement-wire delays (`t22`, and its ECO `t23`). The figures
 below are release 1.0's, of the RTL before that change, unless the row names another run.
 
@@ -188,8 +189,16 @@ Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local
   `final_peak_valid[3]`, own-slot setup -0.060 ns and hold -0.048 ns. The third pass's route, for 23 edits, began at
   5,749 violations against 262 in `q70`'s, and the passes after the second made timing worse, not better.
 
-So the partition of this RTL has complete layouts (`q68`, `q70`, `q71`), none of which passes sign-off, and neither
-level of this RTL is signed off.
+- `q73` (`make quad-gds quad-views` of `646729a`, 26 leaves split): final report -0.264 ns (TNS -0.49 ns), hold -0.019
+  ns. `signoff run --only clocks,slack` on it (not a sign-off, not recorded;
+  [runs/q73-signoff-clocks-slack.txt](runs/q73-signoff-clocks-slack.txt)): 1 clock pin over 150 ps at typical
+  (221.17 ps); output setup -0.264 ns at `dn_out[120]`, again through a first-pass repeater sized to `sg13g2_buf_16`
+  behind an `sg13g2_buf_4` input buffer; every other miss within 0.015 ns (setup 2 endpoints, hold 11 endpoints at
+  the own-slot inputs, 0.058 ns in all). `q74`, the same with repeaters only in the first pass, read -0.435 ns at its
+  last pass's start and was stopped.
+
+So the partition of this RTL has complete layouts (`q68`, `q70`, `q71`, `q73`), none of which passes sign-off, and
+neither level of this RTL is signed off.
 
 Closed before this landing and unchanged:
 
@@ -204,14 +213,13 @@ Closed before this landing and unchanged:
 
 Open, and not in `signoff/pending`, since no build of this RTL is a release:
 
-- **The fix stage's last misses** (section Status): repeaters added in a pass that routes only its own nets, and their
-  sizing, can load a weak pass-through input buffer (`q71`, `dn_out[130]`); the later passes do not converge (`q71`
-  read -0.118, -0.305 and -0.450 ns at their starts); the leaf split passed over leaves with a tree dummy load, which
-  left 2 slow clock pins on `u_work_gate` (from `28632b8` it takes them too: 26 splits in a dry run on `q67`'s ECO
-  database against 21, not yet run through the stage); hold
-  buffers judged before a whole reroute left hold short (`q70`); and the ECO stage still routes the clock nets again
-  in every pass.
-- **Layout and sign-off of this RTL**: a partition that passes sign-off (`q68` fails on `slack` and `clocks`), the top
+- **The fix stage's last misses** (section Status): a repeater, once the ECO sizes it up, loads the weak pass-through
+  input buffer, which is not resized with it (`q71`, `dn_out[130]`; `q73`, `dn_out[120]`); the later passes do not
+  converge (`q71` read -0.118, -0.305 and -0.450 ns at their starts, `q74` -0.083, -0.163 and -0.435 ns); the leaf
+  split now takes leaves with a tree dummy load too (`28632b8`), and `q73` still left 1 slow clock pin (221.17 ps);
+  hold buffers judged before a whole reroute left hold short (`q70`); and the ECO stage still routes the clock nets
+  again in every pass.
+- **Layout and sign-off of this RTL**: a partition that passes sign-off (`q68` fails on `slack` and `clocks`, `q73`'s `slack` and `clocks` fail too), the top
   on its final views and `make signoff` of both levels. The earlier RTL's partition `q44` failed sign-off on the peak
   search's clock-pin slew too; the leaf move of the clock-tree stage (`q50`: 16 slow clock pins on the routed
   extraction against 88) did not keep `q68` from 14 such pins at sign-off.

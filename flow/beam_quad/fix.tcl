@@ -27,18 +27,24 @@ eval $text
 # pass, with the clock nets kept, took the partition from -0.086 ns as judged (TNS -0.33 ns, hold met) to -0.285 ns
 # (TNS -4.21 ns) at the third pass's start, worst at final_peak_valid[0]_reg/D and own_dn[56]_reg/D, so the routes of
 # unchanged nets are kept once the edits are few (326 in p8's first pass, 45 in its second).
-# Four passes: the second judges the first's repeaters on their routes, and each later one the edits before it.
-set fix_passes {6 7 8 9}
+# Up to five passes: the second judges the first's repeaters on their routes, and each later one the edits before it.
+set fix_passes {6 7 8 9 10}
 set fix_full_passes 1
+# A pass after the first is not run once the layout meets setup at slow and hold at fast by this much (ns) on the
+# stage's own extraction: every pass routes again, and in q71 and q74 the later passes moved the worst setup by up to
+# 0.35 ns either way. The flow's final report read within 0.008 ns of sign-off's slack in q73 (-0.264 against
+# -0.264 ns of setup, -0.019 against -0.012 ns of hold).
+set fix_met_guard 0.01
 
 # A pass-through net whose path falls short of the sizing margin at slow, and whose pins lie more than 400 um apart,
-# gets a repeater halfway between its two buffers. The pass-through budget is 1.0 ns from pin to pin; in probe p7 (the
+# gets a repeater between its two buffers. The pass-through budget is 1.0 ns from pin to pin; in probe p7 (the
 # fifth pass of run q66's ECO, from its fourth pass's checkpoint) dn_in[194] to dn_out[125] missed it by 0.145 ns: its
 # input buffer (sg13g2_buf_4) drove 0.395 pF over 1,240 um from the west edge to the east edge, 0.412 ns, the wire
 # took 0.324 ns and the output buffer 0.345 ns at an input slew of 0.846 ns. The ECO's sizing cannot shorten the wire.
-# Split in two, each half has about a quarter of the wire's delay and half its load (an estimate, since a new net
-# has no extraction until the next pass).
+# Split in two, each part has about a quarter of the wire's delay and its share of the load (an estimate, since a new
+# net has no extraction until the next pass).
 set fix_repeater_cell sg13g2_buf_8
+set eco_sizing_skip {^eco_repeater_}
 set fix_repeater_length 400
 set fix_repeater_radius 150
 set fix_diode_masters [list [[ord::get_db] findMaster sg13g2_antennanp]]
@@ -50,7 +56,31 @@ proc row_place_near {inst master x y radius} {
   return [place_in_row $inst $master $radius]
 }
 
-# Repeaters halfway along the pass-through nets that are short of the margin (ns). Returns the number of repeaters.
+# The input buffer of a pass-through net that ends in a repeater gets the repeater's master where it is weaker and
+# there is room; the repeater then stands where each drives a share of the wire in proportion to its strength. In q73
+# dn_in[189] to dn_out[120] missed by 0.264 ns at sign-off, where the ECO had sized the repeater eco_repeater_6_10 up to
+# sg13g2_buf_16 halfway along, behind the sg13g2_buf_4 input buffer through_in_dn_in_189_, which then drove 344 fF.
+# The edge columns are full: in probe smoke on q80's clock-tree stage no input buffer had room for an sg13g2_buf_8
+# within its move radius, so the repeaters stand a third of the way along. The ECO's sizing leaves the repeaters alone
+# in this stage (eco_sizing_skip below).
+proc strength {master} {
+  if {![regexp {_([0-9]+)$} [$master getName] -> value]} { error "strength: no drive strength in [$master getName]" }
+  return $value
+}
+
+proc match_input_buffer {driver master out} {
+  set old [$driver getMaster]
+  if {[strength $old] >= [strength $master]} return
+  set place [place_in_row $driver $master [move_radius $driver]]
+  if {$place eq ""} {
+    puts $out [format "%s: no room for %s" [$driver getName] [$master getName]]
+    return
+  }
+  set_master_in_row $driver $master $place
+  puts $out [format "%s: %s to %s" [$driver getName] [$old getName] [$master getName]]
+}
+
+# Repeaters along the pass-through nets that are short of the margin (ns). Returns the number of repeaters.
 proc repeat_through_nets {margin master_name length radius pass report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -72,8 +102,11 @@ proc repeat_through_nets {margin master_name length radius pass report} {
     }
     if {[llength $loads] != 1} continue
     set load [[lindex $loads 0] getInst]
-    # A net that already ends in a repeater is left as it is
-    if {[string match eco_repeater_* [$load getName]]} continue
+    # A net that already ends in a repeater keeps it, and its input buffer is made as strong as the repeater
+    if {[string match eco_repeater_* [$load getName]]} {
+      match_input_buffer $driver [$load getMaster] $out
+      continue
+    }
     lassign [$driver getLocation] x0 y0
     lassign [$load getLocation] x1 y1
     set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -86,9 +119,14 @@ proc repeat_through_nets {margin master_name length radius pass report} {
     }
     if {$slack >= $margin} continue
 
+    # The repeater stands where the input buffer and it drive equal shares of the wire for their strengths: halfway
+    # behind a buffer as strong as itself, a third of the way behind one of half its strength
+    match_input_buffer $driver $master $out
+    set share [expr {double([strength [$driver getMaster]]) / ([strength [$driver getMaster]] + [strength $master])}]
     set name eco_repeater_${pass}_$count
     set repeater [odb::dbInst_create $block $master $name]
-    set place [row_place_near $repeater $master [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $radius]
+    set place [row_place_near $repeater $master [expr {round($x0 + $share * ($x1 - $x0))}] \
+      [expr {round($y0 + $share * ($y1 - $y0))}] $radius]
     if {$place eq ""} {
       odb::dbInst_destroy $repeater
       puts $out [format "%s: slack %.3f ns, %.0f um, no room within %s um of its middle" [$net getName] $slack \
@@ -118,116 +156,137 @@ proc repeat_through_nets {margin master_name length radius pass report} {
 # A clock-tree leaf net with a register more than fix_split_length from its driver is split: the registers fall in two
 # groups (two-means on their places, from the two farthest apart), the group nearer the driver keeps it, and the other
 # gets a buffer of the driver's master at its centre, fed from the driver's own input net, so that it stays at the
-# same depth of the tree. In q68's sign-off 14 register clock pins were over the 150 ps typical slew limit, up to
-# 278.8 ps at u_peaks.g_stream[6].stored_bin[0]_reg/CLK; in probe cnet2 on q70's final database the peak search's
-# gated-clock leaves (clknet_4_*_u_peaks.g_stream[N].gated_clk, sg13g2_buf_16, 4 to 8 loads) whose pins were over
-# 0.14 ns at slow spanned 270 to 500 um (for example clknet_4_12_0_u_peaks.g_stream[2].gated_clk from 429, 193 to
-# stored_valid[0]_reg at 430, 521), since each stream's stored_mag, stored_bin and stored_valid registers lie apart.
-# In q71 the leaf clknet_4_13_0_u_peaks.u_work_gate.gated_clk was not split, since it also drives a dummy load
-# (clkload242), and its final_peak_mag[28]_reg/CLK, 230 um from the driver, read 237.97 ps at typical in sign-off's
-# clocks check. A parent net that would exceed the fanout of 8 is left alone. Only a pass that routes the clock nets again splits.
+# same depth of the tree. Both nets are judged again, until every register of a leaf lies within the length of its
+# driver or the leaf has one register left. The peak search's gated clocks get level-4 leaves of 4 or 5 registers that
+# lie up to 362 um from their driver (probe leafspan on the clock-tree stage of q80), since each stream's stored_mag,
+# stored_bin and stored_valid registers lie apart; in q68's sign-off 14 register clock pins on such leaves were over
+# the 150 ps typical slew limit, up to 278.8 ps. One split per leaf left 4 leaves at 230 to 262 um (probe leafspan),
+# and in q73 one pin at 221.17 ps. The tree builder's dummy loads (clkload*) stay with the driver. A parent net that
+# would exceed the fanout of 8 is left alone. Only a pass that routes the clock nets again splits.
 # Returns the number of buffers.
 set fix_split_length 200
 set fix_split_radius 100
-proc split_clock_leaves {length radius pass report} {
+
+# The registers that a clock leaf net drives, as a list of iterms, or "" where the net is no leaf of registers
+proc leaf_registers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] in $::fix_diode_masters} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
+    if {![[[$iterm getInst] getMaster] isSequential]} { return "" }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# Two groups of places by two-means, from the two farthest apart: a list of two lists of indices and their centres
+proc two_means {places} {
+  set best -1
+  foreach a $places {
+    foreach b $places {
+      set d [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      if {$d > $best} { set best $d; set centres [list $a $b] }
+    }
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    set groups [list {} {}]
+    set index 0
+    foreach place $places {
+      set d0 [expr {abs([lindex $place 0] - [lindex $centres 0 0]) + abs([lindex $place 1] - [lindex $centres 0 1])}]
+      set d1 [expr {abs([lindex $place 0] - [lindex $centres 1 0]) + abs([lindex $place 1] - [lindex $centres 1 1])}]
+      lset groups [expr {$d1 < $d0}] [concat [lindex $groups [expr {$d1 < $d0}]] $index]
+      incr index
+    }
+    set centres {}
+    foreach group $groups {
+      set sx 0; set sy 0
+      foreach i $group { incr sx [lindex $places $i 0]; incr sy [lindex $places $i 1] }
+      set n [expr {max(1, [llength $group])}]
+      lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+  }
+  return [list $groups $centres]
+}
+
+# One split of a leaf net, as above; returns the new net, or "" where the net is not split
+proc split_leaf {net reach radius name out} {
   set block [ord::get_db_block]
+  set driver [net_driver $net]
+  if {$driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} { return "" }
+  set loads [leaf_registers $net]
+  if {[llength $loads] < 2} { return "" }
+  set places {}
+  set far 0
+  lassign [$driver getLocation] dx dy
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend places [list $x $y]
+    if {abs($x - $dx) + abs($y - $dy) > $reach} { set far 1 }
+  }
+  if {!$far} { return "" }
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL" || [net_loads $parent] >= 8} {
+    puts $out "[$net getName]: parent net full or missing, left alone"
+    return ""
+  }
+  lassign [two_means $places] groups centres
+  if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} { return "" }
+  set d0 [expr {abs([lindex $centres 0 0] - $dx) + abs([lindex $centres 0 1] - $dy)}]
+  set d1 [expr {abs([lindex $centres 1 0] - $dx) + abs([lindex $centres 1 1] - $dy)}]
+  set moved [expr {$d1 > $d0 ? 1 : 0}]
+  lassign [lindex $centres $moved] cx cy
+
+  set master [$driver getMaster]
+  set buffer [odb::dbInst_create $block $master $name]
+  set place [row_place_near $buffer $master $cx $cy $radius]
+  if {$place eq ""} {
+    odb::dbInst_destroy $buffer
+    puts $out "[$net getName]: no room within $radius um of [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]"
+    return ""
+  }
+  lassign $place x y orient
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set box [$buffer getBBox]
+  dict lappend ::eco_row_cells [$box yMin] [list [$box xMin] [$box xMax] $name]
+  set driven [odb::dbNet_create $block ${name}_clock]
+  $driven setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $driven
+  set names {}
+  foreach i [lindex $groups $moved] {
+    set iterm [lindex $loads $i]
+    $iterm disconnect
+    $iterm connect $driven
+    lappend names [[$iterm getInst] getName]
+  }
+  lappend ::eco_rewired_nets $net $driven $parent
+  foreach changed [list $net $parent] {
+    set wire [$changed getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts $out [format "%s (%s at %.1f %.1f): %s at %.1f %.1f drives %s" [$net getName] [$driver getName] \
+    [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy] $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [join $names " "]]
+  return $driven
+}
+
+proc split_clock_leaves {length radius pass report} {
   set reach [ord::microns_to_dbu $length]
   set out [open $report w]
   set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
-    set driver [net_driver $net]
-    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} continue
-    set loads {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] in $::fix_diode_masters} continue
-      # The tree builder's dummy loads (clkload*, an inverter whose output drives nothing) stay with the driver
-      if {[string match clkload* [[$iterm getInst] getName]]} continue
-      if {![[[$iterm getInst] getMaster] isSequential]} { set leaf 0; break }
-      lappend loads $iterm
-    }
-    if {!$leaf || [llength $loads] < 2} continue
-    set places {}
-    set far 0
-    lassign [$driver getLocation] dx dy
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend places [list $x $y]
-      if {abs($x - $dx) + abs($y - $dy) > $reach} { set far 1 }
-    }
-    if {!$far} continue
-    set parent [[$driver findITerm A] getNet]
-    if {$parent eq "NULL" || [net_loads $parent] >= 8} {
-      puts $out "[$net getName]: parent net full or missing, left alone"
-      continue
-    }
-    # Two-means from the two registers farthest apart
-    set best -1
-    foreach a $places {
-      foreach b $places {
-        set d [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-        if {$d > $best} { set best $d; set centres [list $a $b] }
-      }
-    }
-    for {set round 0} {$round < 6} {incr round} {
-      set groups [list {} {}]
-      set index 0
-      foreach place $places {
-        set d0 [expr {abs([lindex $place 0] - [lindex $centres 0 0]) + abs([lindex $place 1] - [lindex $centres 0 1])}]
-        set d1 [expr {abs([lindex $place 0] - [lindex $centres 1 0]) + abs([lindex $place 1] - [lindex $centres 1 1])}]
-        lset groups [expr {$d1 < $d0}] [concat [lindex $groups [expr {$d1 < $d0}]] $index]
-        incr index
-      }
-      set centres {}
-      foreach group $groups {
-        set sx 0; set sy 0
-        foreach i $group { incr sx [lindex $places $i 0]; incr sy [lindex $places $i 1] }
-        set n [expr {max(1, [llength $group])}]
-        lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
-      }
-    }
-    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} continue
-    set d0 [expr {abs([lindex $centres 0 0] - $dx) + abs([lindex $centres 0 1] - $dy)}]
-    set d1 [expr {abs([lindex $centres 1 0] - $dx) + abs([lindex $centres 1 1] - $dy)}]
-    set moved [expr {$d1 > $d0 ? 1 : 0}]
-    lassign [lindex $centres $moved] cx cy
-
-    set master [$driver getMaster]
-    set name eco_clksplit_${pass}_$count
-    set buffer [odb::dbInst_create $block $master $name]
-    set place [row_place_near $buffer $master $cx $cy $radius]
-    if {$place eq ""} {
-      odb::dbInst_destroy $buffer
-      puts $out "[$net getName]: no room within $radius um of [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]"
-      continue
-    }
-    lassign $place x y orient
-    $buffer setOrient $orient
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set box [$buffer getBBox]
-    dict lappend ::eco_row_cells [$box yMin] [list [$box xMin] [$box xMax] $name]
-    set driven [odb::dbNet_create $block ${name}_clock]
-    $driven setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $driven
-    set names {}
-    foreach i [lindex $groups $moved] {
-      set iterm [lindex $loads $i]
-      $iterm disconnect
-      $iterm connect $driven
-      lappend names [[$iterm getInst] getName]
-    }
-    lappend ::eco_rewired_nets $net $driven $parent
-    foreach changed [list $net $parent] {
-      set wire [$changed getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts $out [format "%s (%s at %.1f %.1f): %s at %.1f %.1f drives %s" [$net getName] [$driver getName] \
-      [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy] $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-      [join $names " "]]
+  set queue {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [string match clknet_* [$net getName]]} { lappend queue $net }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driven [split_leaf $net $reach $radius eco_clksplit_${pass}_$count $out]
+    if {$driven eq ""} continue
     incr count
+    lappend queue $net $driven
   }
   close $out
   puts "split_clock_leaves: $count buffers"
@@ -310,6 +369,13 @@ proc fix_level {level_dir libs} {
       > $level_dir/reports/fix_pass${pass}_paths.txt
     report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
       > $level_dir/reports/fix_pass${pass}_hold_paths.txt
+    # Once a pass after the first starts with setup and hold met by the guard, the layout is kept as it is
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$index > 1 && $setup >= $::fix_met_guard && $hold >= $::fix_met_guard} {
+      puts [format "fix pass %s: setup %.3f ns and hold %.3f ns met, no more passes" $pass $setup $hold]
+      break
+    }
     remove_fillers
     build_row_space
     set before [instance_places]

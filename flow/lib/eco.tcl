@@ -1315,6 +1315,8 @@ proc size_setup_paths {margin rounds paths report {hold_margin ""}} {
 
     set kept 0
     foreach inst $drivers {
+      # Cells that a later stage sized to their place in a chain keep their master (eco_sizing_skip, a pattern)
+      if {[info exists ::eco_sizing_skip] && [regexp -- $::eco_sizing_skip [$inst getName]]} continue
       set master [$inst getMaster]
       if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family strength]} continue
       set stronger ""

@@ -300,8 +300,9 @@ proc split_clock_leaves {length radius pass report} {
 # 0.12 ns of hold at fast, and own_dn[56]'s path held two such buffers (input_hold_1_567541, sg13g2_buf_2, and
 # input_hold_2_167570, sg13g2_buf_4) at 0.051 and 0.048 ns at fast, about 0.15 ns each at slow. A buffer goes only where
 # the endpoint's hold is at least the floor plus fix_unpad_delay, a buffer's delay at fast with room to spare, so that
-# hold keeps the floor. Returns the number of buffers taken out.
+# hold keeps the floor. Returns the number of buffers taken out. fix_unpad 0 keeps every hold buffer.
 set fix_unpad_delay 0.08
+set fix_unpad 1
 proc unpad_setup_endpoints {margin hold_floor report} {
   # The paths are read first and the slacks after, since a path of the timer does not outlive a new search
   set found {}
@@ -387,7 +388,7 @@ proc fix_level {level_dir libs} {
     if {$::eco_full_reroute} {
       incr own_edits [split_clock_leaves $::fix_split_length $::fix_split_radius $pass \
         $level_dir/reports/fix_clock_splits_$pass.txt]
-    } else {
+    } elseif {$::fix_unpad} {
       incr own_edits [unpad_setup_endpoints $eco_sizing_margin $eco_hold_pad_margin \
         $level_dir/reports/fix_unpadded_$pass.txt]
     }

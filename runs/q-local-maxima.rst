@@ -319,6 +319,43 @@ add.
 the floorplan. Placement read -0.149 ns and the clock tree -0.641 ns (TNS -16.1 ns), and global route stopped with an
 overflow of 447, over the strip ``u_buf0`` itself and beside it (x 350 to 600 um, y 350 to 500 um), so it is not kept.
 
+A new machine: the layout rebuilt, and the fix stage of ``30963a4`` (``q80`` to ``q82``)
+========================================================================================
+
+The build folders of ``q59`` and ``q67`` were lost with the machine. ``q80`` (``make quad-eco`` of ``9ee1a54`` at 7
+threads, from an empty build folder) built them again: every figure up to the end of the ECO equals those runs' (108
+leaf buffers moved at the clock tree; global route -0.423 ns; routed -0.954 ns, TNS -53.3 ns; ECO pass starts -0.881,
+-0.337, -0.134 and -0.184 ns). On this machine synthesis to detailed route took about an hour and each ECO pass about
+33 minutes.
+
+Probes on ``q80``'s clock-tree database (``leafspan``, ``clkslew`` and ``smoke``, scratch scripts that read the fix
+stage's procedures; not in the repository):
+
+* The peak search's gated clocks get level-4 leaves of 4 or 5 registers each, whose farthest register lies 212 to 362
+  um from the leaf buffer (``clknet_4_3_0_u_peaks.g_stream[1].gated_clk``, 362 um), and one leaf of the dechirp's
+  input clock reaches 849 um. One split per leaf (the fix stage of ``646729a``) made 28 buffers and left four leaves at
+  230 to 262 um; split again until every register is within 200 um, 32 buffers leave none over 198 um.
+* On placement wires these leaves read at most 0.088 ns of clock slew at slow, while the ECO's second pass in ``q80``
+  read 0.25 to 0.46 ns on the same leaves on their routes (``eco_clock_moved_2.txt``), so their slew comes from the
+  routes, and the split is judged only by a routed run.
+* The ECO's hold advance moves a peak-search register to another leaf of its gated clock within 150 um
+  (``u_peaks.g_stream[4].stored_bin[16]_reg`` to ``clknet_4_3_0_u_peaks.g_stream[4].gated_clk`` in ``q80``'s second
+  pass), so a later pass can hang a register on a leaf that the split did not shape.
+* Many pass-through input buffers have no room for an ``sg13g2_buf_8`` within their move radius (probe ``smoke``,
+  with a wide slack margin, on the clock-tree database). In ``q81``'s first fix pass 20 of the 29 input buffers ahead
+  of a repeater became ``sg13g2_buf_8``, and 9 had no room (``dn_in[189]``, ``q73``'s worst, among them).
+
+``e6c9df2`` and ``30963a4`` change the fix stage accordingly: leaves are split until every register lies within 200 um
+of its driver (30 buffers on ``q80``'s ECO database); a repeater stands where the input buffer and it drive shares of
+the wire in proportion to their strengths, after the input buffer is made as strong as the repeater where there is
+room; the ECO's sizing leaves the repeaters alone in this stage; a pass after the first is not run once setup and
+hold are met by 0.01 ns; and there are up to five passes. ``q81`` is ``make quad-gds quad-views`` of ``30963a4`` on
+``q80``'s stages up to the ECO, and ``q82`` the same with every hold buffer kept (``fix_unpad 0``, an edit in its
+scratch worktree), both at 7 threads side by side.
+
+Both first passes put in 31 repeaters (20 input buffers made ``sg13g2_buf_8``, 9 with no room) and 30 clock-leaf
+splits, and made 229 ECO edits; at the landing both were in that pass's whole reroute, with no later figure.
+
 The flow of the earlier RTL
 ===========================
 

@@ -152,6 +152,11 @@ q73    beam_quad     fix, pass 8       -0.281    -0.58      -0.020  n/r       0 
 q73    beam_quad     final             -0.264    -0.49      -0.019  n/r       0       1.53 mm2     ``q73-signoff-clocks-slack.txt``
 q74    beam_quad     fix, pass 8       -0.163    -0.74      -0.021  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 q74    beam_quad     fix, pass 9       -0.435    -1.85      -0.025  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q80    beam_quad     global route      -0.423    -20.4      -0.021  0         n/r     1.53 mm2     ``q-local-maxima.rst``
+q80    beam_quad     detailed route    -0.954    -53.3      -0.031  0         0       1.53 mm2     ``q-local-maxima.rst``
+q80    beam_quad     ECO, pass 5       -0.184    -5.08      -0.070  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+t30    wheatear_mbg  global route      -0.255    -0.62      +0.000  0         n/r     9.01 mm2     ``q-local-maxima.rst``
+t30    wheatear_mbg  detailed route    -0.815    -3.95      -0.117  0         0       9.01 mm2     ``q-local-maxima.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -330,3 +335,9 @@ not signed off. ``q71`` is ``make quad-gds quad-views`` of ``9221d24`` on the sa
 same of ``646729a``, and ``q74`` that with repeaters only in the first fix pass (an edit in its scratch worktree, not
 committed); both share ``q73``'s pass 7 start, and ``q74`` was stopped in its last pass.
 
+``q80`` is ``make quad-eco`` of ``9ee1a54`` at 7 threads from an empty build folder on a new machine; every stage up to
+the ECO repeats ``q59``, ``q66`` and ``q67`` figure for figure (108 leaf buffers moved at the clock tree, ECO pass
+starts -0.881, -0.337, -0.134 and -0.184 ns), in about 3.5 hours (synthesis to detailed route 1 hour, each ECO pass
+about 33 minutes). ``t30`` is the top flow of ``e6c9df2`` (its synthesis at ``9ee1a54``, of the same RTL) in a scratch worktree at 8 threads, from synthesis to
+detailed route and its ECO, on views that ``q80``'s routed database gave on placement wires (``VIEW_STAGE=route``);
+its rows equal ``t22``'s.

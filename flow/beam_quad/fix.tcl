@@ -62,7 +62,9 @@ proc row_place_near {inst master x y radius} {
 # sg13g2_buf_16 halfway along, behind the sg13g2_buf_4 input buffer through_in_dn_in_189_, which then drove 344 fF.
 # The edge columns are full: in probe smoke on q80's clock-tree stage no input buffer had room for an sg13g2_buf_8
 # within its move radius, so the repeaters stand a third of the way along. The ECO's sizing leaves the repeaters alone
-# in this stage (eco_sizing_skip below).
+# in this stage (eco_sizing_skip below). Only a pass that routes the whole partition again resizes an input buffer: in
+# q81 an input buffer resized in the second pass, whose route takes only the changed nets, left its input pin's net
+# unconnected (DRT checkConnectivity break on up_in[132], then a crash of the router).
 proc strength {master} {
   if {![regexp {_([0-9]+)$} [$master getName] -> value]} { error "strength: no drive strength in [$master getName]" }
   return $value
@@ -104,7 +106,7 @@ proc repeat_through_nets {margin master_name length radius pass report} {
     set load [[lindex $loads 0] getInst]
     # A net that already ends in a repeater keeps it, and its input buffer is made as strong as the repeater
     if {[string match eco_repeater_* [$load getName]]} {
-      match_input_buffer $driver [$load getMaster] $out
+      if {$::eco_full_reroute} { match_input_buffer $driver [$load getMaster] $out }
       continue
     }
     lassign [$driver getLocation] x0 y0
@@ -121,7 +123,7 @@ proc repeat_through_nets {margin master_name length radius pass report} {
 
     # The repeater stands where the input buffer and it drive equal shares of the wire for their strengths: halfway
     # behind a buffer as strong as itself, a third of the way behind one of half its strength
-    match_input_buffer $driver $master $out
+    if {$::eco_full_reroute} { match_input_buffer $driver $master $out }
     set share [expr {double([strength [$driver getMaster]]) / ([strength [$driver getMaster]] + [strength $master])}]
     set name eco_repeater_${pass}_$count
     set repeater [odb::dbInst_create $block $master $name]

@@ -354,7 +354,29 @@ hold are met by 0.01 ns; and there are up to five passes. ``q81`` is ``make quad
 scratch worktree), both at 7 threads side by side.
 
 Both first passes put in 31 repeaters (20 input buffers made ``sg13g2_buf_8``, 9 with no room) and 30 clock-leaf
-splits, and made 229 ECO edits; at the landing both were in that pass's whole reroute, with no later figure.
+splits, and made 229 ECO edits, and both second passes started at -0.218 ns (TNS -2.46 ns) and hold -0.117 ns (TNS
+-1.90 ns), against -0.083 ns and -0.049 ns in ``q73``. ``q82`` took out no hold buffer there either, so it repeated
+``q81`` and was stopped at that point to give ``q81`` the cores. What the second pass's start shows
+(``fix_pass7_paths.txt``, ``fix_pass7_hold_paths.txt``, ``eco_clock_moved_7.txt`` and ``eco_hold_advanced_7.txt``):
+
+* The split moved the clock arrivals of the peak search's stream registers. Hold is short at the split registers of
+  ``u_peaks.g_stream[5]`` (``stored_mag[21]_reg/D`` -0.12 ns, ``stored_mag[6]``, ``[29]``, ``[0]``, ``[4]``), and
+  setup at the scan-enable pins of ``stored_mag[8]`` and ``[9]`` in streams 0, 1, 2, 5 and 7 (-0.15 to -0.22 ns).
+  ``dn_out[130]`` reads -0.19 ns.
+* One register clock pin is over the ECO's 0.17 ns at slow: ``u_peaks.g_stream[5].stored_mag[28]_reg/CLK``, 0.254 ns,
+  the pin that read 221.17 ps at typical in ``q73``. On the ECO's database it hangs on
+  ``clknet_4_15_0_u_peaks.g_stream[5].gated_clk`` within 200 um of the driver, so the split, which looks only at the
+  farthest register, passes it by: a split on the routed slew of each leaf's pins is needed instead.
+* The ECO's hold advance moves peak-search registers to upper nets of their gated clock, such as
+  ``stored_mag[6]_reg`` to ``clknet_3_3_0_u_peaks.g_stream[5].gated_clk`` and ``stored_valid[0]_reg`` to
+  ``clknet_2_2_0_u_peaks.g_stream[5].gated_clk``, which can make slow clock pins again.
+
+``q81``'s second pass then stopped in its route: ``Error: checkConnectivity break, net up_in[132]`` and a crash of the
+router. In that pass, which routes only the nets that it changed, the fix stage had made ``through_in_up_in_132_1476``
+an ``sg13g2_buf_8`` behind a new repeater, and the net from the input pin to that buffer was left unconnected. From
+``69a21d0`` only a pass that routes the whole partition again resizes an input buffer; a dry run of the repeaters on
+``q80``'s clock-tree database (probe ``smoke``) then resizes none in such a pass. That commit has not been run through
+the stage, so no layout of this RTL has a final figure from this session.
 
 The flow of the earlier RTL
 ===========================

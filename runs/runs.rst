@@ -157,6 +157,7 @@ q80    beam_quad     detailed route    -0.954    -53.3      -0.031  0         0 
 q80    beam_quad     ECO, pass 5       -0.184    -5.08      -0.070  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 t30    wheatear_mbg  global route      -0.255    -0.62      +0.000  0         n/r     9.01 mm2     ``q-local-maxima.rst``
 t30    wheatear_mbg  detailed route    -0.815    -3.95      -0.117  0         0       9.01 mm2     ``q-local-maxima.rst``
+q81    beam_quad     fix, pass 7       -0.218    -2.46      -0.117  n/r       0       1.53 mm2     ``q-local-maxima.rst``
 =====  ============  ================  ========  =========  ======  ========  ======  ===========  ====================================
 
 Area is the die; the top's includes its four partitions. "n/r" means the run did not reach the stage that measures it.
@@ -340,4 +341,6 @@ the ECO repeats ``q59``, ``q66`` and ``q67`` figure for figure (108 leaf buffers
 starts -0.881, -0.337, -0.134 and -0.184 ns), in about 3.5 hours (synthesis to detailed route 1 hour, each ECO pass
 about 33 minutes). ``t30`` is the top flow of ``e6c9df2`` (its synthesis at ``9ee1a54``, of the same RTL) in a scratch worktree at 8 threads, from synthesis to
 detailed route and its ECO, on views that ``q80``'s routed database gave on placement wires (``VIEW_STAGE=route``);
-its rows equal ``t22``'s.
+its rows equal ``t22``'s. ``q81`` is ``make quad-gds quad-views`` of ``30963a4`` on ``q80``'s stages up to
+the ECO (7 threads, scratch worktree); ``q82``, the same with every hold buffer kept, started its second fix pass
+exactly where ``q81`` did and was stopped there; ``q81`` then stopped with an error in its second pass's route.

@@ -22,10 +22,10 @@ green, trackers red, bin buffer purple, edge registers olive).
 
 **The RTL at this commit is not signed off at either level.** The last signed-off build is release 1.0 (`ebd3bc6`),
 whose RTL is older than the mends of section Status: a chip built from its views still loses, shifts and doubles
-packets and can write the wrong register. The partition of this RTL has been rebuilt to the end of its ECO (`q80`), and
-its fix stage of `30963a4` is running (`q81`, `q82`); the top has been built only on views of the partition before its
-ECO (`t30`). Section Status gives the figures. The figures below are release 1.0's, of the RTL before those
-mends, unless the row names another run.
+packets and can write the wrong register. The partition of this RTL has been rebuilt to the end of its ECO (`q80`); its
+fix stage has not reached a final layout in this session (`q81` stopped with an error in its second pass, mended since),
+and the top has been built only on views of the partition before its ECO (`t30`). Section Status gives the figures. The
+figures below are release 1.0's, of the RTL before those mends, unless the row names another run.
 
 **Release 1.0 gives `SIGNOFF PASS` at both levels.** One `make signoff` of commit `ebd3bc6`, in a fresh clone with an
 empty build folder, built both levels from RTL and signed them off: the partition `beam_quad` with 30 checks passed,
@@ -106,10 +106,12 @@ Changed since release 1.0:
   repair passes with the ECO's settings. The first routes the whole partition again, clock nets included; the later
   ones route only the nets that they changed, and a later pass is not run once setup and hold are met by 0.01 ns.
   Before its repair, each pass puts a repeater on every pass-through net over 400 um whose slack is short of the
-  margin, a third of the way along behind the input buffer (a buffer of half its strength, which has no room to grow
-  at the edge); the ECO's sizing leaves the repeaters alone. The first pass splits every clock-tree leaf until each
-  register lies within 200 um of its driver, each new buffer of the driver's cell fed from the driver's own input.
-  The later passes take out a hold buffer on a path short of setup whose hold has room for it.
+  margin, where the input buffer and the repeater drive shares of the wire in proportion to their strengths: in the
+  first pass the input buffer is first made as strong as the repeater where there is room, and otherwise, and in the
+  later passes, the repeater stands a third of the way along; the ECO's sizing leaves the repeaters alone. The first
+  pass splits every clock-tree leaf until each register lies within 200 um of its driver, each new buffer of the
+  driver's cell fed from the driver's own input. The later passes take out a hold buffer on a path short of setup
+  whose hold has room for it.
 
 Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local-maxima.rst](runs/q-local-maxima.rst),
 which also holds the earlier layouts `q53` to `q74`, `t22` and `t23`):
@@ -119,8 +121,15 @@ which also holds the earlier layouts `q53` to `q74`, `t22` and `t23`):
   route -0.423 ns (TNS -20.4 ns), routed -0.954 ns (TNS -53.3 ns), no DRC marker; ECO pass starts -0.881, -0.337,
   -0.134 and -0.184 ns.
 - `q81` and `q82` (`make quad-gds quad-views` of `30963a4` on `q80`'s stages up to the ECO, 7 threads each; `q82` keeps
-  every hold buffer) were in the fix stage's first pass at this landing: 31 repeaters (20 input buffers made
-  `sg13g2_buf_8`, 9 without room), 30 clock-leaf splits, 229 ECO edits. Neither has a final figure yet.
+  every hold buffer). The first fix pass put in 31 repeaters (20 input buffers made `sg13g2_buf_8`, 9 without room)
+  and 30 clock-leaf splits and made 229 ECO edits; the second pass started at -0.218 ns (TNS -2.46 ns) and hold
+  -0.117 ns, against -0.083 ns and -0.049 ns in `q73`. The splits moved the clock arrivals of the peak search's
+  stream registers (hold -0.12 ns at `u_peaks.g_stream[5].stored_mag[21]`, setup -0.22 ns at the scan-enable pins of
+  `stored_mag[8]` and `[9]`), and `u_peaks.g_stream[5].stored_mag[28]_reg/CLK` still reads 0.254 ns of clock slew at
+  slow, on a leaf within 200 um of its driver. `q82` repeated `q81` to that point and was stopped. `q81`'s second pass
+  then stopped in its route (DRT checkConnectivity break on `up_in[132]`, then a crash): it had resized an input buffer
+  in a pass that routes only the changed nets, which left the input pin's net unconnected. From `69a21d0` only a pass
+  that routes the whole partition again resizes an input buffer; that commit has not been run through the stage.
 - The top has been built only on views of the partition's routed database before its ECO, on placement wires: `t30`
   (the top flow of `e6c9df2` in a scratch worktree, 8 threads) to detailed route and its ECO, equal to the earlier
   `t22`: global route -0.255 ns, no overflow; routed -0.815 ns before its ECO, no DRC marker. No top has been built
@@ -131,9 +140,12 @@ Open, and not in `signoff/pending`, since no build of this RTL is a release:
 
 - **Layout and sign-off of this RTL**: a partition that passes sign-off, the top on its final views, and `make
   signoff` of both levels (section Layout of this RTL).
-- **The partition's fix stage**: after its first pass, which routes the whole partition again, later passes have moved
-  the worst setup by up to 0.35 ns either way (`q71`, `q74`); the ECO's hold advance can hang a register on a leaf that
-  the leaf split did not shape; and the ECO stage still routes the clock nets again in every pass.
+- **The partition's fix stage**: the leaf split looks only at each leaf's farthest register, and leaves a slow clock
+  pin on a shorter leaf (`q81`); the split moves the stream registers' clock arrivals, which the later passes must
+  mend; the ECO's hold advance hangs peak-search registers on upper nets of their gated clocks; later passes have
+  moved the worst setup by up to 0.35 ns either way (`q71`, `q74`); and the ECO stage still routes the clock nets
+  again in every pass. A split judged on each leaf's routed pin slews, and advances kept to leaf nets, are the next
+  changes to try.
 - **Partition starting utilization**: 53.49% against the specification's 52%, for the cells of the side-lobe drop and
   the trackers' orders; at 52% the die would be about 1,569,000 um2 against its goal of 1,530,000 um2.
 - **Mutants without a test**: the partition's control survivors 97 and 105 (the bin-buffer SRAM select stuck at 1 for

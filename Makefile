@@ -29,11 +29,12 @@ COMMON_RTL := $(RTL_DIR)/common/wheatear_pkg.sv $(filter-out %/wheatear_pkg.sv,$
 QUAD_RTL := $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/quad/*.sv))
 TOP_RTL := $(QUAD_RTL) $(sort $(wildcard $(RTL_DIR)/head/*.sv))
 # Stages after placement key on their own library files
-FLOW_LIB := $(filter-out flow/lib/cts.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/lib/blocks.tcl flow/lib/final.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIB := $(filter-out flow/lib/cts.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/lib/blocks.tcl flow/lib/final.tcl \
+  flow/lib/repair.tcl flow/lib/trim.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 SYNTH_FLOW := flow/synth.tcl flow/synth.abc flow/lib/kit.tcl scripts/cell_count.py
 
-.PHONY: all quad quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-eco quad-fix quad-final quad-gds quad-views
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds check-floorplan FORCE
+.PHONY: all quad quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-eco quad-fix quad-trim quad-final quad-gds quad-views
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-trim top-final top-gds check-floorplan FORCE
 all: top
 
 quad: quad-gds quad-views
@@ -45,6 +46,7 @@ quad-grt: $(QUAD)/grt.odb
 quad-route: $(QUAD)/route.odb
 quad-eco: $(QUAD)/eco.odb
 quad-fix: $(QUAD)/fix.odb
+quad-trim: $(QUAD)/trim.odb
 quad-final: $(QUAD)/final.odb
 quad-gds: $(QUAD)/final.gds
 quad-views: $(QUAD)/views.done
@@ -57,6 +59,7 @@ top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-trim: $(TOP)/trim.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -112,8 +115,11 @@ $(eval $(call routed_stage,$(QUAD),cts,place,beam_quad,flow/lib/cts.tcl flow/lib
 $(eval $(call routed_stage,$(QUAD),grt,cts,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(QUAD),route,grt,beam_quad,flow/lib/route.tcl))
 $(eval $(call routed_stage,$(QUAD),eco,route,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))
-$(eval $(call routed_stage,$(QUAD),fix,eco,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))
-$(eval $(call routed_stage,$(QUAD),final,fix,beam_quad,flow/lib/route.tcl flow/lib/final.tcl))
+$(eval $(call routed_stage,$(QUAD),fix,eco,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl \
+  flow/lib/repair.tcl))
+$(eval $(call routed_stage,$(QUAD),trim,fix,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl \
+  flow/lib/repair.tcl flow/lib/trim.tcl flow/beam_quad/eco.tcl flow/beam_quad/fix.tcl))
+$(eval $(call routed_stage,$(QUAD),final,trim,beam_quad,flow/lib/route.tcl flow/lib/final.tcl))
 
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -175,7 +181,9 @@ $(eval $(call routed_stage,$(TOP),cts,place,wheatear_mbg,flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(TOP),grt,cts,wheatear_mbg,flow/lib/route.tcl flow/lib/blocks.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(TOP),route,grt,wheatear_mbg,flow/lib/route.tcl))
 $(eval $(call routed_stage,$(TOP),eco,route,wheatear_mbg,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))
-$(eval $(call routed_stage,$(TOP),final,eco,wheatear_mbg,flow/lib/route.tcl flow/lib/final.tcl))
+$(eval $(call routed_stage,$(TOP),trim,eco,wheatear_mbg,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl \
+  flow/lib/repair.tcl flow/lib/trim.tcl flow/wheatear_mbg/eco.tcl))
+$(eval $(call routed_stage,$(TOP),final,trim,wheatear_mbg,flow/lib/route.tcl flow/lib/final.tcl))
 
 $(TOP)/final.gds: $(TOP)/final.odb $(QUAD)/final.gds scripts/def2gds.py
 	$(call stream_gds,$(TOP),wheatear_mbg,$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \

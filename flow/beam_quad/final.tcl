@@ -6,5 +6,5 @@ source flow/lib/final.tcl
 source flow/beam_quad/setup.tcl
 source flow/beam_quad/closure.tcl
 
-# The partition's last repair passes (fix.tcl) write the database that this stage reads
-final_level $::env(LEVEL_DIR) $macros fix
+# The trim stage (trim.tcl), after the fix stage, writes the database that this stage reads
+final_level $::env(LEVEL_DIR) $macros trim

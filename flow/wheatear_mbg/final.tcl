@@ -6,4 +6,5 @@ source flow/lib/final.tcl
 source flow/wheatear_mbg/setup.tcl
 source flow/wheatear_mbg/closure.tcl
 
-final_level $::env(LEVEL_DIR) [list $sram_master $quad_lib]
+# The trim stage (trim.tcl) writes the database that this stage reads
+final_level $::env(LEVEL_DIR) [list $sram_master $quad_lib] trim

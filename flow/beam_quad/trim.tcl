@@ -27,6 +27,7 @@ set trim_split_radius 100
 # SRAM inputs: the kit's limit is 0.5952 ns at slow (0.476 ns at typical); the partition's flow holds them to 0.42 ns
 # (macro_input_slew), and this stage strengthens the driver of any over 0.5 ns
 set trim_macro_slew 0.5
+set trim_macro_buffer sg13g2_buf_4
 # Rounds of antenna repair after the passes, as in the stages before
 set trim_antenna_rounds $antenna_rounds
 

@@ -3,8 +3,8 @@
 # slow, typical and fast corners, as sign-off does, where the stages before it time the slow and fast corners only.
 # Ahead of the ECO's steps, a pass splits each clock-tree leaf that has a clock pin over the clock slew bar at typical,
 # and gives a stronger master to each cell whose output takes a macro input over the macro slew bar at slow.
-# The level's script sets trim_passes, trim_met_guard, trim_clock_slew, trim_split_radius, trim_macro_slew and
-# trim_antenna_rounds.
+# The level's script sets trim_passes, trim_met_guard, trim_clock_slew, trim_split_radius, trim_macro_slew,
+# trim_macro_buffer and trim_antenna_rounds.
 
 # The trim session's corners: slow, typical and fast. trim_level puts this in the place of the flow's own
 # read_corner_libs (flow/lib/common.tcl), which reads the slow and fast corners only, for this session alone.
@@ -143,8 +143,39 @@ proc trim_clock_leaves {bar radius pass report} {
   return $count
 }
 
-# The driver of each macro input over the bar at slow takes a stronger master. Returns the number of edits.
-proc trim_macro_inputs {bar report} {
+# A buffer of the master at the nearest row place to the driver of a net, within the radius (um), takes over the net;
+# the driver then drives only the buffer. Returns 1 where it did, and writes the outcome to the report.
+proc buffer_after_driver {output master_name radius name out why} {
+  set driver [$output getInst]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "buffer_after_driver: no master $master_name" }
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  lassign [$driver getLocation] x y
+  set place [row_place_near $buffer $master $x $y $radius]
+  if {$place eq ""} {
+    odb::dbInst_destroy $buffer
+    puts $out "[$driver getName] ($why): no room for $master_name within $radius um"
+    return 0
+  }
+  lassign $place x y orient
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set box [$buffer getBBox]
+  dict lappend ::eco_row_cells [$box yMin] [list [$box xMin] [$box xMax] $name]
+  set net [$output getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  buffer_driven_net $output $buffer ${name}_net
+  puts $out [format "%s (%s): %s at %.1f %.1f takes over %s" [$driver getName] $why $name [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $y] [$net getName]]
+  return 1
+}
+
+# The driver of each macro input over the bar at slow takes a stronger master, or, where its family has none or there is
+# no room for it, a buffer of trim_macro_buffer beside it takes over the net (a hold pad's delay cell has no stronger
+# master, and the buffer adds to the pin's hold). Returns the number of edits.
+proc trim_macro_inputs {bar pass report} {
   set out [open $report w]
   set count 0
   set done {}
@@ -155,10 +186,19 @@ proc trim_macro_inputs {bar report} {
     puts $out [format "%s %.3f ns at slow, driven by %s" $pin_name $slew [expr {$driver eq "" ? "a port" : [$driver getName]}]]
     if {$driver eq "" || [dict exists $done [$driver getName]]} continue
     dict set done [$driver getName] 1
-    incr count [strengthen_cell $driver $out "drives $pin_name"]
+    if {[strengthen_cell $driver $out "drives $pin_name"]} {
+      incr count
+      continue
+    }
+    set output ""
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isOutputSignal] && [$candidate getNet] eq [$iterm getNet]} { set output $candidate }
+    }
+    incr count [buffer_after_driver $output $::trim_macro_buffer 50 eco_trim_buffer_${pass}_$count $out \
+      "drives $pin_name"]
   }
   close $out
-  puts "trim_macro_inputs: $count drivers strengthened"
+  puts "trim_macro_inputs: $count edits"
   return $count
 }
 
@@ -188,7 +228,7 @@ proc trim_level {level_dir libs from} {
     set ::eco_rewired_nets {}
     set own_edits [trim_clock_leaves $trim_clock_slew $trim_split_radius $pass \
       $level_dir/reports/trim_clock_leaves_$pass.txt]
-    incr own_edits [trim_macro_inputs $trim_macro_slew $level_dir/reports/trim_macro_inputs_$pass.txt]
+    incr own_edits [trim_macro_inputs $trim_macro_slew $pass $level_dir/reports/trim_macro_inputs_$pass.txt]
     set edits [eco_pass $level_dir $pass]
     # A pass whose ECO steps changed nothing routes its own edits
     if {$edits == 0 && $own_edits > 0} { reroute_changed_cells $level_dir $before }

@@ -25,6 +25,7 @@ set trim_split_radius 100
 # SRAM inputs: the kit's limit is 0.5952 ns at slow; in the top of 8e6957b sign-off read
 # u_combiner.u_assoc.u_table.u_mem/A_DIN[16] at 0.5984 ns
 set trim_macro_slew 0.5
+set trim_macro_buffer sg13g2_buf_4
 # A clock pin on a net that also drives tree buffers moves to the nearest buffer of that net (the ECO's
 # move_slow_clock_pins) where its slew at slow is over 0.2 ns, about the bar above at typical
 set eco_clock_slew 0.2

@@ -29,8 +29,8 @@ set trim_macro_buffer sg13g2_buf_4
 # A clock pin on a net that also drives tree buffers moves to the nearest buffer of that net (the ECO's
 # move_slow_clock_pins) where its slew at slow is over 0.2 ns, about the bar above at typical
 set eco_clock_slew 0.2
-# Rounds of antenna repair after the passes, each with a detailed route: in the top of 8e6957b the ECO's two rounds left
-# two nets over the ratio at sign-off, u_combiner.answer_data[1] and [4] on Metal4 (ratios 258.05 and 206.63)
+# Rounds of antenna repair after the passes, each with a detailed route: the top's ECO runs two, and sign-off of the top
+# of 8e6957b read two nets over the ratio, u_combiner.answer_data[1] and [4] on Metal4 (ratios 258.05 and 206.63)
 set trim_antenna_rounds 4
 
 trim_level $::env(LEVEL_DIR) [list $sram_master $quad_lib] eco

@@ -413,6 +413,32 @@ in 6 iterations, and two antenna rounds (16 nets, then 0). The final report read
 hold, no DRC marker. Since the partition views are ``q59``'s before its ECO, this shows the top's flow, not a top to
 sign off.
 
+Trim stage probes and q100
+==========================
+
+``q100`` is ``make quad-fix`` of ``22d3bb8`` at 7 threads from an empty build folder on a new machine (logs under
+the build folder, not kept). Its figures equal ``q80``'s: global route -0.423 ns (TNS -20.413 ns, hold -0.021 ns),
+route -0.954 ns (TNS -53.333 ns, hold -0.031 ns), ECO pass starts -0.881 ns (hold -0.179 ns) and -0.337 ns (hold
+-0.028 ns), with 9 clock edits, 582 and 134 edits in its first three passes. Synthesis to the end of the route stage
+took 2.0 hours, the ECO's first two passes 1.1 and 1.4 hours, with ``t50`` running beside it. It had not ended its
+ECO at landing time.
+
+Probes ``plain`` and ``drop`` read ``q100``'s route database back and ran one detailed route on it (4 threads each,
+without and with the trim session's drop of misread wires): neither found a net to drop, and neither route stopped.
+The same search on the database of ``q100``'s first ECO pass, read back, found none.
+
+``q92`` (previous session) ran the trim stage of ``2124771`` with pass 11 alone on the database of ``q90``'s first
+ECO pass: 13 clock pins over 135 ps at typical, 13 leaf splits, then the ECO's edits, and its detailed route stopped
+with DRT-1010 (non-orthogonal wire) on ``net405``, ``net415``, ``net820``, ``net2791`` and ``net2793`` on Metal2.
+``p_trim`` repeated that pass on ``q100``'s database of the same point with the drop of ``afd91da`` (3 threads): setup
+-0.881 ns and hold -0.179 ns at its start, 13 leaf splits, 578 ECO edits and 1,204 nets to route again; then 1,173
+nets lost their wires as misread, the five of ``q92`` among them. Its detailed route met no DRT-1010 and stopped with
+``checkConnectivity break, net dn_in[12]``. Which step of the pass makes those wires is not known.
+
+``t50`` is the top flow of ``22d3bb8`` in a scratch worktree, at 10 threads, on views of ``q100``'s route stage
+(placement wires; the partition's build held with ``make -o``): global route -0.255 ns (TNS -0.62 ns), hold met, as
+``t22`` and ``t30``. It ran to the end of its ECO; its figures were not read before landing.
+
 Function checks
 ===============
 

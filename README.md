@@ -22,10 +22,10 @@ green, trackers red, bin buffer purple, edge registers olive).
 
 **The RTL at this commit is not signed off at either level.** The last signed-off build is release 1.0 (`ebd3bc6`),
 whose RTL is older than the mends of section Status: a chip built from its views still loses, shifts and doubles
-packets and can write the wrong register. The partition of this RTL has been rebuilt to the end of its ECO (`q80`); its
-fix stage has not reached a final layout in this session (`q81` stopped with an error in its second pass, mended since),
-and the top has been built only on views of the partition before its ECO (`t30`). Section Status gives the figures. The
-figures below are release 1.0's, of the RTL before those mends, unless the row names another run.
+packets and can write the wrong register. `make signoff` of `8e6957b` from a clean checkout, run outside this
+repository's records, fails at both levels on the items listed under Open in section Status. The flow from `2124771` adds a
+trim stage for those items, which has not yet been run to its end at either level. Section Status gives the figures.
+The figures below are release 1.0's, of the RTL before those mends, unless the row names another run.
 
 **Release 1.0 gives `SIGNOFF PASS` at both levels.** One `make signoff` of commit `ebd3bc6`, in a fresh clone with an
 empty build folder, built both levels from RTL and signed them off: the partition `beam_quad` with 30 checks passed,
@@ -113,6 +113,16 @@ Changed since release 1.0:
   driver's cell fed from the driver's own input. The later passes take out a hold buffer on a path short of setup
   whose hold has room for it.
 
+- **Flow, the trim stage** (`flow/lib/trim.tcl`, after the partition's fix stage and after the top's ECO, before
+  each level's final stage; from `2124771`, `22d3bb8` and `afd91da`). Its session times the slow, typical and fast
+  corners, as sign-off does, where the stages before it time slow and fast only. Each pass (up to three) splits each
+  clock-tree leaf with a clock pin over 135 ps at typical, or strengthens its driver; gives a stronger master, or else
+  an `sg13g2_buf_4` beside it, to the driver of each SRAM input over 0.5 ns at slow; then runs the ECO's own steps,
+  routing only the changed nets. A pass is not run once setup and hold are met by 0.01 ns at all three corners and no
+  pin is over its bar. The stage ends with antenna rounds (three in the partition, four in the top). Before each
+  detailed route the session drops the wires of nets that the router would read as diagonal (DRT-1010), so that it
+  lays them again.
+
 Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local-maxima.rst](runs/q-local-maxima.rst),
 which also holds the earlier layouts `q53` to `q74`, `t22` and `t23`):
 
@@ -130,6 +140,19 @@ which also holds the earlier layouts `q53` to `q74`, `t22` and `t23`):
   then stopped in its route (DRT checkConnectivity break on `up_in[132]`, then a crash): it had resized an input buffer
   in a pass that routes only the changed nets, which left the input pin's net unconnected. From `69a21d0` only a pass
   that routes the whole partition again resizes an input buffer; that commit has not been run through the stage.
+- `q90` (previous session, `make quad-eco` of `8e6957b`) and `q100` (`make quad-fix` of `22d3bb8`, 7 threads, empty
+  build folder on a new machine) repeat `q80` figure for figure: global route -0.423 ns (TNS -20.4 ns), routed
+  -0.954 ns (TNS -53.3 ns), ECO pass starts -0.881 and -0.337 ns, with 9, 582 and 134 edits in the first three ECO
+  passes. `q100` had not ended its ECO when this landed; its fix and trim stages have not run.
+- Trim stage probes on the partition. `q92` (previous session, the stage of `2124771` with one pass, on the
+  database of `q90`'s first ECO pass, 4 threads): 13 clock pins over 135 ps, 13 leaf splits and the ECO's edits, then
+  its detailed route stopped with DRT-1010 on five Metal2 nets. `p_trim` (the same pass with the drop of `afd91da`,
+  on `q100`'s database of that point, 3 threads): read back, the database held no net that the drop finds; after the
+  pass's 13 splits and 578 ECO edits, 1,173 nets, the five of `q92` among them, lost their wires with the 1,204 nets
+  that the edits changed. Its detailed route met no DRT-1010 and stopped with `checkConnectivity break, net
+  dn_in[12]`: the trim stage does not yet run through on the partition.
+- `t50` (the top flow of `22d3bb8` in a scratch worktree, 10 threads, on views of `q100`'s route stage): global route
+  -0.255 ns (TNS -0.62 ns), hold met, as `t22` and `t30`; it ran to the end of its ECO, whose figures were not read before landing.
 - The top has been built only on views of the partition's routed database before its ECO, on placement wires: `t30`
   (the top flow of `e6c9df2` in a scratch worktree, 8 threads) to detailed route and its ECO, equal to the earlier
   `t22`: global route -0.255 ns, no overflow; routed -0.815 ns before its ECO, no DRC marker. No top has been built
@@ -139,7 +162,23 @@ which also holds the earlier layouts `q53` to `q74`, `t22` and `t23`):
 Open, and not in `signoff/pending`, since no build of this RTL is a release:
 
 - **Layout and sign-off of this RTL**: a partition that passes sign-off, the top on its final views, and `make
-  signoff` of both levels (section Layout of this RTL).
+  signoff` of both levels (section Layout of this RTL). `make signoff` of `8e6957b` from a clean checkout, run outside
+  this repository's records, failed on these items, none of which has yet been run through the trim stage:
+  - partition setup at slow -0.037 ns (`dn_in[56]` to `own_dn[56]_reg/D`, 2 of 7,910 endpoints), output setup -0.045 ns
+    (`up_out[65]`, 4 of 535), hold at typical -0.003 ns (`dn_in[21]` to `own_dn[21]_reg/D`), and 5 more slack items;
+  - partition clock-pin slew 166.04 ps at typical against 150 ps (`u_peaks.g_stream[5].stored_mag[28]_reg/CLK`, 1 of
+    3,783 pins, both modes);
+  - top antennas: `u_combiner.answer_data[1]` and `[4]` on Metal4, ratios 258.05 and 206.63 against 200;
+  - top slew at slow: `u_combiner.u_assoc.u_table.u_mem/A_DIN[16]` 0.5984 ns against 0.5952 ns (both modes);
+  - top clock-pin slew 221.77 ps at typical (`u_combiner.g_lane[1].u_lane.g_store[3].last_q[34]_reg/CLK`, 5 of
+    15,056 pins, both modes).
+- **Build time**: from an empty build folder, `make quad-fix` took 2.0 hours from synthesis to the end of the route stage and
+  1.1 to 1.4 hours a pass of the ECO on this machine (`q100`, with the top's flow running beside it), so `make signoff`
+  from empty does not end within one working session; the chain needs the build folder of an earlier session.
+- **The trim stage's drop of misread wires** (`afd91da`) was checked by hand on synthetic wires, not by a test in the
+  tree. The fix stage sets `fix_diode_masters` before it reads its database, so the list holds no master and the
+  fix stage counts antenna diodes among the loads of its leaf and repeater steps; the trim stage sets it after its
+  read. Left as it is, since a change would alter the fix stage's result.
 - **The partition's fix stage**: the leaf split looks only at each leaf's farthest register, and leaves a slow clock
   pin on a shorter leaf (`q81`); the split moves the stream registers' clock arrivals, which the later passes must
   mend; the ECO's hold advance hangs peak-search registers on upper nets of their gated clocks; later passes have

@@ -30,7 +30,7 @@ QUAD_RTL := $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/quad/*.sv))
 TOP_RTL := $(QUAD_RTL) $(sort $(wildcard $(RTL_DIR)/head/*.sv))
 # Stages after placement key on their own library files
 FLOW_LIB := $(filter-out flow/lib/cts.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/lib/blocks.tcl flow/lib/final.tcl \
-  flow/lib/repair.tcl flow/lib/trim.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+  flow/lib/extract.tcl flow/lib/repair.tcl flow/lib/trim.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 SYNTH_FLOW := flow/synth.tcl flow/synth.abc flow/lib/kit.tcl scripts/cell_count.py
 
 .PHONY: all quad quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-eco quad-fix quad-trim quad-final quad-gds quad-views
@@ -114,12 +114,13 @@ endef
 $(eval $(call routed_stage,$(QUAD),cts,place,beam_quad,flow/lib/cts.tcl flow/lib/eco.tcl))
 $(eval $(call routed_stage,$(QUAD),grt,cts,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(QUAD),route,grt,beam_quad,flow/lib/route.tcl))
-$(eval $(call routed_stage,$(QUAD),eco,route,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))
+$(eval $(call routed_stage,$(QUAD),eco,route,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl \
+  flow/lib/extract.tcl))
 $(eval $(call routed_stage,$(QUAD),fix,eco,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl \
-  flow/lib/repair.tcl))
+  flow/lib/extract.tcl flow/lib/repair.tcl))
 $(eval $(call routed_stage,$(QUAD),trim,fix,beam_quad,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl \
-  flow/lib/repair.tcl flow/lib/trim.tcl flow/beam_quad/eco.tcl flow/beam_quad/fix.tcl))
-$(eval $(call routed_stage,$(QUAD),final,trim,beam_quad,flow/lib/route.tcl flow/lib/final.tcl))
+  flow/lib/extract.tcl flow/lib/repair.tcl flow/lib/trim.tcl flow/beam_quad/eco.tcl flow/beam_quad/fix.tcl))
+$(eval $(call routed_stage,$(QUAD),final,trim,beam_quad,flow/lib/route.tcl flow/lib/final.tcl flow/lib/extract.tcl))
 
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -180,10 +181,11 @@ $(TOP)/place.odb: $(TOP)/place.key | $(TOP)/floorplan.odb
 $(eval $(call routed_stage,$(TOP),cts,place,wheatear_mbg,flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(TOP),grt,cts,wheatear_mbg,flow/lib/route.tcl flow/lib/blocks.tcl flow/lib/cts.tcl))
 $(eval $(call routed_stage,$(TOP),route,grt,wheatear_mbg,flow/lib/route.tcl))
-$(eval $(call routed_stage,$(TOP),eco,route,wheatear_mbg,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl))
+$(eval $(call routed_stage,$(TOP),eco,route,wheatear_mbg,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl \
+  flow/lib/extract.tcl))
 $(eval $(call routed_stage,$(TOP),trim,eco,wheatear_mbg,flow/lib/route.tcl flow/lib/cts.tcl flow/lib/eco.tcl flow/lib/final.tcl \
-  flow/lib/repair.tcl flow/lib/trim.tcl flow/wheatear_mbg/eco.tcl))
-$(eval $(call routed_stage,$(TOP),final,trim,wheatear_mbg,flow/lib/route.tcl flow/lib/final.tcl))
+  flow/lib/extract.tcl flow/lib/repair.tcl flow/lib/trim.tcl flow/wheatear_mbg/eco.tcl))
+$(eval $(call routed_stage,$(TOP),final,trim,wheatear_mbg,flow/lib/route.tcl flow/lib/final.tcl flow/lib/extract.tcl))
 
 $(TOP)/final.gds: $(TOP)/final.odb $(QUAD)/final.gds scripts/def2gds.py
 	$(call stream_gds,$(TOP),wheatear_mbg,$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \

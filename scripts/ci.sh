@@ -56,6 +56,8 @@ must_fail verdict-bad python3 scripts/signoff_verdict.py tests/cases/signoff_fai
 check signoff-top signoff_check signoff/wheatear_mbg.toml "$out/signoff_top" --only lock,design,bench,coverage,mutants -j 6
 check signoff-quad signoff_check signoff/beam_quad.toml "$out/signoff_quad" --only lock,design
 check bench-bad make -f tb/bench.mk bench-bad
+# The flow's extraction keeps the session's wires, where one in the session makes the next detailed route stop
+check extract-wires bash scripts/check_extract_wires.sh "$out/extract_wires"
 
 wait $flow_job
 check flow sh -c "tail -n 20 $out/flow-run.log; exit \$(cat $out/flow.status)"

@@ -19,15 +19,26 @@ proc final_level {level_dir libs {stage eco}} {
 
 # Extraction of the database as it stands, with each cut at the kit's resistance as sign-off sets it (the
 # platform's script leaves a tenth of it in the database), into BASE.spef and one SPEF a corner, which the
-# session then reads
+# session then reads. The extraction runs in a session of its own (flow/lib/extract.tcl) on a copy of the database,
+# since extract_parasitics rewrites the wires of the database that it extracts, and the detailed router misreads the
+# rewritten wires of a database that it first reads in its session, or that was written after the extraction: it
+# stops with DRT-1010 (non-orthogonal wire) or with a checkConnectivity break. On a small routed block (the case
+# tests/cases/extract_wires, scripts/check_extract_wires.sh), extraction in the session rewrote the wires of 30 nets
+# and the detailed route then stopped on checkConnectivity breaks; extracted apart, every wire stayed as it was and
+# the route ran clean.
+set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+
 proc extract_level {level_dir base} {
-  global kit_platform kit_cut_ohms
+  global kit_platform kit_cut_ohms extract_script
   set tech [ord::get_db_tech]
   foreach {layer ohms} [concat {Cont 22.0} $kit_cut_ohms] {
     [$tech findLayer $layer] setResistance $ohms
   }
-  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-  write_spef $level_dir/$base.spef
+  set copy $level_dir/$base.extract.odb
+  write_db $copy
+  exec env EXTRACT_ODB=$copy EXTRACT_SPEF=$level_dir/$base.spef openroad -no_init -exit $extract_script \
+    >@ stdout 2>@ stderr
+  file delete $copy
   write_corner_spefs $level_dir/$base
   read_extracted_corners $level_dir/$base
 }

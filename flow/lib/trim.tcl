@@ -202,96 +202,12 @@ proc trim_macro_inputs {bar pass report} {
   return $count
 }
 
-# The direction of the step from one point to the next: h, v, d (diagonal) or "" (none)
-proc step_direction {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  if {$x0 == $x1 && $y0 == $y1} { return "" }
-  if {$y0 == $y1} { return h }
-  if {$x0 == $x1} { return v }
-  return d
-}
-
-# Nets whose stored wires the detailed router reads as a diagonal segment: a segment that is diagonal itself, or a
-# turn whose point after the turn carries a wire extension, which the router's wire reader joins with the segment
-# before the turn. Either stops a detailed route with DRT-1010 (non-orthogonal wire). Points on either side of a via
-# count as one path, so that a turn through a via is counted too. Returns the nets.
-proc misread_wire_nets {} {
-  set point $::odb::dbWireDecoder_POINT
-  set point_ext $::odb::dbWireDecoder_POINT_EXT
-  set end $::odb::dbWireDecoder_END_DECODE
-  set path_starts [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
-    $::odb::dbWireDecoder_VWIRE]
-  set decoder [odb::dbWireDecoder]
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    set last ""
-    set step ""
-    set bad 0
-    while {!$bad} {
-      set op [$decoder next]
-      if {$op == $end} break
-      if {$op in $path_starts} {
-        set last ""
-        set step ""
-        continue
-      }
-      if {$op != $point && $op != $point_ext} continue
-      set here [$decoder getPoint]
-      if {$last ne ""} {
-        set direction [step_direction $last $here]
-        if {$direction eq ""} continue
-        if {$direction eq "d" || ($op == $point_ext && $step ne "" && $direction ne $step)} { set bad 1 }
-        set step $direction
-      }
-      set last $here
-    }
-    if {$bad} { lappend found $net }
-  }
-  return $found
-}
-
-# The wires of the nets that misread_wire_nets finds go, and the nets join those that the next detailed route
-# connects. Returns their number and writes their names to the report.
-proc drop_misread_wires {report} {
-  set nets [misread_wire_nets]
-  set out [open $report w]
-  foreach net $nets {
-    puts $out [$net getName]
-    odb::dbWire_destroy [$net getWire]
-  }
-  close $out
-  puts "drop_misread_wires: [llength $nets] nets lose their wires"
-  return [llength $nets]
-}
-
-# In the trim session each detailed route first drops the wires that the router would misread (drop_misread_wires),
-# with a report of them for each route. Run q92, this stage's first pass on the database of q90's first ECO pass, stopped
-# in its detailed route with DRT-1010 on net405, net415, net820, net2791 and net2793 (Metal2). Probe p_trim repeated that
-# pass on q100's database of the same point: read back, the database held no such net; after the pass's edits, just
-# before its detailed route, 1,173 nets, those five among them. Which step of the pass makes them is not known.
-proc install_trim_detailed_route {level_dir} {
-  if {[info commands ::trim_kit_detailed_route] ne ""} return
-  rename ::detailed_route ::trim_kit_detailed_route
-  set ::trim_route_count 0
-  proc ::detailed_route {args} [format {
-    incr ::trim_route_count
-    drop_misread_wires %s/reports/trim_misread_$::trim_route_count.txt
-    ::trim_kit_detailed_route {*}$args
-  } [list $level_dir]]
-}
-
 # The passes, from the database of the stage `from`; each extracts, judges and repairs as above, and the stage ends
 # with its own extraction, the antenna rounds and the trim database
 proc trim_level {level_dir libs from} {
   global trim_passes trim_met_guard trim_clock_slew trim_split_radius trim_macro_slew trim_antenna_rounds
   proc ::read_corner_libs {macros} [info body ::read_trim_corner_libs]
   read_level_state $level_dir $from $libs
-  install_trim_detailed_route $level_dir
   # Antenna diodes hang on clock leaves too, and are no registers there
   set ::fix_diode_masters [list [[ord::get_db] findMaster sg13g2_antennanp]]
   set ::eco_full_reroute 0

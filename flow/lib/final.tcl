@@ -23,9 +23,9 @@ proc final_level {level_dir libs {stage eco}} {
 # since extract_parasitics rewrites the wires of the database that it extracts, and the detailed router misreads the
 # rewritten wires of a database that it first reads in its session, or that was written after the extraction: it
 # stops with DRT-1010 (non-orthogonal wire) or with a checkConnectivity break. On a small routed block (the case
-# tests/cases/extract_wires, scripts/check_extract_wires.sh), extraction in the session rewrote the wires of 30 nets
-# and the detailed route then stopped on checkConnectivity breaks; extracted apart, every wire stayed as it was and
-# the route ran clean.
+# tests/cases/extract_wires, scripts/check_extract_wires.sh), extraction in the session rewrote the wires of all
+# 198 nets and the detailed route then stopped with DRT-1010; extracted apart, no wire changed, the route ended with
+# no marker, and the parasitics were the same.
 set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
 
 proc extract_level {level_dir base} {

@@ -119,9 +119,14 @@ Changed since release 1.0:
   clock-tree leaf with a clock pin over 135 ps at typical, or strengthens its driver; gives a stronger master, or else
   an `sg13g2_buf_4` beside it, to the driver of each SRAM input over 0.5 ns at slow; then runs the ECO's own steps,
   routing only the changed nets. A pass is not run once setup and hold are met by 0.01 ns at all three corners and no
-  pin is over its bar. The stage ends with antenna rounds (three in the partition, four in the top). Before each
-  detailed route the session drops the wires of nets that the router would read as diagonal (DRT-1010), so that it
-  lays them again.
+  pin is over its bar. The stage ends with antenna rounds (three in the partition, four in the top).
+- **Flow, extraction** (`flow/lib/extract.tcl`, `extract_level` in `flow/lib/final.tcl`, from `7cf27b9`). Every
+  extraction of the ECO, fix, trim and final stages runs in an openroad session of its own on a copy of the database,
+  since `extract_parasitics` rewrites the wires of the database that it extracts, and a detailed route that then reads
+  them stops with DRT-1010 or a checkConnectivity break. The CI check `extract-wires` (case
+  `tests/cases/extract_wires`) routes a small block, extracts it both ways and routes it again: extracted in the
+  session, the wires of all 198 nets changed and the route stopped with DRT-1010; extracted apart, no wire changed,
+  the route ended with no marker, and both wrote the same parasitics.
 
 Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local-maxima.rst](runs/q-local-maxima.rst),
 which also holds the earlier layouts `q53` to `q74`, `t22` and `t23`):
@@ -175,8 +180,7 @@ Open, and not in `signoff/pending`, since no build of this RTL is a release:
 - **Build time**: from an empty build folder, `make quad-fix` took 2.0 hours from synthesis to the end of the route stage and
   1.1 to 1.4 hours a pass of the ECO on this machine (`q100`, with the top's flow running beside it), so `make signoff`
   from empty does not end within one working session; the chain needs the build folder of an earlier session.
-- **The trim stage's drop of misread wires** (`afd91da`) was checked by hand on synthetic wires, not by a test in the
-  tree. The fix stage sets `fix_diode_masters` before it reads its database, so the list holds no master and the
+- **Antenna diodes in the fix stage**: the fix stage sets `fix_diode_masters` before it reads its database, so the list holds no master and the
   fix stage counts antenna diodes among the loads of its leaf and repeater steps; the trim stage sets it after its
   read. Left as it is, since a change would alter the fix stage's result.
 - **The partition's fix stage**: the leaf split looks only at each leaf's farthest register, and leaves a slow clock

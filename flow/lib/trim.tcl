@@ -106,7 +106,7 @@ proc strengthen_cell {inst out why} {
 
 # Each clock-tree leaf net with a clock pin over the bar at typical is split once (split_leaf with no length, so that
 # its registers fall in two groups by place), or, where its parent has no room or the split finds no place, its driver
-# takes a stronger master. A pin on a net that also drives tree buffers is left to the ECO's move_slow_clock_pins.
+# takes a stronger master. A pin on a net that also drives tree buffers moves to one of them (move_to_nearest_leaf).
 # Returns the number of edits.
 proc trim_clock_leaves {bar radius pass report} {
   set out [open $report w]
@@ -121,12 +121,12 @@ proc trim_clock_leaves {bar radius pass report} {
       puts $out "  moved by an earlier split of this pass"
       continue
     }
-    if {[dict exists $done $name]} continue
-    dict set done $name 1
     if {[leaf_registers $net] eq ""} {
-      puts $out "  $name drives tree buffers: left to the ECO's clock pin moves"
+      incr count [move_to_nearest_leaf $iterm $net $out]
       continue
     }
+    if {[dict exists $done $name]} continue
+    dict set done $name 1
     set driven [split_leaf $net 0 $radius eco_clktrim_${pass}_$count $out]
     if {$driven ne ""} {
       incr count
@@ -141,6 +141,53 @@ proc trim_clock_leaves {bar radius pass report} {
   close $out
   puts "trim_clock_leaves: $count edits"
   return $count
+}
+
+# A clock pin on a net that also drives tree buffers moves to the net of the nearest of those buffers that drives fewer
+# than 8 pins (the kit's fanout limit), and stays there only where worst setup and worst hold at every corner of the
+# session stay met or no worse. The pin was judged at typical, where the ECO's move_slow_clock_pins judges at slow: in
+# the top probe t300p, u_combiner.g_lane[1].u_lane.operand_uq[5]_reg/CLK read 153.4 ps at typical, on a net that drives
+# six leaf buffers and that register, and the ECO's step, at 0.2 ns at slow, left it. Returns 1 where the pin moved.
+proc move_to_nearest_leaf {iterm net out} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach load_pin [$net getITerms] {
+    if {[$load_pin getIoType] ne "INPUT"} continue
+    set load [$load_pin getInst]
+    if {$load eq $inst || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+    set output [[$load findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 8} continue
+    lassign [$load getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} { set best $output; set best_distance $distance }
+  }
+  if {$best eq ""} {
+    puts $out "  [$net getName] drives tree buffers, none of which has room under the fanout limit: pin kept"
+    return 0
+  }
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  $iterm disconnect
+  $iterm connect $best
+  set new_setup [sta::worst_slack_cmd max]
+  set new_hold [sta::worst_slack_cmd min]
+  if {$new_setup >= min($setup, 0.0) && $new_hold >= min($hold, 0.0)} {
+    lappend ::eco_rewired_nets $net $best
+    foreach changed [list $net $best] {
+      set wire [$changed getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts $out [format "  moved to %s, %.1f um away; worst setup %.3f ns, hold %.3f ns" [$best getName] \
+      [ord::dbu_to_microns $best_distance] [expr {$new_setup * 1e9}] [expr {$new_hold * 1e9}]]
+    return 1
+  }
+  $iterm disconnect
+  $iterm connect $net
+  puts $out [format "  kept on %s: the move to %s gave setup %.3f ns and hold %.3f ns" [$net getName] [$best getName] \
+    [expr {$new_setup * 1e9}] [expr {$new_hold * 1e9}]]
+  return 0
 }
 
 # A buffer of the master at the nearest row place to the driver of a net, within the radius (um), takes over the net;

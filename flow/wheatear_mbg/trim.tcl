@@ -26,8 +26,9 @@ set trim_split_radius 100
 # u_combiner.u_assoc.u_table.u_mem/A_DIN[16] at 0.5984 ns
 set trim_macro_slew 0.5
 set trim_macro_buffer sg13g2_buf_4
-# A clock pin on a net that also drives tree buffers moves to the nearest buffer of that net (the ECO's
-# move_slow_clock_pins) where its slew at slow is over 0.2 ns, about the bar above at typical
+# The ECO's steps in each pass move a clock pin on a net that also drives tree buffers to the nearest buffer of that net
+# (move_slow_clock_pins) where its slew at slow is over 0.2 ns; the trim's own step moves such a pin where it is over the
+# bar above at typical (in the top probe t300p, a pin at 153.4 ps at typical was 0.2 ns or less at slow)
 set eco_clock_slew 0.2
 # Rounds of antenna repair after the passes, each with a detailed route: the top's ECO runs two, and sign-off of the top
 # of 8e6957b read two nets over the ratio, u_combiner.answer_data[1] and [4] on Metal4 (ratios 258.05 and 206.63)

@@ -482,3 +482,46 @@ mutant as on the design in all 12 bench runs. Why no port can see them is in the
 checked by a proof (SymbiYosys, in a scratch model of the weight fetcher driven by the real time base, not in the
 repository); 92's and 106's rest on reading the RTL.
 
+
+Extraction apart: q300, q301 and the top probes t300p and t301p
+===============================================================
+
+``q300`` is ``make quad-gds quad-views`` of ``7cf27b9`` at 7 threads, from an empty build folder on a new machine
+(Debian 13, OpenROAD 26Q2). Its figures up to the ECO's first pass equal ``q80``'s and ``q100``'s: 24,095 logic cells,
+global route -0.423 ns (TNS -20.413 ns, hold -0.021 ns), routed -0.954 ns (TNS -53.333 ns, hold -0.031 ns) with no DRC
+marker, 9 clock edits, ECO pass 2 start -0.881 ns (hold -0.179 ns). Synthesis to the end of the route stage took 50
+minutes. It was stopped in the ECO's second pass, so that the ECO and every stage after it run with the stage keys of
+``d85cd9d``, which changes a comment of ``flow/lib/final.tcl``.
+
+``q301`` is the same command of ``d85cd9d`` in the same build folder: its stages up to the route are ``q300``'s (their
+keys did not change), and its ECO ran from the routed database. Pass starts: -0.881 ns (hold -0.179 ns), -0.337 ns
+(hold -0.028 ns), -0.134 ns (hold -0.032 ns) and -0.184 ns (TNS -5.084 ns, hold -0.070 ns), with 9, 582, 134, 69 and
+325 edits in its five passes: the pass starts equal ``q80``'s, and the first three passes' edits ``q100``'s. Every extraction of these passes ran in a session of its own
+(``flow/lib/extract.tcl``), and no detailed route of the ECO stopped. Each pass took about 35 minutes. The antenna
+rounds found 27 nets, 1 and 0, and the ECO ended with no DRC marker at -0.200 ns of setup (TNS -4.052 ns) and -0.076
+ns of hold (the fix stage's start, read on its own extraction). The fix stage's first pass put in 31 repeaters and 30
+clock-leaf splits and made 229 ECO edits, as ``q81``'s did; it was routing when this was written, and the run had not
+reached the second fix pass, where ``q81`` stopped, nor the trim stage.
+
+``t300p`` is the top flow of ``7cf27b9`` in a scratch worktree at 8 threads, on views that ``q300``'s route database
+gave (``VIEW_STAGE=route``, each corner's view in a session of its own; placement wires, so the partition side is an
+estimate), the partition's build held with ``make -o``. Global route -0.255 ns (TNS -0.62 ns, hold met, no overflow)
+and routed -0.815 ns (TNS -3.95 ns, hold -0.117 ns) with no DRC marker, as ``t30``. Its ECO made 209 edits and two
+antenna rounds (16 nets, then 0). Its trim stage started at +0.070 ns of setup and +0.029 ns of hold over the three
+corners, with 1 clock pin over 135 ps at typical and 40 macro inputs over 0.5 ns at slow (the SRAM input
+``u_combiner.u_assoc.u_table.u_mem/A_DIN[16]`` at 0.622 ns, and 39 partition inputs ``u_quad0/dn_in[...]``). The
+detailed routes of its passes 11 and 12 ended with no marker, with every extraction in a session of its own, where
+``q92``'s stopped with DRT-1010. The clock pin, ``u_combiner.g_lane[1].u_lane.operand_uq[5]_reg/CLK`` at 153.4 ps at
+typical, lay on ``clknet_7_120__leaf_clk_core_regs``, which drives six leaf buffers and that one register; the trim
+step left it to the ECO's move of slow clock pins, which judges at slow over 0.2 ns and moved nothing, so it was still
+over in pass 12. The run was stopped there, and ``aaf1a94`` lets the trim step itself move such a pin.
+
+``t301p`` ran the trim stage again on ``t300p``'s ECO database, with the trim scripts of ``aaf1a94`` (8 threads). Pass
+11 moved the register to ``clknet_leaf_350_clk_core_regs``, 77.6 um away (setup +0.070 ns, hold +0.029 ns), and made 40
+macro-input edits; passes 12 and 13 found no clock pin over the bar and 3 and 1 macro inputs. Its antenna rounds found
+1 net, then 0; each detailed route ended with no marker. Trim end and final stage: +0.068 ns of setup, +0.029 ns of
+hold. Sign-off's ``slack``, ``clocks``, ``electrical`` and ``antenna`` checks (``--only``, no sign-off,
+``t301p-signoff-partial.txt``) pass: setup +0.068 ns at slow (``sym_ready`` to the symbol FIFO), hold +0.029 ns at
+fast, clock pins at most 131.15 ps at typical, SRAM inputs at most 0.4941 ns at slow, no antenna break (the
+partition's inputs are not checked, for want of ``ANTENNAGATEAREA`` in its abstract). These are the items at which the
+top of ``8e6957b`` failed sign-off; on the final views of a partition they have not yet been judged.

@@ -148,6 +148,8 @@ proc trim_clock_leaves {bar radius pass report} {
 # session stay met or no worse. The pin was judged at typical, where the ECO's move_slow_clock_pins judges at slow: in
 # the top probe t300p, u_combiner.g_lane[1].u_lane.operand_uq[5]_reg/CLK read 153.4 ps at typical, on a net that drives
 # six leaf buffers and that register, and the ECO's step, at 0.2 ns at slow, left it. Returns 1 where the pin moved.
+# The search for the nearest buffer repeats that of move_slow_clock_pins, with the fanout room added; one procedure for
+# both would change flow/lib/eco.tcl, and with it the keys of the ECO and fix stages, whose databases it would rebuild.
 proc move_to_nearest_leaf {iterm net out} {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y

@@ -24,7 +24,8 @@ green, trackers red, bin buffer purple, edge registers olive).
 whose RTL is older than the mends of section Status: a chip built from its views still loses, shifts and doubles
 packets and can write the wrong register. `make signoff` of `8e6957b` from a clean checkout, run outside this
 repository's records, fails at both levels on the items listed under Open in section Status. The flow from `2124771` adds a
-trim stage for those items, which has not yet been run to its end at either level. Section Status gives the figures.
+trim stage for those items, which has run to its end only in a probe of the top on the partition's route-stage views
+(`t301p`), and not yet on the partition. Section Status gives the figures.
 The figures below are release 1.0's, of the RTL before those mends, unless the row names another run.
 
 **Release 1.0 gives `SIGNOFF PASS` at both levels.** One `make signoff` of commit `ebd3bc6`, in a fresh clone with an
@@ -114,10 +115,12 @@ Changed since release 1.0:
   whose hold has room for it.
 
 - **Flow, the trim stage** (`flow/lib/trim.tcl`, after the partition's fix stage and after the top's ECO, before
-  each level's final stage; from `2124771`, `22d3bb8` and `afd91da`). Its session times the slow, typical and fast
+  each level's final stage; from `2124771`, `22d3bb8` and `aaf1a94`). Its session times the slow, typical and fast
   corners, as sign-off does, where the stages before it time slow and fast only. Each pass (up to three) splits each
-  clock-tree leaf with a clock pin over 135 ps at typical, or strengthens its driver; gives a stronger master, or else
-  an `sg13g2_buf_4` beside it, to the driver of each SRAM input over 0.5 ns at slow; then runs the ECO's own steps,
+  clock-tree leaf with a clock pin over 135 ps at typical, or strengthens its driver, and moves such a pin on a net
+  that also drives tree buffers to the nearest of them with room under the fanout limit, where setup and hold stay met
+  or no worse; gives a stronger master, or else an `sg13g2_buf_4` beside it, to the driver of each macro input
+  (SRAM or partition) over 0.5 ns at slow; then runs the ECO's own steps,
   routing only the changed nets. A pass is not run once setup and hold are met by 0.01 ns at all three corners and no
   pin is over its bar. The stage ends with antenna rounds (three in the partition, four in the top).
 - **Flow, extraction** (`flow/lib/extract.tcl`, `extract_level` in `flow/lib/final.tcl`, from `7cf27b9`). Every
@@ -128,47 +131,39 @@ Changed since release 1.0:
   session, the wires of all 198 nets changed and the route stopped with DRT-1010; extracted apart, no wire changed,
   the route ended with no marker, and both wrote the same parasitics.
 
-Layout of this RTL (rows in [runs/runs.rst](runs/runs.rst), record [runs/q-local-maxima.rst](runs/q-local-maxima.rst),
-which also holds the earlier layouts `q53` to `q74`, `t22` and `t23`):
+Layout of this RTL, per level (rows in [runs/runs.rst](runs/runs.rst), record
+[runs/q-local-maxima.rst](runs/q-local-maxima.rst)):
 
-- `q80` (`make quad-eco` of `9ee1a54` at 7 threads, from an empty build folder on a new machine) built the partition
-  to the end of its ECO again, figure for figure as before: 24,095 logic cells, die 1,527,825 um2 at 53.49%; global
-  route -0.423 ns (TNS -20.4 ns), routed -0.954 ns (TNS -53.3 ns), no DRC marker; ECO pass starts -0.881, -0.337,
-  -0.134 and -0.184 ns.
-- `q81` and `q82` (`make quad-gds quad-views` of `30963a4` on `q80`'s stages up to the ECO, 7 threads each; `q82` keeps
-  every hold buffer). The first fix pass put in 31 repeaters (20 input buffers made `sg13g2_buf_8`, 9 without room)
-  and 30 clock-leaf splits and made 229 ECO edits; the second pass started at -0.218 ns (TNS -2.46 ns) and hold
-  -0.117 ns, against -0.083 ns and -0.049 ns in `q73`. The splits moved the clock arrivals of the peak search's
-  stream registers (hold -0.12 ns at `u_peaks.g_stream[5].stored_mag[21]`, setup -0.22 ns at the scan-enable pins of
-  `stored_mag[8]` and `[9]`), and `u_peaks.g_stream[5].stored_mag[28]_reg/CLK` still reads 0.254 ns of clock slew at
-  slow, on a leaf within 200 um of its driver. `q82` repeated `q81` to that point and was stopped. `q81`'s second pass
-  then stopped in its route (DRT checkConnectivity break on `up_in[132]`, then a crash): it had resized an input buffer
-  in a pass that routes only the changed nets, which left the input pin's net unconnected. From `69a21d0` only a pass
-  that routes the whole partition again resizes an input buffer; that commit has not been run through the stage.
-- `q90` (previous session, `make quad-eco` of `8e6957b`) and `q100` (`make quad-fix` of `22d3bb8`, 7 threads, empty
-  build folder on a new machine) repeat `q80` figure for figure: global route -0.423 ns (TNS -20.4 ns), routed
-  -0.954 ns (TNS -53.3 ns), ECO pass starts -0.881 and -0.337 ns, with 9, 582 and 134 edits in the first three ECO
-  passes. `q100` had not ended its ECO when this landed; its fix and trim stages have not run.
-- Trim stage probes on the partition. `q92` (previous session, the stage of `2124771` with one pass, on the
-  database of `q90`'s first ECO pass, 4 threads): 13 clock pins over 135 ps, 13 leaf splits and the ECO's edits, then
-  its detailed route stopped with DRT-1010 on five Metal2 nets. `p_trim` (the same pass with the drop of `afd91da`,
-  on `q100`'s database of that point, 3 threads): read back, the database held no net that the drop finds; after the
-  pass's 13 splits and 578 ECO edits, 1,173 nets, the five of `q92` among them, lost their wires with the 1,204 nets
-  that the edits changed. Its detailed route met no DRT-1010 and stopped with `checkConnectivity break, net
-  dn_in[12]`: the trim stage does not yet run through on the partition.
-- `t50` (the top flow of `22d3bb8` in a scratch worktree, 10 threads, on views of `q100`'s route stage): global route
-  -0.255 ns (TNS -0.62 ns), hold met, as `t22` and `t30`; it ran to the end of its ECO, whose figures were not read before landing.
-- The top has been built only on views of the partition's routed database before its ECO, on placement wires: `t30`
-  (the top flow of `e6c9df2` in a scratch worktree, 8 threads) to detailed route and its ECO, equal to the earlier
-  `t22`: global route -0.255 ns, no overflow; routed -0.815 ns before its ECO, no DRC marker. No top has been built
-  on the final views of a partition of this RTL, and `make signoff` has not been run for either level.
+| level | last layout that ran to its end | passed sign-off | holds the four mends |
+|---|---|---|---|
+| `beam_quad` | `8e6957b`, by `make signoff` from a clean checkout, outside this repository's records | no (items under Open) | yes |
+| `wheatear_mbg` | `8e6957b`, as above, on that partition's final views | no (items under Open) | yes |
 
+The last layout that passed sign-off is release 1.0 (`ebd3bc6`) at both levels, which holds none of the four mends.
+
+The layout that is to close these items runs the flow of this commit, whose stages up to the ECO are those of
+`d85cd9d` and `7cf27b9` (the commits after them change no input of those stages):
+
+- `beam_quad`, run `q301` (`make quad-gds quad-views`, 7 threads, on the stages of `q300` up to the route): global
+  route -0.423 ns, routed -0.954 ns with no DRC marker, ECO pass starts -0.881, -0.337, -0.134 and -0.184 ns, each
+  extraction in a session of its own and no detailed route stopped. Its ECO ended with three antenna rounds
+  (27 nets, 1, 0) and no DRC marker, at -0.200 ns of setup (TNS -4.05 ns) and -0.076 ns of hold; its fix stage's
+  first pass (31 repeaters, 30 clock-leaf splits, 229 ECO edits, as `q81`'s) was running at landing time. Its trim
+  and final stages, its views and its sign-off have not run.
+- `wheatear_mbg`: no top has been built on the final views of a partition of this RTL. The probe `t301p` built the
+  top flow to its final stage on views of `q300`'s route stage (placement wires, so its partition side is an
+  estimate), with the trim stage of `aaf1a94` (this commit adds only a comment to it): sign-off's `slack`, `clocks`, `electrical` and `antenna` checks
+  pass on it (setup +0.068 ns at slow, hold +0.029 ns at fast, clock pins at most 131.15 ps at typical, SRAM inputs
+  at most 0.4941 ns at slow, no antenna break; [runs/t301p-signoff-partial.txt](runs/t301p-signoff-partial.txt)).
+  Its other checks were not run.
 
 Open, and not in `signoff/pending`, since no build of this RTL is a release:
 
 - **Layout and sign-off of this RTL**: a partition that passes sign-off, the top on its final views, and `make
   signoff` of both levels (section Layout of this RTL). `make signoff` of `8e6957b` from a clean checkout, run outside
-  this repository's records, failed on these items, none of which has yet been run through the trim stage:
+  this repository's records, failed on these items. The partition's have not been run through the trim stage; the
+  top's pass sign-off's checks in the probe `t301p`, on the partition's route-stage views (an estimate, section Layout
+  of this RTL), and stay open until a top on the final views passes:
   - partition setup at slow -0.037 ns (`dn_in[56]` to `own_dn[56]_reg/D`, 2 of 7,910 endpoints), output setup -0.045 ns
     (`up_out[65]`, 4 of 535), hold at typical -0.003 ns (`dn_in[21]` to `own_dn[21]_reg/D`), and 5 more slack items;
   - partition clock-pin slew 166.04 ps at typical against 150 ps (`u_peaks.g_stream[5].stored_mag[28]_reg/CLK`, 1 of
@@ -177,9 +172,10 @@ Open, and not in `signoff/pending`, since no build of this RTL is a release:
   - top slew at slow: `u_combiner.u_assoc.u_table.u_mem/A_DIN[16]` 0.5984 ns against 0.5952 ns (both modes);
   - top clock-pin slew 221.77 ps at typical (`u_combiner.g_lane[1].u_lane.g_store[3].last_q[34]_reg/CLK`, 5 of
     15,056 pins, both modes).
-- **Build time**: from an empty build folder, `make quad-fix` took 2.0 hours from synthesis to the end of the route stage and
-  1.1 to 1.4 hours a pass of the ECO on this machine (`q100`, with the top's flow running beside it), so `make signoff`
-  from empty does not end within one working session; the chain needs the build folder of an earlier session.
+- **Build time**: from an empty build folder, synthesis to the end of the partition's route stage took 50 minutes and
+  each of the ECO's five passes about 35 minutes (`q300` and `q301`, with the top's flow running beside them), and the
+  fix and trim stages hold up to eight more passes, so `make signoff` from empty does not end within one working
+  session; the chain needs the build folder of an earlier session.
 - **Antenna diodes in the fix stage**: the fix stage sets `fix_diode_masters` before it reads its database, so the list holds no master and the
   fix stage counts antenna diodes among the loads of its leaf and repeater steps; the trim stage sets it after its
   read. Left as it is, since a change would alter the fix stage's result.

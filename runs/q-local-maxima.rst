@@ -500,8 +500,18 @@ keys did not change), and its ECO ran from the routed database. Pass starts: -0.
 (``flow/lib/extract.tcl``), and no detailed route of the ECO stopped. Each pass took about 35 minutes. The antenna
 rounds found 27 nets, 1 and 0, and the ECO ended with no DRC marker at -0.200 ns of setup (TNS -4.052 ns) and -0.076
 ns of hold (the fix stage's start, read on its own extraction). The fix stage's first pass put in 31 repeaters and 30
-clock-leaf splits and made 229 ECO edits, as ``q81``'s did; it was routing when this was written, and the run had not
-reached the second fix pass, where ``q81`` stopped, nor the trim stage.
+clock-leaf splits and made 229 ECO edits, as ``q81``'s did, and the second pass started where ``q81``'s did, at -0.218
+ns (TNS -2.458 ns) and hold -0.117 ns. That pass put in 17 repeaters and made 101 ECO edits, and its detailed route,
+where ``q81``'s stopped on ``up_in[132]``, went to no violation. The run was in that pass when this was written; it had
+not reached the trim stage.
+
+``p10`` is a probe of the partition's trim stage of ``626fb44`` on ``q301``'s ECO database (read as the fix stage's,
+7 threads, in a scratch folder), the point at which ``q92`` and ``p_trim`` stopped. Its first pass found setup -0.200
+ns and hold -0.076 ns, 18 clock pins over 135 ps at typical (up to 302.8 ps at
+``u_peaks.g_stream[2].stored_valid[0]_reg/CLK``, on the peak search's gated-clock leaves, which the fix stage's leaf
+splits have not yet served here) and no macro input over its bar; it made 16 clock edits and 241 ECO edits. Its
+detailed route met no DRT-1010 and no checkConnectivity break, and came down from 7,676 violations to 84 in its first
+iterations; it was still routing when this was written.
 
 ``t300p`` is the top flow of ``7cf27b9`` in a scratch worktree at 8 threads, on views that ``q300``'s route database
 gave (``VIEW_STAGE=route``, each corner's view in a session of its own; placement wires, so the partition side is an

@@ -170,6 +170,8 @@ q301   beam_quad     ECO, pass 3       -0.337    -1.35      -0.028  n/r       n/
 q301   beam_quad     ECO, pass 4       -0.134    -0.73      -0.032  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
 q301   beam_quad     ECO, pass 5       -0.184    -5.08      -0.070  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
 q301   beam_quad     fix, pass 6       -0.200    -4.05      -0.076  n/r       0       1.53 mm2     ``q-local-maxima.rst``
+q301   beam_quad     fix, pass 7       -0.218    -2.46      -0.117  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
+p10    beam_quad     trim, pass 11     -0.200    -4.05      -0.076  n/r       n/r     1.53 mm2     ``q-local-maxima.rst``
 t300p  wheatear_mbg  global route      -0.255    -0.62      +0.000  0         n/r     9.01 mm2     ``q-local-maxima.rst``
 t300p  wheatear_mbg  detailed route    -0.815    -3.95      -0.117  0         0       9.01 mm2     ``q-local-maxima.rst``
 t301p  wheatear_mbg  trim, pass 11     +0.070    0          +0.029  n/r       n/r     9.01 mm2     ``q-local-maxima.rst``

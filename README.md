@@ -148,8 +148,9 @@ The layout that is to close these items runs the flow of this commit, whose stag
   route -0.423 ns, routed -0.954 ns with no DRC marker, ECO pass starts -0.881, -0.337, -0.134 and -0.184 ns, each
   extraction in a session of its own and no detailed route stopped. Its ECO ended with three antenna rounds
   (27 nets, 1, 0) and no DRC marker, at -0.200 ns of setup (TNS -4.05 ns) and -0.076 ns of hold; its fix stage's
-  first pass (31 repeaters, 30 clock-leaf splits, 229 ECO edits, as `q81`'s) was running at landing time. Its trim
-  and final stages, its views and its sign-off have not run.
+  first pass (31 repeaters, 30 clock-leaf splits, 229 ECO edits, as `q81`'s) left -0.218 ns (TNS -2.46 ns) and hold
+  -0.117 ns, as `q81`'s, and the detailed route of its second pass, where `q81` stopped, ended with no violation; the
+  stage was still running at landing time. Its trim and final stages, its views and its sign-off have not run.
 - `wheatear_mbg`: no top has been built on the final views of a partition of this RTL. The probe `t301p` built the
   top flow to its final stage on views of `q300`'s route stage (placement wires, so its partition side is an
   estimate), with the trim stage of `aaf1a94` (this commit adds only a comment to it): sign-off's `slack`, `clocks`, `electrical` and `antenna` checks
